@@ -1,0 +1,11 @@
+// Selects the scan clock in place of a functional clock.
+module lmm_clock_mux (
+  input  logic functional_clk,
+  input  logic scan_clk,
+  input  logic scan_mode,
+  output logic clk
+);
+
+  assign clk = scan_mode ? scan_clk : functional_clk;
+
+endmodule

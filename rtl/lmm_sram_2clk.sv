@@ -1,0 +1,37 @@
+// 64-entry two-clock buffer of 128-bit beats, built from two 64x64 register files.
+module lmm_sram_2clk (
+  input  logic         write_clk,
+  input  logic         write_enable,
+  input  logic [5:0]   write_address,
+  input  logic [127:0] write_data,
+  input  logic         read_clk,
+  input  logic         read_enable,
+  input  logic [5:0]   read_address,
+  output logic [127:0] read_data
+);
+
+  fakeregfile_64x64 u_low (
+    .wclk      (write_clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data[63:0]),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (read_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data[63:0])
+  );
+
+  fakeregfile_64x64 u_high (
+    .wclk      (write_clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data[127:64]),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (read_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data[127:64])
+  );
+
+endmodule
