@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had only the requirements and
+the plan. Each row is a case they worked through that broke the plan, the fix now in doc/plan.rst and
+doc/interface.rst, and the test or run that covers it. Bench runs are named by their ``+test=``
+argument (doc/verification.rst).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - O1
+     - high
+     - RL 10, hits R0 and R1 at tCCD, then R2 to a sector in flight. The freeze caught R1 between its
+       macro edge and the read register, and the macro drives X on the next edge without CE, so R1
+       returned X or evict data.
+     - Only the delay line and address stage freeze. Reads past their macro access finish into a
+       two-burst read buffer and only the serializer waits.
+     - bench ``stalls`` (every phase of a preceding hit, RL 8 to 15)
+   * - O2, L2
+     - high
+     - Cold start with ACT to five banks at tRRD, or five rows of one bank at tRC: the fifth miss found
+       the queue full or every way pinned, and either overwrote a dirty victim or sent no FILL_REQ.
+     - A miss allocates only with a free entry and an unpinned way; otherwise it waits in the bank's
+       pending register for a retry lookup, and its accesses stall.
+     - pipeline model; bench ``coldstart``
+   * - O3
+     - medium
+     - Latency counted from the cycle after the last CA edge was 10 at the ports, over the 8 required.
+     - RL counts at the ports from the first CA edge; the pipeline starts on the first edge.
+     - bench figure ``read_latency_cycles``
+   * - O4
+     - medium
+     - RD16 to bank 0 then bank 1 four cycles later breaks tCCD_L, while bank 0 then bank 4 is legal.
+       One tCCD either misses the first or logs the full-rate stream.
+     - Bank = {BG, BA}; tCCD_L and tCCD_S, tWTR_L and tWTR_S by bank group, tCCDMW per bank. The
+       throughput workload alternates bank groups.
+     - bench ``violations``; bench figure ``burst_interval_cycles``
+   * - O5
+     - medium
+     - DM and write DBI both on: a byte sent as 0x00 with DMI high and a byte sent as 0xFF with DMI
+       low are both misread if DMI means only mask or only inversion.
+     - DMI decoded in three ways from MR3; with both on, DMI low and five or more ones masks.
+     - reference model; bench ``dmi``
+   * - L1
+     - high
+     - stall_req registered at the end of cycle 2 while the core froze from cycle 3; a one-cycle stall
+       left the host's and the core's timelines a cycle apart for good.
+     - Stall changes only at CK boundaries and lasts at least one CK; the host pauses P = 2 cycles after
+       it; the core freezes on stall delayed by P.
+     - pipeline model; bench ``stalls``
+   * - L3
+     - high
+     - Core reset after the emulator took an EVICT header and 99 beats; with no frame delimiter the
+       emulator took the next FILL_REQ as evict data and never served it.
+     - Framers, beat counters and the sequence counter are in the link domain and survive a core reset;
+       a cut frame is padded and followed by ABORT; rx drops the rest of a frame in flight.
+     - link model; bench ``resets``
+   * - L4
+     - medium
+     - Register write to a core parameter with rst_reg_n falling before reg_ack: the register was
+       written although the plan said the access was dropped.
+     - The outcome is fixed by the commit point: a request that reached the core is performed; reads
+       have no side effects.
+     - bench ``resets`` (register reset in each cycle of a write and of a read)
+   * - L5
+     - medium
+     - ASAP7 has no scan flop with a reset, so flops with asynchronous reset could not join the chains,
+       and synchronizers on chains reset their domain while shifting.
+     - Synchronous resets everywhere; the reset synchronizer flops are the only flops off the chains and
+       are forced inactive in scan_mode.
+     - scan shift simulation; sign-off crossings and structure
+   * - B1
+     - high
+     - Macros at 300 ps and launch registers at 370 ps fall outside 300 to 380 ps once the 5% derate is
+       applied (285 and 388.5 ps).
+     - Nominal arrivals between 316 and 362 ps: macros near 320, launch registers near 355, the rest 340.
+     - own insertion-window script at SS, early and late
+   * - B2
+     - high
+     - The directory slot over the centre pair was 75% full before clock, hold and repair growth.
+     - The region runs to the north edge (about 9,600 um2, 57%); the register port moves to the north
+       band over the side pairs.
+     - floorplan check in CI: region density at placement
+   * - B3
+     - medium
+     - The stage budget assumed 65 ps for flop and OCV where SDFH clock-to-Q alone is 77 to 94 ps.
+     - Stage restated as 660 ps; the lookup and the read's cycle 2 are designed to it.
+     - placed timing at SS (runs/)
+   * - B4
+     - medium
+     - The unit table lost 21% of cells at 2 ways where the requirement says a third; at 4 ways the
+       design could be 101k cells, for which the 6-4-6 floorplan does not exist.
+     - Trial synthesis before the floorplan is frozen; the floorplan script derives the columns from the
+       macro count.
+     - first synthesis record in runs/
+   * - B5
+     - low
+     - IR drop budgeted as 3% of 0.7 V where the targets are at SS (0.63 V, leakage seven times typical).
+     - Drop judged at SS, 18.9 mV per rail.
+     - sign-off ir
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - WR16 at WL 12 to a sector in flight: the host paused before sending the data, and stall could
+       fall only after the write's macro access, which needed that data. RD at RL 20 behind two hits:
+       the stalled read had to access before stall fell, overtaking the frozen hits.
+     - Stall falls once the sector is valid. The access keeps its slot in the frozen timeline; only a
+       read whose slot passed before the freeze is issued during it, into the read buffer in order.
+     - bench ``stalls``; pipeline model
+   * - R2
+     - high
+     - LPDDR5 sends the bank on the second edge, so cycle 1 cannot find the bank or its valid bits,
+       and doing all of it in cycle 2 misses 660 ps.
+     - Cycle 1 reduces every bank's open row by C0 and C3 to C5 to four bits; cycle 2 selects by bank,
+       C1 and C2. The edge order is stated in doc/interface.rst.
+     - bench (all runs use the JEDEC edge order); placed timing of cycle 2
+   * - R3
+     - high
+     - A retry lookup between ACT-1 and ACT-2 of the same bank replaced the LRU way that ACT-2 then hit
+       in its stale tag copy, returning another row's data.
+     - A precharge cancels the pending row; retry lookups of a bank wait from its ACT-1 select until its
+       ACT-2 lookup.
+     - bench ``modelcases``; pipeline model
+   * - R4
+     - high
+     - After a link reset a miss whose FILL_REQ had been accepted had no unsent frame, so it was never
+       replayed and its stall never fell.
+     - After a link reset every miss with an incomplete fill sends FILL_REQ again with a new sequence
+       number, after its EVICT if that had not been accepted.
+     - bench ``modelcases``; link model
+   * - R5
+     - high
+     - A link reset in mid-frame cleared the core's framer while the emulator still counted beats, so
+       headers were taken as data and data as headers.
+     - rst_link_n is the link's reset and resets the emulator's end too, so both ends restart at a
+       header. The ports stay as they are.
+     - bench ``modelcases``; link model
+   * - R6
+     - medium
+     - The abort after a core reset waits for lnk_tx_ready without bound, so no minimum reset length can
+       cover it, and a new FILL_REQ could be discarded with the old frame.
+     - The abort is not part of the reset length. The core holds new misses pending until the core and
+       link levels report the abort done.
+     - bench ``modelcases`` and ``resets``; link model

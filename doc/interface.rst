@@ -1,0 +1,577 @@
+Carmel-LMM interface
+====================
+
+Carmel-LMM looks to the host like one x16 LPDDR5-4800 device in bank-group mode with BL16. The PHY
+hands the core one CA edge and one 64-bit word of DQ per ``ck_core`` cycle (1.2 GHz, twice the host's
+600 MHz CK). Rows are held on chip and are fetched from the emulator over a 128-bit link when the host
+activates a row that is not resident. This note gives what is seen at the ports and in the registers,
+fully enough to verify from.
+
+Throughout, cycle 0 is the ``ck_core`` cycle in which a command's first CA edge (``phy_cs`` high) is
+at the port, and a latency is the difference between two such cycle numbers at the ports.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``ck_core``, ``rst_core_n``
+     - in
+     - 1, 1
+     -
+     - core clock from the PHY, core reset (low active, asynchronous assert)
+   * - ``phy_cs``, ``phy_ca``
+     - in
+     - 1, 7
+     - ck_core
+     - one CA edge per cycle, ``phy_cs`` high on a command's first edge
+   * - ``phy_wr_data``, ``phy_wr_dmi``
+     - in
+     - 64, 8
+     - ck_core
+     - four beats of write data per burst, one DMI bit per byte
+   * - ``phy_rd_data``, ``phy_rd_dmi``, ``phy_rd_valid``
+     - out
+     - 64, 8, 1
+     - ck_core
+     - read data, read DBI flags, high for each transferred beat
+   * - ``stall_req``
+     - out
+     - 1
+     - ck_core
+     - asks the host to pause
+   * - ``ck_link``, ``rst_link_n``
+     - in
+     - 1, 1
+     -
+     - link clock (400 MHz), link reset, shared with the emulator's end of the link
+   * - ``lnk_rx_valid``, ``lnk_rx_data``, ``lnk_rx_ready``
+     - in, in, out
+     - 1, 128, 1
+     - ck_link
+     - frames from the emulator
+   * - ``lnk_tx_valid``, ``lnk_tx_data``, ``lnk_tx_ready``
+     - out, out, in
+     - 1, 128, 1
+     - ck_link
+     - frames to the emulator
+   * - ``ck_reg``, ``rst_reg_n``
+     - in
+     - 1, 1
+     -
+     - register clock (50 MHz), register-port reset
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 16, 32
+     - ck_reg
+     - register request, held until ``reg_ack``
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - ck_reg
+     - acknowledge, read data valid while ``reg_ack`` is high
+   * - ``ck_scan``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, in, out
+     - 1, 1, 1, 16, 16
+     - ck_scan
+     - scan shift; ``scan_mode`` and ``scan_en`` are 0 in functional use
+
+The three clocks are asynchronous to each other. Each reset is asserted asynchronously and released
+inside the core on its own clock.
+
+Commands
+--------
+
+A command takes one CK, that is two ``ck_core`` cycles: the first edge with ``phy_cs`` high and the
+second edge in the next cycle. ``phy_cs`` is ignored on a second edge. ACT is ACT-1 followed by ACT-2
+in the next CK, and MRW is MRW-1 followed by MRW-2. Commands follow the JESD209-5 edge order: the
+opcode, C0 and C3 to C5 come on the first edge, the bank, C1, C2 and AP on the second.
+
+The opcode is ``{CA2, CA1, CA0}`` of the first edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - CA2 CA1 CA0
+     - first edge CA3 to CA6
+     - second edge CA0 to CA6
+   * - ACT-1
+     - 1 1 1
+     - R14 R15 R16 R17
+     - BA0 BA1 BG0 BG1 R11 R12 R13
+   * - ACT-2
+     - 1 1 0
+     - R7 R8 R9 R10
+     - R0 to R6
+   * - RD16
+     - 0 0 1
+     - C0 C3 C4 C5
+     - BA0 BA1 BG0 BG1 C1 C2 AP
+   * - WR16
+     - 0 1 0
+     - C0 C3 C4 C5
+     - BA0 BA1 BG0 BG1 C1 C2 AP
+   * - MWR16
+     - 0 1 1
+     - C0 C3 C4 C5
+     - BA0 BA1 BG0 BG1 C1 C2 AP
+   * - MRW-2
+     - 1 0 0
+     - OP0 to OP3
+     - OP4 to OP7 on CA0 to CA3
+   * - MRR
+     - 1 0 1
+     - don't care
+     - MA0 to MA6
+   * - NOP
+     - 0 0 0
+     - 0 0 0 0
+     - don't care
+   * - PRE
+     - 0 0 0
+     - 1 0 0 0
+     - BA0 BA1 BG0 BG1 on CA0 to CA3, all banks on CA6
+   * - REF
+     - 0 0 0
+     - 0 1 0 0
+     - BA0 BA1 BG0 BG1 on CA0 to CA3, all banks on CA6
+   * - MRW-1
+     - 0 0 0
+     - 1 1 0 0
+     - MA0 to MA6
+
+The bank number is ``{BG1, BG0, BA1, BA0}``, the burst column is ``{C5, C4, C3, C2, C1, C0}`` (64
+bursts of 32 bytes in a 2 KB row) and the row is R17 to R0. Any other first edge with opcode 0 0 0 is
+unsupported: it is counted and ignored. An ACT-2 takes the bank and high row bits of the last ACT-1,
+and an MRW-2 the address of the last MRW-1. AP on RD16, WR16 or MWR16 precharges the bank after the
+access.
+
+Mode registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - MA
+     - field
+     - reset
+     - meaning
+   * - 0
+     - OP[7:0], read-only
+     - 0x5C
+     - device code
+   * - 1
+     - OP[3:0]
+     - 0
+     - read latency RL = 8 + OP[3:0] core cycles (8 to 23)
+   * - 2
+     - OP[3:0]
+     - 0
+     - write latency WL = 4 + OP[3:0] core cycles (4 to 19)
+   * - 3
+     - OP0, OP1, OP2
+     - 1, 0, 0
+     - data mask enable, write DBI enable, read DBI enable
+
+MRW to any other address is counted as unsupported. MRR of any other address returns 0. MRR data
+come back like a read burst at RL: four beats, each with the register in bits [7:0] and zeros
+elsewhere, ``phy_rd_dmi`` zero. MRR never stalls.
+
+Reads
+-----
+
+A read returns one BL16 burst, 32 bytes, as four 64-bit beats on ``phy_rd_data`` in four consecutive
+unfrozen cycles, lowest bytes first. The first beat is at the port in cycle RL, and
+``phy_rd_valid`` is high exactly in the cycles that carry a beat. With read DBI enabled, a byte with
+more than four ones is sent inverted with its ``phy_rd_dmi`` bit set. Otherwise ``phy_rd_dmi`` is 0.
+
+Hits sustain one burst every four core cycles, so back-to-back reads to different bank groups at
+tCCD_S give a continuous stream on ``phy_rd_data``.
+
+Writes
+------
+
+Write data are at the port in cycles WL to WL+3 of the host timeline, beat 0 first. The DMI bits are
+read according to MR3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DM
+     - write DBI
+     - DMI high
+     - DMI low
+   * - off
+     - off
+     - ignored
+     - ignored
+   * - on
+     - off
+     - byte masked
+     - byte written
+   * - off
+     - on
+     - byte inverted, then written
+     - byte written
+   * - on
+     - on
+     - byte inverted, then written
+     - byte masked if it has five or more ones as sent, else written
+
+MWR16 merges the unmasked bytes into the stored sector. WR16 honours the same mask. A masked byte
+keeps its stored value.
+
+Stall
+-----
+
+A RD16, WR16 or MWR16 whose row is still waiting for a way, or whose sector has not yet arrived from
+the emulator, raises ``stall_req``. ``stall_req`` changes only at CK boundaries, that is in cycles with
+an even distance from the stalled command's cycle 0, and it is high for at least one CK. For a
+stalled command it rises in cycle 4.
+
+The host pauses P = 2 core cycles after ``stall_req`` rises and resumes P cycles after it falls.
+Commands and write data in the P cycles after the rise are taken normally. The core freezes its
+host timeline on ``stall_req`` delayed by P: latencies, write-data capture, the read serializer and
+the bank timers do not advance in frozen cycles, and ``phy_rd_valid`` is 0 in them. Every latency and
+timing rule in this note is counted in unfrozen cycles.
+
+``stall_req`` falls once the sector of every stalled access is valid. The stalled access keeps its
+place in the host timeline, so its data and the data of every later command keep their order and
+their latency. Reads that had already reached their macro access before the freeze complete into a
+two-burst read buffer and wait there. Fills and evicts go on during a freeze.
+
+Row cache
+---------
+
+Each bank keeps WAYS resident rows (4 in this build). ACT of a resident row is a hit. ACT of any other
+row is a miss: a way is allocated if a miss-queue entry and an unpinned way are free, and the least
+recently used unpinned way is the victim. A way is pinned while it holds its bank's open row or while
+a fill or evict of it is outstanding. A miss that finds no free entry or no unpinned way waits in its
+bank's pending register and is allocated by a retry lookup later. Accesses to a pending row stall.
+
+A precharge of a bank (PRE, PRE all banks, or AP) closes its row and cancels its pending row. An ACT
+to an open bank closes the open row first. A RD16, WR16 or MWR16 to a closed bank is ignored and
+logged as a state violation.
+
+A victim with any dirty sector is sent whole in an EVICT frame before the new row's FILL_REQ. Its data
+stay in the macro until the EVICT frame has been accepted, and only then can fill data arrive. Each
+fill sector makes its sector valid, and the first stalled access to it can then go ahead.
+
+Link
+----
+
+Both link directions carry frames of 128-bit beats with valid and ready. A beat passes in a
+``ck_link`` cycle with valid and ready both high. The first beat of a frame is its header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits
+     - field
+   * - [3:0]
+     - opcode: 1 FILL_REQ, 2 EVICT, 3 FILL_DATA, 4 ABORT
+   * - [11:4]
+     - sequence number
+   * - [15:12]
+     - bank
+   * - [33:16]
+     - row
+   * - [127:34]
+     - zero
+
+EVICT and FILL_DATA frames have 128 data beats after the header, sector 0 first and the low 128 bits
+of a sector first. FILL_REQ and ABORT are a header alone.
+
+- The core sends FILL_REQ and EVICT in miss order. A FILL_REQ's sequence number comes from a counter
+  in the link domain that advances with every FILL_REQ. A frame counts as sent only when its last beat
+  has passed.
+- The emulator answers every FILL_REQ with a FILL_DATA frame in request order, echoing the sequence
+  number, bank and row.
+- A header that is not FILL_DATA, or whose sequence number is not that of the oldest FILL_REQ still
+  outstanding, is dropped and counted. A dropped FILL_DATA header takes its 128 data beats with it.
+- Fill beats for sectors that are already valid are dropped.
+- ABORT follows a frame that the core had to cut short. The cut frame is first padded to its full
+  length with zero beats.
+
+``rst_link_n`` resets both ends of the link, so after a link reset both ends start at a header.
+
+Resets
+------
+
+Each reset can be asserted alone, at any time, and must stay low for at least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - effect
+   * - ``rst_core_n``
+     - 100 ns
+     - directory, sector state, miss queue, mode registers, timers, log, counters and parameters are
+       cleared; the row contents are lost
+   * - ``rst_link_n``
+     - 40 ns
+     - both link FIFOs are flushed; the core keeps its directory and replays every miss in flight
+   * - ``rst_reg_n``
+     - 160 ns
+     - the register access in flight ends without ``reg_ack``
+
+After a core reset the link side, which keeps its framers, beat counters and sequence counter, pads a
+tx frame in progress and sends ABORT, drops the rest of an rx frame in flight and forgets the
+outstanding sequence numbers, so that late FILL_DATA frames are dropped. New misses are held in their
+banks' pending registers until the link side reports that this is done.
+
+After a link reset the core replays every miss whose fill is incomplete: its EVICT again if that frame
+had not been accepted, then a FILL_REQ with a new sequence number.
+
+After a register-port reset a write whose request had already reached the core is performed, and the
+controller reads the register back to learn the outcome. Reads have no side effects.
+
+No port accepts a transfer while the logic behind it is in reset: the CA pins are ignored,
+``lnk_rx_ready``, ``lnk_tx_valid`` and ``reg_ack`` are 0.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``ck_reg``. The controller raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the core raises ``reg_ack`` (with ``reg_rdata``
+for a read), the controller drops ``reg_req``, and the core drops ``reg_ack``. ``reg_addr`` is a byte
+address of which bits [1:0] are ignored. An unmapped address reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4C4D4D01
+     - block identity
+   * - 0x0004
+     - WAYS
+     - RO
+     - 4
+     - ways per bank
+   * - 0x0010
+     - T_RCD
+     - RW
+     - 22
+     - ACT to RD or WR
+   * - 0x0014
+     - T_RP
+     - RW
+     - 22
+     - PRE to ACT
+   * - 0x0018
+     - T_RAS
+     - RW
+     - 51
+     - ACT to PRE
+   * - 0x001C
+     - T_RC
+     - RW
+     - 72
+     - ACT to ACT, same bank
+   * - 0x0020
+     - T_RRD
+     - RW
+     - 6
+     - ACT to ACT, other bank
+   * - 0x0024
+     - T_FAW
+     - RW
+     - 24
+     - window holding at most four ACTs
+   * - 0x0028
+     - T_CCD_L
+     - RW
+     - 8
+     - column to column, same bank group
+   * - 0x002C
+     - T_CCD_S
+     - RW
+     - 4
+     - column to column, other bank group
+   * - 0x0030
+     - T_WTR_L
+     - RW
+     - 12
+     - end of write data to RD, same bank group
+   * - 0x0034
+     - T_WTR_S
+     - RW
+     - 8
+     - end of write data to RD, other bank group
+   * - 0x0038
+     - T_CCDMW
+     - RW
+     - 32
+     - MWR16 to MWR16, same bank
+   * - 0x003C
+     - T_RTP
+     - RW
+     - 9
+     - RD to PRE
+   * - 0x0040
+     - T_WR
+     - RW
+     - 41
+     - end of write data to PRE
+   * - 0x0044
+     - T_RFC
+     - RW
+     - 336
+     - REF to any command of the refreshed banks
+   * - 0x0048
+     - T_REFI
+     - RW
+     - 4680
+     - longest interval between refreshes of a bank
+   * - 0x0080 + 4 MA
+     - MR0 to MR3
+     - RW (MR0 RO)
+     - as above
+     - mode registers, the same ones that MRW and MRR reach
+   * - 0x0100
+     - VIOL_STATUS
+     - RW1C
+     - 0
+     - one sticky bit per rule
+   * - 0x0104
+     - VIOL_COUNT
+     - RW
+     - 0
+     - violating commands, saturating at 0xFFFF; any write clears it
+   * - 0x0108
+     - VIOL_FIRST
+     - RW
+     - 0
+     - first violation since clearing: bit 31 valid, [11:8] rule, [3:0] bank; any write clears it
+   * - 0x0200 + 4 n
+     - COUNT n
+     - RW
+     - 0
+     - 32-bit event counter n; a write loads it
+
+Timing parameters are 16 bits wide and count core cycles of the host timeline. The end of write data
+is cycle WL + 4 of the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - rule
+     - bit
+     - rule
+   * - 0
+     - tRCD
+     - 8
+     - tWTR_L
+   * - 1
+     - tRP
+     - 9
+     - tWTR_S
+   * - 2
+     - tRAS
+     - 10
+     - tCCDMW
+   * - 3
+     - tRC
+     - 11
+     - tRTP
+   * - 4
+     - tRRD
+     - 12
+     - tWR
+   * - 5
+     - tFAW
+     - 13
+     - tRFC
+   * - 6
+     - tCCD_L
+     - 14
+     - tREFI
+   * - 7
+     - tCCD_S
+     - 15
+     - bank state
+
+A command that breaks a rule is logged and executed as if the rule had been met. The state rule is
+broken by a RD16, WR16, MWR16 or PRE to a closed bank, an ACT to an open bank, and an all-bank REF
+while a bank is open. tREFI is logged once for every interval that passes without a refresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - counts
+     - n
+     - counts
+   * - 0
+     - ACT
+     - 7
+     - misses
+   * - 1
+     - RD16
+     - 8
+     - EVICT frames accepted
+   * - 2
+     - WR16
+     - 9
+     - fills completed
+   * - 3
+     - MWR16
+     - 10
+     - cycles with ``stall_req`` high
+   * - 4
+     - PRE
+     - 11
+     - violating commands
+   * - 5
+     - REF
+     - 12
+     - unsupported commands
+   * - 6
+     - hits
+     - 13
+     - dropped link headers
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - host read or write against a fill of the same sector
+     - the access stalls until the fill has written the sector, then reads or overwrites it
+   * - host access against an evict of the same row
+     - cannot happen: the victim is unpinned, so no host access is open to it, and the new row's
+       sectors are invalid until its fill arrives after the EVICT frame
+   * - ACT to a row whose fill is still in flight
+     - a hit; accesses to sectors not yet filled stall
+   * - ACT to a row whose evict is still in flight
+     - a miss; the row is fetched again after the EVICT frame, which the emulator has taken in order
+   * - retry lookup against an ACT lookup in the same cycle
+     - the ACT lookup goes first; a retry of a bank is held from its ACT-1 until its ACT-2 lookup
+   * - two register accesses
+     - cannot overlap: the handshake allows one at a time
+   * - register write against an MRW to the same mode register in the same core cycle
+     - the MRW value stands
+   * - host read and write wanting one macro slot, possible only when a timing rule is broken
+     - the read takes the slot; the order of the two for the same sector is then free
+   * - a reset against a transfer in flight
+     - as in the reset section

@@ -1,0 +1,282 @@
+Carmel-LMM plan
+===============
+
+Carmel-LMM is the LPDDR5-4800 device model behind one x16 channel of the speed-bridge chip. It is
+one flat block, ``carmel_lmm``, in ASAP7 at 1.2 GHz, with sixteen 256x256 data macros and four 64x64
+two-clock macros. The host sees a device (doc/interface.rst gives everything seen at the ports); the
+emulator sees a stream of row fills and evicts. This note is the specification of the inside: units,
+pipeline, memories, clocks, floorplan and the budgets they are designed to.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ``lmm_cmd_decoder``
+     - core
+     - CA pin flops, first and second edges, command fields
+   * - ``lmm_mode_regs``
+     - core
+     - MR0 to MR3, RL, WL, DM and DBI enables, MRR data
+   * - ``lmm_bank_tracker``
+     - core
+     - bank state, timers for every rule, violation log
+   * - ``lmm_row_directory``
+     - core
+     - tags, LRU, pinning, pending rows, ACT lookup and retry lookup
+   * - ``lmm_sector_state``
+     - core
+     - 64 valid and 64 dirty bits per resident row
+   * - ``lmm_data_path``
+     - core
+     - host pipeline, stall and freeze, macro slots, read mux, write assembly, serializer, data macros
+   * - ``lmm_fill_evict``
+     - core, link
+     - miss queue, evict read-out, fill write-in, link framers, FIFOs
+   * - ``lmm_reg_port``
+     - reg, core
+     - four-phase handshake, crossing into the core, parameter registers
+   * - ``lmm_event_counters``
+     - core
+     - 32-bit event counters
+
+Wrappers keep the macros, clock gates and synchronizers apart from the logic: ``lmm_sram_1p``
+(fakeram7_256x256), ``lmm_sram_2clk`` (two fakeregfile_64x64 side by side), ``lmm_clock_gate``
+(ICG with SE on ``scan_en``), ``lmm_clock_mux``, ``lmm_sync`` and ``lmm_reset_sync``.
+
+Sizes
+-----
+
+``WAYS`` in ``lmm_pkg`` sets the size. Each way adds four data macros, 16 tags with their LRU state,
+and 2,048 sector flops. The macro address is ``{bank[1:0], burst column}`` and the macro index is
+``{way, bank[3:2]}``, so each macro holds one way's rows of four banks. The row count per bank and the
+sector count are fixed by the device. The first synthesis record in runs/ gives the cells at each
+``WAYS`` that was built.
+
+Command decode
+--------------
+
+The CA pins are registered at the pins with no logic in front. A command's first edge is in the pin
+flops in cycle 1 and its second edge in cycle 2. The decoder reports the opcode, C0 and C3 to C5 of a
+RD16, WR16 or MWR16 in cycle 1 (``early_access``, ``early_col``), and the whole command in cycle 2
+(``cmd_valid`` and its fields). ACT-1 and ACT-2 are reported separately, each in its own cycle 2, with
+the full row on ACT-2. The bank and C1, C2 come on the second edge, as JESD209-5 orders them, which
+shapes the read pipeline below.
+
+Read pipeline
+-------------
+
+Each row is registered at the end of its cycle. A read whose RL is above 8 waits in a delay line so
+that its macro address is registered in cycle RL-6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - first edge at the port, into the pin flops
+   * - 1
+     - second edge into the pin flops; every bank's open row reduced by C0 and C3 to C5 to four valid
+       bits, 64 bits registered
+   * - 2
+     - select by bank, C1 and C2: sector valid; stall decision; at RL 8 macro address, CE and WE
+   * - RL-5
+     - macro clock edge at the end of the cycle
+   * - RL-4
+     - ``rd_out`` (240 ps with the 10% derate), channel AND-OR, final 256-bit mux, read register
+   * - RL-3
+     - two-burst read buffer
+   * - RL-2
+     - DBI encode and beat select
+   * - RL-1
+     - output flops
+   * - RL
+     - first beat at ``phy_rd_data``
+
+The cycle-1 reduction is what lets the lookup finish in cycle 2 although the bank arrives on the
+second edge: each bank's four candidate bits are ready before the bank is known, and cycle 2 is a
+64-to-1 select.
+
+Row lookup
+----------
+
+ACT-1's cycle 2 selects its bank's tags into a register. ACT-2's cycle 2 compares the row with them.
+A hit makes the way the bank's open way and updates LRU. A miss allocates a way only if a miss-queue
+entry and an unpinned way are free. The victim is the least recently used unpinned way, and its tag,
+LRU state and 128 sector bits are written in that same cycle. Otherwise the row waits in the bank's
+pending register. Pinned flags are read live, never from the preselected copy.
+
+A retry lookup allocates a pending row once an entry and a way free up. It runs only in a cycle
+without an ACT lookup, and never for a bank between its ACT-1 tag select and its ACT-2 lookup, since
+an allocation in between would make the selected tags stale and give a false hit. A precharge of a
+bank cancels its pending row, so an abandoned miss never takes a way.
+
+Stall and freeze
+----------------
+
+The stall decision is made in cycle 2 of a RD16, WR16 or MWR16. ``stall_req`` is registered only at
+the end of odd cycles relative to the host's commands, so that it changes at CK boundaries. The
+sequence for a read at RL 8 whose sector is missing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - RD16 first edge
+   * - 2
+     - sector invalid: stall decided, no macro access
+   * - 4
+     - ``stall_req`` high at the port
+   * - 6
+     - host paused (P = 2); core timeline frozen from here
+   * - 7
+     - would have loaded the first beat; frozen, so it does not
+   * - f
+     - sector written by the fill; the held read is issued into the read buffer
+   * - f+1 or f+2
+     - ``stall_req`` falls at the next CK boundary
+   * - +2
+     - host and core resume together; the first beat goes out in the first unfrozen cycle that the
+       timeline assigns to it
+
+A read at a larger RL that stalls is still in its delay line when the freeze starts, so it keeps its
+slot and is issued in it after the freeze. A write that stalls needs no re-issue, because its data
+arrive after the freeze at WL, by which time the sector is valid. Stall therefore falls as soon as
+every stalled sector is valid, and never waits for an access that itself waits for the host.
+
+The freeze must begin before the stalled read's first beat is due. With stall high at cycle 4 and the
+output flops loaded at the end of cycle RL-1, P may be at most RL-5 = 3 at RL 8, and P is 2.
+
+Writes
+------
+
+Write data are registered at the pins and assembled over four cycles. The DMI decode of
+doc/interface.rst turns each byte into data and a mask. The macros have no byte mask, so a write with
+any masked byte reads the sector, merges and writes it back, which takes two slots. tCCDMW (four
+times tCCD) gives MWR16 the room for this.
+
+Macro slots
+-----------
+
+Every data macro is clocked every cycle and accessed through one shared address bus and one shared
+write-data bus. Host reads and writes own the slots that RL and WL fix. Fill writes and evict reads
+take the free slots, and a host access always wins. At most one slot in four is taken by a sustained
+hit stream, and a row fill needs one slot every six core cycles at the link's full rate, so fills
+keep up.
+
+Fill and evict
+--------------
+
+The miss queue has four entries. An entry with a dirty victim first reads the victim's 64 sectors
+into the tx FIFO and sends the EVICT frame, then the FILL_REQ. Fill data are written two beats (one
+sector) at a time, and each write sets the sector's valid bit. The FIFOs are a pair of
+fakeregfile_64x64 per direction, 64 beats of 128 bits, with Gray pointers crossing between
+``ck_core`` and ``ck_link``. Frame headers are built and parsed in the link domain, which also keeps
+the sequence counter, so that a core reset can neither cut a frame nor reuse a number.
+
+The core and the link side each drive a level (``core_up``, ``link_up``) that the other synchronizes.
+A side that sees the other's level low flushes its own FIFO side and drops its own level. After a
+core reset the link side first finishes the abort of a cut frame. The core sends no new miss until
+both levels are high, which separates the aborted traffic from the new one.
+
+Resets
+------
+
+No functional flop has an asynchronous reset. Each raw reset enters ``lmm_reset_sync`` (two
+DFFASRHQNx1, asynchronous assert, release after two edges of its own clock), whose output is forced
+inactive in ``scan_mode``. The minimum lengths in doc/interface.rst cover:
+
+- ``rst_core_n`` 100 ns: two ``ck_core`` edges for the synchronizer and one cycle of synchronous
+  clear (3 ns), the link side seeing ``core_up`` low (three ``ck_link`` edges, 7.5 ns), and the
+  register side seeing the core's done level low (three ``ck_reg`` edges, 60 ns).
+- ``rst_link_n`` 40 ns: three ``ck_link`` edges for the synchronizer and clear (7.5 ns), the core
+  seeing ``link_up`` low (3 ns), and margin for one further ``ck_link`` edge.
+- ``rst_reg_n`` 160 ns: three ``ck_reg`` edges for the synchronizer and clear (60 ns), the core seeing
+  the request fall (3 ns), and the register side seeing done fall (60 ns).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``ck_core``
+     - 833.3 ps
+     - all core logic and the 16 data macros; the write side of the tx FIFO and read side of the rx FIFO
+   * - ``ck_link``
+     - 2.5 ns
+     - link framers and the other FIFO sides
+   * - ``ck_reg``
+     - 20 ns
+     - register-port front end
+   * - ``ck_scan``
+     - 10 ns
+     - every tree in shift mode, through the three clock muxes
+
+``ck_core`` must reach every flop and macro pin between 300 and 380 ps at SS, with the 5% derate on
+early and late arrivals. Nominal arrivals therefore lie between 316 ps (300 / 0.95) and 362 ps
+(380 / 1.05). We schedule offsets inside that window: macro clock pins near 320 ps, the registers that
+launch macro inputs near 355 ps, and the rest near 340 ps. The 35 ps between launch registers and
+macros shrinks to about 20 ps at FF, and the fanout buffers of the address and write-data buses give
+the rest of the macros' 50 ps hold, so no hold buffer sits at a macro pin. The port registers (phy_*
+pins and ``stall_req``) sit at 340 ps and within 60 ps of each other.
+
+Clock gates cover the sector-state rows, the tag banks, the wide data registers and the counters.
+The crossings are the Gray FIFO pointers, the core and link levels, the register handshake with its
+held data, and the three resets. Each is bounded by a maximum delay of 800 ps.
+
+Budgets
+-------
+
+- Stage at SS: 833 ps less 25 ps uncertainty, about 90 ps SDFH clock-to-Q, 20 ps setup and about
+  40 ps of OCV leaves about 660 ps of logic and wire. The lookup and cycle 2 of a read are designed to
+  it.
+- PHY inputs arrive 330 ps into the cycle and keep about 500 ps, so their first flop sits at the pin.
+  Read data leave 375 ps before the edge and ``stall_req`` 450 ps before it, so they leave flops at
+  their pins.
+- Macro read: 240 ps access with the derate, then about 420 ps for the channel mux, the wire to the
+  centre channel, the final mux and setup.
+
+Floorplan
+---------
+
+The outline is a 1.2:1 rectangle at 62% starting utilization. PHY signals are on the west edge, the
+link on the east, and the register port, ``stall_req`` and scan on the north. Routing goes to M7.
+
+- The data macros stand in column pairs three macros high. The two columns of a pair face a 20 um
+  channel (west column MY, east column R0), so both columns' pins open into it. The pairs hold 6, 4
+  and 6 macros at WAYS 4, and the floorplan script derives the pairs from the macro count.
+- Each channel holds the first mux stage of its macros and the address and write-data buffers. The
+  final mux and read register sit in the centre channel, where the address bus starts.
+- The row directory and sector state sit in a region from the top of the centre pair to the north
+  edge, near ``stall_req``'s pin.
+- The west band holds the PHY flops, decoder, bank tracker, write assembly and serializer. The east
+  band holds the four link macros and the link logic. The register port and counters sit in the
+  north band over the side pairs.
+- M1 to M4 are blocked over the macros. Partial results cross them on M5 and M6.
+
+Power grid
+----------
+
+M1 rails, M5 and M6 straps, and M7 straps that are the block's supply pins. M5 straps cross every
+macro to reach its M4 supply stripes. The macros draw 4 mW each (1 mW each for the link macros) on top
+of their Liberty power. The static drop is judged at SS, so it must stay under 3% of 0.63 V (18.9 mV)
+on each rail.
+
+Scan
+----
+
+Full scan, 16 chains: 14 in ``ck_core``, one in ``ck_link`` and one in ``ck_reg``, so shift needs no
+lockup latch. Flops are swapped to SDFH after the floorplan and stitched by location after global
+placement. The reset synchronizer flops are the only ones off the chains. In func, ``scan_mode`` and
+``scan_en`` are 0 by case analysis; in shift both are 1 and every tree runs ``ck_scan``.
