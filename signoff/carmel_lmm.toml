@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/carmel_lmm/base/1_2_yosys.v"
-def = "build/flow/results/carmel_lmm/base/6_final.def"
-gds = "build/flow/results/carmel_lmm/base/6_final.gds"
+synth = "build/flow/synth/carmel_lmm.v"
+def = "build/flow/results/asap7/carmel_lmm/base/6_final.def"
+gds = "build/flow/results/asap7/carmel_lmm/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -15,6 +15,25 @@ sdc = ["constraints/carmel_lmm_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/carmel_lmm_shift.sdc"]
+
+# PORTS
+# Clock and reset pins are driven like every other board signal
+[[timing.port]]
+name = "ck_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+# Shift mode times every port against ck_scan, with half its period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 # MACROS
 [[macro]]

@@ -1,0 +1,130 @@
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+
+include $(PROJECT_ROOT)/tools/tools.mk
+
+FLOW_DIR = $(PROJECT_ROOT)/flow
+FLOW_CONFIG = $(FLOW_DIR)/config.mk
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+SYNTH_DIR = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/carmel_lmm.v
+ORFS_RESULTS = $(FLOW_BUILD)/results/asap7/carmel_lmm/base
+ORFS_REPORTS = $(FLOW_BUILD)/reports/asap7/carmel_lmm/base
+ORFS_LOGS = $(FLOW_BUILD)/logs/asap7/carmel_lmm/base
+PLACE_DIR = $(FLOW_BUILD)/place
+PLACE_DEF = $(PLACE_DIR)/carmel_lmm.def
+KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+
+RTL_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's://.*::' -e 's:#.*::' $(PROJECT_ROOT)/rtl/files.f))
+SDC_SHARED = $(PROJECT_ROOT)/constraints/carmel_lmm_common.sdc $(PROJECT_ROOT)/constraints/carmel_lmm_interfaces.sdc
+
+# CELLS KEPT OUT OF REPAIR
+# The platform's own list is replaced on the command line, so it is repeated here with the scan-less flops.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQ* DHLx* DLLx* DFFASRHQN* *_ASAP7_75t_R
+
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_CONFIG) PROJECT_ROOT=$(PROJECT_ROOT) FLOW_BUILD=$(FLOW_BUILD) \
+    OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+    -o $(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+# STAGE INPUTS
+# A stamp is rewritten only when the content of its inputs changes, and a stage whose stamp
+# is newer than its database is removed, so the stock flow restarts from the stage that changed.
+STAMP_INPUTS_synth = $(RTL_FILES) $(PROJECT_ROOT)/rtl/files.f $(PROJECT_ROOT)/constraints/carmel_lmm_func.sdc \
+    $(SDC_SHARED) $(TOOLS_DIR)/synth.tcl
+STAMP_INPUTS_1_synth = $(PROJECT_ROOT)/constraints/carmel_lmm_flow.sdc $(SDC_SHARED) $(FLOW_CONFIG) \
+    $(FLOW_DIR)/flow.mk $(TOOLS_DIR)/tools.mk
+STAMP_INPUTS_2_1_floorplan = $(FLOW_DIR)/floorplan_setup.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pins.tcl
+STAMP_INPUTS_2_2_floorplan_macro = $(FLOW_DIR)/macro_place.tcl
+STAMP_INPUTS_2_4_floorplan_pdn = $(FLOW_DIR)/pdn.tcl
+STAMP_INPUTS_3_3_place_gp = $(FLOW_DIR)/scan_stitch.tcl
+
+FLOORPLAN_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn
+PLACE_STAGES = $(FLOORPLAN_STAGES) 3_3_place_gp
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(STAMP_INPUTS_$*)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $* has new inputs"; fi
+
+define copy_if_changed
+cmp -s $(1) $(2) || cp $(1) $(2)
+endef
+
+define drop_stale_stages
+for stage in $(1); do \
+    if [ -f $(ORFS_RESULTS)/$$stage.odb ] && [ $(FLOW_STAMPS)/$$stage.sha -nt $(ORFS_RESULTS)/$$stage.odb ]; then \
+        echo "redo $$stage"; rm -f $(ORFS_RESULTS)/$$stage.odb; \
+    fi; \
+done
+endef
+
+# SYNTHESIS
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR).new
+	mkdir -p $(SYNTH_DIR).new
+	$(SYNTHESIS_RUN) $(PROJECT_ROOT)/rtl/files.f $(PROJECT_ROOT)/constraints/carmel_lmm_func.sdc \
+	    $(SYNTH_DIR).new 4 $(SYNTHESIS_SDC_DIR) > $(SYNTH_DIR).new/synth.log 2>&1
+	rm -rf $(SYNTH_DIR)
+	mv $(SYNTH_DIR).new $(SYNTH_DIR)
+	cat $(SYNTH_DIR)/flavours.txt
+
+# LAYOUT INPUTS
+.PHONY: layout-inputs
+layout-inputs: $(SYNTH_NETLIST) $(addprefix $(FLOW_STAMPS)/,$(addsuffix .sha,$(PLACE_STAGES)))
+	mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/hooks
+	for hook in $(FLOW_DIR)/*.tcl; do \
+	    $(call copy_if_changed,$$hook,$(FLOW_BUILD)/hooks/$$(basename $$hook)); \
+	done
+	$(call copy_if_changed,$(SYNTH_NETLIST),$(ORFS_RESULTS)/1_2_yosys.v)
+	echo "source $(PROJECT_ROOT)/constraints/carmel_lmm_flow.sdc" > $(ORFS_RESULTS)/flow.sdc.new
+	$(call copy_if_changed,$(ORFS_RESULTS)/flow.sdc.new,$(ORFS_RESULTS)/1_2_yosys.sdc)
+	$(call drop_stale_stages,$(PLACE_STAGES))
+
+# FLOORPLAN
+.PHONY: floorplan
+floorplan: layout-inputs
+	$(ORFS_MAKE) floorplan
+
+# PLACEMENT
+.PHONY: place
+place: layout-inputs
+	$(ORFS_MAKE) place
+	mkdir -p $(PLACE_DIR)
+	if [ ! -f $(PLACE_DEF) ] || [ $(ORFS_RESULTS)/3_place.odb -nt $(PLACE_DEF) ]; then \
+	    ODB_FILE=$(ORFS_RESULTS)/3_place.odb DEF_FILE=$(PLACE_DEF) $(LAYOUT_RUN) $(FLOW_DIR)/write_def.tcl; \
+	fi
+
+# CLOCK TREE, ROUTING, FINAL
+.PHONY: cts route final
+cts: place
+	$(ORFS_MAKE) cts
+
+route: cts
+	$(ORFS_MAKE) route
+
+final: route
+	$(ORFS_MAKE) finish
+
+# CHECKS, REPORTS AND PICTURES
+.PHONY: check-floorplan place-report layout-image early
+check-floorplan: place
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(PLACE_DEF) --config $(FLOW_CONFIG) \
+	    --lef $(KIT_LEF_DIR) --netlist $(SYNTH_NETLIST) --report $(PLACE_DIR)/check_floorplan.txt
+
+place-report: place
+	ODB_FILE=$(ORFS_RESULTS)/3_place.odb SDC_FILE=$(PROJECT_ROOT)/constraints/carmel_lmm_func.sdc \
+	    REPORT_DIR=$(PLACE_DIR) $(LAYOUT_RUN) $(FLOW_DIR)/report_place.tcl > $(PLACE_DIR)/report_place.log 2>&1
+
+layout-image: place
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$(abspath $(PLACE_DIR))/carmel_lmm.png \
+	    openroad -no_init -exit $(FLOW_DIR)/layout_image.tcl
+
+early: place
+	signoff run $(PROJECT_ROOT)/signoff/carmel_lmm.toml --early $(PLACE_DEF) --out $(FLOW_BUILD)/early
