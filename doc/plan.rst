@@ -113,8 +113,19 @@ pending register. Pinned flags are read live, never from the preselected copy.
 
 A retry lookup allocates a pending row once an entry and a way free up. It runs only in a cycle
 without an ACT lookup, and never for a bank between its ACT-1 tag select and its ACT-2 lookup, since
-an allocation in between would make the selected tags stale and give a false hit. A precharge of a
-bank cancels its pending row, so an abandoned miss never takes a way.
+an allocation in between would make the selected tags stale and give a false hit. PRE and PRE all
+banks cancel a bank's pending row, so an abandoned miss never takes a way. AP does not cancel it:
+the access that carries AP is itself stalled on the pending row and could never complete. The row is
+then closed by the next PRE or ACT of the bank.
+
+The lookup cycle is kept short by choosing every bank's victim a cycle ahead: the least recently used
+way among those that are not busy with a fill or evict is registered for each bank, with a copy for the
+bank of the latest ACT-1. The lookup cycle itself is the row compare and the allocation decision, and
+the tag bank is written one cycle after an allocation from registers (an ACT-1 in that cycle takes the
+new tag through a forward). A way offered to an allocation is held back from the next one until its
+busy flag rises. The open row of a bank never needs pinning, because the only lookup that could
+choose its way is the bank's own ACT, which closes the row first. Retry lookups take pending banks
+round robin.
 
 Stall and freeze
 ----------------
