@@ -256,7 +256,8 @@ recently used unpinned way is the victim. A way is pinned while it holds its ban
 a fill or evict of it is outstanding. A miss that finds no free entry or no unpinned way waits in its
 bank's pending register and is allocated by a retry lookup later. Accesses to a pending row stall.
 
-A precharge of a bank (PRE, PRE all banks, or AP) closes its row and cancels its pending row. An ACT
+A precharge of a bank (PRE, PRE all banks, or AP) closes its row. PRE and PRE all banks also cancel
+a pending row. AP does not, because the access that carries it waits for that row. An ACT
 to an open bank closes the open row first. A RD16, WR16 or MWR16 to a closed bank is ignored and
 logged as a state violation.
 
