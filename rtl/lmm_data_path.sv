@@ -9,7 +9,6 @@ module lmm_data_path
   input  cmd_kind_t                 cmd_kind,
   input  logic [3:0]                cmd_bank,
   input  logic [5:0]                cmd_col,
-  input  logic                      cmd_ap,
   input  logic                      check_valid,
   input  logic [BANKS*WAY_BITS-1:0] open_way,
   input  logic [BANKS-1:0]          open_resident,
@@ -46,4 +45,240 @@ module lmm_data_path
   output logic                      fe_read_valid,   // evict read data
   output logic [255:0]              fe_read_data
 );
+
+  // STALL
+  logic                stall_new;
+  logic [WAY_BITS-1:0] stall_way;
+  logic                stall_way_live;
+  logic                stall_reissue;
+  logic                stall_hold;
+  logic                stall_delay1;
+  logic                stall_delay2;
+  logic                stall_delay3;
+  logic                reissue_valid;
+  logic [3:0]          reissue_bank;
+  logic [5:0]          reissue_sector;
+  logic [WAY_BITS-1:0] reissue_way;
+  logic                reissue_way_live;
+  logic                reissue_grant;
+
+  lmm_stall_control u_stall_control (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cmd_valid          (cmd_valid),
+    .stall_new          (stall_new),
+    .stall_bank         (cmd_bank),
+    .stall_sector       (cmd_col),
+    .stall_way          (stall_way),
+    .stall_way_live     (stall_way_live),
+    .stall_reissue      (stall_reissue),
+    .open_way           (open_way),
+    .open_resident      (open_resident),
+    .open_pending       (open_pending),
+    .stall_query_bank   (stall_query_bank),
+    .stall_query_way    (stall_query_way),
+    .stall_query_sector (stall_query_sector),
+    .stall_query_valid  (stall_query_valid),
+    .reissue_valid      (reissue_valid),
+    .reissue_bank       (reissue_bank),
+    .reissue_sector     (reissue_sector),
+    .reissue_way        (reissue_way),
+    .reissue_way_live   (reissue_way_live),
+    .reissue_grant      (reissue_grant),
+    .stall_req          (stall_req),
+    .stall_hold         (stall_hold),
+    .stall_delay1       (stall_delay1),
+    .stall_delay2       (stall_delay2),
+    .stall_delay3       (stall_delay3)
+  );
+
+  assign freeze      = stall_delay2;
+  assign stall_event = stall_hold;
+
+  // HOST PIPELINE
+  logic                read_claim;
+  logic                read_issue;
+  logic [3:0]          read_bank;
+  logic [5:0]          read_sector;
+  logic [WAY_BITS-1:0] read_way;
+  logic                read_way_live;
+  logic                mrr_issue;
+  logic [7:0]          mrr_byte;
+  logic                write_fire;
+  logic [3:0]          write_bank;
+  logic [5:0]          write_sector;
+  logic [WAY_BITS-1:0] write_way;
+  logic                write_way_live;
+  logic [3:0]          capture_beat;
+  logic                capture_mwr;
+  logic [3:0]          output_beat;
+  logic                output_idle;
+
+  lmm_host_pipe u_host_pipe (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cmd_valid      (cmd_valid),
+    .cmd_kind       (cmd_kind),
+    .cmd_bank       (cmd_bank),
+    .cmd_col        (cmd_col),
+    .check_valid    (check_valid),
+    .open_way       (open_way),
+    .open_resident  (open_resident),
+    .open_pending   (open_pending),
+    .read_latency   (read_latency),
+    .write_latency  (write_latency),
+    .mrr_data       (mrr_data),
+    .stall_hold     (stall_hold),
+    .stall_delay1   (stall_delay1),
+    .stall_delay2   (stall_delay2),
+    .stall_delay3   (stall_delay3),
+    .stall_new      (stall_new),
+    .stall_way      (stall_way),
+    .stall_way_live (stall_way_live),
+    .stall_reissue  (stall_reissue),
+    .read_claim     (read_claim),
+    .read_issue     (read_issue),
+    .read_bank      (read_bank),
+    .read_sector    (read_sector),
+    .read_way       (read_way),
+    .read_way_live  (read_way_live),
+    .mrr_issue      (mrr_issue),
+    .mrr_byte       (mrr_byte),
+    .write_fire     (write_fire),
+    .write_bank     (write_bank),
+    .write_sector   (write_sector),
+    .write_way      (write_way),
+    .write_way_live (write_way_live),
+    .capture_beat   (capture_beat),
+    .capture_mwr    (capture_mwr),
+    .output_beat    (output_beat),
+    .output_idle    (output_idle)
+  );
+
+  // WRITE ASSEMBLY
+  logic [255:0] ready_data;
+  logic [31:0]  ready_mask;
+  logic         ready_masked;
+
+  lmm_write_assembly u_write_assembly (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .phy_wr_data  (phy_wr_data),
+    .phy_wr_dmi   (phy_wr_dmi),
+    .capture_beat (capture_beat),
+    .capture_mwr  (capture_mwr),
+    .dm_enable    (dm_enable),
+    .wdbi_enable  (wdbi_enable),
+    .ready_data   (ready_data),
+    .ready_mask   (ready_mask),
+    .ready_masked (ready_masked)
+  );
+
+  // MACRO PORT
+  logic [DATA_MACROS-1:0] macro_enable;
+  logic                   macro_write;
+  logic [7:0]             macro_address;
+  logic [255:0]           macro_write_data;
+  logic [255:0]           read_data;
+  logic                   read_load;
+  logic                   buffer_write;
+  logic                   buffer_mrr;
+  logic [7:0]             buffer_byte;
+
+  lmm_macro_port u_macro_port (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .open_way         (open_way),
+    .open_resident    (open_resident),
+    .read_claim       (read_claim),
+    .read_issue       (read_issue),
+    .read_bank        (read_bank),
+    .read_sector      (read_sector),
+    .read_way         (read_way),
+    .read_way_live    (read_way_live),
+    .mrr_issue        (mrr_issue),
+    .mrr_byte         (mrr_byte),
+    .write_fire       (write_fire),
+    .write_bank       (write_bank),
+    .write_sector     (write_sector),
+    .write_way        (write_way),
+    .write_way_live   (write_way_live),
+    .ready_data       (ready_data),
+    .ready_mask       (ready_mask),
+    .ready_masked     (ready_masked),
+    .reissue_valid    (reissue_valid),
+    .reissue_bank     (reissue_bank),
+    .reissue_sector   (reissue_sector),
+    .reissue_way      (reissue_way),
+    .reissue_way_live (reissue_way_live),
+    .reissue_grant    (reissue_grant),
+    .fe_request       (fe_request),
+    .fe_write         (fe_write),
+    .fe_bank          (fe_bank),
+    .fe_way           (fe_way),
+    .fe_sector        (fe_sector),
+    .fe_write_data    (fe_write_data),
+    .fe_grant         (fe_grant),
+    .fe_read_valid    (fe_read_valid),
+    .read_data        (read_data),
+    .macro_enable     (macro_enable),
+    .macro_write      (macro_write),
+    .macro_address    (macro_address),
+    .macro_write_data (macro_write_data),
+    .read_load        (read_load),
+    .buffer_write     (buffer_write),
+    .buffer_mrr       (buffer_mrr),
+    .buffer_byte      (buffer_byte),
+    .dirty_set        (dirty_set),
+    .dirty_bank       (dirty_bank),
+    .dirty_way        (dirty_way),
+    .dirty_sector     (dirty_sector)
+  );
+
+  // DATA MACROS
+  logic [DATA_MACROS-1:0][255:0] macro_read_data;
+
+  for (genvar macro = 0; macro < DATA_MACROS; macro++) begin : g_macro
+    lmm_sram_1p u_data (
+      .clk          (clk),
+      .chip_enable  (macro_enable[macro]),
+      .write_enable (macro_write),
+      .address      (macro_address),
+      .write_data   (macro_write_data),
+      .read_data    (macro_read_data[macro])
+    );
+  end
+
+  // READ MUX
+  lmm_read_mux u_read_mux (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .macro_enable    (macro_enable),
+    .macro_write     (macro_write),
+    .macro_read_data (macro_read_data),
+    .read_load       (read_load),
+    .read_data       (read_data)
+  );
+
+  assign fe_read_data = read_data;
+
+  // READ SERIALIZER
+  lmm_read_serializer u_read_serializer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .buffer_write (buffer_write),
+    .buffer_mrr   (buffer_mrr),
+    .buffer_byte  (buffer_byte),
+    .read_data    (read_data),
+    .output_beat  (output_beat),
+    .output_idle  (output_idle),
+    .rdbi_enable  (rdbi_enable),
+    .phy_rd_data  (phy_rd_data),
+    .phy_rd_dmi   (phy_rd_dmi),
+    .phy_rd_valid (phy_rd_valid)
+  );
+
 endmodule

@@ -25,4 +25,458 @@ module lmm_row_directory
   output logic                      hit_event,
   output logic                      miss_event
 );
+
+  localparam int AGE_BITS = (WAYS * (WAYS - 1)) / 2;
+
+  // LRU AGE MATRIX
+  // One bit per pair of ways (first < second), set while the first way is the older of the two.
+
+  function automatic int pair_index(input int first, input int second);
+    pair_index = first * WAYS - (first * (first + 1)) / 2 + second - first - 1;
+  endfunction
+
+  function automatic logic [WAYS-1:0][WAYS-1:0] older_than(input logic [AGE_BITS-1:0] age);
+    older_than = '0;
+    for (int first = 0; first < WAYS; first++) begin
+      for (int second = first + 1; second < WAYS; second++) begin
+        older_than[first][second] = age[pair_index(first, second)];
+        older_than[second][first] = !age[pair_index(first, second)];
+      end
+    end
+  endfunction
+
+  function automatic logic [WAYS-1:0] oldest_free(input logic [AGE_BITS-1:0] age, input logic [WAYS-1:0] free);
+    logic [WAYS-1:0][WAYS-1:0] older;
+    older = older_than(age);
+    for (int way = 0; way < WAYS; way++) begin
+      oldest_free[way] = free[way];
+      for (int other = 0; other < WAYS; other++) begin
+        if (other != way)
+          oldest_free[way] = oldest_free[way] & (!free[other] | older[way][other]);
+      end
+    end
+  endfunction
+
+  function automatic logic [AGE_BITS-1:0] make_newest(input logic [AGE_BITS-1:0] age, input logic [WAYS-1:0] used);
+    make_newest = age;
+    for (int first = 0; first < WAYS; first++) begin
+      for (int second = first + 1; second < WAYS; second++) begin
+        if (used[first])
+          make_newest[pair_index(first, second)] = 1'b0;
+        else if (used[second])
+          make_newest[pair_index(first, second)] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic [WAY_BITS-1:0] way_number(input logic [WAYS-1:0] onehot);
+    way_number = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (onehot[way])
+        way_number = way_number | WAY_BITS'(way);
+    end
+  endfunction
+
+  function automatic logic [WAYS-1:0] way_onehot(input logic [WAY_BITS-1:0] number);
+    for (int way = 0; way < WAYS; way++)
+      way_onehot[way] = (number == WAY_BITS'(way));
+  endfunction
+
+  function automatic logic [BANKS-1:0] bank_onehot(input logic [3:0] number);
+    for (int bank = 0; bank < BANKS; bank++)
+      bank_onehot[bank] = (number == 4'(bank));
+  endfunction
+
+  // STATE
+  logic [BANKS-1:0][WAYS-1:0][ROW_BITS-1:0] tag;
+  logic [BANKS-1:0][WAYS-1:0]               tag_valid;
+  logic [BANKS-1:0][AGE_BITS-1:0]           age;
+  logic [BANKS-1:0][ROW_BITS-1:0]           pending_row;
+  logic [BANKS-1:0][WAY_BITS-1:0]           open_way_bank;
+  logic [BANKS-1:0][WAY_BITS-1:0]           victim_way;      // oldest free way, one cycle ahead
+  logic [BANKS-1:0]                         victim_found;
+  logic [BANKS-1:0][WAYS-1:0]               busy_bank;
+  logic [BANKS-1:0][WAYS-1:0]               dirty_bank;
+
+  assign open_way   = open_way_bank;
+  assign busy_bank  = way_busy;
+  assign dirty_bank = row_dirty;
+
+  // COMMAND DECODE
+  logic             act1;
+  logic             act2;
+  logic             precharge;
+  logic             access_ap;
+  logic [BANKS-1:0] cmd_banks;
+  logic [BANKS-1:0] cancel_banks;   // pending row dropped
+  logic [BANKS-1:0] close_banks;    // resident row closed
+
+  assign act1      = cmd_valid & (cmd_kind == CMD_ACT1);
+  assign act2      = cmd_valid & (cmd_kind == CMD_ACT2);
+  assign precharge = cmd_valid & (cmd_kind == CMD_PRE);
+  assign access_ap = cmd_valid & cmd_ap & ((cmd_kind == CMD_RD) | (cmd_kind == CMD_WR) | (cmd_kind == CMD_MWR));
+  assign cmd_banks = bank_onehot(cmd_bank);
+
+  // An auto precharge leaves a pending row in place, because the access that carries it
+  // is stalled on that row and can only finish once the retry lookup gives it a way.
+  assign cancel_banks = {BANKS{precharge}} & ({BANKS{cmd_ap}} | cmd_banks);
+  assign close_banks  = cancel_banks | ({BANKS{access_ap}} & cmd_banks);
+
+  // PRESELECTED TAGS
+  // The copy follows every allocation in its bank, so an ACT-2 without a new ACT-1 still compares current tags.
+  logic                          select_valid;
+  logic [3:0]                    select_bank;
+  logic [BANKS-1:0]              select_banks;
+  logic [WAY_BITS-1:0]           select_victim;   // victim_way of the selected bank
+  logic                          select_found;
+  logic [WAYS-1:0][ROW_BITS-1:0] select_tag;
+  logic [WAYS-1:0]               select_tag_valid;
+  logic                          select_clk;
+  logic                          select_enable;
+
+  // RETRY CANDIDATE
+  logic             retry_valid;
+  logic [3:0]       retry_bank;
+  logic [BANKS-1:0] retry_banks;    // also marks the last candidate while retry_valid is low
+  logic             retry_ready;    // candidate still pending, unblocked, with a free way
+  logic             retry_cancel;
+  logic             retry_fire;
+
+  assign retry_ready  = |(retry_banks & open_pending & victim_found & ~({BANKS{select_valid}} & select_banks));
+  assign retry_cancel = |((({BANKS{act1}} & cmd_banks) | cancel_banks) & retry_banks);
+  assign retry_fire   = retry_valid & retry_ready & !act2 & miss_ready & !retry_cancel;
+
+  // BANK LOOKUP
+  logic [WAYS-1:0]     hit_ways;
+  logic                hit;
+  logic [WAY_BITS-1:0] act2_victim;
+  logic                act2_room;
+  logic [WAY_BITS-1:0] retry_victim;
+  logic                alloc_try;     // a miss in this lookup allocates
+  logic [WAYS-1:0]     alloc_ways;
+  logic [WAYS-1:0]     write_ways;
+  logic [WAYS-1:0]     used_ways;
+  logic [BANKS-1:0]    lookup_banks;
+  logic [BANKS-1:0]    alloc_banks;
+  logic                lookup_resident;
+  logic [WAY_BITS-1:0] lookup_way;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++)
+      hit_ways[way] = select_tag_valid[way] & (select_tag[way] == cmd_row);
+  end
+
+  // Muxes by the retry bank are AND-OR on its one-hot register, which is faster than a binary select
+  logic [ROW_BITS-1:0] retry_row;
+
+  always_comb begin
+    retry_victim = '0;
+    retry_row    = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (retry_banks[bank]) begin
+        retry_victim = retry_victim | victim_way[bank];
+        retry_row    = retry_row | pending_row[bank];
+      end
+    end
+  end
+
+  assign hit         = |hit_ways;
+  assign act2_victim = select_victim;
+  assign act2_room   = miss_ready & select_found;
+
+  assign alloc_try   = (act2 & act2_room) | retry_fire;
+  assign alloc_valid = alloc_try & !(act2 & hit);
+  assign alloc_bank  = act2 ? select_bank : retry_bank;
+  assign alloc_way   = act2 ? act2_victim : retry_victim;
+  assign alloc_row   = act2 ? cmd_row : retry_row;
+  assign alloc_ways  = way_onehot(alloc_way);
+  assign alloc_banks = act2 ? select_banks : retry_banks;
+  assign write_ways  = {WAYS{alloc_valid}} & alloc_ways;
+  assign used_ways   = ({WAYS{act2}} & hit_ways) | write_ways;
+
+  assign lookup_banks    = ({BANKS{act2}} & select_banks) | ({BANKS{retry_fire}} & retry_banks);
+  assign lookup_resident = (act2 & hit) | alloc_valid;
+  assign lookup_way      = (act2 & hit) ? way_number(hit_ways) : alloc_way;
+
+  // VICTIM DATA
+  logic [ROW_BITS-1:0] victim_tag;
+  logic                victim_tag_valid;
+
+  always_comb begin
+    victim_tag         = '0;
+    victim_tag_valid   = 1'b0;
+    alloc_victim_dirty = 1'b0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (act2 & alloc_ways[way]) begin
+        victim_tag       = victim_tag | select_tag[way];
+        victim_tag_valid = victim_tag_valid | select_tag_valid[way];
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (!act2 & retry_banks[bank] & alloc_ways[way]) begin
+          victim_tag       = victim_tag | tag[bank][way];
+          victim_tag_valid = victim_tag_valid | tag_valid[bank][way];
+        end
+        if (alloc_banks[bank] & alloc_ways[way])
+          alloc_victim_dirty = alloc_victim_dirty | dirty_bank[bank][way];
+      end
+    end
+  end
+
+  assign alloc_victim_row = {ROW_BITS{victim_tag_valid}} & victim_tag;
+
+  // TAG WRITE
+  // Tag banks are written in the cycle after the allocation, from registers, to keep the compare
+  // result off the enables of a thousand flops. Only the copy, the open rows and the LRU take it at once.
+  logic                write_valid;
+  logic [BANKS-1:0]    write_banks;
+  logic [WAYS-1:0]     write_ways_q;
+  logic [ROW_BITS-1:0] write_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_valid <= 1'b0;
+    else
+      write_valid <= alloc_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    write_banks  <= alloc_banks;
+    write_ways_q <= alloc_ways;
+    write_row    <= alloc_row;
+  end
+
+  // TAG BANKS
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic                          tag_clk;
+    logic                          lookup_clk;
+    logic [WAYS-1:0][ROW_BITS-1:0] bank_tag;
+    logic [WAYS-1:0]               bank_tag_valid;
+    logic [AGE_BITS-1:0]           bank_age;
+    logic [ROW_BITS-1:0]           bank_pending_row;
+
+    lmm_clock_gate u_tag_gate (
+      .clk       (clk),
+      .enable    (!rst_n | (write_valid & write_banks[bank])),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      if (!rst_n)
+        bank_tag_valid <= '0;
+      else
+        bank_tag_valid <= bank_tag_valid | write_ways_q;
+    end
+
+    always_ff @(posedge tag_clk) begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (write_ways_q[way])
+          bank_tag[way] <= write_row;
+      end
+    end
+
+    // Enabled for every lookup of the bank, hit or miss, so the compare stays off the gate enable
+    lmm_clock_gate u_lookup_gate (
+      .clk       (clk),
+      .enable    (!rst_n | lookup_banks[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (lookup_clk)
+    );
+
+    always_ff @(posedge lookup_clk) begin
+      if (!rst_n)
+        bank_age <= '1;
+      else
+        bank_age <= make_newest(bank_age, used_ways);
+    end
+
+    always_ff @(posedge lookup_clk) begin
+      if (act2)
+        bank_pending_row <= cmd_row;
+    end
+
+    assign tag[bank]         = bank_tag;
+    assign tag_valid[bank]   = bank_tag_valid;
+    assign age[bank]         = bank_age;
+    assign pending_row[bank] = bank_pending_row;
+  end
+
+  // SELECT COPY
+  // A tag written in the cycle before an ACT-1 is still in the write registers, so it is forwarded.
+  logic [WAYS-1:0] forward_ways;
+
+  assign select_enable = !rst_n | act1 | (|(lookup_banks & select_banks));
+  assign forward_ways  = {WAYS{write_valid & (|(write_banks & cmd_banks))}} & write_ways_q;
+
+  lmm_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (select_enable),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (!rst_n) begin
+      select_tag_valid <= '0;
+    end else if (act1) begin
+      select_tag_valid <= tag_valid[cmd_bank] | forward_ways;
+      for (int way = 0; way < WAYS; way++) begin
+        if (forward_ways[way])
+          select_tag[way] <= write_row;
+        else
+          select_tag[way] <= tag[cmd_bank][way];
+      end
+    end else begin
+      select_tag_valid <= select_tag_valid | write_ways;
+      for (int way = 0; way < WAYS; way++) begin
+        if (write_ways[way])
+          select_tag[way] <= alloc_row;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_bank  <= '0;
+      select_banks <= BANKS'(1);
+    end else if (act1) begin
+      select_valid <= 1'b1;
+      select_bank  <= cmd_bank;
+      select_banks <= cmd_banks;
+    end else if (act2) begin
+      select_valid <= 1'b0;
+    end
+  end
+
+  // OPEN ROWS
+  logic [BANKS-1:0]               resident_next;
+  logic [BANKS-1:0]               pending_next;
+  logic [BANKS-1:0][WAY_BITS-1:0] way_next;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      resident_next[bank] = open_resident[bank] & !close_banks[bank];
+      pending_next[bank]  = open_pending[bank] & !cancel_banks[bank];
+      way_next[bank]      = open_way_bank[bank];
+      if (lookup_banks[bank]) begin
+        resident_next[bank] = lookup_resident;
+        pending_next[bank]  = !lookup_resident;
+        way_next[bank]      = lookup_way;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_resident <= '0;
+      open_pending  <= '0;
+      open_way_bank <= '0;
+    end else begin
+      open_resident <= resident_next;
+      open_pending  <= pending_next;
+      open_way_bank <= way_next;
+    end
+  end
+
+  // VICTIM PRECOMPUTE
+  // Only way_busy pins a way here. The open row's pin can be left out because the only lookups
+  // that could pick that way, of the same bank, close the row first.
+  // The way offered to this cycle's lookup stays masked until its way_busy rises. After a hit the
+  // bank has no lookup in the next cycle, so the mask needs no compare result.
+  logic [BANKS-1:0][WAYS-1:0]     free_ways;
+  logic [BANKS-1:0][WAY_BITS-1:0] victim_way_next;
+  logic [BANKS-1:0]               found_next;
+  logic [BANKS-1:0]               select_banks_next;
+  logic [WAY_BITS-1:0]            select_victim_next;
+
+  always_comb begin
+    select_victim_next = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      free_ways[bank]       = ~busy_bank[bank] & ~({WAYS{alloc_try & alloc_banks[bank]}} & alloc_ways);
+      victim_way_next[bank] = way_number(oldest_free(age[bank], free_ways[bank]));
+      found_next[bank]      = |free_ways[bank];
+      if (select_banks_next[bank])
+        select_victim_next = select_victim_next | victim_way_next[bank];
+    end
+  end
+
+  // The selected bank's victim has registers of its own, to keep a bank mux off the lookup cycle
+  assign select_banks_next = act1 ? cmd_banks : select_banks;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_found <= '0;
+      select_found <= 1'b0;
+    end else begin
+      victim_found <= found_next;
+      select_found <= |(found_next & select_banks_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    victim_way    <= victim_way_next;
+    select_victim <= select_victim_next;
+  end
+
+  // RETRY ARBITER
+  // Chooses the next cycle's candidate from registered state alone, round robin after the current
+  // candidate, which is left out whether or not it fires. The candidate is checked again against the
+  // live state in the cycle it fires, so the arbiter stays off the command decode.
+  logic [BANKS-1:0] eligible;
+  logic [BANKS-1:0] eligible_above;
+  logic [BANKS-1:0] above;
+  logic [BANKS-1:0] below;
+  logic [BANKS-1:0] first_above;
+  logic [BANKS-1:0] first_any;
+  logic [BANKS-1:0] pick;
+  logic [3:0]       pick_bank;
+
+  assign eligible       = open_pending & victim_found & ~({BANKS{select_valid}} & select_banks) & ~({BANKS{retry_valid}} & retry_banks);
+  assign eligible_above = eligible & above;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      below             = (BANKS'(1) << bank) - BANKS'(1);
+      above[bank]       = |(retry_banks & below);
+      first_above[bank] = eligible_above[bank] & !(|(eligible_above & below));
+      first_any[bank]   = eligible[bank] & !(|(eligible & below));
+    end
+  end
+
+  assign pick = (|eligible_above) ? first_above : first_any;
+
+  always_comb begin
+    pick_bank = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (pick[bank])
+        pick_bank = pick_bank | 4'(bank);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_valid <= 1'b0;
+      retry_bank  <= '0;
+      retry_banks <= '0;
+    end else begin
+      retry_valid <= |eligible;
+      if (|eligible) begin
+        retry_bank  <= pick_bank;
+        retry_banks <= pick;
+      end
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_event  <= 1'b0;
+      miss_event <= 1'b0;
+    end else begin
+      hit_event  <= act2 & hit;
+      miss_event <= act2 & !hit;
+    end
+  end
+
 endmodule

@@ -1,0 +1,132 @@
+// Writes fill beats from the receive FIFO into the head miss's way, one sector per macro write.
+module lmm_fill_writer
+  import lmm_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                core_run,
+  input  logic                core_down,
+  input  logic                head_ready,
+  input  logic [3:0]          head_bank,
+  input  logic [WAY_BITS-1:0] head_way,
+  output logic                fill_done,
+  input  logic                fifo_available,
+  output logic                fifo_read,
+  input  logic [127:0]        fifo_read_data,
+  output logic [3:0]          fill_query_bank,
+  output logic [WAY_BITS-1:0] fill_query_way,
+  output logic [5:0]          fill_query_sector,
+  input  logic                fill_query_valid,
+  output logic                write_wanted,
+  output logic [5:0]          write_sector,
+  output logic [255:0]        write_data,
+  input  logic                write_granted
+);
+
+  logic         active;
+  logic         read_high;        // next beat read is the upper half of a sector
+  logic         reads_done;
+  logic         pending;          // a beat read last cycle arrives now
+  logic         pending_high;
+  logic [5:0]   pending_sector;
+  logic         query_valid;      // sector of the last upper-half read is valid
+  logic [127:0] low_hold;
+  logic         arrive_low;
+  logic         arrive_high;
+  logic         sector_dropped;
+  logic         sector_loaded;
+  logic         low_clk;
+  logic         write_clk;
+
+  // BEAT READS
+  // An upper half is read only when the write register will be free for it.
+  assign fifo_read = active && core_run && fifo_available && !reads_done && (!read_high || !write_wanted);
+
+  assign arrive_low     = pending && !pending_high;
+  assign arrive_high    = pending && pending_high;
+  assign sector_dropped = arrive_high && query_valid;
+  assign sector_loaded  = arrive_high && !query_valid;
+
+  // A fill that ends while the link is going down is left for the replay,
+  // which finds every sector valid, so the queue never retires under a flush.
+  assign fill_done = active && core_run && ((sector_dropped && (pending_sector == 6'(SECTORS - 1)))
+                                         || (write_granted && write_wanted && (write_sector == 6'(SECTORS - 1))));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active            <= 1'b0;
+      fill_query_bank   <= '0;
+      fill_query_way    <= '0;
+      fill_query_sector <= '0;
+      read_high         <= 1'b0;
+      reads_done        <= 1'b0;
+      pending           <= 1'b0;
+      pending_high      <= 1'b0;
+      pending_sector    <= '0;
+      query_valid       <= 1'b0;
+      write_wanted      <= 1'b0;
+      write_sector      <= '0;
+    end else if (core_down) begin
+      active       <= 1'b0;
+      pending      <= 1'b0;
+      write_wanted <= 1'b0;
+    end else begin
+      pending        <= fifo_read;
+      pending_high   <= read_high;
+      pending_sector <= fill_query_sector;
+      query_valid    <= fill_query_valid;
+
+      if (!active && core_run && head_ready) begin
+        active            <= 1'b1;
+        fill_query_bank   <= head_bank;
+        fill_query_way    <= head_way;
+        fill_query_sector <= '0;
+        read_high         <= 1'b0;
+        reads_done        <= 1'b0;
+      end else if (fill_done) begin
+        active <= 1'b0;
+      end
+
+      if (fifo_read) begin
+        read_high <= !read_high;
+        if (read_high) begin
+          fill_query_sector <= fill_query_sector + 6'd1;
+          reads_done        <= fill_query_sector == 6'(SECTORS - 1);
+        end
+      end
+
+      if (write_granted) begin
+        write_wanted <= 1'b0;
+      end
+      if (sector_loaded) begin
+        write_wanted <= 1'b1;
+        write_sector <= pending_sector;
+      end
+    end
+  end
+
+  // SECTOR ASSEMBLY
+  lmm_clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (arrive_low),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_hold <= fifo_read_data;
+  end
+
+  lmm_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (sector_loaded),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= {fifo_read_data, low_hold};
+  end
+
+endmodule

@@ -1,0 +1,230 @@
+// Stalled accesses, the stall request to the host and its delayed copies.
+module lmm_stall_control
+  import lmm_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      cmd_valid,        // marks the first cycle of a CK
+  input  logic                      stall_new,
+  input  logic [3:0]                stall_bank,
+  input  logic [5:0]                stall_sector,
+  input  logic [WAY_BITS-1:0]       stall_way,
+  input  logic                      stall_way_live,   // row pending, way known once resident
+  input  logic                      stall_reissue,    // read slot passes before the freeze
+  input  logic [BANKS*WAY_BITS-1:0] open_way,
+  input  logic [BANKS-1:0]          open_resident,
+  input  logic [BANKS-1:0]          open_pending,
+  output logic [3:0]                stall_query_bank,
+  output logic [WAY_BITS-1:0]       stall_query_way,
+  output logic [5:0]                stall_query_sector,
+  input  logic                      stall_query_valid,
+  output logic                      reissue_valid,
+  output logic [3:0]                reissue_bank,
+  output logic [5:0]                reissue_sector,
+  output logic [WAY_BITS-1:0]       reissue_way,
+  output logic                      reissue_way_live, // row was cancelled, the read is dropped
+  input  logic                      reissue_grant,
+  output logic                      stall_req,        // pin flop
+  output logic                      stall_hold,       // same value, for the core logic
+  output logic                      stall_delay1,
+  output logic                      stall_delay2,
+  output logic                      stall_delay3
+);
+
+  localparam int ENTRIES = 4;
+
+  // STALL TABLE
+  logic [ENTRIES-1:0]                entry_valid;
+  logic [ENTRIES-1:0]                entry_found;      // sector valid, read waits for its slot
+  logic [ENTRIES-1:0]                entry_reissue;
+  logic [ENTRIES-1:0]                entry_way_live;
+  logic [ENTRIES-1:0]                entry_serial;     // toggles on each allocation
+  logic [ENTRIES-1:0][3:0]           entry_bank;
+  logic [ENTRIES-1:0][5:0]           entry_sector;
+  logic [ENTRIES-1:0][WAY_BITS-1:0]  entry_way;
+
+  // ALLOCATION
+  logic [ENTRIES-1:0] allocate;
+
+  always_comb begin
+    allocate = '0;
+    for (int index = ENTRIES - 1; index >= 0; index--) begin
+      if (!entry_valid[index]) begin
+        allocate = '0;
+        allocate[index] = stall_new;
+      end
+    end
+  end
+
+  // QUERY
+  // One entry is looked up per cycle in rotation, and the answer is registered before it is
+  // used. The serial bit drops an answer for an entry that was freed and taken again meanwhile.
+  // A pending row that is precharged before it gets a way releases its accesses, which the
+  // macro port then drops.
+  logic [1:0]          query_pointer;
+  logic                query_active;
+  logic [1:0]          query_index;
+  logic                query_serial;
+  logic                query_resident;
+  logic                query_cancel;
+  logic [3:0]          query_bank;
+  logic [WAY_BITS-1:0] query_way;
+  logic [5:0]          query_sector;
+
+  logic                answer_hit;
+  logic                answer_cancel;
+  logic [1:0]          answer_index;
+  logic                answer_serial;
+  logic [WAY_BITS-1:0] answer_way;
+
+  logic [3:0]          next_bank;
+  logic [WAY_BITS-1:0] live_way;
+
+  assign next_bank = entry_bank[query_pointer];
+  assign live_way  = open_way[next_bank*WAY_BITS +: WAY_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_pointer <= '0;
+      query_active  <= 1'b0;
+    end else begin
+      query_pointer <= query_pointer + 2'd1;
+      query_active  <= entry_valid[query_pointer] & ~entry_found[query_pointer];
+    end
+  end
+
+  // The address is held between queries, so the sector state sees no idle toggling
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_bank   <= '0;
+      query_way    <= '0;
+      query_sector <= '0;
+    end else if (entry_valid[query_pointer] && !entry_found[query_pointer]) begin
+      query_bank   <= next_bank;
+      query_way    <= entry_way_live[query_pointer] ? live_way : entry_way[query_pointer];
+      query_sector <= entry_sector[query_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    query_index    <= query_pointer;
+    query_serial   <= entry_serial[query_pointer];
+    query_resident <= ~entry_way_live[query_pointer] | open_resident[next_bank];
+    query_cancel   <= entry_way_live[query_pointer] & ~open_resident[next_bank] & ~open_pending[next_bank];
+  end
+
+  assign stall_query_bank   = query_bank;
+  assign stall_query_way    = query_way;
+  assign stall_query_sector = query_sector;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      answer_hit <= 1'b0;
+    else
+      answer_hit <= query_active & (query_cancel | (query_resident & stall_query_valid));
+  end
+
+  always_ff @(posedge clk) begin
+    answer_index  <= query_index;
+    answer_serial <= query_serial;
+    answer_way    <= query_way;
+    answer_cancel <= query_cancel;
+  end
+
+  // REISSUE
+  logic [ENTRIES-1:0] reissue_ready;
+  logic [1:0]         reissue_index;
+
+  assign reissue_ready = entry_valid & entry_found & entry_reissue;
+
+  always_comb begin
+    reissue_index = '0;
+    for (int index = ENTRIES - 1; index >= 0; index--) begin
+      if (reissue_ready[index])
+        reissue_index = 2'(index);
+    end
+  end
+
+  assign reissue_valid    = |reissue_ready;
+  assign reissue_bank     = entry_bank[reissue_index];
+  assign reissue_sector   = entry_sector[reissue_index];
+  assign reissue_way      = entry_way[reissue_index];
+  assign reissue_way_live = entry_way_live[reissue_index];
+
+  // ENTRY UPDATE
+  logic [ENTRIES-1:0] answered;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      answered[index] = answer_hit & (answer_index == 2'(index)) & (answer_serial == entry_serial[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid  <= '0;
+      entry_found  <= '0;
+      entry_serial <= '0;
+    end else begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (allocate[index]) begin
+          entry_valid[index]  <= 1'b1;
+          entry_found[index]  <= 1'b0;
+          entry_serial[index] <= ~entry_serial[index];
+        end else if (answered[index] && entry_valid[index]) begin
+          entry_valid[index] <= entry_reissue[index];
+          entry_found[index] <= 1'b1;
+        end else if (reissue_grant && reissue_ready[index] && reissue_index == 2'(index)) begin
+          entry_valid[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (allocate[index]) begin
+        entry_bank[index]     <= stall_bank;
+        entry_sector[index]   <= stall_sector;
+        entry_way[index]      <= stall_way;
+        entry_way_live[index] <= stall_way_live;
+        entry_reissue[index]  <= stall_reissue;
+      end else if (answered[index] && entry_way_live[index] && !answer_cancel) begin
+        entry_way[index]      <= answer_way;
+        entry_way_live[index] <= 1'b0;
+      end
+    end
+  end
+
+  // STALL REQUEST
+  // Loaded only at the end of the second cycle of a CK, so the pin changes on CK boundaries
+  // and stays high for at least one CK. The table is read as registered, so a read issued
+  // from it is always at least two cycles ahead of the fall.
+  logic second_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      second_half <= 1'b0;
+    else
+      second_half <= cmd_valid | ~second_half;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_req    <= 1'b0;
+      stall_hold   <= 1'b0;
+      stall_delay1 <= 1'b0;
+      stall_delay2 <= 1'b0;
+      stall_delay3 <= 1'b0;
+    end else begin
+      if (second_half) begin
+        stall_req  <= |entry_valid;
+        stall_hold <= |entry_valid;
+      end
+      stall_delay1 <= stall_hold;
+      stall_delay2 <= stall_delay1;
+      stall_delay3 <= stall_delay2;
+    end
+  end
+
+endmodule
