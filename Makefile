@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 THREADS ?= 4
 CONFIG := signoff/carmel_lmm.toml
 
-.PHONY: all lint bench model flow ci signoff views clean help
+.PHONY: all lint bench model flow ci views clean help
 
 all: ci
 
@@ -28,6 +28,7 @@ model:
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 clean:
 	rm -rf build/*

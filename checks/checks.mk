@@ -1,0 +1,137 @@
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+include $(PROJECT_ROOT)/tools/checks_tools.mk
+
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+CHECKS_BUILD ?= $(PROJECT_ROOT)/build/checks
+CHECK_TIMEOUT = timeout 900
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+# DESIGN UNDER CHECK
+# The final layout once the flow has written one, else the placed layout. make signoff asks for
+# the final layout by name, so that it never falls back.
+LAYOUT_RESULTS = $(FLOW_BUILD)/results/asap7/carmel_lmm/base
+CHECK_LAYOUT ?= $(if $(wildcard $(LAYOUT_RESULTS)/6_final.odb),final,place)
+LAYOUT_ODB_final = $(LAYOUT_RESULTS)/6_final.odb
+LAYOUT_DEF_final = $(LAYOUT_RESULTS)/6_final.def
+LAYOUT_ODB_place = $(LAYOUT_RESULTS)/3_place.odb
+LAYOUT_DEF_place = $(FLOW_BUILD)/place/carmel_lmm.def
+LAYOUT_ODB = $(LAYOUT_ODB_$(CHECK_LAYOUT))
+LAYOUT_DEF = $(LAYOUT_DEF_$(CHECK_LAYOUT))
+SCAN_CHAIN_LIST = $(LAYOUT_RESULTS)/scan_chains.txt
+CHECK_SYNTH_NETLIST = $(FLOW_BUILD)/synth/carmel_lmm.v
+
+RTL_SOURCES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's://.*::' -e 's:#.*::' -e '/^ *+/d' $(PROJECT_ROOT)/rtl/files.f))
+SIM_MODELS = $(wildcard $(PROJECT_ROOT)/rtl/models/*.sv)
+
+# Fails a recipe when a file that a check reads is missing.
+define require_file
+test -f $(1) || { echo "$(2): missing $(1)"; exit 1; }
+endef
+
+# NETLIST AND CELL MODELS
+# The layout database is written out as a netlist without taps and fill. Cell models come from
+# the kit's slow Liberty files at run time, for every flavour that the netlist uses.
+LAYOUT_NETLIST = $(CHECKS_BUILD)/netlist/carmel_lmm_$(CHECK_LAYOUT).v
+CELL_MODELS = $(CHECKS_BUILD)/netlist/cell_models.v
+
+.PHONY: checks-layout-netlist checks-cell-models
+checks-layout-netlist:
+	@$(if $(LAYOUT_ODB),,echo "CHECK_LAYOUT must be final or place"; exit 1;)
+	@$(call require_file,$(LAYOUT_ODB),layout netlist)
+	mkdir -p $(dir $(LAYOUT_NETLIST))
+	rm -f $(LAYOUT_NETLIST)
+	ODB_FILE=$(LAYOUT_ODB) NETLIST_FILE=$(LAYOUT_NETLIST) $(LAYOUT_RUN) $(PROJECT_ROOT)/scripts/write_netlist.tcl \
+	    > $(LAYOUT_NETLIST:.v=.log) 2>&1 || { tail -5 $(LAYOUT_NETLIST:.v=.log); exit 1; }
+	@$(call require_file,$(LAYOUT_NETLIST),layout netlist)
+
+checks-cell-models:
+	mkdir -p $(dir $(CELL_MODELS))
+	MODEL_FILE=$(CELL_MODELS) yosys -q -l $(CELL_MODELS:.v=.log) -c $(PROJECT_ROOT)/scripts/cell_models.tcl
+
+# SCAN SHIFT
+# Every chain of the layout netlist is traced from scan_in[k] to scan_out[k], then a pattern is
+# shifted through all of them at once in shift mode.
+SCAN_DIR = $(CHECKS_BUILD)/scan
+
+.PHONY: check-scan-shift
+check-scan-shift: checks-layout-netlist checks-cell-models
+	@$(call require_file,$(SCAN_CHAIN_LIST),scan shift)
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	@echo "scan shift on the $(CHECK_LAYOUT) layout"
+	python3 $(PROJECT_ROOT)/scripts/scan_chain_trace.py --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAIN_LIST) \
+	    --lef $(KIT_LEF) --header $(SCAN_DIR)/scan_chains.svh --report $(SCAN_DIR)/chains.txt
+	cd $(SCAN_DIR) && $(CHECK_TIMEOUT) $(call FOUR_STATE_SIM,scan_shift_tb,$(SCAN_DIR),$(LAYOUT_NETLIST) $(CELL_MODELS) \
+	    $(SIM_MODELS) $(PROJECT_ROOT)/tests/scan_shift_tb.sv) > $(SCAN_DIR)/sim.log 2>&1; \
+	    status=$$?; tail -22 $(SCAN_DIR)/sim.log; exit $$status
+	@grep -q "^scan shift: [0-9]\+ passed, 0 failed$$" $(SCAN_DIR)/sim.log || { echo "scan shift: no passing summary in the log"; exit 1; }
+
+# RESET X CHECK
+# Four-state runs of the same harness on the RTL, the synthesized netlist and the layout netlist.
+RESET_X_DIR = $(CHECKS_BUILD)/reset_x
+RESET_X_RUNS = check-reset-x-rtl check-reset-x-synth check-reset-x-layout
+RESET_X_SOURCES_rtl = $(RTL_SOURCES) $(SIM_MODELS)
+RESET_X_SOURCES_synth = $(CHECK_SYNTH_NETLIST) $(CELL_MODELS) $(SIM_MODELS)
+RESET_X_SOURCES_layout = $(LAYOUT_NETLIST) $(CELL_MODELS) $(SIM_MODELS)
+
+.PHONY: check-reset-x $(RESET_X_RUNS)
+check-reset-x: $(RESET_X_RUNS)
+check-reset-x-synth: checks-cell-models
+check-reset-x-layout: checks-layout-netlist checks-cell-models
+
+$(RESET_X_RUNS): check-reset-x-%:
+	@for source in $(RESET_X_SOURCES_$*); do $(call require_file,$$source,reset X check); done
+	rm -rf $(RESET_X_DIR)/$*
+	mkdir -p $(RESET_X_DIR)/$*
+	@echo "reset X check on the $* design"
+	cd $(RESET_X_DIR)/$* && $(CHECK_TIMEOUT) $(call FOUR_STATE_SIM,reset_x_tb,$(PROJECT_ROOT)/rtl,$(RESET_X_SOURCES_$*) \
+	    $(PROJECT_ROOT)/tests/reset_x_tb.sv) > sim.log 2>&1; status=$$?; tail -12 sim.log; exit $$status
+	@grep -q "^reset X check: [0-9]\+ passed, 0 failed$$" $(RESET_X_DIR)/$*/sim.log || { echo "reset X check: no passing summary in the log"; exit 1; }
+
+# LAYOUT FIGURES
+# Hold-buffer area, SLVT share and utilization, with a table for the README.
+FIGURES_DIR = $(CHECKS_BUILD)/figures
+
+.PHONY: check-layout-figures
+check-layout-figures:
+	@$(if $(LAYOUT_DEF),,echo "CHECK_LAYOUT must be final or place"; exit 1;)
+	@$(call require_file,$(LAYOUT_DEF),layout figures)
+	@$(call require_file,$(CHECK_SYNTH_NETLIST),layout figures)
+	mkdir -p $(FIGURES_DIR)
+	@echo "layout figures of the $(CHECK_LAYOUT) layout"
+	python3 $(PROJECT_ROOT)/scripts/layout_figures.py --def $(LAYOUT_DEF) --lef $(KIT_LEF) \
+	    --netlist $(CHECK_SYNTH_NETLIST) --table $(FIGURES_DIR)/layout_figures.rst > $(FIGURES_DIR)/layout_figures.txt; \
+	    status=$$?; cat $(FIGURES_DIR)/layout_figures.txt; exit $$status
+
+# ALL OWN CHECKS
+# Each check runs even when an earlier one fails.
+OWN_CHECKS = check-scan-shift check-reset-x check-layout-figures
+
+.PHONY: own-checks
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on the whole configuration, and
+# the own checks on the final layout. Both parts run, and the target fails if either fails. The
+# exit codes go through files so that make -n never starts the sign-off command.
+SIGNOFF_STATUS = $(PROJECT_ROOT)/build/signoff_status
+
+.PHONY: signoff
+signoff:
+	@git -C $(PROJECT_ROOT) diff --quiet HEAD || { echo "make signoff needs a clean checkout"; exit 1; }
+	rm -rf $(FLOW_BUILD) $(CHECKS_BUILD) $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) final
+	cd $(PROJECT_ROOT) && signoff run signoff/carmel_lmm.toml; echo $$? > $(SIGNOFF_STATUS)/command
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-checks CHECK_LAYOUT=final; echo $$? > $(SIGNOFF_STATUS)/own_checks
+	@for part in command own_checks; do \
+	    test "$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null)" = 0 || { echo "make signoff: $$part failed"; exit 1; }; \
+	done

@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from lef_cells import LefError, read_lef_cells  # noqa: E402
+
+# TARGETS
+HOLD_AREA_MAX_PCT = 7.0          # under
+SLVT_CELLS_MAX_PCT = 25.0        # at most
+ASPECT_RATIO = 1.2               # core width over height
+ASPECT_TOLERANCE = 0.02
+START_UTILIZATION_PCT = 62.0
+START_UTILIZATION_TOLERANCE_PCT = 1.0
+
+# Hold repair in the layout names each buffer that it adds hold<N>, at the top of the hierarchy.
+# Buffers that our own scripts add for hold must keep that prefix.
+HOLD_BUFFER_NAME = re.compile(r"hold\w*")
+
+FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT", "SRAM": "SRAM"}
+FLAVOUR_SUFFIX = re.compile(r".*_ASAP7_75t_(L|SL|R|SRAM)")
+
+
+class FigureError(Exception):
+    pass
+
+
+# DEF
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units:
+        raise FigureError(f"{path} has no UNITS line")
+    units = float(units.group(1))
+
+    rows = []
+    for line in re.findall(r"^ROW .*$", text, re.M):
+        match = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", line)
+        if not match:
+            raise FigureError(f"unparsed DEF row: {line}")
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((site, int(x) / units, int(y) / units, int(count_x) * int(step_x) / units))
+    if not rows:
+        raise FigureError(f"{path} has no rows")
+
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise FigureError(f"{path} has no COMPONENTS section")
+    components = []
+    for part in section.group(2).split(";"):
+        part = part.strip()
+        if not part:
+            continue
+        match = re.match(r"- (\S+) (\S+)", part)
+        if not match:
+            raise FigureError(f"unparsed DEF component: {part[:100]}")
+        components.append((match.group(1).replace("\\", ""), match.group(2)))
+    if len(components) != int(section.group(1)):
+        raise FigureError(f"the DEF heads {section.group(1)} components and lists {len(components)}")
+    return rows, components
+
+
+def core_box(rows, sites):
+    site = rows[0][0]
+    if site not in sites:
+        raise FigureError(f"no LEF size for site {site}")
+    height = sites[site][1]
+    return (min(row[1] for row in rows), min(row[2] for row in rows),
+            max(row[1] + row[3] for row in rows), max(row[2] for row in rows) + height)
+
+
+# NETLIST
+def netlist_area(path, cells):
+    area, count = 0.0, 0
+    with open(path) as netlist:
+        for line in netlist:
+            match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", line)
+            if not match or match.group(1) == "module":
+                continue
+            if match.group(1) not in cells:
+                raise FigureError(f"no LEF view for {match.group(1)} in {path}")
+            area += cells[match.group(1)].area
+            count += 1
+    if count == 0:
+        raise FigureError(f"no cell of a known LEF view in {path}")
+    return area
+
+
+def flavour_of(master):
+    match = FLAVOUR_SUFFIX.fullmatch(master)
+    if not match:
+        raise FigureError(f"no threshold flavour in the cell name {master}")
+    return FLAVOURS[match.group(1)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold-buffer area, SLVT share and utilization of a layout against the specification's targets.")
+    parser.add_argument("--def", dest="layout", required=True, help="final DEF, or the placed one until routing exists")
+    parser.add_argument("--lef", required=True, help="folder of the kit's LEF files")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--table", help="reStructuredText table to write")
+    arguments = parser.parse_args()
+
+    try:
+        cells, sites = read_lef_cells(arguments.lef)
+        rows, components = read_def(arguments.layout)
+        core = core_box(rows, sites)
+        start_area = netlist_area(arguments.netlist, cells)
+    except (FigureError, LefError, OSError) as error:
+        print(f"layout figures: {error}")
+        return 1
+
+    missing = sorted({master for _, master in components if master not in cells})
+    if missing:
+        print(f"layout figures: no LEF view for {', '.join(missing[:5])}")
+        return 1
+
+    # CELLS
+    # Macros, taps, fill and decap are not cells here.
+    standard, macros = [], []
+    for name, master in components:
+        kind = cells[master].kind or ""
+        if kind.startswith("BLOCK"):
+            macros.append((name, master))
+        elif kind.startswith("CORE") and not cells[master].physical_only:
+            standard.append((name, master))
+        elif not cells[master].physical_only:
+            print(f"layout figures: {name} is a {master}, of LEF class '{kind}'")
+            return 1
+    if not standard:
+        print("layout figures: the DEF has no standard cells")
+        return 1
+    cell_area = sum(cells[master].area for _, master in standard)
+    macro_area = sum(cells[master].area for _, master in macros)
+    try:
+        by_flavour = collections.Counter(flavour_of(master) for _, master in standard)
+    except FigureError as error:
+        print(f"layout figures: {error}")
+        return 1
+
+    hold = [(name, master) for name, master in standard if HOLD_BUFFER_NAME.fullmatch(name)]
+    hold_area = sum(cells[master].area for _, master in hold)
+    hold_pct = 100 * hold_area / cell_area
+    slvt_pct = 100 * by_flavour["SLVT"] / len(standard)
+
+    width, height = core[2] - core[0], core[3] - core[1]
+    core_area = width * height
+    aspect = width / height
+    start_pct = 100 * start_area / core_area
+    final_pct = 100 * (cell_area + macro_area) / core_area
+
+    # TABLE
+    results = [
+        ("Hold buffers, share of cell area", f"under {HOLD_AREA_MAX_PCT:g}%",
+         f"{hold_pct:.2f}% ({len(hold)} cells, {hold_area:.1f} of {cell_area:.0f} um2)", hold_pct < HOLD_AREA_MAX_PCT),
+        ("SLVT cells, share of cells", f"at most {SLVT_CELLS_MAX_PCT:g}%",
+         f"{slvt_pct:.2f}% ({by_flavour['SLVT']} of {len(standard)})", slvt_pct <= SLVT_CELLS_MAX_PCT),
+        ("Core outline, width to height", f"{ASPECT_RATIO:g}:1",
+         f"{aspect:.3f}:1 ({width:.1f} x {height:.1f} um)", abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE),
+        ("Starting utilization", f"{START_UTILIZATION_PCT:g}%",
+         f"{start_pct:.1f}% ({start_area:.0f} um2 synthesized)", abs(start_pct - START_UTILIZATION_PCT) <= START_UTILIZATION_TOLERANCE_PCT),
+        ("Utilization of this layout", "", f"{final_pct:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros)", None),
+    ]
+    flavours = ", ".join(f"{name} {by_flavour[name]}" for name in ("LVT", "SLVT", "RVT", "SRAM") if by_flavour[name])
+
+    lines = [f"{'figure':34} {'target':14} {'result':8} measured"]
+    for figure, target, measured, passed in results:
+        verdict = "" if passed is None else ("PASS" if passed else "FAIL")
+        lines.append(f"{figure:34} {target:14} {verdict:8} {measured}")
+    lines.append(f"cells by flavour: {flavours}")
+    lines.append(f"hold buffers, the top-level cells named hold*: {len(hold)}")
+    judged = [passed for *_, passed in results if passed is not None]
+    lines.append(f"layout figures: {sum(judged)} passed, {len(judged) - sum(judged)} failed")
+    sys.stdout.write("\n".join(lines) + "\n")
+
+    if arguments.table:
+        table = [".. list-table::", "   :header-rows: 1", "", "   * - Figure", "     - Target", "     - Measured"]
+        for figure, target, measured, _ in results:
+            table += [f"   * - {figure}", f"     - {target or '-'}", f"     - {measured}"]
+        with open(arguments.table, "w") as handle:
+            handle.write("\n".join(table) + "\n")
+    return 0 if all(judged) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
