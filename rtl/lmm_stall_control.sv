@@ -35,7 +35,7 @@ module lmm_stall_control
 
   // STALL TABLE
   logic [ENTRIES-1:0]                entry_valid;
-  logic [ENTRIES-1:0]                entry_found;      // sector valid, read waits for its slot
+  logic [ENTRIES-1:0]                entry_found;      // sector valid, read waits for a free slot
   logic [ENTRIES-1:0]                entry_reissue;
   logic [ENTRIES-1:0]                entry_way_live;
   logic [ENTRIES-1:0]                entry_serial;     // toggles on each allocation
