@@ -150,14 +150,24 @@ sequence for a read at RL 8 whose sector is missing:
    * - 7
      - would have loaded the first beat; frozen, so it does not
    * - f
-     - sector written by the fill; the held read is issued into the read buffer
-   * - f+1 or f+2
-     - ``stall_req`` falls at the next CK boundary
+     - the fill marks the sector valid
+   * - f+5 to f+9
+     - the stall table sees the sector valid (one entry is queried per cycle, in rotation over four
+       entries), the held read is issued into the read buffer, and ``stall_req`` falls at the next CK
+       boundary at least 5 cycles after f (6 for a reissued read)
    * - +2
      - host and core resume together; the first beat goes out in the first unfrozen cycle that the
        timeline assigns to it
 
-A read at a larger RL that stalls is still in its delay line when the freeze starts, so it keeps its
+Each stage of the core's timeline stops on the copy of ``stall_req`` that matches the pin cycle it
+serves. The read delay line, the write slot line and the beat select stop on ``stall_req`` itself,
+two cycles before the pins freeze, and the write capture stops on ``stall_req`` delayed by three.
+Had the read line stopped with the pins, a read at RL 15 whose slot fell one cycle before the freeze
+would have needed a third burst in the read buffer. At the pins every latency still counts unfrozen
+cycles only.
+
+With this timing only reads at RL 8 and 9 pass their slot before the line stops. A read at a larger RL
+that stalls is still in its delay line when the freeze starts, so it keeps its
 slot and is issued in it after the freeze. A write that stalls needs no re-issue, because its data
 arrive after the freeze at WL, by which time the sector is valid. Stall therefore falls as soon as
 every stalled sector is valid, and never waits for an access that itself waits for the host.
@@ -171,10 +181,18 @@ Writes
 Write data are registered at the pins and assembled over four cycles. The DMI decode of
 doc/interface.rst turns each byte into data and a mask. The macros have no byte mask, so a write with
 any masked byte reads the sector, merges and writes it back, which takes two slots. tCCDMW (four
-times tCCD) gives MWR16 the room for this.
+times tCCD) gives MWR16 the room for this. A plain write registers its macro address at the end of
+cycle WL+5. A masked write reads at the end of WL+5 and writes back three cycles later. Host slots
+never collide while column commands are at least 4 cycles apart, a write's data follow every earlier
+read's data (the JEDEC read-to-write spacing), and tWTR is at least 3. Otherwise the read wins, a
+plain write waits in one pending entry, and a write-back keeps its merged data in the write-data
+register until the next free cycle.
 
 Macro slots
 -----------
+
+Macro m is ``way * 4 + bank[3:2]``. The column pairs hold macros 0 to 5, 6 to 9 and 10 to 15 at
+WAYS 4, and the first mux stage of each pair sits in its channel.
 
 Every data macro is clocked every cycle and accessed through one shared address bus and one shared
 write-data bus. Host reads and writes own the slots that RL and WL fix. Fill writes and evict reads
