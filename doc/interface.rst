@@ -226,7 +226,12 @@ read according to MR3.
      - byte masked if it has five or more ones as sent, else written
 
 MWR16 merges the unmasked bytes into the stored sector. WR16 honours the same mask. A masked byte
-keeps its stored value.
+keeps its stored value. MWR16 always reads DMI as a mask, with the combined rule when write DBI is
+on, even if DM is off in MR3.
+
+If a pending row is precharged while an access waits on it, the stall is released, a read returns
+zeros, and a write is dropped. MRW to MR0 is ignored and not counted. A new RL or WL applies from the
+cycle after its MRW-2.
 
 Stall
 -----
@@ -345,7 +350,11 @@ Register port
 An access is a four-phase handshake on ``ck_reg``. The controller raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the core raises ``reg_ack`` (with ``reg_rdata``
 for a read), the controller drops ``reg_req``, and the core drops ``reg_ack``. ``reg_addr`` is a byte
-address of which bits [1:0] are ignored. An unmapped address reads 0 and ignores writes.
+address of which bits [1:0] are ignored. An unmapped address reads 0 and ignores writes. For a write, ``reg_rdata``
+carries the register's old value. An access takes three ``ck_reg`` cycles from the edge that samples
+``reg_req`` high to ``reg_ack``, four when a request follows the previous ``reg_ack`` falling at once,
+and up to seven after a reset of either side. A request that is still high when a register-port reset
+ends is a new access.
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +519,18 @@ is cycle WL + 4 of the write.
      - bank state
 
 A command that breaks a rule is logged and executed as if the rule had been met. The state rule is
-broken by a RD16, WR16, MWR16 or PRE to a closed bank, an ACT to an open bank, and an all-bank REF
-while a bank is open. tREFI is logged once for every interval that passes without a refresh.
+broken by a RD16, WR16, MWR16 or PRE to a closed bank, an ACT to an open bank, a REF to an open bank,
+and an all-bank REF while a bank is open. PRE all banks never breaks it. tREFI is checked from a
+bank's first REF, a REF exactly tREFI after the last is on time, and an overdue bank is logged again
+every tREFI until it is refreshed. Overdue refreshes count in VIOL_COUNT and in counter 11 like
+violating commands. A parameter of 0 turns its rule off.
+
+tRAS, tRTP and tWR are checked at a PRE of an open bank (every open bank for PRE all banks). AP
+precharges once tRAS, tRTP and tWR are all met, and tRP runs from there. tRRD is measured from the
+last ACT to any other bank. tCCD and tWTR apply to every column command, whatever the bank state.
+VIOL_FIRST holds the lowest-numbered rule that the first violating command broke, and for an
+all-bank command the lowest bank that broke it. A clearing write in the same cycle as a new entry is
+applied first, so the entry is kept.
 
 .. list-table::
    :header-rows: 1
