@@ -32,3 +32,12 @@ model:
 
 clean:
 	rm -rf build/*
+
+# CI
+# Lock, design and bench on the RTL, the flow as far as it goes, early sign-off on the placed
+# layout, and the floorplan and scan targets.
+.PHONY: ci ci-function
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci_function
+
+ci: ci-function check-floorplan early check-scan-shift
