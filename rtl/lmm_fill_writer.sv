@@ -30,14 +30,14 @@ module lmm_fill_writer
   logic         pending;          // a beat read last cycle arrives now
   logic         pending_high;
   logic [5:0]   pending_sector;
-  logic         query_valid;      // sector of the last upper-half read is valid
+  logic         query_valid;      // answer to last cycle's sector query
   logic [127:0] low_hold;
   logic         arrive_low;
   logic         arrive_high;
   logic         sector_dropped;
   logic         sector_loaded;
   logic         low_clk;
-  logic         write_clk;
+  logic         sector_clk;
 
   // BEAT READS
   // An upper half is read only when the write register will be free for it.
@@ -118,14 +118,14 @@ module lmm_fill_writer
     low_hold <= fifo_read_data;
   end
 
-  lmm_clock_gate u_write_gate (
+  lmm_clock_gate u_sector_gate (
     .clk       (clk),
     .enable    (sector_loaded),
     .scan_en   (scan_en),
-    .gated_clk (write_clk)
+    .gated_clk (sector_clk)
   );
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge sector_clk) begin
     write_data <= {fifo_read_data, low_hold};
   end
 

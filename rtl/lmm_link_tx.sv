@@ -27,11 +27,11 @@ module lmm_link_tx
   logic                frame_evict;
   logic                frame_abort;
   logic                header_out;       // output register holds the header
-  logic                padding;          // rest of this EVICT goes out as zero beats
+  logic                padding;          // EVICT cut by a core reset
   logic                abort_due;
   logic [7:0]          loaded;           // data beats put in the output register, 0 to 128
   logic [7:0]          fetched;          // data beats read from the FIFO, 0 to 128
-  logic [SEQ_BITS-1:0] seq;
+  logic [SEQ_BITS-1:0] seq;              // number of the next FILL_REQ
 
   // BEAT PIPELINE
   logic                fetch_pending;
@@ -60,11 +60,11 @@ module lmm_link_tx
 
   assign all_loaded  = loaded == 8'(FRAME_BEATS);
   assign all_fetched = fetched == 8'(FRAME_BEATS);
-  assign pop        = out_valid && lnk_tx_ready;
-  assign out_open   = !out_valid || pop;
-  assign out_held   = out_valid && !pop;
-  assign data_frame = frame_active && frame_evict;
-  assign arrive     = fetch_pending && !padding;
+  assign pop         = out_valid && lnk_tx_ready;
+  assign out_open    = !out_valid || pop;
+  assign out_held    = out_valid && !pop;
+  assign data_frame  = frame_active && frame_evict;
+  assign arrive      = fetch_pending && !padding;
 
   // FRAME BOUNDARIES
   assign start_abort = !frame_active && abort_due;
@@ -124,8 +124,9 @@ module lmm_link_tx
         header_out <= 1'b0;
       end
 
-      // A core reset cuts an EVICT short: its remaining beats are zeros and an ABORT follows.
-      if (data_frame && !link_run && !all_loaded) begin
+      // An EVICT still in progress when the core side goes down ends with
+      // zero beats for whatever it lacks, and an ABORT follows it.
+      if (data_frame && !link_run) begin
         padding <= 1'b1;
       end
 
@@ -133,7 +134,12 @@ module lmm_link_tx
         frame_active <= 1'b0;
         padding      <= 1'b0;
         abort_due    <= padding;
-        seq          <= seq + 1'b1;
+      end
+
+      // Every FILL_REQ that passes takes a number, also one sent while the
+      // core side is down, so its late answer cannot match a new request.
+      if (frame_end && !frame_evict && !frame_abort) begin
+        seq <= seq + 1'b1;
       end
 
       if (start_frame) begin

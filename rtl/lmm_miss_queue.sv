@@ -41,7 +41,7 @@ module lmm_miss_queue
   logic [ROW_BITS-1:0]     entry_row        [MISS_ENTRIES];
   logic [ROW_BITS-1:0]     entry_victim_row [MISS_ENTRIES];
   logic [MISS_ENTRIES-1:0] entry_load;
-  logic [MISS_ENTRIES-1:0] evict_done;      // victim clean, or its EVICT seen accepted
+  logic [MISS_ENTRIES-1:0] evict_done;      // victim clean, or a frame after its EVICT seen accepted
   logic [MISS_ENTRIES-1:0] request_done;    // FILL_REQ seen accepted since the link came up
 
   logic [ENTRY_BITS:0]     tail;
@@ -189,6 +189,11 @@ module lmm_miss_queue
   end
 
   // FRAME RELEASE AND REPLAY MARKING
+  // An EVICT counts as delivered only once the FILL_REQ behind it is seen
+  // accepted. A link reset that asserts on the edge of an EVICT's last beat
+  // can leave the two ends disagreeing about that beat, so the EVICT is sent
+  // again. The way still holds the victim then, because fill data are
+  // written only after the FILL_REQ is seen accepted.
   // A link that went down leaves every queued miss without an accepted
   // FILL_REQ, so all of them are requested again from the head.
   always_ff @(posedge clk) begin
@@ -198,12 +203,9 @@ module lmm_miss_queue
       evict_event  <= 1'b0;
     end else begin
       evict_event <= desc_release && slot_evict[desc_release_slot];
-      if (desc_release) begin
-        if (slot_evict[desc_release_slot]) begin
-          evict_done[slot_entry[desc_release_slot]] <= 1'b1;
-        end else begin
-          request_done[slot_entry[desc_release_slot]] <= 1'b1;
-        end
+      if (desc_release && !slot_evict[desc_release_slot]) begin
+        evict_done[slot_entry[desc_release_slot]]   <= 1'b1;
+        request_done[slot_entry[desc_release_slot]] <= 1'b1;
       end
       if (core_down) begin
         request_done <= '0;
