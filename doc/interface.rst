@@ -308,6 +308,23 @@ of a sector first. FILL_REQ and ABORT are a header alone.
 
 ``rst_link_n`` resets both ends of the link, so after a link reset both ends start at a header.
 
+Sequence numbers and repeats:
+
+- An EVICT carries the sequence number of the FILL_REQ that follows it. An ABORT carries the next
+  number, with bank and row zero.
+- The core counts an EVICT as delivered only once the FILL_REQ behind it has been accepted. After a
+  link reset it sends the EVICT again otherwise, because a reset on the edge where the last beat
+  passes leaves the two ends unsure of that beat. The emulator must accept a repeated EVICT, and must
+  keep a complete EVICT across a link reset. Only an ABORT cancels an EVICT.
+- A FILL_REQ header already offered when the core resets is kept on the link until it is accepted.
+  Its answer is then stale and dropped.
+- An EVICT that completes within about three ``ck_link`` cycles after ``rst_core_n`` falls is not
+  followed by ABORT.
+- Late answers are recognised as stale while fewer than 256 FILL_REQs separate them from their
+  request. Headers dropped while the core is in reset are not counted.
+- ``lnk_rx_ready`` is high while the rx FIFO holds 61 beats or fewer. During a core reset it stays high
+  only to drain a frame already begun.
+
 Resets
 ------
 
