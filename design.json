@@ -74,7 +74,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=misses",
+      "+test=stalls",
+      "+test=coldstart",
+      "+test=dmi",
+      "+test=violations",
+      "+test=registers",
+      "+test=resets",
+      "+test=modelcases",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

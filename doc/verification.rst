@@ -1,0 +1,145 @@
+Verification
+============
+
+The top-level testbench drives Carmel-LMM only at its ports and checks it against a reference model
+written from doc/interface.rst. It was written without the units' RTL. Every run is self-checking:
+its last line is ``BENCH PASS``, or ``BENCH FAIL`` with the count of errors printed before it.
+
+Testbench
+---------
+
+The bench (tb/carmel_lmm_tb.sv) holds four agents and the checkers around one instance of the core.
+
+- The host issues commands on its own timeline. Commands start on even core cycles, ACT and MRW take
+  two CKs, and write data follow at WL. The host pauses two core cycles after ``stall_req`` rises and
+  resumes two cycles after it falls, always on a CK boundary. A planner spaces commands so that no
+  timing rule is broken and write data never precede the data of an earlier read, unless a run asks
+  for exact spacing.
+- The emulator answers each FILL_REQ in order with a FILL_DATA frame built from the model's store. It
+  takes an EVICT into the store and undoes it if an ABORT follows. It can hold ``lnk_tx_ready`` low,
+  leave random gaps in ``lnk_rx_valid``, hold fills back or release them one frame at a time, stop a
+  frame after a given beat, and offer headers that the core must drop.
+- The register controller runs the four-phase handshake on ``ck_reg``.
+- The reset driver asserts each reset alone or together, and releases it at a chosen point of the
+  clock, so that the first cycle out of reset is known.
+
+Inputs change at the falling edge of their clock and outputs are sampled there. Outputs are not
+judged until a reset has acted, so the bench runs from any start state. Every run begins with all
+three resets asserted together at their minimum lengths (100, 40 and 160 ns).
+
+The checkers compare, in every core cycle:
+
+- ``phy_rd_valid``, ``phy_rd_data`` and ``phy_rd_dmi`` with the beats due at RL on the host
+  timeline, and no beat in a frozen cycle or where none is due;
+- ``stall_req`` against its rules: changes only at CK boundaries, rises two cycles after the decision
+  of an access, is high whenever an access reaches a sector whose fill beats have not yet crossed the
+  link, and does not fall before they have;
+- every tx frame: header format, sequence numbers, an EVICT followed by its FILL_REQ, ABORT only
+  after a core reset cut a frame, and EVICT data equal to the row as the host last wrote it;
+- the register handshake: acknowledge only for a held request, read data stable while acknowledged,
+  the old value returned by a write, and the acknowledge latency;
+- ``lnk_rx_ready``, ``lnk_tx_valid`` and ``reg_ack`` low while their reset is asserted.
+
+Reference model
+---------------
+
+The model (tb/lmm_ref_model.sv) is the device as seen at the ports. It keeps the mode registers, the
+timing parameters, bank state and the timing history of every rule, the violation log and the event
+counters. It decodes DMI in the four DM and write-DBI modes and encodes read DBI. Row contents are the
+bytes the host wrote over the emulator's store, so a read is correct whether its row stayed resident
+or came back from the emulator. A core reset drops the host's unevicted bytes, as the interface says.
+
+The model also follows the row directory: residency, LRU order, pinned ways, pending rows and the
+miss queue. It predicts each lookup and the frames that must follow. Where the outcome depends on when
+a fill completes inside the core, the model marks the bank as not known and learns the allocation
+from the link instead. It then stops judging that bank's hits and misses, but never the data.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - run
+     - what it does
+     - covers
+   * - ``test=workload``
+     - eight rows in four bank groups, then 240 reads back to back at tCCD_S and 18 blocks of reads
+       and writes at RL 8; counters and an empty violation log at the end
+     - figures below; O3, O4; activity for power
+   * - ``test=misses``
+     - 26 ACTs over four banks with six rows each, so that dirty victims are evicted; the emulator
+       holds ``lnk_tx_ready`` low 45% of the time and leaves 35% gaps; every written sector read back
+     - end-to-end data, EVICT data, miss order
+   * - ``test=stalls``
+     - a stalled read behind two hits and before a third, at RL 8 to 15; sector 0 arriving 0 to 30
+       cycles around a read; two stalls back to back; WR16 and MWR16 at WL 12 and a read at RL 20
+       against sectors in flight
+     - O1, L1, second-review R1
+   * - ``test=coldstart``
+     - ACT to all 16 banks with fills held (four FILL_REQs, twelve pending rows), reads to each; five
+       rows of one bank at tRC with a dirty first victim; victims read back
+     - O2, L2
+   * - ``test=dmi``
+     - WR16 and MWR16 in the four DM and write-DBI modes, reads with and without read DBI, the
+       two-byte case of O5, MRR with read DBI on
+     - O5
+   * - ``test=violations``
+     - each rule broken once next to a use at its limit, checked in VIOL_STATUS, VIOL_COUNT and
+       VIOL_FIRST; the four state cases; legal refresh; tREFI with one bank left unrefreshed
+     - O4; violation log
+   * - ``test=registers``
+     - every register's reset value, write and read back, read-only and unmapped addresses, byte
+       address bits; MRW and MRR; unsupported commands; counters loaded and counted; a register write
+       against an MRW to MR2 at 43 offsets
+     - register map, counters
+   * - ``test=resets``
+     - each reset alone at its minimum length with traffic; a command in the last cycle of a core
+       reset (ignored) and in the first cycle after it (taken); a header offered in the first link
+       cycle and a request in the first ``ck_reg`` cycle after their resets; all three together;
+       register and core resets in each ``ck_reg`` cycle of a register write, register resets in each
+       cycle of a read; link and core resets at beats 1, 64 and 128 of an EVICT and of a FILL_DATA
+     - L3, L4, reset outcomes
+   * - ``test=modelcases``
+     - second-review cases: WR16 at WL 12 and RD16 at RL 20 against fills; FILL_DATA half received,
+       a sector written, then a link reset; link reset with frames in both directions; core reset
+       during an EVICT held by ``lnk_tx_ready`` for 2,500 cycles, then new misses; a queue entry
+       freeing around ACT-1 and ACT-2 of an ACT to the LRU row while the bank holds a pending row,
+       with and without a precharge; a read and a write to one sector at RL 20
+     - R1 to R6
+   * - ``test=random +seed=N``
+     - 700 random legal commands over 16 banks with five rows each, random MR1, MR2 and MR3, random
+       backpressure; seed 3 adds link resets
+     - everything above, in combinations
+
+The figures come from the workload run. ``burst_interval_cycles`` is the mean number of core cycles
+between the first beats of reads whose commands were 4 host cycles apart. ``read_latency_cycles`` is
+the largest distance at RL 8, in core cycles, from a read's first CA edge to its first beat, over reads
+with no freeze in between.
+
+Conventions the bench assumes
+-----------------------------
+
+The interface leaves these open, and the bench follows the core where it shows a choice:
+
+- tRP and tRFC are counted to ACT-1, the other ACT rules from ACT-2. The violation run breaks and
+  meets ACT rules by four cycles either side, so that it holds under either edge.
+- An ACT does not cancel its bank's pending row; a retry lookup may still allocate it.
+- A RD16, WR16, MWR16 or PRE to a closed bank may or may not count in its event counter.
+- Burst byte i is bits 8i+7 to 8i of the 256-bit sector that the link carries, low half first.
+
+Not covered
+-----------
+
+- A stall of exactly one CK: stall falls at least five cycles after the sector becomes valid, and the
+  sweep of sector arrival around the decision gave no stall shorter than two CKs.
+- Resets in every beat of a link frame: three points per frame and direction are run.
+- The exact cycle in which ``stall_req`` falls; only its lower bound is checked.
+- Output values outside valid beats (``phy_rd_data``, ``lnk_tx_data``, ``reg_rdata``), which the
+  interface does not give.
+- The ``lnk_rx_ready`` threshold of 61 beats in the rx FIFO.
+- A pending row precharged while an access waits on it.
+- Cases written down from the protocol models beyond the second-review cases, which have not been
+  added yet.
+- Scan shift, which has its own simulation.
