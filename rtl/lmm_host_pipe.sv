@@ -171,14 +171,20 @@ module lmm_host_pipe
   );
 
   // READ ISSUE
+  // Select the descriptor by the line's fire rather than by direct. At RL 8 a read decided
+  // during a freeze fires after the stall copies have cleared, when direct is high again with
+  // no command decoded.
+  logic line_fire;
+
+  assign line_fire     = line_fire_read | line_fire_mrr;
   assign read_claim    = (is_read & direct) | line_fire_read;
   assign read_issue    = (read_access & ~stalls & direct) | line_fire_read;
-  assign read_bank     = direct ? cmd_bank : read_head[9:6];
-  assign read_sector   = direct ? cmd_col : read_head[5:0];
-  assign read_way      = direct ? bank_way : read_head[10 +: WAY_BITS];
-  assign read_way_live = ~direct & read_head[DESC_WIDTH-1];
+  assign read_bank     = line_fire ? read_head[9:6] : cmd_bank;
+  assign read_sector   = line_fire ? read_head[5:0] : cmd_col;
+  assign read_way      = line_fire ? read_head[10 +: WAY_BITS] : bank_way;
+  assign read_way_live = line_fire & read_head[DESC_WIDTH-1];
   assign mrr_issue     = (is_mrr & direct) | line_fire_mrr;
-  assign mrr_byte      = direct ? mrr_data : read_head[7:0];
+  assign mrr_byte      = line_fire ? read_head[7:0] : mrr_data;
 
   // OUTPUT BEATS
   assign output_beat[0] = host_active & line_token[3];
