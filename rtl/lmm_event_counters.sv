@@ -67,12 +67,23 @@ module lmm_event_counters
   end
 
   // READ BACK
+  // The selected count is registered, because the counters sit beside their event sources and the
+  // mux would otherwise span the block in the cycle that the register port samples it.
+  logic [31:0] selected_count;
+
   always_comb begin
-    bus_rdata = '0;
+    selected_count = '0;
     for (int n = 0; n < EVENTS; n++) begin
       if (bus_hit && bus_index == 4'(n))
-        bus_rdata = counts[n];
+        selected_count = counts[n];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bus_rdata <= '0;
+    else
+      bus_rdata <= selected_count;
   end
 
 endmodule

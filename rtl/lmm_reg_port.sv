@@ -120,7 +120,9 @@ module lmm_reg_port
     .sync_out (request_seen)
   );
 
-  assign start = request_seen & ~done_level & ~bus_valid;
+  logic capture;      // cycle after bus_valid: slave read data are sampled
+
+  assign start = request_seen & ~done_level & ~bus_valid & ~capture;
 
   // One bus access per rising request. Once started it completes even if the request falls, which
   // is how a write that reached the core survives a register-port reset.
@@ -128,11 +130,13 @@ module lmm_reg_port
     if (!core_rst_n) begin
       core_up    <= 1'b0;
       bus_valid  <= 1'b0;
+      capture    <= 1'b0;
       done_level <= 1'b0;
     end else begin
       core_up    <= 1'b1;
       bus_valid  <= start;
-      done_level <= bus_valid | (done_level & request_seen);
+      capture    <= bus_valid;
+      done_level <= capture | (done_level & request_seen);
     end
   end
 
@@ -273,9 +277,17 @@ module lmm_reg_port
     endcase
   end
 
-  // Read data are held in the core domain, stable from the done level until the next access
+  // Read data are held in the core domain, stable from the done level until the next access.
+  // Counters are sampled a cycle after bus_valid from their registered read mux, which loaded the
+  // value before any write of the access; the other slaves are sampled in the bus_valid cycle.
+  logic counter_window;
+  logic sample_rdata;
+
+  assign counter_window = bus_addr[15:8] == 8'h02;
+  assign sample_rdata = counter_window ? capture : bus_valid;
+
   always_ff @(posedge clk_core) begin
-    if (bus_valid)
+    if (sample_rdata)
       held_rdata <= slave_rdata;
   end
 
