@@ -38,6 +38,6 @@ clean:
 # layout, and the floorplan and scan targets.
 .PHONY: ci ci-function
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci_function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci: ci-function check-floorplan early check-scan-shift
