@@ -29,6 +29,7 @@ model:
 -include tools/tools.mk
 -include flow/flow.mk
 -include checks/checks.mk
+-include tools/equivalence.mk
 
 clean:
 	rm -rf build/*
@@ -40,4 +41,4 @@ clean:
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci: ci-function check-floorplan early check-scan-shift
+ci: ci-function check-floorplan early check-scan-shift equivalence-layout
