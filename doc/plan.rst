@@ -159,6 +159,10 @@ sequence for a read at RL 8 whose sector is missing:
      - host and core resume together; the first beat goes out in the first unfrozen cycle that the
        timeline assigns to it
 
+The stall table looks up one entry per cycle, and each lookup takes two cycles. Every row registers
+the valid bit of the queried sector, masked by the row match, and the table updates the entry from
+the OR of these flops in the next cycle.
+
 Each stage of the core's timeline stops on the copy of ``stall_req`` that matches the pin cycle it
 serves. The read delay line, the write slot line and the beat select stop on ``stall_req`` itself,
 two cycles before the pins freeze, and the write capture stops on ``stall_req`` delayed by three.
@@ -205,8 +209,12 @@ Fill and evict
 
 The miss queue has four entries. An entry with a dirty victim first reads the victim's 64 sectors
 into the tx FIFO and sends the EVICT frame, then the FILL_REQ. Fill data are written two beats (one
-sector) at a time, and each write sets the sector's valid bit. The FIFOs are a pair of
-fakeregfile_64x64 per direction, 64 beats of 128 bits, with Gray pointers crossing between
+sector) at a time, and each write sets the sector's valid bit. The fill writer keeps its own record
+of the sectors that it has written for the head miss, and drops the beats of a sector that the record
+holds. Only these writes make a sector of a busy way valid, so the record always equals the row's
+valid bits. It is kept across a link reset, so that the replayed frame skips sectors that the host
+may have written since, and it is cleared when the fill completes and at a core reset. The FIFOs are
+a pair of fakeregfile_64x64 per direction, 64 beats of 128 bits, with Gray pointers crossing between
 ``ck_core`` and ``ck_link``. Frame headers are built and parsed in the link domain, which also keeps
 the sequence counter, so that a core reset can neither cut a frame nor reuse a number.
 

@@ -127,10 +127,6 @@ module carmel_lmm
   logic [3:0]                fill_bank;
   logic [WAY_BITS-1:0]       fill_way;
   logic [5:0]                fill_sector;
-  logic [3:0]                fill_query_bank;
-  logic [WAY_BITS-1:0]       fill_query_way;
-  logic [5:0]                fill_query_sector;
-  logic                      fill_query_valid;
 
   // MACRO PORT FOR FILL AND EVICT
   logic                      fe_request;
@@ -245,10 +241,6 @@ module carmel_lmm
     .stall_query_way    (stall_query_way),
     .stall_query_sector (stall_query_sector),
     .stall_query_valid  (stall_query_valid),
-    .fill_query_bank    (fill_query_bank),
-    .fill_query_way     (fill_query_way),
-    .fill_query_sector  (fill_query_sector),
-    .fill_query_valid   (fill_query_valid),
     .fill_set           (fill_set),
     .fill_bank          (fill_bank),
     .fill_way           (fill_way),
@@ -319,10 +311,6 @@ module carmel_lmm
     .alloc_victim_dirty (alloc_victim_dirty),
     .miss_ready         (miss_ready),
     .way_busy           (way_busy),
-    .fill_query_bank    (fill_query_bank),
-    .fill_query_way     (fill_query_way),
-    .fill_query_sector  (fill_query_sector),
-    .fill_query_valid   (fill_query_valid),
     .fill_set           (fill_set),
     .fill_bank          (fill_bank),
     .fill_way           (fill_way),

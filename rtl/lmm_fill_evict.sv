@@ -15,10 +15,6 @@ module lmm_fill_evict
   input  logic                  alloc_victim_dirty,
   output logic                  miss_ready,
   output logic [BANKS*WAYS-1:0] way_busy,
-  output logic [3:0]            fill_query_bank,
-  output logic [WAY_BITS-1:0]   fill_query_way,
-  output logic [5:0]            fill_query_sector,
-  input  logic                  fill_query_valid,
   output logic                  fill_set,
   output logic [3:0]            fill_bank,
   output logic [WAY_BITS-1:0]   fill_way,
@@ -210,6 +206,8 @@ module lmm_fill_evict
   logic                 rx_read;
   logic [127:0]         rx_read_data;
   logic                 fill_wanted;
+  logic [3:0]           fill_write_bank;
+  logic [WAY_BITS-1:0]  fill_write_way;
   logic [5:0]           fill_write_sector;
   logic                 fill_granted;
 
@@ -226,11 +224,9 @@ module lmm_fill_evict
     .fifo_available    (rx_available),
     .fifo_read         (rx_read),
     .fifo_read_data    (rx_read_data),
-    .fill_query_bank   (fill_query_bank),
-    .fill_query_way    (fill_query_way),
-    .fill_query_sector (fill_query_sector),
-    .fill_query_valid  (fill_query_valid),
     .write_wanted      (fill_wanted),
+    .write_bank        (fill_write_bank),
+    .write_way         (fill_write_way),
     .write_sector      (fill_write_sector),
     .write_data        (fe_write_data),
     .write_granted     (fill_granted)
@@ -273,8 +269,8 @@ module lmm_fill_evict
     end else if (fill_wanted) begin
       fe_request <= 1'b1;
       fe_write   <= 1'b1;
-      fe_bank    <= fill_query_bank;
-      fe_way     <= fill_query_way;
+      fe_bank    <= fill_write_bank;
+      fe_way     <= fill_write_way;
       fe_sector  <= fill_write_sector;
     end else if (evict_wanted) begin
       fe_request <= 1'b1;

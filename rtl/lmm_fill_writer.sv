@@ -14,30 +14,34 @@ module lmm_fill_writer
   input  logic                fifo_available,
   output logic                fifo_read,
   input  logic [127:0]        fifo_read_data,
-  output logic [3:0]          fill_query_bank,
-  output logic [WAY_BITS-1:0] fill_query_way,
-  output logic [5:0]          fill_query_sector,
-  input  logic                fill_query_valid,
   output logic                write_wanted,
+  output logic [3:0]          write_bank,
+  output logic [WAY_BITS-1:0] write_way,
   output logic [5:0]          write_sector,
   output logic [255:0]        write_data,
   input  logic                write_granted
 );
 
-  logic         active;
-  logic         read_high;        // next beat read is the upper half of a sector
-  logic         reads_done;
-  logic         pending;          // a beat read last cycle arrives now
-  logic         pending_high;
-  logic [5:0]   pending_sector;
-  logic         query_valid;      // answer to last cycle's sector query
-  logic [127:0] low_hold;
-  logic         arrive_low;
-  logic         arrive_high;
-  logic         sector_dropped;
-  logic         sector_loaded;
-  logic         low_clk;
-  logic         sector_clk;
+  logic               active;
+  logic               read_high;        // next beat read is the upper half of a sector
+  logic [5:0]         read_sector;
+  logic               reads_done;
+  logic               pending;          // a beat read last cycle arrives now
+  logic               pending_high;
+  logic [5:0]         pending_sector;
+  logic               pending_written;  // sector already in the macro at its upper-half read
+  logic [SECTORS-1:0] written;          // sectors of the head miss already in the macro
+  logic               granted;          // a sector write was granted last cycle
+  logic [5:0]         granted_sector;
+  logic               finished;         // the head miss was complete last cycle
+  logic [127:0]       low_hold;
+  logic               arrive_low;
+  logic               arrive_high;
+  logic               sector_dropped;
+  logic               sector_loaded;
+  logic               written_clk;
+  logic               low_clk;
+  logic               sector_clk;
 
   // BEAT READS
   // An upper half is read only when the write register will be free for it.
@@ -45,8 +49,8 @@ module lmm_fill_writer
 
   assign arrive_low     = pending && !pending_high;
   assign arrive_high    = pending && pending_high;
-  assign sector_dropped = arrive_high && query_valid;
-  assign sector_loaded  = arrive_high && !query_valid;
+  assign sector_dropped = arrive_high && pending_written;
+  assign sector_loaded  = arrive_high && !pending_written;
 
   // A fill that ends while the link is going down is left for the replay,
   // which finds every sector valid, so the queue never retires under a flush.
@@ -55,35 +59,35 @@ module lmm_fill_writer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active            <= 1'b0;
-      fill_query_bank   <= '0;
-      fill_query_way    <= '0;
-      fill_query_sector <= '0;
-      read_high         <= 1'b0;
-      reads_done        <= 1'b0;
-      pending           <= 1'b0;
-      pending_high      <= 1'b0;
-      pending_sector    <= '0;
-      query_valid       <= 1'b0;
-      write_wanted      <= 1'b0;
-      write_sector      <= '0;
+      active          <= 1'b0;
+      write_bank      <= '0;
+      write_way       <= '0;
+      read_sector     <= '0;
+      read_high       <= 1'b0;
+      reads_done      <= 1'b0;
+      pending         <= 1'b0;
+      pending_high    <= 1'b0;
+      pending_sector  <= '0;
+      pending_written <= 1'b0;
+      write_wanted    <= 1'b0;
+      write_sector    <= '0;
     end else if (core_down) begin
       active       <= 1'b0;
       pending      <= 1'b0;
       write_wanted <= 1'b0;
     end else begin
-      pending        <= fifo_read;
-      pending_high   <= read_high;
-      pending_sector <= fill_query_sector;
-      query_valid    <= fill_query_valid;
+      pending         <= fifo_read;
+      pending_high    <= read_high;
+      pending_sector  <= read_sector;
+      pending_written <= written[read_sector];
 
       if (!active && core_run && head_ready) begin
-        active            <= 1'b1;
-        fill_query_bank   <= head_bank;
-        fill_query_way    <= head_way;
-        fill_query_sector <= '0;
-        read_high         <= 1'b0;
-        reads_done        <= 1'b0;
+        active      <= 1'b1;
+        write_bank  <= head_bank;
+        write_way   <= head_way;
+        read_sector <= '0;
+        read_high   <= 1'b0;
+        reads_done  <= 1'b0;
       end else if (fill_done) begin
         active <= 1'b0;
       end
@@ -91,8 +95,8 @@ module lmm_fill_writer
       if (fifo_read) begin
         read_high <= !read_high;
         if (read_high) begin
-          fill_query_sector <= fill_query_sector + 6'd1;
-          reads_done        <= fill_query_sector == 6'(SECTORS - 1);
+          read_sector <= read_sector + 6'd1;
+          reads_done  <= read_sector == 6'(SECTORS - 1);
         end
       end
 
@@ -104,6 +108,41 @@ module lmm_fill_writer
         write_sector <= pending_sector;
       end
     end
+  end
+
+  // WRITTEN SECTORS
+  // Only this writer sets valid bits of a busy way, so the record matches the head row and stands
+  // in for a read of the sector state. It survives a link reset, because the replay must skip
+  // sectors that the host may have written since, and grants during the flush count too.
+  // The record is updated a cycle after the grant to keep the grant path short. No sector is looked
+  // up again in the pass that wrote it, and the next head's first lookup comes at least three
+  // cycles after the fill ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted  <= 1'b0;
+      finished <= 1'b0;
+    end else begin
+      granted  <= write_granted;
+      finished <= fill_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_sector <= write_sector;
+  end
+
+  lmm_clock_gate u_written_gate (
+    .clk       (clk),
+    .enable    (!rst_n | finished | granted),
+    .scan_en   (scan_en),
+    .gated_clk (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    if (!rst_n || finished)
+      written <= '0;
+    else
+      written[granted_sector] <= 1'b1;
   end
 
   // SECTOR ASSEMBLY

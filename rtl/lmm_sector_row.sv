@@ -12,10 +12,8 @@ module lmm_sector_row
   input  logic [SECTORS-1:0] dirty_mask,
   input  logic [3:0]         early_col,      // {C5,C4,C3,C0}
   input  logic [5:0]         stall_sector,
-  input  logic [5:0]         fill_sector,
   output logic [3:0]         early_valid,    // indexed by {C2,C1}
   output logic               stall_valid,
-  output logic               fill_valid,
   output logic               dirty_any
 );
 
@@ -62,7 +60,6 @@ module lmm_sector_row
   end
 
   assign stall_valid = valid[stall_sector];
-  assign fill_valid  = valid[fill_sector];
   assign dirty_any   = |dirty;
 
 endmodule

@@ -17,11 +17,7 @@ module lmm_sector_state
   input  logic [3:0]                stall_query_bank,
   input  logic [WAY_BITS-1:0]       stall_query_way,
   input  logic [5:0]                stall_query_sector,
-  output logic                      stall_query_valid,
-  input  logic [3:0]                fill_query_bank,
-  input  logic [WAY_BITS-1:0]       fill_query_way,
-  input  logic [5:0]                fill_query_sector,
-  output logic                      fill_query_valid,
+  output logic                      stall_query_valid, // answers the previous cycle's query
   input  logic                      fill_set,
   input  logic [3:0]                fill_bank,
   input  logic [WAY_BITS-1:0]       fill_way,
@@ -48,27 +44,30 @@ module lmm_sector_state
   logic [BANKS-1:0] alloc_banks;
   logic [BANKS-1:0] fill_banks;
   logic [BANKS-1:0] dirty_banks;
+  logic [BANKS-1:0] query_banks;
   logic [WAYS-1:0]  alloc_ways;
   logic [WAYS-1:0]  fill_ways;
   logic [WAYS-1:0]  dirty_ways;
+  logic [WAYS-1:0]  query_ways;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       alloc_banks[bank] = (alloc_bank == 4'(bank));
       fill_banks[bank]  = fill_set & (fill_bank == 4'(bank));
       dirty_banks[bank] = dirty_set & (dirty_bank == 4'(bank));
+      query_banks[bank] = (stall_query_bank == 4'(bank));
     end
     for (int way = 0; way < WAYS; way++) begin
       alloc_ways[way] = (alloc_way == WAY_BITS'(way));
       fill_ways[way]  = (fill_way == WAY_BITS'(way));
       dirty_ways[way] = (dirty_way == WAY_BITS'(way));
+      query_ways[way] = (stall_query_way == WAY_BITS'(way));
     end
   end
 
   // ROWS
   logic [BANKS-1:0][WAYS-1:0][3:0] row_early;
   logic [BANKS-1:0][WAYS-1:0]      row_stall;
-  logic [BANKS-1:0][WAYS-1:0]      row_fill;
   logic [BANKS-1:0][WAYS-1:0]      row_dirty_bank;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -84,10 +83,8 @@ module lmm_sector_state
         .dirty_mask   (dirty_mask),
         .early_col    (early_col),
         .stall_sector (stall_query_sector),
-        .fill_sector  (fill_query_sector),
         .early_valid  (row_early[bank][way]),
         .stall_valid  (row_stall[bank][way]),
-        .fill_valid   (row_fill[bank][way]),
         .dirty_any    (row_dirty_bank[bank][way])
       );
     end
@@ -130,8 +127,25 @@ module lmm_sector_state
   // CYCLE 2 SELECT
   assign check_valid = early_q[cmd_bank][cmd_col];
 
-  // QUERIES
-  assign stall_query_valid = row_stall[stall_query_bank][stall_query_way];
-  assign fill_query_valid  = row_fill[fill_query_bank][fill_query_way];
+  // STALL QUERY
+  // The query takes two cycles. A read of all 4096 bits in the query's own cycle did not meet
+  // timing at placement, so each row registers its queried sector, masked by the row match, and
+  // the answer is the OR of those flops in the next cycle.
+  logic [BANKS-1:0][WAYS-1:0] query_next;
+  logic [BANKS-1:0][WAYS-1:0] query_rows;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        query_next[bank][way] = row_stall[bank][way] & query_banks[bank] & query_ways[way];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    query_rows <= query_next;
+  end
+
+  assign stall_query_valid = |query_rows;
 
 endmodule

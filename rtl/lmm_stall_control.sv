@@ -57,10 +57,10 @@ module lmm_stall_control
   end
 
   // QUERY
-  // One entry is looked up per cycle in rotation, and the answer is registered before it is
-  // used. The serial bit drops an answer for an entry that was freed and taken again meanwhile.
-  // A pending row that is precharged before it gets a way releases its accesses, which the
-  // macro port then drops.
+  // One entry is looked up per cycle in rotation. The sector state registers its answer inside,
+  // so the answer comes a cycle after the query and is used at once. The serial bit drops an
+  // answer for an entry that was freed and taken again meanwhile. A pending row that is
+  // precharged before it gets a way releases its accesses, which the macro port then drops.
   logic [1:0]          query_pointer;
   logic                query_active;
   logic [1:0]          query_index;
@@ -72,6 +72,8 @@ module lmm_stall_control
   logic [5:0]          query_sector;
 
   logic                answer_hit;
+  logic                answer_active;
+  logic                answer_resident;
   logic                answer_cancel;
   logic [1:0]          answer_index;
   logic                answer_serial;
@@ -119,17 +121,20 @@ module lmm_stall_control
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      answer_hit <= 1'b0;
+      answer_active <= 1'b0;
     else
-      answer_hit <= query_active & (query_cancel | (query_resident & stall_query_valid));
+      answer_active <= query_active;
   end
 
   always_ff @(posedge clk) begin
-    answer_index  <= query_index;
-    answer_serial <= query_serial;
-    answer_way    <= query_way;
-    answer_cancel <= query_cancel;
+    answer_index    <= query_index;
+    answer_serial   <= query_serial;
+    answer_way      <= query_way;
+    answer_resident <= query_resident;
+    answer_cancel   <= query_cancel;
   end
+
+  assign answer_hit = answer_active & (answer_cancel | (answer_resident & stall_query_valid));
 
   // REISSUE
   logic [ENTRIES-1:0] reissue_ready;
