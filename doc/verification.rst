@@ -49,6 +49,11 @@ counters. It decodes DMI in the four DM and write-DBI modes and encodes read DBI
 bytes the host wrote over the emulator's store, so a read is correct whether its row stayed resident
 or came back from the emulator. A core reset drops the host's unevicted bytes, as the interface says.
 
+The model judges a refresh deadline to the cycle at a command, whose host time is exact. A register
+access lands somewhere between its request and its acknowledge, and a deadline that may fall inside
+that window leaves the log unknown until it is next cleared. A new tREFI before any bank has been
+refreshed changes nothing, so the log is judged from the start of every run.
+
 The model also follows the row directory: residency, LRU order, pinned ways, pending rows and the
 miss queue. It predicts each lookup and the frames that must follow. Where the outcome depends on when
 a fill completes inside the core, the model marks the bank as not known and learns the allocation
@@ -70,24 +75,30 @@ Runs
      - figures below; O3, O4; activity for power
    * - ``test=misses``
      - 26 ACTs over four banks with six rows each, so that dirty victims are evicted; the emulator
-       holds ``lnk_tx_ready`` low 45% of the time and leaves 35% gaps; every written sector read back
-     - end-to-end data, EVICT data, miss order
+       holds ``lnk_tx_ready`` low 45% of the time and leaves 35% gaps; every written sector read back.
+       Then 160 MWR16 at tCCD_S over eight banks while a FILL_DATA frame streams without gaps, so
+       that fill data pile up in the rx FIFO; ``lnk_rx_ready`` must fall and the filled row is read
+       back whole
+     - end-to-end data, EVICT data, miss order, rx FIFO back-pressure
    * - ``test=stalls``
      - a stalled read behind two hits and before a third, at RL 8 to 15; sector 0 arriving 0 to 30
        cycles around a read; two stalls back to back; WR16 and MWR16 at WL 12 and a read at RL 20
-       against sectors in flight
-     - O1, L1, second-review R1
+       against sectors in flight; twice, three accesses stalled one CK apart against rows whose
+       fills arrive in the opposite order, and a second window of three as soon as the host resumes
+     - O1, L1, second-review R1, stall table
    * - ``test=coldstart``
      - ACT to all 16 banks with fills held (four FILL_REQs, twelve pending rows), reads to each; five
-       rows of one bank at tRC with a dirty first victim; victims read back
-     - O2, L2
+       rows of one bank at tRC with a dirty first victim; victims read back. After a core reset, the
+       directory sweep below
+     - O2, L2, tags, LRU, sector clear
    * - ``test=dmi``
      - WR16 and MWR16 in the four DM and write-DBI modes, reads with and without read DBI, the
        two-byte case of O5, MRR with read DBI on
      - O5
    * - ``test=violations``
      - each rule broken once next to a use at its limit, checked in VIOL_STATUS, VIOL_COUNT and
-       VIOL_FIRST; the four state cases; legal refresh; tREFI with one bank left unrefreshed
+       VIOL_FIRST; the four state cases; legal refresh; tREFI with one bank left unrefreshed; then
+       the exact boundaries below
      - O4; violation log
    * - ``test=registers``
      - every register's reset value, write and read back, read-only and unmapped addresses, byte
@@ -102,7 +113,7 @@ Runs
        cycle of a read; link and core resets at beats 1, 64 and 128 of an EVICT and of a FILL_DATA
      - L3, L4, reset outcomes
    * - ``test=modelcases``
-     - second-review cases: WR16 at WL 12 and RD16 at RL 20 against fills; FILL_DATA half received,
+     - a plain write displaced from its macro slot by a read (below); second-review cases: WR16 at WL 12 and RD16 at RL 20 against fills; FILL_DATA half received,
        a sector written, then a link reset; link reset with frames in both directions; core reset
        during an EVICT held by ``lnk_tx_ready`` for 2,500 cycles, then new misses; a queue entry
        freeing around ACT-1 and ACT-2 of an ACT to the LRU row while the bank holds a pending row,
@@ -118,13 +129,38 @@ between the first beats of reads whose commands were 4 host cycles apart. ``read
 the largest distance at RL 8, in core cycles, from a read's first CA edge to its first beat, over reads
 with no freeze in between.
 
+Directed cases
+--------------
+
+These cases were added where the mutant check showed that the runs above left a fault unseen.
+
+- Directory sweep. Four banks at a time, one per bank group, each way holds a row, then the row's
+  complement, then a row one tag bit away from the complement, so every tag bit is stored at both
+  values in every way of every bank and looked up again as a hit. The bench keeps each bank's LRU
+  order and hits the other three ways after each fill, so that the way just filled is the victim
+  of the next miss. A way whose busy flag stayed set after its fill would then take a different
+  victim, which shows as an unexpected FILL_REQ or a hit without a stall. Sector 63 of every new
+  row is read at once, so a way reused from a row whose sectors were all valid must stall.
+- Exact boundaries. Every timing rule is met exactly on time with an even parameter, then broken by
+  one cycle with the parameter one higher, because commands start on CK boundaries. tRCD is run for
+  RD16, WR16 and MWR16 in banks 12, 3, 6 and 9, with bank 12's ACT at both host-time alignments
+  modulo four. The other bank rules run in bank 12 and one other bank, tRRD, tCCD and tWTR in two
+  bank pairs, tFAW once. tREFI is met exactly by bank 12 with tREFI 2000 while every other bank is
+  refreshed early, and missed by one cycle by bank 15 with tREFI 2001.
+- Displaced write. WR16 and RD16 to different banks are spaced so that the read wants the write's
+  macro slot, at (RL, WL) of (8, 5), (9, 4), (8, 7) and (19, 4), and two cycles either side. The
+  read's data are checked, and the written sector is read back later at legal spacing.
+- Rx back-pressure and the stall table, as in the run table above.
+
 Conventions the bench assumes
 -----------------------------
 
 The interface leaves these open, and the bench follows the core where it shows a choice:
 
-- tRP and tRFC are counted to ACT-1, the other ACT rules from ACT-2. The violation run breaks and
-  meets ACT rules by four cycles either side, so that it holds under either edge.
+- tRP and tRFC are counted to ACT-1, the other ACT rules from ACT-2. The planner spaces legal
+  traffic by this. The violation run breaks and meets ACT rules by four cycles either side, and the
+  exact boundaries are met against the later of the ACT's two CKs and broken against the earlier,
+  so that both hold under either edge.
 - An ACT does not cancel its bank's pending row; a retry lookup may still allocate it.
 - A RD16, WR16, MWR16 or PRE to a closed bank may or may not count in its event counter.
 - Burst byte i is bits 8i+7 to 8i of the 256-bit sector that the link carries, low half first.
@@ -138,7 +174,11 @@ Not covered
 - The exact cycle in which ``stall_req`` falls; only its lower bound is checked.
 - Output values outside valid beats (``phy_rd_data``, ``lnk_tx_data``, ``reg_rdata``), which the
   interface does not give.
-- The ``lnk_rx_ready`` threshold of 61 beats in the rx FIFO.
+- The exact ``lnk_rx_ready`` threshold of 61 beats. The FIFO level is not seen at the ports, so
+  the bench checks only that ready falls under back-pressure and that no beat is lost.
+- Four stalled accesses at once. The host pauses two cycles after ``stall_req`` rises, so at most
+  three column commands, one CK apart, are decided before the freeze, and the stall rises again only
+  after the table has emptied. The bench never fills the last of the four stall-table entries.
 - A pending row precharged while an access waits on it.
 - Cases written down from the protocol models beyond the second-review cases, which have not been
   added yet.
