@@ -64,6 +64,8 @@ module carmel_lmm
   // DECODED COMMANDS
   logic                early_access;
   logic [3:0]          early_col;
+  logic [3:0]          check_bank;
+  logic [2:1]          check_col;
   logic                cmd_valid;
   cmd_kind_t           cmd_kind;
   logic [3:0]          cmd_bank;
@@ -150,6 +152,8 @@ module carmel_lmm
     .phy_ca       (phy_ca),
     .early_access (early_access),
     .early_col    (early_col),
+    .check_bank   (check_bank),
+    .check_col    (check_col),
     .cmd_valid    (cmd_valid),
     .cmd_kind     (cmd_kind),
     .cmd_bank     (cmd_bank),
@@ -234,8 +238,8 @@ module carmel_lmm
     .open_way           (open_way),
     .early_access       (early_access),
     .early_col          (early_col),
-    .cmd_bank           (cmd_bank),
-    .cmd_col            (cmd_col[2:1]),
+    .cmd_bank           (check_bank),
+    .cmd_col            (check_col),
     .check_valid        (check_valid),
     .stall_query_bank   (stall_query_bank),
     .stall_query_way    (stall_query_way),

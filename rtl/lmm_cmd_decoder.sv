@@ -8,6 +8,8 @@ module lmm_cmd_decoder
   input  logic [6:0]          phy_ca,
   output logic                early_access,   // cycle 1: first edge was RD16, WR16 or MWR16
   output logic [3:0]          early_col,      // cycle 1: {C5,C4,C3,C0} of that edge
+  output logic [3:0]          check_bank,     // cycle 2: bank of a RD16, WR16 or MWR16
+  output logic [2:1]          check_col,      // cycle 2: {C2,C1} of that command
   output logic                cmd_valid,      // cycle 2: both edges registered
   output cmd_kind_t           cmd_kind,
   output logic [3:0]          cmd_bank,
@@ -43,6 +45,17 @@ module lmm_cmd_decoder
     cs_pin <= phy_cs;
     ca_pin <= phy_ca;
   end
+
+  // Second flops on the column and bank pins feed the sector state alone. They are placed beside its
+  // rows, so the wide cycle-1 and cycle-2 selects start there instead of at the west edge.
+  logic [6:0] sector_pin;
+
+  always_ff @(posedge clk) begin
+    sector_pin <= phy_ca;
+  end
+
+  assign check_bank = sector_pin[3:0];
+  assign check_col  = sector_pin[5:4];
 
   // EDGE TRACKING
   logic awake;         // low in the first cycle after reset, so a CS sampled in reset is dropped
@@ -106,7 +119,7 @@ module lmm_cmd_decoder
   end
 
   assign early_access = first_edge & (opcode == OPCODE_RD || opcode == OPCODE_WR || opcode == OPCODE_MWR);
-  assign early_col    = ca_pin[6:3];
+  assign early_col    = sector_pin[6:3];
 
   // FIRST EDGE HELD FOR CYCLE 2
   logic       command_valid;
