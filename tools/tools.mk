@@ -14,4 +14,4 @@ SYNTHESIS_RUN = $(SYNTHESIS_EXE) $(TOOLS_DIR)/synth.tcl
 
 # LAYOUT
 # The stock flow runs on the layout program, which takes OpenROAD's command line.
-LAYOUT_RUN = $(LAYOUT_EXE) -no_init -threads 4 -exit
+LAYOUT_RUN = $(LAYOUT_EXE) -no_init -threads 8 -exit
