@@ -14,13 +14,15 @@ source [file join $constraints_dir carmel_lmm_common.sdc]
 source [file join $constraints_dir carmel_lmm_interfaces.sdc]
 
 # SCAN PORTS, CK_SCAN
+set scan_reference [at_mean_arrival ck_scan]
+
 set scan_inputs [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}[at_mean_arrival ck_scan] -max 4000 $scan_inputs
-set_input_delay {*}[at_mean_arrival ck_scan] -min 0 $scan_inputs
+set_input_delay {*}$scan_reference -max 4000 $scan_inputs
+set_input_delay {*}$scan_reference -min 0 $scan_inputs
 
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival ck_scan] -max 4000 $scan_outputs
-set_output_delay {*}[at_mean_arrival ck_scan] -min 0 $scan_outputs
+set_output_delay {*}$scan_reference -max 4000 $scan_outputs
+set_output_delay {*}$scan_reference -min 0 $scan_outputs
 
 # The tester sets scan_mode long before the first shift edge, so its paths into the clock muxes and reset overrides are not timed.
 set_false_path -from [get_ports scan_mode]

@@ -15,23 +15,25 @@ source [file join $constraints_dir carmel_lmm_common.sdc]
 source /opt/signoff/sdc.tcl
 
 # SCAN PORTS, CK_SCAN
+set scan_reference [at_mean_arrival ck_scan]
+
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival ck_scan] -max 4000 $scan_inputs
-set_input_delay {*}[at_mean_arrival ck_scan] -min 0 $scan_inputs
+set_input_delay {*}$scan_reference -max 4000 $scan_inputs
+set_input_delay {*}$scan_reference -min 0 $scan_inputs
 
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival ck_scan] -max 4000 $scan_outputs
-set_output_delay {*}[at_mean_arrival ck_scan] -min 0 $scan_outputs
+set_output_delay {*}$scan_reference -max 4000 $scan_outputs
+set_output_delay {*}$scan_reference -min 0 $scan_outputs
 
 # FUNCTIONAL PORTS, CK_SCAN
 # The tester drives and samples the functional pins on the scan clock, with the same budget as the scan pins.
 set functional_inputs [get_ports {phy_cs phy_ca[*] phy_wr_data[*] phy_wr_dmi[*] lnk_rx_valid lnk_rx_data[*] lnk_tx_ready reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}[at_mean_arrival ck_scan] -max 4000 $functional_inputs
-set_input_delay {*}[at_mean_arrival ck_scan] -min 0 $functional_inputs
+set_input_delay {*}$scan_reference -max 4000 $functional_inputs
+set_input_delay {*}$scan_reference -min 0 $functional_inputs
 
 set functional_outputs [get_ports {phy_rd_data[*] phy_rd_dmi[*] phy_rd_valid stall_req lnk_rx_ready lnk_tx_valid lnk_tx_data[*] reg_ack reg_rdata[*]}]
-set_output_delay {*}[at_mean_arrival ck_scan] -max 4000 $functional_outputs
-set_output_delay {*}[at_mean_arrival ck_scan] -min 0 $functional_outputs
+set_output_delay {*}$scan_reference -max 4000 $functional_outputs
+set_output_delay {*}$scan_reference -min 0 $functional_outputs
 
 # RESETS
 # The raw resets stay asynchronous in shift and reach only the reset synchronizers, whose outputs scan_mode overrides.

@@ -13,6 +13,7 @@ ORFS_REPORTS = $(FLOW_BUILD)/reports/asap7/carmel_lmm/base
 ORFS_LOGS = $(FLOW_BUILD)/logs/asap7/carmel_lmm/base
 PLACE_DIR = $(FLOW_BUILD)/place
 PLACE_DEF = $(PLACE_DIR)/carmel_lmm.def
+FINAL_DEF = $(ORFS_RESULTS)/6_final.def
 KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 
 RTL_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's://.*::' -e 's:#.*::' $(PROJECT_ROOT)/rtl/files.f))
@@ -30,17 +31,25 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # STAGE INPUTS
 # A stamp is rewritten only when the content of its inputs changes, and a stage whose stamp
 # is newer than its database is removed, so the stock flow restarts from the stage that changed.
+# Each stage's settings stand in a file of their own, so that a change reruns that stage onward.
 STAMP_INPUTS_synth = $(RTL_FILES) $(PROJECT_ROOT)/rtl/files.f $(PROJECT_ROOT)/constraints/carmel_lmm_func.sdc \
     $(SDC_SHARED) $(TOOLS_DIR)/synth.tcl
 STAMP_INPUTS_1_synth = $(PROJECT_ROOT)/constraints/carmel_lmm_flow.sdc $(SDC_SHARED) $(FLOW_CONFIG) \
-    $(FLOW_DIR)/flow.mk $(TOOLS_DIR)/tools.mk
-STAMP_INPUTS_2_1_floorplan = $(FLOW_DIR)/floorplan_setup.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pins.tcl
+    $(TOOLS_DIR)/tools.mk
+STAMP_INPUTS_2_1_floorplan = $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/floorplan_setup.tcl $(FLOW_DIR)/scan_swap.tcl \
+    $(FLOW_DIR)/pins.tcl
 STAMP_INPUTS_2_2_floorplan_macro = $(FLOW_DIR)/macro_place.tcl
 STAMP_INPUTS_2_4_floorplan_pdn = $(FLOW_DIR)/pdn.tcl
-STAMP_INPUTS_3_3_place_gp = $(FLOW_DIR)/scan_stitch.tcl
+STAMP_INPUTS_3_1_place_gp_skip_io = $(FLOW_DIR)/place.mk
+STAMP_INPUTS_3_3_place_gp = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/clock_sources.tcl
+STAMP_INPUTS_3_5_place_dp = $(FLOW_DIR)/place_repair.tcl
+STAMP_INPUTS_4_1_cts = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts_schedule.tcl
+STAMP_INPUTS_5_1_grt = $(FLOW_DIR)/route.mk
+STAMP_INPUTS_6_1_fill = $(FLOW_DIR)/finish.mk
 
-FLOORPLAN_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn
-PLACE_STAGES = $(FLOORPLAN_STAGES) 3_3_place_gp
+PLACE_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_1_place_gp_skip_io \
+    3_3_place_gp 3_5_place_dp
+LAYOUT_STAGES = $(PLACE_STAGES) 4_1_cts 5_1_grt 6_1_fill
 
 .PHONY: FORCE
 FORCE:
@@ -77,15 +86,15 @@ $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sha
 
 # LAYOUT INPUTS
 .PHONY: layout-inputs
-layout-inputs: $(SYNTH_NETLIST) $(addprefix $(FLOW_STAMPS)/,$(addsuffix .sha,$(PLACE_STAGES)))
+layout-inputs: $(SYNTH_NETLIST) $(addprefix $(FLOW_STAMPS)/,$(addsuffix .sha,$(LAYOUT_STAGES)))
 	mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/hooks
-	for hook in $(FLOW_DIR)/*.tcl; do \
+	for hook in $(FLOW_DIR)/*.tcl $(TOOLS_DIR)/*.tcl; do \
 	    $(call copy_if_changed,$$hook,$(FLOW_BUILD)/hooks/$$(basename $$hook)); \
 	done
 	$(call copy_if_changed,$(SYNTH_NETLIST),$(ORFS_RESULTS)/1_2_yosys.v)
 	echo "source $(PROJECT_ROOT)/constraints/carmel_lmm_flow.sdc" > $(ORFS_RESULTS)/flow.sdc.new
 	$(call copy_if_changed,$(ORFS_RESULTS)/flow.sdc.new,$(ORFS_RESULTS)/1_2_yosys.sdc)
-	$(call drop_stale_stages,$(PLACE_STAGES))
+	$(call drop_stale_stages,$(LAYOUT_STAGES))
 
 # FLOORPLAN
 .PHONY: floorplan
@@ -102,9 +111,12 @@ place: layout-inputs
 	fi
 
 # CLOCK TREE, ROUTING, FINAL
-.PHONY: cts route final
+.PHONY: cts grt route final
 cts: place
 	$(ORFS_MAKE) cts
+
+grt: cts
+	$(ORFS_MAKE) grt
 
 route: cts
 	$(ORFS_MAKE) route

@@ -131,10 +131,16 @@ def read_def(path):
 
 
 # CONFIG
-def read_config(path):
-    settings = {}
+# The settings of each stage stand in files that config.mk includes from the project root.
+def read_config(path, settings=None):
+    settings = {} if settings is None else settings
+    root = os.path.dirname(os.path.dirname(os.path.abspath(path)))
     with open(path) as config:
         for line in config:
+            included = re.match(r"\s*include\s+(\S+)\s*$", line)
+            if included:
+                read_config(included.group(1).replace("$(PROJECT_ROOT)", root), settings)
+                continue
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?+]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -455,7 +461,7 @@ def check_scan(report, layout, directions):
             if instance == "PIN":
                 continue
             master = components[instance][0]
-            if master.startswith(("BUF", "INV", "HB")):
+            if master.startswith(("BUF", "INV", "CKINV", "HB")):
                 outputs = [name for _, name in components_pins[instance] if direction(instance, name) == "OUTPUT"]
                 frontier += [net_of[instance, name] for name in outputs if (instance, name) in net_of]
             else:

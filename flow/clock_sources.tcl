@@ -1,0 +1,58 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The closest row to a point, and a site-aligned x in it for a cell of the given width. Cells keep
+# a margin from the row ends, where the taps stand.
+proc nearest_row_spot {block x y width margin} {
+    set best {}
+    set best_distance {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set dx [expr {max(0, [$box xMin] + $margin - $x, $x + $width + $margin - [$box xMax])}]
+        set distance [expr {$dx + abs([$box yMin] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    set box [$best getBBox]
+    set site_width [[$best getSite] getWidth]
+    set x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $margin - $width)}]
+    set column [expr {int(double($x - [$box xMin]) / $site_width)}]
+    list [expr {[$box xMin] + $column * $site_width}] [$box yMin] [$best getOrient] $site_width
+}
+
+# CLOCK MUXES AT THEIR PINS
+# Each functional clock enters a scan clock mux, which is locked beside its own pin so that the
+# tree starts at the edge. The scan clock, which runs at 100 MHz in shift only, takes the long
+# wire instead.
+set die [$block getDieArea]
+foreach port {ck_core ck_link ck_reg} {
+    set bterm [$block findBTerm $port]
+    set pin_box [$bterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set step [expr {$x < ([$die xMin] + [$die xMax]) / 2 ? 1 : -1}]
+
+    set loads [lsort -unique [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]]
+    if {[llength $loads] != 1} {
+        error "$port should drive one clock mux, not [llength $loads] cells"
+    }
+    set mux_module [regsub {\.[^.]*$} [[lindex $loads 0] getName] {}]
+
+    set margin [expr {2 * $dbu}]
+    foreach inst [$block getInsts] {
+        if {![string match "$mux_module.*" [$inst getName]]} {
+            continue
+        }
+        set width [[$inst getMaster] getWidth]
+        set wanted [expr {$step > 0 ? $x : $x - $width}]
+        lassign [nearest_row_spot $block $wanted $y $width $margin] spot_x spot_y orientation site_width
+        $inst setOrient $orientation
+        $inst setLocation $spot_x $spot_y
+        $inst setPlacementStatus LOCKED
+        set x [expr {$step > 0 ? $spot_x + $width + $site_width : $spot_x - $site_width}]
+        set y $spot_y
+        puts [format "%s locked at %.3f %.3f" [$inst getName] [expr {$spot_x / double($dbu)}] [expr {$spot_y / double($dbu)}]]
+    }
+}
