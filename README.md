@@ -11,22 +11,30 @@ two modes (`func`, `shift`), full scan in 16 chains and clock gating.
 
 ## Status
 
-**Not signed off.** This is the trial netlist: the specification, protocol models, RTL, testbench,
-constraints and the flow through placement have landed. Clock trees, routing and a whole sign-off run
-are the next work. The figures below come from the runs named in the last column; runs/ has their
-records.
+**Not signed off.** The trial netlist has landed: specification, protocol models, RTL, testbench,
+constraints, and the flow through placement at full size (16 data macros, 4 link macros, WAYS 4).
+Every bench run passes, and the placed design meets 833 ps at SS with ideal clocks. Clock trees,
+routing, GDS and a whole sign-off run are not done yet; the clock-tree and routing stages of the
+flow are in first form only. Figures come from the runs named in the last column (records in
+runs/), on the commits those records name.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, ck_core | 833.3 ps at SS with OCV | see runs/ | |
-| read latency at RL 8 | at most 8 core cycles | see bench | |
-| burst interval, hit stream | at most 4 core cycles | see bench | |
-| cells | about 82,000 | 74,359 synthesized at WAYS 4 | runs/001 |
-| SLVT share | at most 25% of cells | 2.2% synthesized | runs/001 |
-| hold buffers | under 7% of cell area | not yet measured (no clock tree) | |
-| insertion delay, ck_core | 300 to 380 ps | not yet built | |
-| port-register skew | 60 ps | not yet built | |
-| static IR drop | 3% per rail at SS | not yet measured | |
+| ck_core at SS, placed, ideal clocks | WNS no worse than -42 ps at placement; 0 at sign-off | +24.4 ps, TNS 0 | runs/002 |
+| read latency at RL 8 | at most 8 core cycles | 8 | bench workload |
+| burst interval, hit stream | at most 4 core cycles | 4.00 | bench workload |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% mutants | 12 of 12 runs; 99.7% lines, 98.8% branches; 30 of 30 and 19 of 20 | signoff run --only design,bench,coverage,mutants |
+| cells | about 82,000 | 73,105 after synthesis | runs/002 |
+| SLVT share | at most 25% of cells | 3.1% after synthesis | runs/002 |
+| utilization | 62% at the start, 1.2:1 | 62.1%, 1.201:1; 64.6% placed | runs/002 |
+| scan | 16 chains, one clock domain each | 14 core, 1 link, 1 reg; shift simulation passes on every chain | make check-scan-shift |
+| equivalence, last netlist against RTL | proved | placed netlist with scan proved equal | make equivalence-layout |
+| hold buffers | under 7% of cell area | not measured yet (no clock tree) | |
+| ck_core insertion delay | 300 to 380 ps at every flop and macro pin | not built yet | |
+| port-register skew | 60 ps | not built yet | |
+| static IR drop | 3% per rail at SS | not measured yet | |
+
+The design is flat, so the sign-off command's own timing is its flat timing.
 
 ## Layout of the repository
 
