@@ -60,7 +60,10 @@ sector count are fixed by the device. The first synthesis record in runs/ gives 
 Command decode
 --------------
 
-The CA pins are registered at the pins with no logic in front. A command's first edge is in the pin
+The CA pins are registered at the pins with no logic in front. A second set of flops on the
+column and bank pins feeds only the sector state and is placed beside its rows, so the wide selects of
+cycles 1 and 2 start there. The wire from the west edge is then spent in cycle 0, which has about
+500 ps after the 330 ps input delay. A command's first edge is in the pin
 flops in cycle 1 and its second edge in cycle 2. The decoder reports the opcode, C0 and C3 to C5 of a
 RD16, WR16 or MWR16 in cycle 1 (``early_access``, ``early_col``), and the whole command in cycle 2
 (``cmd_valid`` and its fields). ACT-1 and ACT-2 are reported separately, each in its own cycle 2, with
@@ -290,13 +293,19 @@ Floorplan
 The outline is a 1.2:1 rectangle at 62% starting utilization. PHY signals are on the west edge, the
 link on the east, and the register port, ``stall_req`` and scan on the north. Routing goes to M7.
 
+- The core is sized from the synthesized area: 56,300 um2 of cells and macros at 62% gives 90,800
+  um2, so 330 x 275 um at 1.2:1. A data macro snaps to 33.26 x 84.24 um, so a column is 252.7 um tall
+  and leaves a north band of about 22 um. A pair is 2 x 33.26 + 20 = 86.5 um wide, three pairs take
+  259.6 um, and the 70 um left is split 42 um west and 28 um east.
 - The data macros stand in column pairs three macros high. The two columns of a pair face a 20 um
   channel (west column MY, east column R0), so both columns' pins open into it. The pairs hold 6, 4
   and 6 macros at WAYS 4, and the floorplan script derives the pairs from the macro count.
 - Each channel holds the first mux stage of its macros and the address and write-data buffers. The
   final mux and read register sit in the centre channel, where the address bus starts.
 - The row directory and sector state sit in a region from the top of the centre pair to the north
-  edge, near ``stall_req``'s pin.
+  edge, near ``stall_req``'s pin. Their cells came to about 6,700 um2 after the scan swap, more than
+  the 5,400 um2 first estimated, so the region widens into the north band by about 51 um on each side
+  (T-shaped, about 10,200 um2, 65% at placement).
 - The west band holds the PHY flops, decoder, bank tracker, write assembly and serializer. The east
   band holds the four link macros and the link logic. The register port and counters sit in the
   north band over the side pairs.
