@@ -326,3 +326,30 @@ Full scan, 16 chains: 14 in ``ck_core``, one in ``ck_link`` and one in ``ck_reg`
 lockup latch. Flops are swapped to SDFH after the floorplan and stitched by location after global
 placement. The reset synchronizer flops are the only ones off the chains. In func, ``scan_mode`` and
 ``scan_en`` are 0 by case analysis; in shift both are 1 and every tree runs ``ck_scan``.
+
+Protocol models
+---------------
+
+The link protocol and the lookup pipeline were model-checked with Rumur (``make model``, outside
+CI). model/findings.rst gives the models, their sizes, what they leave out and every counterexample,
+and tests/cases/model_cases.rst gives each counterexample as a directed case. The rules they forced,
+and how the RTL stands against them:
+
+- The sequence counter advances only on FILL_REQ, and a core reset marks the outstanding requests
+  stale rather than forgetting them. A late answer is recognised while fewer than 256 FILL_REQs lie
+  between it and its request, which the RTL holds.
+- A core reset that falls wholly inside a link reset is never seen by the link side. Each FIFO reader
+  therefore empties its FIFO as the link comes up, which the core and link levels give in the RTL.
+- Each reset must last until the other domain has sampled its level low. The minimum lengths above
+  cover this.
+- An EVICT may be applied by the emulator only once the next header is not ABORT, and the core may
+  resend an EVICT only until a FILL_DATA header of that miss has arrived. The RTL resends it unless the
+  FILL_REQ behind it was accepted, which is earlier, so it never sends the new row's data as an evict.
+- While frozen, the beat select reloads from the read buffer, and a stalled access keeps its own way,
+  with its AP taking effect after the access.
+- The model freezes the read line on the delayed stall copy, as first planned, so in the model every
+  read up to RL 11 can pass its slot before the freeze and must be reissued. The RTL stops the read
+  line two cycles earlier, so only RL 8 and 9 are reissued there; the model does not cover this timing.
+- The retry block between ACT-1 and ACT-2 and the latched stall decision were never needed in the
+  model, because a precharge cancels the pending row first. Both are kept.
+
