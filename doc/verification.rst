@@ -117,8 +117,9 @@ Runs
        a sector written, then a link reset; link reset with frames in both directions; core reset
        during an EVICT held by ``lnk_tx_ready`` for 2,500 cycles, then new misses; a queue entry
        freeing around ACT-1 and ACT-2 of an ACT to the LRU row while the bank holds a pending row,
-       with and without a precharge; a read and a write to one sector at RL 20
-     - R1 to R6
+       with and without a precharge; a read and a write to one sector at RL 20; then the
+       protocol model cases below
+     - R1 to R6, M1 to M9
    * - ``test=random +seed=N``
      - 700 random legal commands over 16 banks with five rows each, random MR1, MR2 and MR3, random
        backpressure; seed 3 adds link resets
@@ -152,6 +153,77 @@ These cases were added where the mutant check showed that the runs above left a 
   read's data are checked, and the written sector is read back later at legal spacing.
 - Rx back-pressure and the stall table, as in the run table above.
 
+Protocol model cases
+--------------------
+
+Each counterexample of the protocol models is repeated at the ports in ``test=modelcases``. The
+bench records every tx header, so the cases check the frames that follow a reset in order, by opcode,
+bank and row. All the checkers above stay on throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - case
+     - what the bench does
+     - checked beyond the checkers
+   * - M1
+     - ACT to a cold row of bank 0, ``rst_link_n`` falling in each of the eight core cycles around
+       the ACT-2 lookup, ``rst_core_n`` pulsed for 100 ns from 20 ns later, the link released 200 ns
+       after it fell; 1 us without commands, then the same ACT and RD16 to sector 0
+     - ``lnk_tx_valid`` low and no tx frame for the microsecond; one FILL_REQ, for the new ACT;
+       no dropped header counted
+   * - M2
+     - fills held, 63 rounds of four cold misses in four banks and a 100 ns core reset, then one
+       live miss and RD16 to sector 0; the emulator then answers in order
+     - the read returns the emulator's row after 252 stale frames; the dropped-header counter
+       equals the number of stale frames
+   * - M3
+     - a dirty victim's EVICT cut by a core reset after 0, 1, 64, 127 and 128 data beats, with
+       ``lnk_tx_ready`` held low through the reset; the victim is read back afterwards
+     - one ABORT for a cut frame, none after 128 beats; the victim row holds the old data when
+       aborted and the written data otherwise
+   * - M4
+     - a dirty victim evicted, the new row's FILL_DATA stopped after sector 0, WR16 to sector 0,
+       then a 40 ns link reset; all sectors read back, the victim row fetched again
+     - the replay is a FILL_REQ alone, with another sequence number; written data in sector 0
+   * - M5
+     - two cold misses in banks 2 and 6, a link reset of exactly 40 ns with the first FILL_REQ held,
+       at the edge where it passes, just after it, and four link cycles later
+     - both FILL_REQs again, in miss order; both rows read back
+   * - M6
+     - the emulator takes no FILL_REQ while it has two unanswered; three cold misses with a dirty
+       victim for the second, and a link reset inside the EVICT
+     - replay as FILL_REQ 1, EVICT 2, FILL_REQ 2, FILL_REQ 3; all three rows read back
+   * - M7
+     - RD16 to sector 0 at RL 8 after the FILL_DATA header, the two sector 0 beats offered from 30
+       cycles before to 10 cycles after the read
+     - as the checkers
+   * - M8
+     - M7 with AP, then ACT to the same bank at tRP and a read
+     - ``stall_req`` falls; no violation logged
+   * - M9
+     - M7 at RL 10, the beats offered up to 12 cycles after the read
+     - as the checkers
+
+The internal cycle in which a sector becomes valid is not seen at the ports, so M7 to M9 sweep the
+arrival at the link pins instead. A link cycle is three core cycles, and the read is moved by zero,
+two or four cycles in turn, so the arrival of sector 0 at the pins steps through every core cycle
+from 27 before the read to 8 after it. On the current RTL an arrival 11 or more cycles before the
+read gives no stall and one 10 cycles before gives a stall of three CKs, so the sector becomes valid
+in every cycle from before the stall decision to well after the freeze. The read's data, its latency
+on the host timeline and the stall rules are judged in each step. The reissue and the beat-select
+reload themselves are internal and are judged only through the read data.
+
+Two cases are run nearer the ports than the models state them:
+
+- M2 asks for 70 rounds, 280 stale requests, and a FILL_REQ held at 255 unanswered. The interface
+  guarantees stale answers only while fewer than 256 FILL_REQs separate them from their request and
+  says nothing of a hold, so the outcome at 280 is open. The bench runs 63 rounds, which stays inside
+  the guarantee, and does not check the hold.
+- M1 asks for the link reset in the cycle in which the miss is allocated. That cycle is internal, so
+  the drop is swept over the eight cycles around the ACT-2 lookup, whose cycle the interface gives.
+
 Conventions the bench assumes
 -----------------------------
 
@@ -180,6 +252,5 @@ Not covered
   three column commands, one CK apart, are decided before the freeze, and the stall rises again only
   after the table has emptied. The bench never fills the last of the four stall-table entries.
 - A pending row precharged while an access waits on it.
-- Cases written down from the protocol models beyond the second-review cases, which have not been
-  added yet.
+- Stale answers 256 or more FILL_REQs behind their request (M2 as the model states it).
 - Scan shift, which has its own simulation.
