@@ -35,7 +35,7 @@ The sign-off command's function checks (lock, design, bench, coverage, mutants) 
      - 99.7%
    * - branches covered
      - 98.8%
-     - 98.8%
+     - 99.1%
    * - burst interval (core cycles)
      - 4
      - 4

@@ -23,7 +23,7 @@ runs/), on the commits those records name.
 | ck_core at SS, placed, ideal clocks | WNS no worse than -42 ps at placement; 0 at sign-off | +24.4 ps, TNS 0 | runs/002 |
 | read latency at RL 8 | at most 8 core cycles | 8 | bench workload |
 | burst interval, hit stream | at most 4 core cycles | 4.00 | bench workload |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% mutants | 12 of 12 runs; 99.7% lines, 98.8% branches; 30 of 30 and 19 of 20 | signoff run --only design,bench,coverage,mutants |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% mutants | 12 of 12 runs; 99.7% lines, 99.1% branches; 30 of 30 and 19 of 20 | runs/003 |
 | cells | about 82,000 | 73,105 after synthesis | runs/002 |
 | SLVT share | at most 25% of cells | 3.1% after synthesis | runs/002 |
 | utilization | 62% at the start, 1.2:1 | 62.1%, 1.201:1; 64.6% placed | runs/002 |
