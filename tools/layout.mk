@@ -1,0 +1,10 @@
+# STAGE OPTIONS OF THE LAYOUT PROGRAM
+# The trees are built by flow/cts_setup.tcl in two passes, so the stock tree step keeps them
+# (-keep_tree is the program's own option: build nothing, propagate the clocks).
+export CTS_ARGS = -keep_tree
+
+# The ECO round on the routed layout changes only cells on failing paths: setup repair would
+# otherwise size every cell of the design together (-few_cells), and hold repair pads ends that
+# already meet (-hold_missed_only). Both are the program's own options.
+export ECO_SETUP_OPTIONS = -few_cells
+export ECO_HOLD_OPTIONS = -hold_missed_only
