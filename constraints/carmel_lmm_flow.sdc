@@ -26,3 +26,19 @@ set_output_delay {*}$scan_reference -min 0 $scan_outputs
 
 # The tester sets scan_mode long before the first shift edge, so its paths into the clock muxes and reset overrides are not timed.
 set_false_path -from [get_ports scan_mode]
+
+# MODES IN ONE SDC
+# A scan flop samples D only with SE low and SI only with SE high. With scan_en free, the layout
+# would time both pins under every clock and pad each chain link and each functional crossing
+# for skews that no mode has, so each pin is held to the clocks of its own mode, as in the
+# sign-off SDCs of the two modes.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+set_false_path -from [get_clocks {ck_core ck_link ck_reg}] -to [get_pins -of_objects $scan_flops -filter "name == SI"]
+set_false_path -from [get_clocks ck_scan] -to [get_pins -of_objects $scan_flops -filter "name == D"]
+# scan_en changes only while the scan clock is stopped, so it keeps its setup bound and no hold.
+set_false_path -hold -from [get_ports scan_en]
+
+# CLOCK SLEW
+# Sign-off holds register clock pins to 60 ps at the typical corner. The tree aims at 50 ps at
+# the slow corner, which leaves the typical slews well inside.
+set_max_transition 50 -clock_path [all_clocks]

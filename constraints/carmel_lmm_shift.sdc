@@ -40,3 +40,9 @@ set_output_delay {*}$scan_reference -min 0 $functional_outputs
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n rst_reg_n}]
 # Hold on an asynchronous reset is covered by the synchronizer, so only its delay bound stays.
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n rst_reg_n}]
+
+# SCAN FLOPS IN SHIFT
+# scan_en holds SE high on every scan flop, so D is not sampled while the chains shift. The cells'
+# D checks carry the condition that SE is low, which the timer does not apply to a constant, so
+# the paths into D are cut here instead.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == D"]

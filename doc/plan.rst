@@ -295,11 +295,15 @@ link on the east, and the register port, ``stall_req`` and scan on the north. Ro
 
 - The core is sized from the synthesized area: 56,300 um2 of cells and macros at 62% gives 90,800
   um2, so 330 x 275 um at 1.2:1. A data macro snaps to 33.26 x 84.24 um, so a column is 252.7 um tall
-  and leaves a north band of about 22 um. A pair is 2 x 33.26 + 20 = 86.5 um wide, three pairs take
-  259.6 um, and the 70 um left is split 42 um west and 28 um east.
-- The data macros stand in column pairs three macros high. The two columns of a pair face a 20 um
+  and leaves a north band of about 22 um. A pair is 2 x 33.26 + 24 = 90.5 um wide, three pairs with
+  gaps of 1.08 um take 273.7 um, and the 56 um left is split 34 um west and 22 um east.
+- The data macros stand in column pairs three macros high. The two columns of a pair face a 24 um
   channel (west column MY, east column R0), so both columns' pins open into it. The pairs hold 6, 4
   and 6 macros at WAYS 4, and the floorplan script derives the pairs from the macro count.
+- The channels were first 20 um wide. Global routing then overflowed at the foot of the centre
+  channel on M2 to M4 (81 edges, against 8 at 24 um), so they were widened. Neighbouring pairs
+  stand 1.08 um apart, because abutting macros broke the spacing rules on their M1 to M4
+  obstructions along the common edge.
 - Each channel holds the first mux stage of its macros and the address and write-data buffers. The
   final mux and read register sit in the centre channel, where the address bus starts.
 - The row directory and sector state sit in a region from the top of the centre pair to the north

@@ -1,7 +1,8 @@
 # TREE
-# The tree is built from SLVT buffers, whose insertion delay fits the core's 300 to 380 ps window.
+# The trees are built in the hook before the stock step, from SLVT buffers, which reached the
+# registers about 90 ps sooner than LVT ones. The stock step keeps them (CTS_ARGS in tools/).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -root_buf BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_CLOCK_GATE = ICGx4_ASAP7_75t_SL
 export PRE_CTS_TCL = $(HOOKS)/cts_setup.tcl
 export POST_CTS_TCL = $(HOOKS)/cts_schedule.tcl
@@ -12,7 +13,13 @@ export POST_CTS_TCL = $(HOOKS)/cts_schedule.tcl
 export CLOCK_REGISTER_TARGET = 340
 export CLOCK_MACRO_OFFSET = 20
 export CTS_SCHEDULE_BUFFER = BUFx4_ASAP7_75t_SL
-export CTS_LAUNCH_BUFFER = BUFx2_ASAP7_75t_SL
+export CTS_LAUNCH_BUFFER = BUFx4_ASAP7_75t_SL
+export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_SL
+
+# SCAN ORDER
+# Chains are ordered again by clock arrival in steps of 10 ps, so that shift needs few hold buffers.
+export SCAN_ORDER_TCL = $(HOOKS)/scan_reorder.tcl
+export SCAN_ORDER_BUCKET = 10
 
 # REPAIR AFTER THE TREE
 # Port budgets follow the built tree, so timing is repaired in the hook after the constraints are

@@ -42,3 +42,32 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock gates resized to $::env(CTS_CLOCK_GATE): $resized"
+
+# TREES IN TWO PASSES
+# Built in one pass, the tree reached the clock gates as late as the plain registers, so every
+# gated register came 100 to 150 ps after the rest. The branches behind the gates are built first,
+# and the trees from the clock muxes then count their delay and feed the gates early.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            lappend gated_nets [$net getName]
+        }
+    }
+}
+set root_nets {}
+foreach port {ck_core ck_link ck_reg} {
+    set mux [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    lappend root_nets [[[$mux findITerm Y] getNet] getName]
+}
+set tree_options [list -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUFFER)]
+clock_tree_synthesis {*}$tree_options -clk_nets $gated_nets
+estimate_parasitics -placement
+clock_tree_synthesis {*}$tree_options -clk_nets $root_nets
+
+# The scan clock runs from the north edge to the three muxes and gets a tree of its own last, so
+# that the functional trees are balanced without it.
+estimate_parasitics -placement
+clock_tree_synthesis {*}$tree_options -clk_nets [[[$block findBTerm ck_scan] getNet] getName]
+puts "trees built behind [llength $gated_nets] clock gates, then from the scan clock port and the clock muxes"

@@ -16,7 +16,10 @@ export MACRO_PLACEMENT_TCL = $(HOOKS)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export MACRO_CHANNEL = 20
+# Channels of 24 um: at 20 um the foot of the centre channel overflowed on M2 to M4 in global
+# routing (81 edges against 8, with the channel AND-OR kept per channel).
+export MACRO_CHANNEL = 24
+export MACRO_PAIR_GAP = 1.08
 export WEST_BAND_SHARE = 0.6
 export DIRECTORY_DENSITY = 0.62
 

@@ -2,6 +2,7 @@ PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 
 include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/tools/layout.mk
 
 FLOW_DIR = $(PROJECT_ROOT)/flow
 FLOW_CONFIG = $(FLOW_DIR)/config.mk
@@ -43,8 +44,9 @@ STAMP_INPUTS_2_4_floorplan_pdn = $(FLOW_DIR)/pdn.tcl
 STAMP_INPUTS_3_1_place_gp_skip_io = $(FLOW_DIR)/place.mk
 STAMP_INPUTS_3_3_place_gp = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/clock_sources.tcl
 STAMP_INPUTS_3_5_place_dp = $(FLOW_DIR)/place_repair.tcl
-STAMP_INPUTS_4_1_cts = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts_schedule.tcl
-STAMP_INPUTS_5_1_grt = $(FLOW_DIR)/route.mk
+STAMP_INPUTS_4_1_cts = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts_schedule.tcl \
+    $(FLOW_DIR)/scan_reorder.tcl $(TOOLS_DIR)/layout.mk
+STAMP_INPUTS_5_1_grt = $(FLOW_DIR)/route.mk $(FLOW_DIR)/route_layers.tcl
 STAMP_INPUTS_6_1_fill = $(FLOW_DIR)/finish.mk
 
 PLACE_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_1_place_gp_skip_io \
@@ -140,3 +142,70 @@ layout-image: place
 
 early: place
 	signoff run $(PROJECT_ROOT)/signoff/carmel_lmm.toml --early $(PLACE_DEF) --out $(FLOW_BUILD)/early
+
+# CLOCK CHECKS ON THE ROUTED LAYOUT
+# The insertion window at every ck_core register and SRAM clock pin, the skew of the PHY port
+# registers, and the table of scheduled offsets, each from the database after the ECO round, which
+# sign-off reads, and its parasitics.
+CLOCK_CHECK_DIR = $(FLOW_BUILD)/clock_checks
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
+CLOCK_SESSION = ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF) SDC_FILE=$(PROJECT_ROOT)/constraints/carmel_lmm_func.sdc
+
+define require_layout
+for file in $(FINAL_ODB) $(FINAL_SPEF); do test -f $$file || { echo "$(1): missing $$file"; exit 1; }; done
+endef
+
+.PHONY: clock-checks clock-window port-skew offset-table
+# Each check runs even where another has failed, and the target fails if any did.
+clock-checks:
+	status=0; for check in clock-window port-skew offset-table; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
+clock-window:
+	@$(call require_layout,clock window)
+	mkdir -p $(CLOCK_CHECK_DIR)
+	$(CLOCK_SESSION) CORNER=SS WINDOW_LOW=300 WINDOW_HIGH=380 REPORT=$(CLOCK_CHECK_DIR)/window_SS.txt \
+	    $(LAYOUT_RUN) $(PROJECT_ROOT)/scripts/clock_window.tcl > $(CLOCK_CHECK_DIR)/window_SS.log 2>&1 \
+	    || { tail -n 5 $(CLOCK_CHECK_DIR)/window_SS.txt $(CLOCK_CHECK_DIR)/window_SS.log; exit 1; }
+	tail -n 3 $(CLOCK_CHECK_DIR)/window_SS.txt
+
+port-skew:
+	@$(call require_layout,port skew)
+	mkdir -p $(CLOCK_CHECK_DIR)
+	for corner in SS FF; do \
+	    $(CLOCK_SESSION) CORNER=$$corner PORT_SKEW_LIMIT=60 REPORT=$(CLOCK_CHECK_DIR)/port_skew_$$corner.txt \
+	        $(LAYOUT_RUN) $(PROJECT_ROOT)/scripts/port_skew.tcl > $(CLOCK_CHECK_DIR)/port_skew_$$corner.log 2>&1 \
+	        || { tail -n 5 $(CLOCK_CHECK_DIR)/port_skew_$$corner.txt $(CLOCK_CHECK_DIR)/port_skew_$$corner.log; exit 1; }; \
+	    tail -n 1 $(CLOCK_CHECK_DIR)/port_skew_$$corner.txt; \
+	done
+
+offset-table:
+	@$(call require_layout,offset table)
+	mkdir -p $(CLOCK_CHECK_DIR)
+	for corner in SS FF; do \
+	    $(CLOCK_SESSION) CORNER=$$corner REPORT=$(CLOCK_CHECK_DIR)/offsets_$$corner.tsv \
+	        $(LAYOUT_RUN) $(PROJECT_ROOT)/scripts/offset_table.tcl > $(CLOCK_CHECK_DIR)/offsets_$$corner.log 2>&1 \
+	        || { tail -n 5 $(CLOCK_CHECK_DIR)/offsets_$$corner.log; exit 1; }; \
+	done
+	python3 $(PROJECT_ROOT)/scripts/offset_table.py --slow $(CLOCK_CHECK_DIR)/offsets_SS.tsv \
+	    --fast $(CLOCK_CHECK_DIR)/offsets_FF.tsv --output $(CLOCK_CHECK_DIR)/offsets.rst
+
+# ECO ON THE ROUTED LAYOUT
+# A repair round on the final database for the last violations, as its own flow variant. The
+# stock final step then writes its DEF, netlist and parasitics and streams its GDS.
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/carmel_lmm/eco
+STAMP_INPUTS_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/finish.mk $(TOOLS_DIR)/layout.mk
+
+.PHONY: eco
+eco: final $(FLOW_STAMPS)/eco.sha
+	if [ ! -f $(ECO_RESULTS)/6_1_fill.odb ] || [ $(FLOW_STAMPS)/eco.sha -nt $(ECO_RESULTS)/6_1_fill.odb ] \
+	    || [ $(ORFS_RESULTS)/6_final.odb -nt $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	    rm -f $(ECO_RESULTS)/6_1_fill.odb && mkdir -p $(ECO_RESULTS) && \
+	    ODB_FILE=$(ORFS_RESULTS)/6_final.odb \
+	        $(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	    cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	    $(ORFS_MAKE) FLOW_VARIANT=eco do-6_report do-gds; \
+	fi

@@ -41,6 +41,9 @@ set macro_width [snap_up [expr {[$data_master getWidth] / double($dbu)}] $site_w
 set macro_height [snap_up [expr {[$data_master getHeight] / double($dbu)}] $row_height]
 set channel $::env(MACRO_CHANNEL)
 set pair_width [expr {2 * $macro_width + $channel}]
+# Neighbouring pairs stand a little apart, because macros that abut break the spacing rules on
+# the M1 to M4 obstructions along their common edge.
+set pair_gap [snap_up $::env(MACRO_PAIR_GAP) $site_width]
 
 set pair_count [expr {($data_count + 5) / 6}]
 set centre_pair [expr {$pair_count / 2}]
@@ -49,7 +52,7 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
     lappend pair_sizes [expr {$pair == $centre_pair ? $data_count - 6 * ($pair_count - 1) : 6}]
 }
 
-set spare_width [expr {$core_right - $core_left - $pair_count * $pair_width}]
+set spare_width [expr {$core_right - $core_left - $pair_count * $pair_width - ($pair_count - 1) * $pair_gap}]
 set column_height [expr {3 * $macro_height}]
 if {$spare_width < 40 || $core_top - $core_bottom < $column_height + 20} {
     error "core of [expr {$core_right - $core_left}] x [expr {$core_top - $core_bottom}] um is too small for $pair_count macro pairs"
@@ -58,7 +61,7 @@ set west_band [snap_up [expr {$spare_width * $::env(WEST_BAND_SHARE)}] $site_wid
 
 set next 0
 for {set pair 0} {$pair < $pair_count} {incr pair} {
-    set pair_left [expr {$core_left + $west_band + $pair * $pair_width}]
+    set pair_left [expr {$core_left + $west_band + $pair * ($pair_width + $pair_gap)}]
     set size [lindex $pair_sizes $pair]
     set west_count [expr {($size + 1) / 2}]
     for {set slot 0} {$slot < $size} {incr slot} {

@@ -1,5 +1,8 @@
 # GLOBAL PLACEMENT
-export PLACE_DENSITY = 0.68
+# Standard cells fill about 30% of the rows left between the macros. At 68% the placer packed the
+# read path into the foot of the centre channel, and global routing overflowed on M6 over the
+# centre pair. A local density of 45% spreads it along the channel.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(HOOKS)/clock_sources.tcl

@@ -1,6 +1,13 @@
 # GLOBAL ROUTE
+# Reserves by layer, set in the hook before global routing (route_layers.tcl).
 export MIN_CLK_ROUTING_LAYER = M4
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_layers.tcl
+export ROUTE_LOWER_ADJUSTMENT = 0.15
+export ROUTE_UPPER_ADJUSTMENT = 0.10
+export ROUTE_M6_ADJUSTMENT = 0.10
+# A handful of edges one track over is left to the detailed router, which settles them locally;
+# the run records give the count.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 64

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/carmel_lmm.v"
-def = "build/flow/results/asap7/carmel_lmm/base/6_final.def"
-gds = "build/flow/results/asap7/carmel_lmm/base/6_final.gds"
+def = "build/flow/results/asap7/carmel_lmm/eco/6_final.def"
+gds = "build/flow/results/asap7/carmel_lmm/eco/6_final.gds"
 
 # MODES
 [[mode]]

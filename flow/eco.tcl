@@ -1,0 +1,160 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set eco_dir $::env(RESULTS_DIR)
+
+# LIBRARIES, BOTH CORNERS
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach flavour {L SL R} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+            read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_${date}.lib*]
+        }
+    }
+    read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
+    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+}
+
+# ROUTED LAYOUT
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CLOCK NETWORK KEPT
+# The trees carry the scheduled offsets, so no repair may size, buffer or move anything on them.
+# Every net from the clock ports through buffers, muxes and gates down to the register pins is
+# held.
+set clock_nets {}
+set queue [lmap port {ck_core ck_link ck_reg ck_scan} { [$block findBTerm $port] getNet }]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $clock_nets [$net getName]]} {
+        continue
+    }
+    dict set clock_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || (![string match ICG* [$master getName]]
+            && [llength [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_register_clock"]])} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+                set_dont_touch [get_cells [$inst getName]]
+            }
+        }
+    }
+}
+set_dont_touch [get_nets [dict keys $clock_nets]]
+puts "eco: [dict size $clock_nets] clock nets held"
+
+# ROUNDS
+# Each round times the layout on freshly extracted wires, repairs, and routes the changed nets
+# again. The repair's own view of the rerouted nets is an estimate, so a second round catches
+# what the first one left.
+remove_fillers
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    # PARASITICS
+    # The sign-off parasitics in the first round where a sign-off run has left them, else our own
+    # extraction of the wires as they stand. Each corner reads the file on its own, since one
+    # extraction otherwise annotates the slow corner alone.
+    if {$round == 1 && [info exists ::env(SPEF_SLOW)] && [file exists $::env(SPEF_SLOW)] && [file exists $::env(SPEF_FAST)]} {
+        set slow_spef $::env(SPEF_SLOW)
+        set fast_spef $::env(SPEF_FAST)
+    } else {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        set slow_spef $eco_dir/6_0_eco_round$round.spef
+        set fast_spef $slow_spef
+        write_spef $slow_spef
+    }
+    read_spef -corner slow $slow_spef
+    read_spef -corner fast $fast_spef
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+
+    # STATE BEFORE THE EDITS
+    # Each cell's master and place, so that the nets of new, resized and moved cells can be found.
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    # EDITS
+    # Setup only where it fails, then hold with its own margin. Hold repair keeps the setup slack that
+    # it finds. The layout program's own options (tools/layout.mk) keep both repairs to the cells of
+    # failing paths. Slew and load are not repaired here: on the routed layout that buffered the long
+    # reset wires anew and broke their delay bound.
+    global_route -start_incremental
+    if {[sta::worst_slack_cmd max] < 0} {
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
+            {*}$::env(ECO_SETUP_OPTIONS)
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+
+    # PLACEMENT OF THE CHANGED CELLS
+    # Cells that did not change are locked while the new and resized ones are legalized around them.
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # WIRES OF THE CHANGED NETS
+    # Every net at a new, resized or moved cell loses its wires, so that the router lays them again.
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    puts "eco round $round: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+
+    # DETAILED ROUTE
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+}
+
+# FILL, SUPPLIES
+# The stock final step reads the result as the filled database of this flow variant, writes the
+# DEF before extraction and streams the GDS.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $eco_dir/6_1_fill.odb
