@@ -1,3 +1,8 @@
 run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,notes
 001,2026-12-23,aafadee,synthesis,-6 (estimate),,,,,55773,WAYS 4 74359 cells; WAYS 2 50914; WAYS 5 87393
 002,2026-12-24,fd08d55,placement,+24.4,0.0,+12.5 (ideal),,,,73105 cells after synthesis; placed utilization 64.6%
+004,2026-12-24,bc97a0f,clock tree,+2.1 (estimate),0.0,+10.0 (margin met),,,13890,two-pass tree; ck_core nominal 294 to 410 ps; 9693 hold buffers 4.5%
+005,2026-12-24,bc97a0f,global route,+28.3 (estimate after tree),0.0,,105,,14771,overflow 113758 to 105 by layer reserves density 45% and 24 um channels; hold buffers 8.6%
+006,2026-12-24,bc97a0f,detailed route (stopped),,,,105,67065,14771,M6 shorts over the centre pair from the read mux's mixed OR trees
+007,2026-12-24,bc97a0f + read_channel.patch,GDS,+35.1,0.0,-18.3 (FF),8,0,14430,read-mux partials per channel; 24 um channels and 1.08 um pair gap; routed clean; hold buffers 6.3%
+008,2026-12-24,bc97a0f + read_channel.patch,ECO and sign-off slack,+11.3 (sign-off),0.0,-0.8 (sign-off FF),96,0,14652,ECO round; sign-off slack 41 of 42; window missed at 9491 of 17942 pins; port skew 43.4 ps; hold buffers 8.35%
