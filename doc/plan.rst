@@ -199,7 +199,10 @@ Macro slots
 -----------
 
 Macro m is ``way * 4 + bank[3:2]``. The column pairs hold macros 0 to 5, 6 to 9 and 10 to 15 at
-WAYS 4, and the first mux stage of each pair sits in its channel.
+WAYS 4, and the first mux stage of each pair sits in its channel. Each pair's AND-OR is an
+instance of its own (``lmm_read_channel``), so that synthesis keeps one 256-bit partial a pair. With
+the three AND-ORs in one block, synthesis built each bit's 16-input OR across all pairs, six side
+macros' raw read data crossed the centre pair on M6, and detailed routing could not finish.
 
 Every data macro is clocked every cycle and accessed through one shared address bus and one shared
 write-data bus. Host reads and writes own the slots that RL and WL fix. Fill writes and evict reads

@@ -17,6 +17,7 @@ rtl/lmm_stall_control.sv
 rtl/lmm_host_pipe.sv
 rtl/lmm_write_assembly.sv
 rtl/lmm_macro_port.sv
+rtl/lmm_read_channel.sv
 rtl/lmm_read_mux.sv
 rtl/lmm_read_serializer.sv
 rtl/lmm_data_path.sv

@@ -16,15 +16,6 @@ module lmm_read_mux
   localparam int CHANNELS = 3;
   localparam int SIDE     = (3 * DATA_MACROS + 7) / 8;
 
-  function automatic int channel_of(input int macro);
-    if (macro < SIDE)
-      channel_of = 0;
-    else if (macro < DATA_MACROS - SIDE)
-      channel_of = 1;
-    else
-      channel_of = 2;
-  endfunction
-
   // MACRO SELECTS
   // A macro drives unknown data after a cycle without chip enable, so every macro output is
   // ANDed with its own select, registered from the enable of the access.
@@ -38,14 +29,28 @@ module lmm_read_mux
   end
 
   // CHANNEL AND-OR
+  // One instance per column pair, so that synthesis keeps each channel's 256-bit partial and the
+  // placer can keep a side pair's AND-OR in its own channel.
+  localparam int CENTRE = DATA_MACROS - 2 * SIDE;
   logic [CHANNELS-1:0][255:0] channel_data;
 
-  always_comb begin
-    channel_data = '0;
-    for (int macro = 0; macro < DATA_MACROS; macro++) begin
-      channel_data[channel_of(macro)] = channel_data[channel_of(macro)] | (macro_read_data[macro] & {256{macro_select[macro]}});
-    end
-  end
+  lmm_read_channel #(.MACROS(SIDE)) u_west_channel (
+    .select          (macro_select[SIDE-1:0]),
+    .macro_read_data (macro_read_data[SIDE-1:0]),
+    .channel_data    (channel_data[0])
+  );
+
+  lmm_read_channel #(.MACROS(CENTRE)) u_centre_channel (
+    .select          (macro_select[SIDE+CENTRE-1:SIDE]),
+    .macro_read_data (macro_read_data[SIDE+CENTRE-1:SIDE]),
+    .channel_data    (channel_data[1])
+  );
+
+  lmm_read_channel #(.MACROS(SIDE)) u_east_channel (
+    .select          (macro_select[DATA_MACROS-1:SIDE+CENTRE]),
+    .macro_read_data (macro_read_data[DATA_MACROS-1:SIDE+CENTRE]),
+    .channel_data    (channel_data[2])
+  );
 
   // READ REGISTER
   logic read_clk;
