@@ -12,7 +12,7 @@ help:
 	@echo "make lint      lint the RTL"
 	@echo "make bench     testbench runs on the RTL (sign-off's bench check)"
 	@echo "make model     protocol models (outside CI)"
-	@echo "make ci        what CI runs: lock, design, bench, flow to the last stage, early sign-off, checks"
+	@echo "make ci        what CI runs: lock, design, bench, flow through the ECO round, early sign-off, checks"
 	@echo "make signoff   every level from a clean checkout to GDS, the sign-off command and the own checks"
 
 # RTL
@@ -35,10 +35,23 @@ clean:
 	rm -rf build/*
 
 # CI
-# Lock, design and bench on the RTL, the flow as far as it goes, early sign-off on the placed
-# layout, and the floorplan and scan targets.
-.PHONY: ci ci-function
+# Lock, design and bench on the RTL, the flow at full size through detailed routing and the ECO
+# round, early sign-off on the placed layout, the floorplan and scan targets, the route checks,
+# and the last netlist (after the ECO round) proved equal to the RTL. Under make -k every part
+# runs that the flow has reached.
+.PHONY: ci ci-function ci-layout ci-scan-shift ci-route ci-equivalence
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci: ci-function check-floorplan early check-scan-shift equivalence-layout
+ci-layout: eco
+
+ci-scan-shift: ci-layout
+	$(MAKE) --no-print-directory check-scan-shift CHECK_LAYOUT=eco
+
+ci-route: ci-layout
+	$(MAKE) --no-print-directory check-route CHECK_LAYOUT=eco
+
+ci-equivalence: ci-layout
+	$(MAKE) --no-print-directory equivalence-layout CHECK_LAYOUT=eco
+
+ci: ci-function check-floorplan early ci-scan-shift ci-route ci-equivalence

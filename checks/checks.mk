@@ -9,10 +9,13 @@ CHECK_TIMEOUT = timeout 900
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 # DESIGN UNDER CHECK
-# The final layout once the flow has written one, else the placed layout. make signoff asks for
-# the final layout by name, so that it never falls back.
+# The layout after the ECO round once the flow has written one, else the final layout, else the
+# placed one. make signoff and CI ask for the ECO layout by name, so that they never fall back.
 LAYOUT_RESULTS = $(FLOW_BUILD)/results/asap7/carmel_lmm/base
-CHECK_LAYOUT ?= $(if $(wildcard $(LAYOUT_RESULTS)/6_final.odb),final,place)
+ECO_LAYOUT_RESULTS = $(FLOW_BUILD)/results/asap7/carmel_lmm/eco
+CHECK_LAYOUT ?= $(if $(wildcard $(ECO_LAYOUT_RESULTS)/6_final.odb),eco,$(if $(wildcard $(LAYOUT_RESULTS)/6_final.odb),final,place))
+LAYOUT_ODB_eco = $(ECO_LAYOUT_RESULTS)/6_final.odb
+LAYOUT_DEF_eco = $(ECO_LAYOUT_RESULTS)/6_final.def
 LAYOUT_ODB_final = $(LAYOUT_RESULTS)/6_final.odb
 LAYOUT_DEF_final = $(LAYOUT_RESULTS)/6_final.def
 LAYOUT_ODB_place = $(LAYOUT_RESULTS)/3_place.odb
@@ -32,19 +35,23 @@ endef
 
 # NETLIST AND CELL MODELS
 # The layout database is written out as a netlist without taps and fill. Cell models come from
-# the kit's slow Liberty files at run time, for every flavour that the netlist uses.
+# the kit's slow Liberty files at run time, for every flavour that the netlist uses. Liberty
+# gives the clock gates no function, so the sizes that the layout chose are modelled by the RTL's
+# own clock gate.
 LAYOUT_NETLIST = $(CHECKS_BUILD)/netlist/carmel_lmm_$(CHECK_LAYOUT).v
+CLOCK_GATE_MODELS = $(CHECKS_BUILD)/netlist/clock_gates_$(CHECK_LAYOUT).v
 CELL_MODELS = $(CHECKS_BUILD)/netlist/cell_models.v
 
 .PHONY: checks-layout-netlist checks-cell-models
 checks-layout-netlist:
-	@$(if $(LAYOUT_ODB),,echo "CHECK_LAYOUT must be final or place"; exit 1;)
+	@$(if $(LAYOUT_ODB),,echo "CHECK_LAYOUT must be eco, final or place"; exit 1;)
 	@$(call require_file,$(LAYOUT_ODB),layout netlist)
 	mkdir -p $(dir $(LAYOUT_NETLIST))
 	rm -f $(LAYOUT_NETLIST)
-	ODB_FILE=$(LAYOUT_ODB) NETLIST_FILE=$(LAYOUT_NETLIST) $(LAYOUT_RUN) $(PROJECT_ROOT)/scripts/write_netlist.tcl \
+	ODB_FILE=$(LAYOUT_ODB) NETLIST_FILE=$(LAYOUT_NETLIST) $(CHECKS_LAYOUT_RUN) $(PROJECT_ROOT)/scripts/write_netlist.tcl \
 	    > $(LAYOUT_NETLIST:.v=.log) 2>&1 || { tail -5 $(LAYOUT_NETLIST:.v=.log); exit 1; }
 	@$(call require_file,$(LAYOUT_NETLIST),layout netlist)
+	python3 $(PROJECT_ROOT)/scripts/clock_gate_models.py --netlist $(LAYOUT_NETLIST) --output $(CLOCK_GATE_MODELS)
 
 checks-cell-models:
 	mkdir -p $(dir $(CELL_MODELS))
@@ -63,7 +70,7 @@ check-scan-shift: checks-layout-netlist checks-cell-models
 	@echo "scan shift on the $(CHECK_LAYOUT) layout"
 	python3 $(PROJECT_ROOT)/scripts/scan_chain_trace.py --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAIN_LIST) \
 	    --lef $(KIT_LEF) --header $(SCAN_DIR)/scan_chains.svh --report $(SCAN_DIR)/chains.txt
-	cd $(SCAN_DIR) && $(CHECK_TIMEOUT) $(call FOUR_STATE_SIM,scan_shift_tb,$(SCAN_DIR),$(LAYOUT_NETLIST) $(CELL_MODELS) \
+	cd $(SCAN_DIR) && $(CHECK_TIMEOUT) $(call FOUR_STATE_SIM,scan_shift_tb,$(SCAN_DIR),$(LAYOUT_NETLIST) $(CLOCK_GATE_MODELS) $(CELL_MODELS) \
 	    $(SIM_MODELS) $(PROJECT_ROOT)/tests/scan_shift_tb.sv) > $(SCAN_DIR)/sim.log 2>&1; \
 	    status=$$?; tail -22 $(SCAN_DIR)/sim.log; exit $$status
 	@grep -q "^scan shift: [0-9]\+ passed, 0 failed$$" $(SCAN_DIR)/sim.log || { echo "scan shift: no passing summary in the log"; exit 1; }
@@ -74,7 +81,7 @@ RESET_X_DIR = $(CHECKS_BUILD)/reset_x
 RESET_X_RUNS = check-reset-x-rtl check-reset-x-synth check-reset-x-layout
 RESET_X_SOURCES_rtl = $(RTL_SOURCES) $(SIM_MODELS)
 RESET_X_SOURCES_synth = $(CHECK_SYNTH_NETLIST) $(CELL_MODELS) $(SIM_MODELS)
-RESET_X_SOURCES_layout = $(LAYOUT_NETLIST) $(CELL_MODELS) $(SIM_MODELS)
+RESET_X_SOURCES_layout = $(LAYOUT_NETLIST) $(CLOCK_GATE_MODELS) $(CELL_MODELS) $(SIM_MODELS)
 
 .PHONY: check-reset-x $(RESET_X_RUNS)
 check-reset-x: $(RESET_X_RUNS)
@@ -96,7 +103,7 @@ FIGURES_DIR = $(CHECKS_BUILD)/figures
 
 .PHONY: check-layout-figures
 check-layout-figures:
-	@$(if $(LAYOUT_DEF),,echo "CHECK_LAYOUT must be final or place"; exit 1;)
+	@$(if $(LAYOUT_DEF),,echo "CHECK_LAYOUT must be eco, final or place"; exit 1;)
 	@$(call require_file,$(LAYOUT_DEF),layout figures)
 	@$(call require_file,$(CHECK_SYNTH_NETLIST),layout figures)
 	mkdir -p $(FIGURES_DIR)
@@ -105,9 +112,53 @@ check-layout-figures:
 	    --netlist $(CHECK_SYNTH_NETLIST) --table $(FIGURES_DIR)/layout_figures.rst > $(FIGURES_DIR)/layout_figures.txt; \
 	    status=$$?; cat $(FIGURES_DIR)/layout_figures.txt; exit $$status
 
+# SCAN ENABLE
+# The shift SDC cuts every path into D of the scan flops, which holds only if SE equals scan_en
+# on every scan flop and clock gate. The layout netlist is traced from each SE pin back to the
+# port through buffers and inverters, with an even count of inversions.
+SCAN_ENABLE_DIR = $(CHECKS_BUILD)/scan_enable
+KIT_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: check-scan-enable
+check-scan-enable: checks-layout-netlist
+	mkdir -p $(SCAN_ENABLE_DIR)
+	@echo "scan enable on the $(CHECK_LAYOUT) layout"
+	python3 $(PROJECT_ROOT)/scripts/scan_enable_proof.py --netlist $(LAYOUT_NETLIST) --lef $(KIT_LEF) \
+	    --liberty $(KIT_LIBERTY) --report $(SCAN_ENABLE_DIR)/scan_enable.txt
+
+# ROUTE CHECKS
+# The routed layout after the ECO round, as CI takes it: router DRC and the supply grid from the
+# flow's own reports, and macros, supply pins, wires, constraints and slack from sessions on the
+# database. Negative slack passes only where signoff/pending lists it.
+ROUTE_DIR = $(CHECKS_BUILD)/route
+ROUTE_REPORTS = $(FLOW_BUILD)/reports/asap7/carmel_lmm/eco
+ROUTE_LOGS = $(FLOW_BUILD)/logs/asap7/carmel_lmm/eco
+ROUTE_ODB = $(ECO_LAYOUT_RESULTS)/6_final.odb
+ROUTE_SPEF = $(ECO_LAYOUT_RESULTS)/6_final.spef
+ROUTE_MODES = func shift flow
+ROUTE_SLACK_MODES = func shift
+
+.PHONY: check-route
+check-route:
+	@for file in $(ROUTE_ODB) $(ROUTE_SPEF); do $(call require_file,$$file,route checks); done
+	rm -rf $(ROUTE_DIR)
+	mkdir -p $(ROUTE_DIR)
+	ODB_FILE=$(ROUTE_ODB) REPORT=$(ROUTE_DIR)/layout.txt $(CHECK_TIMEOUT) $(CHECKS_LAYOUT_RUN) \
+	    $(PROJECT_ROOT)/scripts/route_layout.tcl > $(ROUTE_DIR)/layout.log 2>&1; echo $$? > $(ROUTE_DIR)/layout.status
+	for mode in $(ROUTE_MODES); do \
+	    MODE=$$mode SDC_FILE=$(PROJECT_ROOT)/constraints/carmel_lmm_$$mode.sdc CONSTRAINTS_DIR=$(PROJECT_ROOT)/constraints \
+	        ODB_FILE=$(ROUTE_ODB) SPEF_FILE=$(ROUTE_SPEF) REPORT=$(ROUTE_DIR)/timing_$$mode.txt \
+	        $(CHECK_TIMEOUT) $(CHECKS_LAYOUT_RUN) $(PROJECT_ROOT)/scripts/route_timing.tcl > $(ROUTE_DIR)/timing_$$mode.log 2>&1; \
+	    echo $$? > $(ROUTE_DIR)/timing_$$mode.status; \
+	done
+	python3 $(PROJECT_ROOT)/scripts/route_checks.py --design carmel_lmm --sessions $(ROUTE_DIR) \
+	    --modes $(ROUTE_MODES) --slack-modes $(ROUTE_SLACK_MODES) \
+	    --drc-report $(ROUTE_REPORTS)/6_0_eco_drc.rpt --route-log $(ROUTE_LOGS)/6_0_eco.log \
+	    --final-log $(ROUTE_LOGS)/6_report.log --pending $(PROJECT_ROOT)/signoff/pending --report $(ROUTE_DIR)/route_checks.txt
+
 # ALL OWN CHECKS
-# Each check runs even when an earlier one fails.
-OWN_CHECKS = check-scan-shift check-reset-x check-layout-figures
+# Each check runs even when an earlier one fails. The clock checks come from the flow's makefile.
+OWN_CHECKS = check-scan-shift check-reset-x check-layout-figures check-scan-enable check-route clock-checks
 
 .PHONY: own-checks
 own-checks:
@@ -119,9 +170,10 @@ own-checks:
 	echo "own checks passed"
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command on the whole configuration, and
-# the own checks on the final layout. Both parts run, and the target fails if either fails. The
-# exit codes go through files so that make -n never starts the sign-off command.
+# Every level from a clean checkout to GDS and through the ECO round, the sign-off command on the
+# whole configuration, and the own checks on the layout after the ECO round, which the
+# configuration reads. Both parts run, and the target fails if either fails. The exit codes go
+# through files so that make -n never starts the sign-off command.
 SIGNOFF_STATUS = $(PROJECT_ROOT)/build/signoff_status
 
 .PHONY: signoff
@@ -129,9 +181,9 @@ signoff:
 	@git -C $(PROJECT_ROOT) diff --quiet HEAD || { echo "make signoff needs a clean checkout"; exit 1; }
 	rm -rf $(FLOW_BUILD) $(CHECKS_BUILD) $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) final
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) eco
 	cd $(PROJECT_ROOT) && signoff run signoff/carmel_lmm.toml; echo $$? > $(SIGNOFF_STATUS)/command
-	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-checks CHECK_LAYOUT=final; echo $$? > $(SIGNOFF_STATUS)/own_checks
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-checks CHECK_LAYOUT=eco; echo $$? > $(SIGNOFF_STATUS)/own_checks
 	@for part in command own_checks; do \
 	    test "$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null)" = 0 || { echo "make signoff: $$part failed"; exit 1; }; \
 	done

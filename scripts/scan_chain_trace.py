@@ -13,7 +13,7 @@ from lef_cells import LefError, read_lef_cells  # noqa: E402
 # an AND with scan_mode, which is 1 in shift.
 PASSING = (("INV", True), ("BUF", False), ("HB", False), ("AND", False))
 INVERTING_OUTPUTS = {"QN"}
-SEARCH_DEPTH = 6
+SEARCH_DEPTH = 16
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[(){}.,;:\[\]]|\S")
 
