@@ -24,6 +24,17 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_reference -max 4000 $scan_outputs
 set_output_delay {*}$scan_reference -min 0 $scan_outputs
 
+# FUNCTIONAL PORTS, CK_SCAN
+# The shift SDC times the functional pins against the scan clock as well. The same budgets are added
+# here, so that the layout pads those paths too, such as lnk_tx_ready into the link FIFO's macro.
+set functional_inputs [get_ports {phy_cs phy_ca[*] phy_wr_data[*] phy_wr_dmi[*] lnk_rx_valid lnk_rx_data[*] lnk_tx_ready reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$scan_reference -max 4000 -add_delay $functional_inputs
+set_input_delay {*}$scan_reference -min 0 -add_delay $functional_inputs
+
+set functional_outputs [get_ports {phy_rd_data[*] phy_rd_dmi[*] phy_rd_valid stall_req lnk_rx_ready lnk_tx_valid lnk_tx_data[*] reg_ack reg_rdata[*]}]
+set_output_delay {*}$scan_reference -max 4000 -add_delay $functional_outputs
+set_output_delay {*}$scan_reference -min 0 -add_delay $functional_outputs
+
 # The tester sets scan_mode long before the first shift edge, so its paths into the clock muxes and reset overrides are not timed.
 set_false_path -from [get_ports scan_mode]
 

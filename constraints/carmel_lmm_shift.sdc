@@ -44,5 +44,6 @@ set_false_path -hold -from [get_ports {rst_core_n rst_link_n rst_reg_n}]
 # SCAN FLOPS IN SHIFT
 # scan_en holds SE high on every scan flop, so D is not sampled while the chains shift. The cells'
 # D checks carry the condition that SE is low, which the timer does not apply to a constant, so
-# the paths into D are cut here instead.
+# the paths into D are cut here instead. The scan-enable proof (make check-scan-enable) traces SE
+# to scan_en through buffers and even inversions at every scan flop of the layout netlist.
 set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == D"]

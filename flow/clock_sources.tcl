@@ -23,9 +23,9 @@ proc nearest_row_spot {block x y width margin} {
 }
 
 # CLOCK MUXES AT THEIR PINS
-# Each functional clock enters a scan clock mux, which is locked beside its own pin so that the
-# tree starts at the edge. The scan clock, which runs at 100 MHz in shift only, takes the long
-# wire instead.
+# Each functional clock enters a port buffer and a scan clock mux, which is locked beside its own
+# pin so that the tree starts at the edge. The scan clock, which runs at 100 MHz in shift only, takes
+# the long wire instead.
 set die [$block getDieArea]
 foreach port {ck_core ck_link ck_reg} {
     set bterm [$block findBTerm $port]
@@ -34,11 +34,26 @@ foreach port {ck_core ck_link ck_reg} {
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set step [expr {$x < ([$die xMin] + [$die xMax]) / 2 ? 1 : -1}]
 
-    set loads [lsort -unique [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]]
+    set port_net [$bterm getNet]
+    set loads [lsort -unique [lmap iterm [$port_net getITerms] { $iterm getInst }]]
     if {[llength $loads] != 1} {
         error "$port should drive one clock mux, not [llength $loads] cells"
     }
     set mux_module [regsub {\.[^.]*$} [[lindex $loads 0] getName] {}]
+
+    # PORT BUFFER
+    # The port meets a buffer before the mux's logic, so that the mux's input sees a known driver
+    # whatever the chip's clock wire does. The placer puts it between the pin and the locked mux,
+    # since the east rows beside the link macros are too short to hold it in line.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)] ${port}_port_buffer]
+    set buffered [odb::dbNet_create $block ${port}_buffered]
+    $buffered setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered
 
     set margin [expr {2 * $dbu}]
     foreach inst [$block getInsts] {

@@ -190,8 +190,9 @@ foreach entry $::macro_clock_pins {
     lassign [nearest_candidate [dict get $candidates $port] $pin_x $pin_y $target $dbu \
         $wire_delay_per_um $buffer_delay] net predicted driver_x driver_y
 
+    # A Verilog netlist cannot give a cell and a net one name, so the buffer and its net differ.
     set name [format "macro_clock_%s_%s" [regsub -all {[^A-Za-z0-9]+} $inst_name _] $pin_name]
-    set buffer [odb::dbInst_create $block $macro_master $name]
+    set buffer [odb::dbInst_create $block $macro_master ${name}_buffer]
     $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net

@@ -56,9 +56,24 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The first cell past the port buffer is the clock mux.
+proc first_logic_cell {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            return [first_logic_cell [[$inst findITerm Y] getNet]]
+        }
+        return $inst
+    }
+    error "[$net getName] drives no cell"
+}
+
 set root_nets {}
 foreach port {ck_core ck_link ck_reg} {
-    set mux [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set mux [first_logic_cell [[$block findBTerm $port] getNet]]
     lappend root_nets [[[$mux findITerm Y] getNet] getName]
 }
 set tree_options [list -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUFFER)]

@@ -6,6 +6,7 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(HOOKS)/clock_sources.tcl
+export CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_SL
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS_CORE = 14
 export SCAN_CHAINS_LINK = 1
@@ -15,3 +16,8 @@ export SCAN_CHAINS_REG = 1
 # Setup is repaired at placement too, so that the placement is judged and the tree is built on
 # paths that already meet.
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_repair.tcl
+
+# SLEW MARGIN
+# Repair keeps every net 15% inside the Liberty slew limit. Routed wires came out longer than the
+# placement estimate, and one scan-enable net reached 333 ps at SS against 320.
+export SLEW_MARGIN = 15
