@@ -137,6 +137,9 @@ ROUTE_ODB = $(ECO_LAYOUT_RESULTS)/6_final.odb
 ROUTE_SPEF = $(ECO_LAYOUT_RESULTS)/6_final.spef
 ROUTE_MODES = func shift flow
 ROUTE_SLACK_MODES = func shift
+# The register port ignores the two low address bits, so synthesis leaves their inputs unloaded and
+# the timer lists them as unconstrained. Only these two are let through.
+ROUTE_UNUSED_INPUTS = reg_addr[0] reg_addr[1]
 
 .PHONY: check-route
 check-route:
@@ -154,7 +157,8 @@ check-route:
 	python3 $(PROJECT_ROOT)/scripts/route_checks.py --design carmel_lmm --sessions $(ROUTE_DIR) \
 	    --modes $(ROUTE_MODES) --slack-modes $(ROUTE_SLACK_MODES) \
 	    --drc-report $(ROUTE_REPORTS)/6_0_eco_drc.rpt --route-log $(ROUTE_LOGS)/6_0_eco.log \
-	    --final-log $(ROUTE_LOGS)/6_report.log --pending $(PROJECT_ROOT)/signoff/pending --report $(ROUTE_DIR)/route_checks.txt
+	    --final-log $(ROUTE_LOGS)/6_report.log --pending $(PROJECT_ROOT)/signoff/pending \
+	    --unused-inputs $(ROUTE_UNUSED_INPUTS) --report $(ROUTE_DIR)/route_checks.txt
 
 # ALL OWN CHECKS
 # Each check runs even when an earlier one fails. The clock checks come from the flow's makefile.

@@ -178,6 +178,8 @@ def main():
     parser.add_argument("--route-log", required=True, help="log of the last detailed route")
     parser.add_argument("--final-log", required=True, help="log of the flow's final report")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--unused-inputs", nargs="*", default=[],
+                        help="input ports that the design leaves unloaded by its specification")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -227,7 +229,10 @@ def main():
             slacks.update(found)
             if suffix:
                 endpoints = unconstrained(base + ".txt.unconstrained")
-                judge("unconstrained" + suffix, len(endpoints), f"{len(endpoints)} unconstrained endpoints", endpoints)
+                unused = [name for name in endpoints if name in arguments.unused_inputs]
+                endpoints = [name for name in endpoints if name not in arguments.unused_inputs]
+                judge("unconstrained" + suffix, len(endpoints), f"{len(endpoints)} unconstrained endpoints"
+                      + (f" ({len(unused)} declared unused inputs left out: {' '.join(unused)})" if unused else ""), endpoints)
             log_faults = session_log(base + ".log", marker)
             judge(f"log/{session}", len(log_faults), f"{len(log_faults)} unknown or warning lines", log_faults)
         guarded(session, run)
