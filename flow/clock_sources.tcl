@@ -54,6 +54,8 @@ foreach port {ck_core ck_link ck_reg} {
     }
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $buffered
+    # Buffer removal before timing repair would take it out again.
+    $buffer setDoNotTouch 1
 
     set margin [expr {2 * $dbu}]
     foreach inst [$block getInsts] {
