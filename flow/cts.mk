@@ -4,17 +4,29 @@
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_CLOCK_GATE = ICGx4_ASAP7_75t_SL
+export CLOCK_GATE_REACH = 20
 export PRE_CTS_TCL = $(HOOKS)/cts_setup.tcl
 export POST_CTS_TCL = $(HOOKS)/cts_schedule.tcl
 
 # SCHEDULED OFFSETS
-# Registers at 340 ps, SRAM clock pins 20 ps earlier, and the registers that launch SRAM inputs
-# one small buffer later.
-export CLOCK_REGISTER_TARGET = 340
-export CLOCK_MACRO_OFFSET = 20
-export CTS_SCHEDULE_BUFFER = BUFx4_ASAP7_75t_SL
-export CTS_LAUNCH_BUFFER = BUFx4_ASAP7_75t_SL
+# The ck_core insertion window at the slow corner, early arrival at or after the low edge and late
+# arrival at or before the high edge, with a margin for the difference between the placement
+# estimate and the extracted layout.
+export CLOCK_WINDOW_LOW = 300
+export CLOCK_WINDOW_HIGH = 380
+export CLOCK_WINDOW_MARGIN = 4
+export CTS_LAUNCH_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_SL
+
+# Pads at the input of a leaf cell, with their late delay at the slow corner when they drive one
+# leaf. Delay cells of more than one stage are left out, because their output slew passes 50 ps.
+export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_SL 20.5 BUFx2_ASAP7_75t_L 24.5 HB1xp67_ASAP7_75t_SL 31.6 \
+    HB1xp67_ASAP7_75t_L 37.5
+
+# The leaves are set once more on a trial global route, with the routing stage's own settings.
+# The tree step does not see the routing layers, so they are passed on here.
+export CLOCK_TRIAL_ROUTE_TCL = $(HOOKS)/route_layers.tcl
+export CLOCK_TRIAL_ROUTE_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 # SCAN ORDER
 # Chains are ordered again by clock arrival in steps of 10 ps, so that shift needs few hold buffers.

@@ -1,10 +1,9 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set schedule_buffer $::env(CTS_SCHEDULE_BUFFER)
-set register_target $::env(CLOCK_REGISTER_TARGET)
-set launch_buffer $::env(CTS_LAUNCH_BUFFER)
-set macro_offset $::env(CLOCK_MACRO_OFFSET)
+set window_low $::env(CLOCK_WINDOW_LOW)
+set window_high $::env(CLOCK_WINDOW_HIGH)
+set window_margin $::env(CLOCK_WINDOW_MARGIN)
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival at the registers, which is known only now.
@@ -24,6 +23,22 @@ proc nominal_arrival {pin} {
     expr {[get_property $pin arrival_max_rise] / 1.05}
 }
 
+proc late_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+# Early and late arrival of the rising edge at the slow corner, derates included. With both
+# corners loaded, the pin's own early arrival would be the fast corner's.
+proc slow_arrivals {pin} {
+    sta::redirect_string_begin
+    report_arrival -scene slow -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no rising arrival at [get_full_name $pin]"
+    }
+    list $early $late
+}
+
 proc median {values} {
     lindex [lsort -real $values] [expr {[llength $values] / 2}]
 }
@@ -31,7 +46,8 @@ proc median {values} {
 proc register_clock_pins {clock} {
     set pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        if {![$master isBlock] && ![string match ICG* [$master getName]]} {
             lappend pins $pin
         }
     }
@@ -102,83 +118,92 @@ proc tree_nets {root} {
     return $nets
 }
 
-# The SRAM clock pins were recorded with the nets behind the muxes, which the root delay may rename.
 set clock_of_root {}
 foreach port {ck_core ck_link ck_reg} {
     dict set clock_of_root [[clock_root $block $port] getName] $port
 }
 
-# ROOT DELAY
-# The tree builder aims at the least insertion delay. Buffers after the ck_core mux move the
-# whole tree later until the registers' median arrival reaches its place in the window.
-set core_root [clock_root $block ck_core]
+# WINDOW
+# Every ck_core register and SRAM clock pin must see its early arrival at or after the low edge
+# and its late arrival at or before the high edge, at the slow corner. The early arrival comes out
+# about 16% under the late one (derates, the mux's slower arc for late paths, and slews), so the
+# window is far narrower in late arrival than its two edges suggest. Plain registers are set in
+# its middle, SRAM clock pins as early and launch registers of SRAM inputs as late as the margin
+# allows, which is as much of the planned offsets as the window holds.
 set core_pins [register_clock_pins ck_core]
-set median [median_arrival $core_pins]
-set added 0
-while {$median < $register_target - 4 && $added < 8} {
-    set driver [[$core_root getFirstOutput] getInst]
-    insert_buffer -buffer_cell $schedule_buffer -net [$core_root getName] \
-        -location [microns $dbu [centre_of [$driver getBBox]]] \
-        -buffer_name clock_root_delay -net_name clock_root_delay
-    estimate_parasitics -placement
-    set median [median_arrival $core_pins]
-    incr added
+set sampled {}
+foreach pin $core_pins {
+    lassign [slow_arrivals $pin] early late
+    lappend sampled [expr {$early / $late}]
 }
-puts [format "ck_core registers: median arrival %.1f ps, %d root delay buffers" $median $added]
+set early_ratio [median $sampled]
+set centre_late [expr {($window_high + $window_low / $early_ratio) / 2}]
+set macro_late [expr {($window_low + $window_margin) / $early_ratio}]
+set launch_late [expr {$window_high - $window_margin}]
+puts [format "window in late arrival: SRAM pins %.1f, registers %.1f, launch registers %.1f ps (early/late %.3f)" \
+    $macro_late $centre_late $launch_late $early_ratio]
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
-# Each SRAM clock pin is driven by a buffer of its own beside the pin, fed from the net of its
-# clock's tree whose arrival and distance bring the pin closest to its target: the ck_core
-# registers' median less the macro offset, so that the macro reads early and the launch
-# registers of its inputs late. Pins of other clocks go to the median of their own registers.
-# Arrivals of the tree nets are read once, before any pin is connected, because every edit
-# makes the timer start again.
+# Each SRAM clock pin is driven by a buffer of its own just outside the macro, fed from the nearest
+# trunk net of its clock's tree that reaches the pin ahead of its target, so that the padding below
+# can bring it up to the target. Only nets that drive no register count, because the leaf nets
+# are padded themselves. Pins of other clocks aim at the median of their own registers.
 set wire_delay_per_um 0.35
-set buffer_delay 18.0
+set buffer_delay 20.0
 set candidates {}
 set targets {}
 foreach port {ck_core ck_link ck_reg} {
     foreach net [tree_nets [clock_root $block $port]] {
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                set trunk 0
+            }
+        }
+        if {!$trunk} {
+            continue
+        }
         set driver [$net getFirstOutput]
         lassign [centre_of [[$driver getInst] getBBox]] x y
-        dict lappend candidates $port [list $net [nominal_arrival [sta::db_to_sta_pin $driver]] $x $y]
+        dict lappend candidates $port [list $net [late_arrival [sta::db_to_sta_pin $driver]] $x $y]
     }
     if {$port eq "ck_core"} {
-        dict set targets $port [expr {$median - $macro_offset}]
+        dict set targets $port $macro_late
     } else {
-        dict set targets $port [median_arrival [register_clock_pins $port]]
+        dict set targets $port [expr {1.05 * [median_arrival [register_clock_pins $port]]}]
     }
+}
+
+# The nearest candidate whose predicted arrival at the pin lies in a band below the wanted one,
+# widened step by step, or around it for the clocks that get no padding.
+proc early_candidate {candidates pin_x pin_y wanted below dbu wire_delay_per_um buffer_delay} {
+    set best {}
+    set best_distance {}
+    foreach slack {20 40 80 160} {
+        foreach candidate $candidates {
+            lassign $candidate net arrival x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            set predicted [expr {$arrival + $buffer_delay + $distance * $wire_delay_per_um}]
+            if {$below && ($predicted > $wanted - 2 || $predicted < $wanted - $slack)} {
+                continue
+            }
+            if {!$below && abs($predicted - $wanted) > $slack / 2} {
+                continue
+            }
+            if {$best eq "" || $distance < $best_distance} {
+                set best [list $net $predicted]
+                set best_distance $distance
+            }
+        }
+        if {$best ne ""} {
+            return $best
+        }
+    }
+    error "no net of the tree reaches a macro clock pin in time"
 }
 
 set macro_master [$db findMaster $::env(CTS_MACRO_BUFFER)]
-
-# The candidate whose predicted arrival at a pin lies nearest to the wanted one, with the place of
-# its driver. Only nets driven within reach of the pin count, and none near the root, so that no
-# long wire or extra load slows a trunk of the tree.
-proc nearest_candidate {candidates pin_x pin_y wanted dbu wire_delay_per_um buffer_delay} {
-    set best {}
-    set best_error {}
-    set reach 60.0
-    set earliest [expr {$wanted / 2}]
-    foreach candidate $candidates {
-        lassign $candidate net arrival x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance > $reach || $arrival < $earliest} {
-            continue
-        }
-        set predicted [expr {$arrival + $buffer_delay + $distance * $wire_delay_per_um}]
-        set error [expr {abs($predicted - $wanted)}]
-        if {$best eq "" || $error < $best_error} {
-            set best [list $net $predicted $x $y]
-            set best_error $error
-        }
-    }
-    if {$best eq ""} {
-        error "no net of the tree is driven within $reach um of a macro clock pin"
-    }
-    return $best
-}
-
+set macro_buffers {}
 set attached {}
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name root_name
@@ -187,60 +212,62 @@ foreach entry $::macro_clock_pins {
     set iterm [$inst findITerm $pin_name]
     lassign [centre_of [$iterm getBBox]] pin_x pin_y
     set target [dict get $targets $port]
-    lassign [nearest_candidate [dict get $candidates $port] $pin_x $pin_y $target $dbu \
-        $wire_delay_per_um $buffer_delay] net predicted driver_x driver_y
+    lassign [early_candidate [dict get $candidates $port] $pin_x $pin_y $target [expr {$port eq "ck_core"}] \
+        $dbu $wire_delay_per_um $buffer_delay] net predicted
 
+    # The buffer stands beside the macro edge that carries the pin.
+    set box [$inst getBBox]
+    set gap $dbu
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - $gap - [$macro_master getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + $gap}]
+    }
     # A Verilog netlist cannot give a cell and a net one name, so the buffer and its net differ.
     set name [format "macro_clock_%s_%s" [regsub -all {[^A-Za-z0-9]+} $inst_name _] $pin_name]
     set buffer [odb::dbInst_create $block $macro_master ${name}_buffer]
-    $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
+    $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set pin_net [odb::dbNet_create $block $name]
     $pin_net setSigType CLOCK
     [$buffer findITerm Y] connect $pin_net
     $iterm connect $pin_net
+    dict set macro_buffers [$buffer getName] $target
     lappend attached [list $buffer $iterm $port $target $predicted $pin_x $pin_y]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# The prediction misses by the wire and load that it cannot see. Each pin is measured and moved
-# to the candidate that makes up for its own miss, twice.
+# The prediction misses by the wire and load that it cannot see. A pin that arrives too late is
+# moved to a candidate earlier by its miss, twice.
 set moved 0
 for {set round 0} {$round < 2} {incr round} {
-    set misses {}
-    foreach entry $attached {
-        lassign $entry buffer iterm port target predicted pin_x pin_y
-        dict set misses $buffer [expr {[nominal_arrival [sta::db_to_sta_pin $iterm]] - $target}]
-    }
     set updated {}
     foreach entry $attached {
         lassign $entry buffer iterm port target predicted pin_x pin_y
-        set miss [dict get $misses $buffer]
-        if {abs($miss) >= 5} {
-            lassign [nearest_candidate [dict get $candidates $port] $pin_x $pin_y [expr {$predicted - $miss}] \
-                $dbu $wire_delay_per_um $buffer_delay] net predicted driver_x driver_y
+        set miss [expr {[late_arrival [sta::db_to_sta_pin $iterm]] - $target}]
+        if {$miss > -2 && $port eq "ck_core" || abs($miss) > 8 && $port ne "ck_core"} {
+            lassign [early_candidate [dict get $candidates $port] $pin_x $pin_y [expr {$predicted - $miss}] \
+                [expr {$port eq "ck_core"}] $dbu $wire_delay_per_um $buffer_delay] net predicted
             set input [$buffer findITerm A]
             if {[$input getNet] ne $net} {
                 $input disconnect
                 $input connect $net
-                $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
                 incr moved
             }
         }
         lappend updated [list $buffer $iterm $port $target $predicted $pin_x $pin_y]
     }
     set attached $updated
-    detailed_placement
     estimate_parasitics -placement
 }
-puts "macro clock pins: [llength $attached] attached, $moved moved after measurement"
+puts "macro clock pins: [dict size $macro_buffers] attached, $moved moved after measurement"
 
 # LAUNCH REGISTERS OF MACRO INPUTS
-# Registers that drive the inputs of a ck_core macro are clocked late by one buffer, which
-# lends their paths time for the macro's 50 ps hold. A leaf net that also drives other
-# registers keeps them in front of the new buffer.
+# Registers that drive the inputs of a ck_core macro get a buffer of their own, fed from the
+# net ahead of their leaf buffer, so that they can be padded to the late edge of the window and
+# lend their paths time for the macro's 50 ps hold. A leaf behind a clock gate stays behind it.
 set macro_inputs {}
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name root_name
@@ -272,40 +299,384 @@ foreach pin $launch_clock_pins {
     set iterm [sta::sta_to_db_pin $pin]
     dict lappend by_leaf [[$iterm getNet] getName] [get_full_name $pin]
 }
-set launch_buffers 0
+set launch_buffers {}
 dict for {leaf pins} $by_leaf {
-    insert_buffer -buffer_cell $launch_buffer -load_pins [get_pins $pins] \
-        -buffer_name clock_launch_delay -net_name clock_launch_delay
-    incr launch_buffers
+    set buffer [insert_buffer -buffer_cell $::env(CTS_LAUNCH_BUFFER) -load_pins [get_pins $pins] \
+        -buffer_name clock_launch_delay -net_name clock_launch_delay]
+    set buffer [sta::sta_to_db_inst $buffer]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [centre_of [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    set leaf_driver [[[$block findNet $leaf] getFirstOutput] getInst]
+    if {[is_buffer $leaf_driver]} {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [[$leaf_driver findITerm A] getNet]
+        set leaf_net [[$leaf_driver findITerm Y] getNet]
+        if {[llength [$leaf_net getITerms]] == 1} {
+            odb::dbInst_destroy $leaf_driver
+            odb::dbNet_destroy $leaf_net
+        }
+    }
+    dict set launch_buffers [$buffer getName] $launch_late
 }
 detailed_placement
 estimate_parasitics -placement
-puts "launch registers clocked late: [llength $launch_clock_pins] behind $launch_buffers buffers"
+puts "launch registers: [llength $launch_clock_pins] behind [dict size $launch_buffers] buffers"
+
+# LEAF PADDING
+# The tree builder balances its branches only roughly. Every cell that drives ck_core sinks is
+# brought to its target by a pad at its input (a small buffer or a delay cell, which drive one pin)
+# and by a slower or smaller copy of itself for the last few picoseconds. A leaf can only be made
+# later, so leaves already past their target stay as they are.
+set pad_cells {}
+foreach {cell delay} $::env(CLOCK_PAD_CELLS) {
+    lappend pad_cells [list $cell $delay]
+}
+set pad_cells [lsort -real -index 1 $pad_cells]
+
+proc leaf_sinks {driver output_name} {
+    set sinks {}
+    foreach iterm [[[$driver findITerm $output_name] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
+            lappend sinks [sta::db_to_sta_pin $iterm]
+        }
+    }
+    return $sinks
+}
+
+# Drivers of the ck_core sinks, each with its output pin, input pin and kind of target.
+set core_macro_pins {}
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name root_name
+    if {[dict get $clock_of_root $root_name] eq "ck_core"} {
+        lappend core_macro_pins [get_pins "$inst_name/$pin_name"]
+    }
+}
+set leaves {}
+foreach pin [concat $core_pins $core_macro_pins] {
+    set driver_iterm [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set driver [$driver_iterm getInst]
+    set name [$driver getName]
+    if {[dict exists $leaves $name]} {
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+        set input A
+    } elseif {[string match ICG* $master]} {
+        set input CLK
+    } else {
+        puts "leaf driver $name ($master) is left as it is"
+        continue
+    }
+    if {[dict exists $macro_buffers $name]} {
+        set kind macro
+    } elseif {[dict exists $launch_buffers $name]} {
+        set kind launch
+    } else {
+        set kind register
+    }
+    dict set leaves $name [list $driver [[$driver_iterm getMTerm] getName] $input $kind]
+}
+
+# The late delay that a leaf lacks. Plain registers sit in the middle of the window, so that their
+# earliest early arrival and their latest late arrival keep the same distance to its edges. SRAM
+# pins sit at the low edge and launch registers at the high edge, each inside the margin. SRAM pins
+# keep twice the margin, because their long clock wires came out up to 7 ps earlier once routed.
+proc leaf_deficit {leaf window_low window_high window_margin early_ratio} {
+    lassign $leaf driver output input kind
+    set earliest {}
+    set latest {}
+    foreach pin [leaf_sinks $driver $output] {
+        lassign [slow_arrivals $pin] early late
+        if {$earliest eq "" || $early < $earliest} {
+            set earliest $early
+        }
+        if {$latest eq "" || $late > $latest} {
+            set latest $late
+        }
+    }
+    switch $kind {
+        macro {
+            expr {($window_low + 2 * $window_margin - $earliest) / $early_ratio}
+        }
+        launch {
+            expr {$window_high - $window_margin - $latest}
+        }
+        default {
+            expr {($window_high - $latest - $earliest + $window_low) / (1 + $early_ratio)}
+        }
+    }
+}
+
+# A leaf whose output also feeds clock gates or buffers delays those branches too, so such
+# leaves are padded first and the plain leaves are measured after them.
+proc feeds_clock_cells {leaf} {
+    lassign $leaf driver output input kind
+    foreach iterm [[[$driver findITerm $output] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Deficits are all read before any edit, because every edit makes the timer start again.
+proc leaf_deficits {leaves names window} {
+    set deficits {}
+    foreach name $names {
+        dict set deficits $name [leaf_deficit [dict get $leaves $name] {*}$window]
+    }
+    return $deficits
+}
+
+proc pad_leaves {leaves names pad_cells window dbu estimate} {
+    set pads 0
+    set late 0
+    set deficits [leaf_deficits $leaves $names $window]
+    foreach name $names {
+        set leaf [dict get $leaves $name]
+        lassign $leaf driver output input kind
+        set missing [dict get $deficits $name]
+        if {$missing < 0} {
+            incr late
+            continue
+        }
+        # No pad, one or two, whichever comes nearest; a second pad must gain more than 2 ps.
+        set chosen {}
+        set best_error [expr {abs($missing)}]
+        foreach first $pad_cells {
+            set error [expr {abs($missing - [lindex $first 1])}]
+            if {$error < $best_error - 1} {
+                set chosen [list [lindex $first 0]]
+                set best_error $error
+            }
+        }
+        foreach first $pad_cells {
+            foreach second $pad_cells {
+                set error [expr {abs($missing - [lindex $first 1] - [lindex $second 1])}]
+                if {$error < $best_error - 2} {
+                    set chosen [list [lindex $first 0] [lindex $second 0]]
+                    set best_error $error
+                }
+            }
+        }
+        lassign [microns $dbu [$driver getLocation]] x y
+        foreach cell $chosen {
+            insert_buffer -buffer_cell $cell -load_pins [sta::db_to_sta_pin [$driver findITerm $input]] \
+                -location [list $x $y] -buffer_name clock_pad -net_name clock_pad
+            incr pads
+        }
+    }
+    {*}$estimate
+    list $pads $late
+}
+
+# The last picoseconds, by trying the slower and smaller copies of each leaf's own cell.
+proc leaf_variants {db master} {
+    if {![regexp {^(BUF|ICG)x([0-9]+)(f|DC)?_ASAP7_75t_(SL|L|R)$} $master -> kind size suffix vt]} {
+        return [list [$db findMaster $master]]
+    }
+    set names [list $master ${kind}x${size}${suffix}_ASAP7_75t_SL ${kind}x${size}${suffix}_ASAP7_75t_L]
+    if {$kind eq "BUF"} {
+        # Behind a pad a smaller leaf loads the pad less and comes earlier, so both ways are tried.
+        set smaller [dict create 24 16f 16 12f 12 8 8 6f 6 4f 4 3]
+        set larger [dict create 16 24 12 16f 8 12f 6 8 4 6f 3 4f]
+        foreach steps [list $smaller $larger] {
+            if {[dict exists $steps $size]} {
+                set other [dict get $steps $size]
+                lappend names BUFx${other}_ASAP7_75t_SL BUFx${other}_ASAP7_75t_L
+            }
+        }
+    }
+    set masters {}
+    foreach name [lsort -unique $names] {
+        set found [$db findMaster $name]
+        if {$found ne "NULL"} {
+            lappend masters $found
+        }
+    }
+    return $masters
+}
+
+proc tune_leaves {leaves names db window} {
+    set resized 0
+    set deficits [leaf_deficits $leaves $names $window]
+    foreach name $names {
+        set leaf [dict get $leaves $name]
+        lassign $leaf driver output input kind
+        set original [$driver getMaster]
+        set deficit [dict get $deficits $name]
+        if {abs($deficit) < 2} {
+            continue
+        }
+        set probe [lindex [leaf_sinks $driver $output] 0]
+        set base [late_arrival $probe]
+        set best $original
+        set best_error {}
+        foreach master [leaf_variants $db [$original getName]] {
+            $driver swapMaster $master
+            set error [expr {abs($deficit - [late_arrival $probe] + $base)}]
+            if {$best_error eq "" || $error < $best_error - 0.5} {
+                set best $master
+                set best_error $error
+            }
+        }
+        $driver swapMaster $best
+        if {$best ne $original} {
+            incr resized
+        }
+    }
+    return $resized
+}
+
+set window [list $window_low $window_high $window_margin $early_ratio]
+set upper {}
+set lower {}
+dict for {name leaf} $leaves {
+    if {[feeds_clock_cells $leaf]} {
+        lappend upper $name
+    } else {
+        lappend lower $name
+    }
+}
+# Each edit also changes the load on the nets above, so every leaf is measured and set twice.
+foreach names [list $upper $lower] {
+    for {set round 1} {$round <= 2} {incr round} {
+        lassign [pad_leaves $leaves $names $pad_cells $window $dbu {estimate_parasitics -placement}] pads late
+        set resized [tune_leaves $leaves $names $db $window]
+        puts "leaf padding, round $round: [llength $names] leaves, $pads pads, $resized resized, $late past their target"
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# LEAVES ON A TRIAL GLOBAL ROUTE
+# A few long trunk nets detour around the macros once routed, and came out up to 27 ps later than
+# their placement estimate, while estimates from global routes came within 4 ps of extraction. The
+# leaves are measured and set once more on a global route with the routing stage's own layers and
+# reserves, whose obstructions are taken out again afterwards.
+set obstructions [llength [$block getObstructions]]
+lassign $::env(CLOCK_TRIAL_ROUTE_LAYERS) ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)
+source $::env(CLOCK_TRIAL_ROUTE_TCL)
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# A leaf that the global routes put past the high edge takes its clock one buffer further up, and
+# where a clock gate drives it, the gate does. Pads and buffers left without loads go.
+proc lift {block inst pin_name} {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect [[$driver findITerm A] getNet]
+    if {[llength [$net getITerms]] == 1} {
+        $driver setDoNotTouch 0
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+    return 1
+}
+
+set lifted {}
+dict for {name leaf} $leaves {
+    lassign $leaf driver output input kind
+    set latest [tcl::mathfunc::max {*}[lmap pin [leaf_sinks $driver $output] { late_arrival $pin }]]
+    if {$latest <= $window_high - $window_margin} {
+        continue
+    }
+    set above [[[$driver findITerm $input] getNet] getFirstOutput]
+    if {[string match ICG* [[[$above getInst] getMaster] getName]]} {
+        dict set lifted [[$above getInst] getName] [list [$above getInst] CLK]
+    } else {
+        dict set lifted $name [list $driver $input]
+    }
+}
+set lifts 0
+dict for {name entry} $lifted {
+    incr lifts [lift $block {*}$entry]
+}
+# Incremental routing missed the nets of lifted gates, whose leaves then came out 28 ps early, so
+# every edit is followed by a whole new global route.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+puts "leaves on global routes: $lifts cells lifted"
+for {set round 1} {$round <= 2} {incr round} {
+    lassign [pad_leaves $leaves [dict keys $leaves] $pad_cells $window $dbu {global_route -allow_congestion}] pads late
+    estimate_parasitics -global_routing
+    set resized [tune_leaves $leaves [dict keys $leaves] $db $window]
+    puts "leaf padding on global routes, round $round: $pads pads, $resized resized, $late leaves past their target"
+}
+foreach obstruction [lrange [$block getObstructions] $obstructions end] {
+    odb::dbObstruction_destroy $obstruction
+}
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK NETWORK KEPT
+# Timing repair would otherwise size the buffers above the padded leaves. Every cell and net from
+# the clock ports through buffers, muxes and gates down to the register pins is held.
+set clock_nets {}
+set queue [lmap port {ck_core ck_link ck_reg ck_scan} { [$block findBTerm $port] getNet }]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $clock_nets [$net getName]]} {
+        continue
+    }
+    dict set clock_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|ICG|HB|OA222|AO222|INV)} $master]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+}
+foreach net [dict values $clock_nets] {
+    $net setDoNotTouch 1
+}
+puts "clock network held: [dict size $clock_nets] nets"
 
 # SCHEDULE REPORT
-proc arrival_summary {name pins} {
+proc window_summary {name pins low high} {
     if {![llength $pins]} {
         return
     }
-    set arrivals [lmap pin $pins { nominal_arrival $pin }]
-    puts [format "%-24s %6d pins  min %6.1f  median %6.1f  max %6.1f ps" $name [llength $pins] \
-        [tcl::mathfunc::min {*}$arrivals] [median $arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-set core_macro_pins {}
-set other_macro_pins {}
-foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin_name root_name
-    set pin [get_pins "$inst_name/$pin_name"]
-    if {[dict get $clock_of_root $root_name] eq "ck_core"} {
-        lappend core_macro_pins $pin
-    } else {
-        lappend other_macro_pins $pin
+    set lates {}
+    set outside 0
+    foreach pin $pins {
+        lassign [slow_arrivals $pin] early late
+        lappend lates $late
+        if {$early < $low || $late > $high} {
+            incr outside
+        }
     }
+    puts [format "%-24s %6d pins  late min %6.1f  median %6.1f  max %6.1f ps, %d outside %g to %g" $name \
+        [llength $pins] [tcl::mathfunc::min {*}$lates] [median $lates] [tcl::mathfunc::max {*}$lates] $outside $low $high]
 }
-arrival_summary "ck_core registers" [register_clock_pins ck_core]
-arrival_summary "launch registers" [get_pins [lmap pin $launch_clock_pins { get_full_name $pin }]]
-arrival_summary "ck_core macro clock pins" $core_macro_pins
-arrival_summary "other macro clock pins" $other_macro_pins
+window_summary "ck_core registers" $core_pins $window_low $window_high
+window_summary "launch registers" [get_pins [lmap pin $launch_clock_pins { get_full_name $pin }]] $window_low $window_high
+window_summary "ck_core macro clock pins" $core_macro_pins $window_low $window_high
 
 # SCAN ORDER
 source $::env(SCAN_ORDER_TCL)

@@ -1,8 +1,20 @@
+# DIRECTORY REGION DISSOLVED
+# The region keeps cells that are not its members out, and the clock buffers of the tree join no
+# group, so the legalizer moved the buffers of the sector-state and directory branches up to 75 um
+# away from their registers. The region has served global placement by now and is removed.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        puts "placement group [$group getName] dissolved: [llength [$group getInsts]] instances"
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder would put the SRAM clock pins on a macro tree of their own, whose arrival
 # lies far from that of the register tree. They are disconnected here and hung on the register
 # tree once it is built (cts_schedule.tcl).
-set block [ord::get_db_block]
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -24,10 +36,12 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $::macro_clock_pins]"
 
-# CLOCK WIRES
-# Clock nets are routed from M4 up, so they are estimated with M5's values, about 40% of the
-# resistance that the platform assumes.
-set_wire_rc -clock -layer M5
+# WIRE ESTIMATES
+# The leaves are padded into a window about 23 ps wide in late arrival, so placement estimates must
+# foretell the extracted wires. With M5's values for clock wires the tree came out 18 ps earlier
+# once routed, while estimates from the extraction rules came within 3 ps of it for 98% of the
+# registers. The command stands in tools/.
+eval $::env(CTS_ESTIMATE_SETUP)
 
 # CLOCK GATES
 # The RTL instantiates the smallest RVT gate, which drives a branch of the tree too slowly.
@@ -42,6 +56,46 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock gates resized to $::env(CTS_CLOCK_GATE): $resized"
+
+# CLOCK GATES BESIDE THEIR REGISTERS
+# Placement puts a clock gate near its enable logic, up to 90 um from its registers, and the branch
+# behind it then crosses a macro column, where a clock wire detoured once routed and came out 25 ps
+# later than the estimates showed. A gate far from its registers is moved to their centre, and the
+# enable takes the long wire instead.
+set gate_reach [expr {$::env(CLOCK_GATE_REACH) * [$block getDbUnitsPerMicron]}]
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {!$count} {
+        continue
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    lassign [$inst getLocation] x y
+    if {abs($centre_x - $x) + abs($centre_y - $y) > $gate_reach} {
+        $inst setLocation $centre_x $centre_y
+        incr moved_gates
+    }
+}
+detailed_placement
+puts "clock gates moved to their registers: $moved_gates"
 
 # TREES IN TWO PASSES
 # Built in one pass, the tree reached the clock gates as late as the plain registers, so every
