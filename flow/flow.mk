@@ -45,7 +45,7 @@ STAMP_INPUTS_3_1_place_gp_skip_io = $(FLOW_DIR)/place.mk
 STAMP_INPUTS_3_3_place_gp = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/clock_sources.tcl
 STAMP_INPUTS_3_5_place_dp = $(FLOW_DIR)/place_repair.tcl
 STAMP_INPUTS_4_1_cts = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts_schedule.tcl \
-    $(FLOW_DIR)/scan_reorder.tcl $(TOOLS_DIR)/layout.mk
+    $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/route_layers.tcl $(TOOLS_DIR)/layout.mk
 STAMP_INPUTS_5_1_grt = $(FLOW_DIR)/route.mk $(FLOW_DIR)/route_layers.tcl
 STAMP_INPUTS_6_1_fill = $(FLOW_DIR)/finish.mk
 
@@ -156,10 +156,10 @@ define require_layout
 for file in $(FINAL_ODB) $(FINAL_SPEF); do test -f $$file || { echo "$(1): missing $$file"; exit 1; }; done
 endef
 
-.PHONY: clock-checks clock-window port-skew offset-table
+.PHONY: clock-checks clock-window port-skew clock-slew offset-table
 # Each check runs even where another has failed, and the target fails if any did.
 clock-checks:
-	status=0; for check in clock-window port-skew offset-table; do \
+	status=0; for check in clock-window port-skew clock-slew offset-table; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -175,11 +175,27 @@ port-skew:
 	@$(call require_layout,port skew)
 	mkdir -p $(CLOCK_CHECK_DIR)
 	for corner in SS FF; do \
-	    $(CLOCK_SESSION) CORNER=$$corner PORT_SKEW_LIMIT=60 REPORT=$(CLOCK_CHECK_DIR)/port_skew_$$corner.txt \
+	    $(CLOCK_SESSION) CORNER=$$corner PORT_SKEW_LIMIT=41.7 REPORT=$(CLOCK_CHECK_DIR)/port_skew_$$corner.txt \
 	        $(LAYOUT_RUN) $(PROJECT_ROOT)/scripts/port_skew.tcl > $(CLOCK_CHECK_DIR)/port_skew_$$corner.log 2>&1 \
 	        || { tail -n 5 $(CLOCK_CHECK_DIR)/port_skew_$$corner.txt $(CLOCK_CHECK_DIR)/port_skew_$$corner.log; exit 1; }; \
 	    tail -n 1 $(CLOCK_CHECK_DIR)/port_skew_$$corner.txt; \
 	done
+
+# The flow SDC limits the slew on clock paths, so every pin of the trees is held to that limit at
+# each corner, in each mode with the mode's own SDC.
+CLOCK_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' $(PROJECT_ROOT)/constraints/carmel_lmm_flow.sdc)
+
+clock-slew:
+	@$(call require_layout,clock slew)
+	@test -n "$(CLOCK_SLEW_LIMIT)" || { echo "clock slew: no set_max_transition -clock_path in the flow SDC"; exit 1; }
+	mkdir -p $(CLOCK_CHECK_DIR)
+	status=0; for mode in func shift; do for corner in SS TT FF; do \
+	    ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF) SDC_FILE=$(PROJECT_ROOT)/constraints/carmel_lmm_$$mode.sdc \
+	        MODE=$$mode CORNER=$$corner CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) REPORT=$(CLOCK_CHECK_DIR)/slew_$${mode}_$$corner.txt \
+	        $(LAYOUT_RUN) $(PROJECT_ROOT)/scripts/clock_slew.tcl > $(CLOCK_CHECK_DIR)/slew_$${mode}_$$corner.log 2>&1 \
+	        || { status=1; tail -n 2 $(CLOCK_CHECK_DIR)/slew_$${mode}_$$corner.log; }; \
+	    tail -n 1 $(CLOCK_CHECK_DIR)/slew_$${mode}_$$corner.txt; \
+	done; done; exit $$status
 
 offset-table:
 	@$(call require_layout,offset table)
