@@ -254,3 +254,45 @@ Not covered
 - A pending row precharged while an access waits on it.
 - Stale answers 256 or more FILL_REQs behind their request (M2 as the model states it).
 - Scan shift, which has its own simulation.
+
+Checks on the layout
+--------------------
+
+The sign-off command judges the layout as a whole. These checks cover what it does not measure,
+and each runs in ``make signoff`` on the layout after the ECO round. Each was seen to fail once on a
+damaged input, named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - seen to fail on
+   * - scan shift (``make check-scan-shift``)
+     - a pattern shifted through all 16 chains of the layout netlist comes out intact
+     - a bad input when the check was written (commit 47f2958)
+   * - reset X (``make check-reset-x``)
+     - no control output unknown after reset, four-state, on the RTL, the synthesized and the
+       layout netlist
+     - a bad input when the check was written (commit 47f2958)
+   * - scan-enable proof (``make check-scan-enable``)
+     - every scan flop's and clock gate's SE reaches ``scan_en`` through buffers and inverters only,
+       with an even count of inversions, which the shift SDC's cut into D relies on
+     - one SE rewired to a functional net, one to ``scan_mode``, and the root buffer made an inverter
+   * - route checks (``make check-route``)
+     - no router DRC, one piece per supply, legal macros, every supply pin connected, no unrouted
+       or open net, no SDC query that matches nothing, no unconstrained endpoint beyond the two
+       unread address bits, and no negative slack by mode and corner outside ``signoff/pending``
+     - a database copy with one macro turned, moved off its tracks and overlapping, one VDD pin
+       cut, one net's wires removed; a DRC report with one stray line; an SDC with an empty query
+   * - clock checks (``make clock-checks``)
+     - ck_core insertion delay 300 to 380 ps at SS at every flop and SRAM clock pin, with the 5%
+       derate; port registers within 60 ps; the offset table written
+     - the current layout (the window, see README.md)
+   * - layout figures (``make check-layout-figures``)
+     - hold buffers under 7% of cell area, SLVT at most 25% of cells, the outline 1.2:1 and the
+       starting utilization 62%
+     - the layout of run 008 (hold buffers 8.35%), and a bad input when it was written
+
+The route checks time the layout with the flow's own extraction, and the sign-off command with its
+own, so their slacks differ by up to 20 ps (run 009). Only the command's figures sign off.
