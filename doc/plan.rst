@@ -267,12 +267,21 @@ Clocks
      - every tree in shift mode, through the three clock muxes
 
 ``ck_core`` must reach every flop and macro pin between 300 and 380 ps at SS, with the 5% derate on
-early and late arrivals. Nominal arrivals therefore lie between 316 ps (300 / 0.95) and 362 ps
-(380 / 1.05). We schedule offsets inside that window: macro clock pins near 320 ps, the registers that
-launch macro inputs near 355 ps, and the rest near 340 ps. The 35 ps between launch registers and
-macros shrinks to about 20 ps at FF, and the fanout buffers of the address and write-data buses give
-the rest of the macros' 50 ps hold, so no hold buffer sits at a macro pin. The port registers (phy_*
-pins and ``stall_req``) sit at 340 ps and within 60 ps of each other.
+early and late arrivals. With the derate alone, nominal arrivals would lie between 316 ps
+(300 / 0.95) and 362 ps (380 / 1.05). On the built tree the early arrival at SS is 0.84 of the late
+one, not 0.905, because the OA222 clock mux's late arc is about 10 ps slower than its early arc and
+slews add the rest. The window is therefore about 23 ps wide in late arrival (357 to 380 ps), and the
+first plan of 20 to 35 ps offsets does not fit. The tree places SRAM clock pins at the window's low
+edge, plain registers in its middle and the registers that launch macro inputs at its high edge,
+which gives offsets of about -5 ps for the macros and +7 ps for the launch registers against the
+registers' median. The macros' 50 ps hold is met by the bus fanout buffers and a few hold buffers
+(smallest FF hold at a macro input 14.8 ps). The port registers (phy_* pins and ``stall_req``) must
+stay within 60 ps of each other, and within 41.7 ps (5% of the period) for the sign-off check.
+
+The trees are built from the clock gates up, then from the clock muxes, and each leaf net is then
+padded at its driver (one or two small buffers or delay cells, or a resized leaf buffer) to its place
+in the window, with estimates from the extraction rules. ``doc/offsets.rst`` lists the offsets and
+the slack of the paths they serve.
 
 Clock gates cover the sector-state rows, the tag banks, the wide data registers and the counters.
 The crossings are the Gray FIFO pointers, the core and link levels, the register handshake with its
