@@ -69,9 +69,20 @@ Power
 
 The block's power is judged at SS with 4 mW added for each data macro and 1 mW for each link macro,
 and its static drop is held to 3% of 0.63 V on each rail at the block's own pins. The chip's grid adds
-its own drop to this.
+its own drop to this. On the routed layout the block draws 156.8 mW at SS (139.7 mW of it in the
+macros) and drops 2.51% with its supplies fed at all 31 M7 pin shapes of each rail (sign-off run 3).
+
+Clocks at the boundary
+----------------------
+
+Each functional clock port drives a BUFx16f and then its scan clock mux, both beside the pin.
+ck_core reaches its registers at a mean of 340 ps at SS (sign-off run 3), and port budgets count
+from that mean, so the chip's tree must deliver ck_core to the pin balanced against the PHY's own
+flops with that latency in mind. ck_link arrives at about 175 ps and ck_reg at about 180 ps at SS.
 
 Not yet available
 -----------------
 
-Clock trees, routing, GDS and the hand-off views are not built yet; README.md gives the state.
+The hand-off views (LEF abstract, Liberty timing views by corner, SPEF) are not written by the
+Makefile yet. The routed GDS, the final netlist and the SDCs exist in build/flow after ``make eco``.
+README.md gives the state of sign-off.

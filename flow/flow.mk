@@ -140,6 +140,12 @@ layout-image: place
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$(abspath $(PLACE_DIR))/carmel_lmm.png \
 	    openroad -no_init -exit $(FLOW_DIR)/layout_image.tcl
 
+# The routed layout after the ECO round, with its wires.
+final-image: eco
+	mkdir -p $(FLOW_BUILD)/final_image
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/final_image/carmel_lmm.png \
+	    ROUTED_IMAGE_FILE=$(FLOW_BUILD)/final_image/carmel_lmm_routed.png openroad -no_init -exit $(FLOW_DIR)/layout_image.tcl
+
 early: place
 	signoff run $(PROJECT_ROOT)/signoff/carmel_lmm.toml --early $(PLACE_DEF) --out $(FLOW_BUILD)/early
 

@@ -20,3 +20,12 @@ save_image -resolution 0.25 \
     -display_option {Instances/Physical/* false} \
     -display_option {{Heat Maps/Placement Density} true} \
     [file rootname $::env(IMAGE_FILE)]_density.png
+
+# ROUTED VIEW
+if {[info exists ::env(ROUTED_IMAGE_FILE)]} {
+    save_image -resolution 0.25 \
+        -display_option {Nets/* true} \
+        -display_option {Instances/Physical/* false} \
+        -display_option {{Heat Maps/Placement Density} false} \
+        $::env(ROUTED_IMAGE_FILE)
+}

@@ -6,3 +6,6 @@ run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,notes
 006,2026-12-24,bc97a0f,detailed route (stopped),,,,105,67065,14771,M6 shorts over the centre pair from the read mux's mixed OR trees
 007,2026-12-24,bc97a0f + read_channel.patch,GDS,+35.1,0.0,-18.3 (FF),8,0,14430,read-mux partials per channel; 24 um channels and 1.08 um pair gap; routed clean; hold buffers 6.3%
 008,2026-12-24,bc97a0f + read_channel.patch,ECO and sign-off slack,+11.3 (sign-off),0.0,-0.8 (sign-off FF),96,0,14652,ECO round; sign-off slack 41 of 42; window missed at 9491 of 17942 pins; port skew 43.4 ps; hold buffers 8.35%
+009,2026-12-24,02d84f1,whole sign-off (run 2),+31.9 (sign-off),0.0,+10.9 (sign-off FF),,0,14418,sign-off 24 passed; failed structure crossings clocks electrical record; IR 2.51%
+010,2026-12-24,ee72781,padded clock leaves,+37.8 (sign-off),0.0,+13.9 (sign-off FF),11,0,14195,window 24 of 17942 pins outside; port skew 7.6 ps; clock slew 30 pins over 50 ps at SS; hold buffers 6.49%
+011,2026-12-24,ee72781,whole sign-off with record,+37.8 (sign-off),0.0,+13.9 (sign-off FF),11,0,14195,SIGNOFF PASS 28 checks; RTL freeze at 3600ddb
