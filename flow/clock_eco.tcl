@@ -40,7 +40,10 @@ proc clock_eco_parasitics {spef} {
 # EDITS AND THEIR WIRES
 # An edit opens with the state of every cell and of the clock nets' pins, and closes by placing
 # the new and changed cells around the locked rest, taking the wires off every net at a changed
-# cell and every clock net whose pins changed, and routing those nets again.
+# cell and every clock net whose pins changed, and routing those nets again. Only cells whose master
+# and place are unchanged are locked: a driver moved towards its loads is placed with the new cells,
+# since one that stayed locked where the move put it stood off the site grid and stopped the final
+# placement check (DPL-0033).
 proc clock_eco_begin {} {
     global block
     set ::clock_eco_cells {}
@@ -60,7 +63,7 @@ proc clock_eco_end {spef} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $::clock_eco_cells $name]
-            && [lindex [dict get $::clock_eco_cells $name] 0] eq [[$inst getMaster] getName]
+            && [dict get $::clock_eco_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
             && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
