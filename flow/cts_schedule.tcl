@@ -442,8 +442,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The platform bars every fractional-drive cell, the delay cells among them. Hold repair may use
-# the LVT delay cells, which pad a path in a fraction of the area of a chain of buffers.
+# the LVT delay cells, which pad a path in a fraction of the area of a chain of buffers. Setup
+# repair keeps the platform's list: given the delay cells too, it buffered long wires with them
+# (741 rebuffer* delay cells on the layout of ed7f573), which slowed those paths and counted as
+# hold buffers.
+repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing_helper
+repair_timing_helper -hold
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 detailed_placement

@@ -150,7 +150,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
         incr swapped
     }
     puts "eco round $round: $swapped delay cells on setup misses made buffers"
+    # Hold repair may pad with the LVT delay cells, as in the tree and global routing stages.
+    unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+    set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
     # PLACEMENT OF THE CHANGED CELLS
     # Cells that did not change are locked while the new and resized ones are legalized around them.

@@ -46,7 +46,7 @@ STAMP_INPUTS_3_3_place_gp = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/clock_source
 STAMP_INPUTS_3_5_place_dp = $(FLOW_DIR)/place_repair.tcl
 STAMP_INPUTS_4_1_cts = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts_schedule.tcl \
     $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/route_layers.tcl $(TOOLS_DIR)/layout.mk
-STAMP_INPUTS_5_1_grt = $(FLOW_DIR)/route.mk $(FLOW_DIR)/route_layers.tcl $(FLOW_DIR)/clock_route_leaves.tcl \
+STAMP_INPUTS_5_1_grt = $(FLOW_DIR)/route.mk $(FLOW_DIR)/global_route_setup.tcl $(FLOW_DIR)/route_layers.tcl $(FLOW_DIR)/clock_route_leaves.tcl \
     $(FLOW_DIR)/clock_leaves.tcl
 STAMP_INPUTS_6_1_fill = $(FLOW_DIR)/finish.mk
 

@@ -1,7 +1,8 @@
 # GLOBAL ROUTE
-# Reserves by layer, set in the hook before global routing (route_layers.tcl).
+# Reserves by layer (route_layers.tcl) and delay cells for hold repair, set in the hook before
+# global routing (global_route_setup.tcl).
 export MIN_CLK_ROUTING_LAYER = M4
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route_setup.tcl
 export ROUTE_LOWER_ADJUSTMENT = 0.15
 export ROUTE_UPPER_ADJUSTMENT = 0.10
 export ROUTE_M6_ADJUSTMENT = 0.10
