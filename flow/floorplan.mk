@@ -19,6 +19,12 @@ export MACRO_ROWS_HALO_Y = 2
 # Channels of 24 um: at 20 um the foot of the centre channel overflowed on M2 to M4 in global
 # routing (81 edges against 8, with the channel AND-OR kept per channel).
 export MACRO_CHANNEL = 24
+# The columns stand 5.4 um (20 rows) above the core's lower edge with no cell under them, so that
+# wires leaving a channel's foot sideways have M2 to M4 there; at the core's edge 26 of 29 edges over
+# capacity stood at the east channel's foot (run 020). Stacked macros stand 1.08 um apart, so that
+# M2 and M4 also cross each column at its joints, where the next edges stood.
+export MACRO_FOOT_STRIP = 5.4
+export MACRO_JOINT_GAP = 1.08
 export MACRO_PAIR_GAP = 1.08
 export WEST_BAND_SHARE = 0.6
 export DIRECTORY_DENSITY = 0.62

@@ -53,8 +53,13 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
 }
 
 set spare_width [expr {$core_right - $core_left - $pair_count * $pair_width - ($pair_count - 1) * $pair_gap}]
-set column_height [expr {3 * $macro_height}]
-if {$spare_width < 40 || $core_top - $core_bottom < $column_height + 20} {
+# Stacked macros stand a few rows apart, so that M2 and M4 cross the column at each joint.
+set joint_gap [snap_up $::env(MACRO_JOINT_GAP) $row_height]
+set macro_step [expr {$macro_height + $joint_gap}]
+set column_height [expr {3 * $macro_height + 2 * $joint_gap}]
+# The columns stand a strip above the core's lower edge (see STRIP UNDER THE COLUMNS).
+set column_bottom [expr {$core_bottom + [snap_up $::env(MACRO_FOOT_STRIP) $row_height]}]
+if {$spare_width < 40 || $core_top - $column_bottom < $column_height + 10} {
     error "core of [expr {$core_right - $core_left}] x [expr {$core_top - $core_bottom}] um is too small for $pair_count macro pairs"
 }
 set west_band [snap_up [expr {$spare_width * $::env(WEST_BAND_SHARE)}] $site_width]
@@ -69,18 +74,18 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
         incr next
         if {$slot < $west_count} {
             set x $pair_left
-            set y [expr {$core_bottom + $slot * $macro_height}]
+            set y [expr {$column_bottom + $slot * $macro_step}]
             set orientation MY
         } else {
             set x [expr {$pair_left + $macro_width + $channel}]
-            set y [expr {$core_bottom + ($slot - $west_count) * $macro_height}]
+            set y [expr {$column_bottom + ($slot - $west_count) * $macro_step}]
             set orientation R0
         }
         place_locked $inst $x $y $orientation
     }
     if {$pair == $centre_pair} {
         set centre_left $pair_left
-        set centre_top [expr {$core_bottom + $west_count * $macro_height}]
+        set centre_top [expr {$column_bottom + $west_count * $macro_step - $joint_gap}]
     }
 }
 
@@ -118,7 +123,7 @@ foreach inst [$block getInsts] {
 
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set region_bottom [expr {$centre_top + $halo_y}]
-set band_bottom [expr {$core_bottom + 3 * $macro_height + $halo_y}]
+set band_bottom [expr {$column_bottom + $column_height + $halo_y}]
 set needed [expr {$member_area / $::env(DIRECTORY_DENSITY)}]
 set centre_area [expr {$pair_width * ($core_top - $region_bottom)}]
 set wing [expr {max(0.0, ($needed - $centre_area) / (2 * ($core_top - $band_bottom)))}]
@@ -142,3 +147,39 @@ foreach inst $members {
     $group addInst $inst
 }
 puts [format "directory region: %d instances, %.0f um2, wings of %.1f um" [llength $members] $member_area $wing]
+
+# STRIP UNDER THE COLUMNS
+# Rows under the macro columns, from the west band's edge to the east band's, are cut below the
+# lowest macros, so that the strip carries no cell and its M2 to M4 tracks stay open for the wires
+# that leave the channels' feet sideways. The bands keep their rows down to the core's edge.
+if {$column_bottom > $core_bottom} {
+    set halo_x $::env(MACRO_ROWS_HALO_X)
+    set strip_left [expr {round(($core_left + $west_band - $halo_x) * $dbu)}]
+    set strip_right [expr {round(($core_left + $west_band + $pair_count * $pair_width
+        + ($pair_count - 1) * $pair_gap + $halo_x) * $dbu)}]
+    set cut 0
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMax] > round($column_bottom * $dbu)} {
+            continue
+        }
+        set name [$row getName]
+        set site [$row getSite]
+        set step [$row getSpacing]
+        set orient [$row getOrient]
+        lassign [$row getOrigin] row_x row_y
+        set row_end [expr {$row_x + [$row getSiteCount] * $step}]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($strip_left - $row_x) / $step}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $step
+        }
+        set east_x [expr {$row_x + (($strip_right - $row_x + $step - 1) / $step) * $step}]
+        set east_sites [expr {($row_end - $east_x) / $step}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+        }
+        incr cut
+    }
+    puts [format "rows cut under the macro columns: %d, from %.2f to %.2f um, %.2f um high" $cut \
+        [expr {$strip_left / double($dbu)}] [expr {$strip_right / double($dbu)}] [expr {$column_bottom - $core_bottom}]]
+}
