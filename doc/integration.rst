@@ -3,8 +3,8 @@ Integration notes
 
 ``carmel_lmm`` is one flat hard block, the LPDDR5-4800 device model behind one x16 channel. The chip
 carries four copies. These notes give what the chip needs to place, power, clock, reset, test and
-time a copy. Figures come from the final layout (flow of commit ed7f573) and its whole sign-off run
-(run 017) unless another run is named.
+time a copy. Figures come from the final layout (flow of commit c6fdb1a) and its whole sign-off run
+(run 021) unless another run is named.
 
 Outline
 -------
@@ -75,9 +75,9 @@ Power
 
 ``VDD`` and ``VSS`` are the block's M7 straps, 31 pin shapes each in the LEF, which the chip's grid
 joins from M8. The block's power is judged at SS with 4 mW added for each data macro and 1 mW for
-each register-file macro. On the final layout it draws 157.4 mW at SS (139.7 mW of it in
+each register-file macro. On the final layout it draws 157.1 mW at SS (139.7 mW of it in
 the macros) and its static drop is at most 2.51% of 0.63 V per rail (VSS; VDD 1.45%) with the
-supplies fed at every M7 pin shape (run 017). The specification's 3% per rail is for the block and the chip's grid together, so
+supplies fed at every M7 pin shape (run 021). The specification's 3% per rail is for the block and the chip's grid together, so
 the chip has about 0.5% left for its own grid and bumps.
 
 Clocks
@@ -94,35 +94,37 @@ insertion delay as built, at SS with the 5% derate:
      - reference the chip must match
    * - ``ck_core``
      - every register and SRAM clock pin between 300.0 and 378.8 ps (window 300 to 380 ps,
-       0 of 17,944 pins outside); mean 338.7 ps, which the port budgets count from
+       0 of 17,944 pins outside); mean 337.2 ps, which the port budgets count from
      - the PHY's own flops and the neighbouring cores, at the same 300 to 380 ps
    * - ``ck_link``
-     - mean 177.0 ps, which the port budgets count from
+     - mean 179.5 ps, which the port budgets count from
      - the emulator link's flops; the budget counts from the mean
    * - ``ck_reg``
-     - mean 154.5 ps, which the port budgets count from
+     - mean 158.4 ps, which the port budgets count from
      - the board controller's interface; 9 ns budgets leave wide room
 
-Port-register skew of ``ck_core`` (the flops at the ``phy_*`` pins and ``stall_req``) is 12.4 ps
-at SS and 14.4 ps at FF by the project's check, and 7.7 and 10.2 ps by the sign-off command,
+Port-register skew of ``ck_core`` (the flops at the ``phy_*`` pins and ``stall_req``) is 7.1 ps
+at SS and 9.7 ps at FF by the project's check, and 5.8 and 7.5 ps by the sign-off command,
 against 60 ps. The scheduled offsets of ``ck_core`` (SRAM clock pins early, launch registers of the
 SRAM inputs late) are listed with the paths they serve and their slack at SS and FF in
 ``doc/offsets.rst``.
 
-Clock-tree slew is at most 48.0 ps at SS, 44.2 ps at TT and 44.5 ps at FF in both modes, against the
-flow SDC's 50 ps, and 32.2 ps against sign-off's 60 ps at TT. The ECO round's clock step
-(``flow/clock_eco.tcl``) handed the far loads of the longest clock nets to 11 copies of their drivers
-on the extracted layout (run 017); the copies' names begin with ``clock_eco_copy``.
+Clock-tree slew is at most 48.0 ps at SS, 44.6 ps at TT and 44.9 ps at FF in both modes, against the
+flow SDC's 50 ps, and 35.1 ps against sign-off's 60 ps at TT. The ECO round's clock step
+(``flow/clock_eco.tcl``) handed the far loads of the longest clock nets to 9 copies of their drivers
+on the extracted layout (run 021); the copies' names begin with ``clock_eco_copy``.
 
 Hold buffers
 ------------
 
-The final layout holds 14,346 hold buffers of 982.2 um2, 6.94% of its 14,148 um2 of cells, against
-the specification's 7% (run 017). ``make check-layout-figures`` counts them on the final DEF: the
-13,090 cells that hold repair names ``hold*``, and the 1,256 delay cells (``HB*``) off the clock
-network that other steps named (``rebuffer*`` 741, ``input*`` 250, ``output*`` 215, ``load_slew*``
-39, scan port buffers 11). A plain buffer added for hold under another name would be missed; no step
-of the flow adds one.
+The final layout holds 14,872 hold buffers of 951.9 um2, 6.71% of its 14,177 um2 of cells, against
+the specification's 7% (run 021). ``make check-layout-figures`` counts them on the final DEF: the
+14,600 cells that hold repair names ``hold*``, and the 272 delay cells (``HB*``) off the clock
+network that other steps named (``input*`` 148, ``output*`` 111, ``rebuffer*`` 12, scan port
+buffer 1). A plain buffer added for hold under another name would be missed; no step of the flow
+adds one. Most of them (11,731 of the 13,090 ``hold*`` cells of the run 017 layout, which was read
+cell by cell) pad scan links into ``SI`` pins for shift-mode hold at FF. Hold repair pads with the
+LVT delay cells in every stage, and setup repair may not use them (run 021).
 
 Resets
 ------
@@ -180,9 +182,12 @@ Open items
 ----------
 
 The whole sign-off command and every own check of ``make signoff`` pass on the final layout
-(run 017, and from a clean checkout in run 018); it is release 1.1 (run 019). One target of the project's closure work is not met and stands in signoff/pending:
-global routing ends with 29 edges over the reserved capacity before detailed routing, all with free
-tracks; detailed routing ends with no violation.
+(run 021). Release 1.1 (runs 017 to 019) stays the released layout until ``make signoff`` from a
+clean checkout and the command's release run pass on this one. One target of the project's closure
+work is not met and stands in signoff/pending:
+global routing ends with 6 edges over the reserved capacity before detailed routing, each one track
+over, at the pin edges of the double macro column between the centre and east channels; detailed
+routing ends with no violation (run 021).
 
 The views also leave out what the kit cannot give: a slow and a fast SPEF (the extraction rules hold
 one corner) and the SRAM layouts.
@@ -194,8 +199,8 @@ Hand-off views
 (build/flow/results/asap7/carmel_lmm/eco). It depends on that database's files alone and never
 reruns the flow. Each view is then read back by a tool that uses it. The target fails when a view is
 missing or empty, when a session stops on an error, or when a read-back prints an error or an object
-that a query did not find. The figures below are from ``make views`` on the final layout (run 017,
-commit ed7f573), which took 31 s of wall time on four threads.
+that a query did not find. The figures below are from ``make views`` on the final layout (run 021,
+commit c6fdb1a), which took 36 s of wall time on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -213,24 +218,24 @@ commit ed7f573), which took 31 s of wall time on four threads.
      - the layout program with the kit's technology, cell and SRAM LEFs. Each netlist is linked on
        it, and every port matches a LEF pin in name and direction
    * - ``carmel_lmm.v``
-     - netlist without supply pins, 95,181 instances (taps, fill and decap left out)
+     - netlist without supply pins, 96,672 instances (taps, fill and decap left out)
      - the layout program (``read_verilog``, ``link_design``), instance count equal to the database's
    * - ``carmel_lmm_pg.v``
-     - netlist with ``VDD`` and ``VSS``, 260,430 instances including taps, fill and decap, for LVS
+     - netlist with ``VDD`` and ``VSS``, 258,798 instances including taps, fill and decap, for LVS
      - as above, 540 ports
    * - ``carmel_lmm.spef``
-     - parasitics of 100,057 nets from the platform's extraction rules
-     - the timer on ``carmel_lmm.v`` at SS and FF, every driver that has a load annotated (33 adder
+     - parasitics of 101,554 nets from the platform's extraction rules
+     - the timer on ``carmel_lmm.v`` at SS and FF, every driver that has a load annotated (28 adder
        outputs without a load have none)
    * - ``carmel_lmm_func.sdc``
      - functional mode in one file: 3 clocks, 520 input and 474 output delays, 5 delay bounds, 3
        false paths, 19 ports under case analysis
-     - the timer on ``carmel_lmm.v`` at SS and FF (worst setup 32.9 and 148.8 ps, hold 31.9 and
-       15.0 ps, with the flow's extraction rather than sign-off's)
+     - the timer on ``carmel_lmm.v`` at SS and FF (worst setup 49.5 and 228.1 ps, hold 30.4 and
+       15.1 ps, with the flow's extraction rather than sign-off's)
    * - ``carmel_lmm_shift.sdc``
      - shift mode in one file: ``ck_scan``, 552 input and 506 output delays, 5 ports under case
        analysis, the cut into D of the scan flops
-     - the timer on ``carmel_lmm.v`` at SS (setup 514.3 ps, hold 31.9 ps)
+     - the timer on ``carmel_lmm.v`` at SS (setup 639.1 ps, hold 30.4 ps)
    * - ``carmel_lmm_SS.lib``
      - functional timing model at SS (0.63 V, 100 C): 261 setup, 258 hold and 474 clock-to-output
        arcs

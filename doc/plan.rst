@@ -314,8 +314,9 @@ The outline is a 1.2:1 rectangle at 62% starting utilization. PHY signals are on
 link on the east, and the register port, ``stall_req`` and scan on the north. Routing goes to M7.
 
 - The core is sized from the synthesized area: 56,300 um2 of cells and macros at 62% gives 90,800
-  um2, so 330 x 275 um at 1.2:1. A data macro snaps to 33.26 x 84.24 um, so a column is 252.7 um tall
-  and leaves a north band of about 22 um. A pair is 2 x 33.26 + 24 = 90.5 um wide, three pairs with
+  um2, so 330 x 275 um at 1.2:1. A data macro snaps to 33.26 x 84.24 um, and a column of three with
+  1.08 um between stacked macros is 254.9 um tall. It stands on a 5.4 um strip above the core's
+  lower edge, which leaves a north band of about 14 um over the side pairs. A pair is 2 x 33.26 + 24 = 90.5 um wide, three pairs with
   gaps of 1.08 um take 273.7 um, and the 56 um left is split 34 um west and 22 um east.
 - The data macros stand in column pairs three macros high. The two columns of a pair face a 24 um
   channel (west column MY, east column R0), so both columns' pins open into it. The pairs hold 6, 4
@@ -324,6 +325,12 @@ link on the east, and the register port, ``stall_req`` and scan on the north. Ro
   channel on M2 to M4 (81 edges, against 8 at 24 um), so they were widened. Neighbouring pairs
   stand 1.08 um apart, because abutting macros broke the spacing rules on their M1 to M4
   obstructions along the common edge.
+- With the columns on the core's edge, global routing still ended 29 edges over capacity, most at
+  the east channel's foot, where wires leaving sideways had only M6 over the lowest macros. The
+  columns now stand on a 5.4 um strip with no rows under them (the bands keep theirs), and stacked
+  macros stand 1.08 um apart, so that M2 and M4 pass under the columns and across their joints.
+  6 edges remained, one track over each, at the pin edges of the double column between the centre
+  and east channels (runs 020 and 021).
 - Each channel holds the first mux stage of its macros and the address and write-data buffers. The
   final mux and read register sit in the centre channel, where the address bus starts.
 - The row directory and sector state sit in a region from the top of the centre pair to the north

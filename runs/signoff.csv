@@ -1,16 +1,16 @@
 name,figure,value
 carmel_lmm,bench_burst_interval_cycles,4
 carmel_lmm,bench_read_latency_cycles,8
-carmel_lmm,cell_area_um2,14148.3
+carmel_lmm,cell_area_um2,14176.8
 carmel_lmm,core_area_um2,90538.9
 carmel_lmm,die_area_um2,93071.4
 carmel_lmm,excepted_endpoints,18873
 carmel_lmm,exceptions,20
-carmel_lmm,hold_slack_ns,0.011141
+carmel_lmm,hold_slack_ns,0.012302
 carmel_lmm,max_delays_ns,0.8
 carmel_lmm,period_ns,0.8333
-carmel_lmm,power_mw,157.394
-carmel_lmm,setup_slack_ns,0.030198
+carmel_lmm,power_mw,157.064
+carmel_lmm,setup_slack_ns,0.063976
 carmel_lmm,synth_cells,72519
 carmel_lmm,timed_endpoints,66043
-carmel_lmm,wire_length_um,1.2697e+06
+carmel_lmm,wire_length_um,1.28977e+06

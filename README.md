@@ -9,65 +9,56 @@ two modes (`func`, `shift`), full scan in 16 chains and clock gating.
 
 ![routed layout](doc/layout_routed.png)
 
-Routed layout after the ECO round (run 017). `doc/layout.png` shows its cells alone.
+Routed layout after the ECO round (run 021). `doc/layout.png` shows its cells alone.
 
 ## Status
 
-**Release 1.1, signed off.** On the routed layout of commit ed7f573 (flow with the ECO round's clock
-step) with the RTL frozen at 3600ddb, the whole sign-off run passes all 28 checks that apply and
-wrote runs/signoff.csv (run 017). `make signoff` from a clean clone of commit feceeab rebuilt the
-same layout (the record check found all 17 figures equal), and the sign-off command, every own check
-(scan shift, reset X, scan-enable proof, route checks, insertion window, port skew, clock slew,
-layout figures, offset table) and the hand-off views passed (run 018). The command's release run
-passes on that layout as well (run 019). Release 1.1 is declared at commit feceeab, whose figures
-are those of runs 017 to 019; it supersedes release 1.0 (b1de045, run 016), which was handed off
-with the clock slew open.
+**Signed off on the layout of commit c6fdb1a; release 1.2 pending its clean-checkout and release
+runs.** On the routed layout of commit c6fdb1a (macro columns on a cell-free strip with gaps at their
+joints, hold repair with delay cells in every stage) with the RTL frozen at 3600ddb, the whole
+sign-off run passes all 28 checks that apply and wrote runs/signoff.csv, and every own check of
+`make signoff` passes on it (run 021). Release 1.1 (feceeab, runs 017 to 019) stays the released
+layout until `make signoff` from a clean clone and the command's release run pass on this one.
 
 One target of the closure work is not met and stands in `signoff/pending`; it is not a check of
 `make signoff`:
 
-- Global routing ends with 29 edges over the reserved capacity (all with free tracks) before
-  detailed routing, which then ends with no violation. A channel-foot density limit brought the count
-  to 4 on an earlier clock flow (run 012) but raised the hold-buffer share over 7% with the final
-  one (run 013); three fixes were tried. A fourth, a cell-free strip under the lowest macros, left 4
-  edges at the joints of the stacked macros with the hold-buffer share at 7.02%, just over its target
-  (run 020, a trial that is not landed).
-
-The clock-tree slew, open since run 011, is closed by a clock step in the ECO round that works on
-extracted wires (run 017): 0 pins over the flow SDC's 50 ps at SS, TT and FF, with the insertion
-window still met at all 17,944 ck_core pins. `make views` builds the hand-off views
-(doc/integration.rst), and `make signoff` builds them and reads them back.
+- Global routing ends with 6 edges over the reserved capacity before detailed routing (29 on the
+  layout of release 1.1), each one track over, which detailed routing then settles with no
+  violation. They stand at the pin edges of the double macro column between the centre and east
+  channels, near its lowest joint, where wires crossing east and west have only M6 and the joint
+  corridor (run 021). Six attempts are recorded (runs 012, 013, 020, 021).
 
 RTL freeze is declared at commit 3600ddb (read-mux channels). An RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
-Every figure below comes from the layout of commit ed7f573 (run 017, rebuilt unchanged at feceeab
-in runs 018 and 019), measured by the sign-off command or by the make target named.
+Every figure below comes from the layout of commit c6fdb1a (run 021), measured by the sign-off
+command or by the make target named.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 with the record compared, release bars included) | runs 017 to 019 |
-| ck_core setup / hold, every mode and corner | 0 or better | +30.2 ps (func SS) / +11.1 ps (FF, both modes) | run 017 |
-| read latency at RL 8 | at most 8 core cycles | 8 | run 017, bench workload |
-| burst interval, hit stream | at most 4 core cycles | 4.00 | run 017, bench workload |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% mutants | 12 of 12 runs; 99.7% lines, 99.1% branches; 30 of 30 and 19 of 20 | run 017 |
-| cells | about 73,000 planned at four ways (the requirement's 82,000 corrected, runs/001; locked ceiling 146,000) | 72,519 after synthesis, 95,161 placed | run 017 |
-| outline | die area at most 93,100 um2 (62% of the frozen RTL, 1.2:1) | 93,071 um2 (333.8 x 278.8 um), core 1.201:1, 62.1% at the start, 66.0% routed | run 017, make check-layout-figures |
-| SLVT share | at most 25% of cells | 7.14% | run 017, make check-layout-figures |
-| hold buffers | under 7% of cell area | 6.94% (14,346 cells, 982.2 of 14,148 um2: cells named hold* and every delay cell off the clock network) | run 017, make check-layout-figures |
-| ck_core insertion delay | 300 to 380 ps at SS at every flop and macro pin, derate included | 0 of 17,944 pins outside (300.0 to 378.8 ps) | run 017, make clock-window |
-| port-register skew | 60 ps (sign-off: 41.7 ps) | 12.4 ps at SS and 14.4 ps at FF own; 7.7 and 10.2 ps sign-off | run 017, make port-skew |
-| clock-tree slew | flow SDC 50 ps at every corner; sign-off 60 ps at TT | 0 pins over: worst 48.0 ps at SS, 44.2 at TT, 44.5 at FF, both modes; sign-off 32.2 ps | run 017, make clock-slew |
-| routing | M7, no overflow before detailed routing, no DRC | **29 edges over reserved capacity**; 0 router and 0 sign-off DRC | run 017 |
-| static IR drop | 3% per rail at SS | 2.51% (VSS), 1.45% (VDD) | run 017 |
-| power at SS | no target, reported | 157.4 mW, 139.7 of it in the macros | run 017 |
-| scan | 16 chains, one clock domain each | 14 core, 1 link, 1 reg; shift simulation passes on every chain | run 017, make check-scan-shift |
-| equivalence, last netlist against RTL | proved | sign-off equiv 6 of 6; the ECO netlist proved equal by the equivalence checker in CI | run 017; CI |
-| offset table and hold-buffer area | delivered | doc/offsets.rst (41 groups, 17,944 pins), hold buffers above | run 017, make offset-table |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 021 |
+| ck_core setup / hold, every mode and corner | 0 or better | +64.0 ps (func SS) / +12.3 ps (FF, both modes) | run 021 |
+| read latency at RL 8 | at most 8 core cycles | 8 | run 021, bench workload |
+| burst interval, hit stream | at most 4 core cycles | 4.00 | run 021, bench workload |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% mutants | 12 of 12 runs; 99.7% lines, 99.1% branches; 30 of 30 and 19 of 20 | run 021 |
+| cells | about 73,000 planned at four ways (the requirement's 82,000 corrected, runs/001; locked ceiling 146,000) | 72,519 after synthesis, 96,652 placed | run 021 |
+| outline | die area at most 93,100 um2 (62% of the frozen RTL, 1.2:1) | 93,071 um2 (333.8 x 278.8 um), core 1.201:1, 62.1% at the start, 66.1% routed | run 021, make check-layout-figures |
+| SLVT share | at most 25% of cells | 5.48% | run 021, make check-layout-figures |
+| hold buffers | under 7% of cell area | 6.71% (14,872 cells, 951.9 of 14,177 um2: cells named hold* and every delay cell off the clock network) | run 021, make check-layout-figures |
+| ck_core insertion delay | 300 to 380 ps at SS at every flop and macro pin, derate included | 0 of 17,944 pins outside (300.0 to 378.8 ps) | run 021, make clock-window |
+| port-register skew | 60 ps (sign-off: 41.7 ps) | 7.1 ps at SS and 9.7 ps at FF own; 5.8 and 7.5 ps sign-off | run 021, make port-skew |
+| clock-tree slew | flow SDC 50 ps at every corner; sign-off 60 ps at TT | 0 pins over: worst 48.0 ps at SS, 44.6 at TT, 44.9 at FF, both modes; sign-off 35.1 ps | run 021, make clock-slew |
+| routing | M7, no overflow before detailed routing, no DRC | **6 edges over reserved capacity**; 0 router and 0 sign-off DRC | run 021 |
+| static IR drop | 3% per rail at SS | 2.51% (VSS), 1.45% (VDD) | run 021 |
+| power at SS | no target, reported | 157.1 mW | run 021 |
+| scan | 16 chains, one clock domain each | 14 core, 1 link, 1 reg; shift simulation passes on every chain | run 021, make check-scan-shift |
+| equivalence, last netlist against RTL | proved | sign-off equiv 6 of 6 | run 021 |
+| offset table and hold-buffer area | delivered | doc/offsets.rst (41 groups, 17,944 pins), hold buffers above | run 021, make offset-table |
 
 The design is flat, so the sign-off command's own timing is its flat timing. The route checks time
-the layout with the flow's own extraction, and their slacks differ from sign-off's by a few ps (route
-checks: +32.9 ps setup at func SS); only the command's figures sign off. Records up to run 016 gave
+the layout with the flow's own extraction, and their slacks differ from sign-off's by up to about 20 ps (route
+checks: +49.5 ps setup at func SS); only the command's figures sign off. Records up to run 016 gave
 the shift-mode setup as +517 and +649 ps and a port skew of 29.0 ps as sign-off figures; those were
 the route checks' own timing and ck_scan's skew in shift mode (run 017 corrects them).
 
