@@ -182,9 +182,8 @@ Open items
 ----------
 
 The whole sign-off command and every own check of ``make signoff`` pass on the final layout
-(run 021). Release 1.1 (runs 017 to 019) stays the released layout until ``make signoff`` from a
-clean checkout and the command's release run pass on this one. One target of the project's closure
-work is not met and stands in signoff/pending:
+(run 021, and from a clean checkout in run 022); it is release 1.2 (run 023). One target of the
+project's closure work is not met and stands in signoff/pending:
 global routing ends with 6 edges over the reserved capacity before detailed routing, each one track
 over, at the pin edges of the double macro column between the centre and east channels; detailed
 routing ends with no violation (run 021).

@@ -19,3 +19,5 @@ run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,hold_buff
 019,2026-12-24,feceeab,release run (--release),+30.2 (sign-off),0.0,+11.1 (sign-off FF),29,0,14148,6.94,0,SIGNOFF PASS 29 checks with release bars and record; release 1.1 declared; overflow 29 edges open
 020,2026-12-24,5d0f44c+trial,cell-free strip under the lowest macros (trial not landed),+54.0 (flow),0.0,+15.0 (flow),4,not read,14307,7.02,0,overflow 3 first and 4 last GR of the routing stage; hold buffers over 7%; not a candidate; sign-off not run
 021,2026-12-25,c6fdb1a,strip under the macro columns; joint gaps; hold repair with delay cells; whole sign-off with record,+64.0 (sign-off),0.0,+12.3 (sign-off FF),6,0,14177,6.71,0,SIGNOFF PASS 28 checks; every own check passes; overflow 6 first and 6 last GR (29 before); trials A B B2 A3 rejected (see record)
+022,2026-12-25,1789bd8,make signoff from a clean checkout; CI,+64.0 (sign-off),0.0,+12.3 (sign-off FF),6,0,14177,6.71,0,SIGNOFF PASS 28 checks (lock not applicable in the clone) with record 17 of 17; every own check passes; views read back; 50 min 35 s beside CI (13 min 55 s green)
+023,2026-12-25,1789bd8,release run (--release),+64.0 (sign-off),0.0,+12.3 (sign-off FF),6,0,14177,6.71,0,SIGNOFF PASS 29 checks with release bars and record; release 1.2 declared; overflow 6 edges open

@@ -13,12 +13,16 @@ Routed layout after the ECO round (run 021). `doc/layout.png` shows its cells al
 
 ## Status
 
-**Signed off on the layout of commit c6fdb1a; release 1.2 pending its clean-checkout and release
-runs.** On the routed layout of commit c6fdb1a (macro columns on a cell-free strip with gaps at their
-joints, hold repair with delay cells in every stage) with the RTL frozen at 3600ddb, the whole
-sign-off run passes all 28 checks that apply and wrote runs/signoff.csv, and every own check of
-`make signoff` passes on it (run 021). Release 1.1 (feceeab, runs 017 to 019) stays the released
-layout until `make signoff` from a clean clone and the command's release run pass on this one.
+**Release 1.2, signed off.** On the routed layout of commit c6fdb1a (macro columns on a cell-free
+strip with gaps at their joints, hold repair with delay cells in every stage) with the RTL frozen at
+3600ddb, the whole sign-off run passes all 28 checks that apply and wrote runs/signoff.csv, and every
+own check passes on it (run 021). `make signoff` from a clean clone of commit 1789bd8 rebuilt the
+same layout (the record check found all 17 figures equal), and the sign-off command, every own check
+(scan shift, reset X, scan-enable proof, route checks, insertion window, port skew, clock slew,
+layout figures, offset table) and the hand-off views passed (run 022). The command's release run
+passes on that layout with its release bars (run 023). Release 1.2 is declared at commit 1789bd8,
+whose figures are those of runs 021 to 023; it supersedes release 1.1 (feceeab, runs 017 to 019),
+which had 29 global-route edges over capacity and hold buffers at 6.94%.
 
 One target of the closure work is not met and stands in `signoff/pending`; it is not a check of
 `make signoff`:
@@ -32,12 +36,12 @@ One target of the closure work is not met and stands in `signoff/pending`; it is
 RTL freeze is declared at commit 3600ddb (read-mux channels). An RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
-Every figure below comes from the layout of commit c6fdb1a (run 021), measured by the sign-off
-command or by the make target named.
+Every figure below comes from the layout of commit c6fdb1a (run 021, rebuilt unchanged at 1789bd8
+in runs 022 and 023), measured by the sign-off command or by the make target named.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 021 |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 with the record compared, release bars included) | runs 021 to 023 |
 | ck_core setup / hold, every mode and corner | 0 or better | +64.0 ps (func SS) / +12.3 ps (FF, both modes) | run 021 |
 | read latency at RL 8 | at most 8 core cycles | 8 | run 021, bench workload |
 | burst interval, hit stream | at most 4 core cycles | 4.00 | run 021, bench workload |
@@ -53,7 +57,7 @@ command or by the make target named.
 | static IR drop | 3% per rail at SS | 2.51% (VSS), 1.45% (VDD) | run 021 |
 | power at SS | no target, reported | 157.1 mW | run 021 |
 | scan | 16 chains, one clock domain each | 14 core, 1 link, 1 reg; shift simulation passes on every chain | run 021, make check-scan-shift |
-| equivalence, last netlist against RTL | proved | sign-off equiv 6 of 6 | run 021 |
+| equivalence, last netlist against RTL | proved | sign-off equiv 6 of 6; the ECO netlist proved equal by the equivalence checker in CI | run 021; CI of run 022 |
 | offset table and hold-buffer area | delivered | doc/offsets.rst (41 groups, 17,944 pins), hold buffers above | run 021, make offset-table |
 
 The design is flat, so the sign-off command's own timing is its flat timing. The route checks time
@@ -61,6 +65,18 @@ the layout with the flow's own extraction, and their slacks differ from sign-off
 checks: +49.5 ps setup at func SS); only the command's figures sign off. Records up to run 016 gave
 the shift-mode setup as +517 and +649 ps and a port skew of 29.0 ps as sign-off figures; those were
 the route checks' own timing and ck_scan's skew in shift mode (run 017 corrects them).
+
+Known limits of these figures:
+
+- The kit's extraction rules hold one corner, so sign-off, the flow and the views use the same
+  parasitics at SS, TT and FF (doc/integration.rst, Hand-off views).
+- The SRAM macros have typical timing views only and no layout: their arcs are estimates, and DRC
+  and LVS see them as black boxes.
+- The hold-buffer share counts cells named `hold*` and delay cells off the clock network; a plain
+  buffer added for hold under another name would be missed, though no step of the flow adds one.
+- The insertion window's late edge holds by 1.2 ps (378.8 against 380 ps at SS).
+- One control mutant survives: the serial compare of the fourth stall-table entry, which a host that
+  pauses two cycles after `stall_req` never fills, so no test reaches it (runs/003, doc/verification.rst).
 
 ## Layout of the repository
 
@@ -90,13 +106,12 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts
     make model     # protocol models, outside CI
     make views     # hand-off views from the layout after the ECO round (build/views), each read back
     make signoff   # clean rebuild to GDS, the sign-off command, every own check and the views
-                   # (about 30 minutes)
+                   # (40 to 50 minutes)
 
 `make views` reads the layout after the ECO round, so `make eco` comes first on an empty build.
 
-`make ci` (through `.ci/run`) was seen to pass on a clean clone of commit feceeab with an empty
-HOME in 20 min 19 s, beside a make signoff run (flow through the ECO round, route checks 24 of 24,
-scan shift 16 of 16, the ECO netlist proved equal to the RTL; run 018), and alone on a clean clone of
-commit 04f265e in 14 min 9 s with exit code 0.
+`make ci` (through `.ci/run`) was seen to pass on a clean clone of commit 1789bd8 with an empty
+HOME in 13 min 55 s with exit code 0, beside a make signoff run (flow through the ECO round, route
+checks 24 of 24, scan shift 16 of 16, the ECO netlist proved equal to the RTL; run 022).
 
 `build/` is where every result goes; it can be a link to a cache folder.
