@@ -31,6 +31,7 @@ model:
 -include checks/checks.mk
 -include tools/equivalence.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 clean:
 	rm -rf build/*
