@@ -9,6 +9,8 @@ fi
 # eqcheck refuses paths through a symbolic link, so every path is resolved first.
 netlist=$(realpath "$1")
 root=$(realpath "$(dirname "$0")/..")
+# RTL_ROOT names another copy of the sources, such as a patched one in the build folder.
+rtl_root=$(realpath "${RTL_ROOT:-$root}")
 mkdir -p "$2"
 work=$(realpath "$2")
 stages=${3:+$(realpath "$3")}
@@ -40,13 +42,13 @@ done
 
 # REFERENCE
 # The RTL ties scan_out low, so the port is left out of both designs.
-mapfile -t sources < <(sed -e 's://.*::' -e 's:#.*::' -e '/^\s*$/d' -e '/^\s*+/d' "$root/rtl/files.f")
+mapfile -t sources < <(sed -e 's://.*::' -e 's:#.*::' -e '/^\s*$/d' -e '/^\s*+/d' "$rtl_root/rtl/files.f")
 lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$work/$lib")
 done
 gatesyn ref --top carmel_lmm "${lib_args[@]}" --remove-port scan_out --threads "$threads" \
-  --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]/#/$root/}" > "$work/ref.log" 2>&1
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]/#/$rtl_root/}" > "$work/ref.log" 2>&1
 
 # Synthesis picks a value for each x of the RTL, and golden_x: free accepts only a netlist
 # that agrees with every value, so these findings are where a failure would point first.
