@@ -18,14 +18,18 @@ LAYOUT_ODB_eco = $(ECO_LAYOUT_RESULTS)/6_final.odb
 LAYOUT_DEF_eco = $(ECO_LAYOUT_RESULTS)/6_final.def
 LAYOUT_ODB_final = $(LAYOUT_RESULTS)/6_final.odb
 LAYOUT_DEF_final = $(LAYOUT_RESULTS)/6_final.def
+LAYOUT_ODB_rev02 = $(FLOW_BUILD)/results/asap7/carmel_lmm/rev02/6_final.odb
+LAYOUT_DEF_rev02 = $(FLOW_BUILD)/results/asap7/carmel_lmm/rev02/6_final.def
 LAYOUT_ODB_place = $(LAYOUT_RESULTS)/3_place.odb
 LAYOUT_DEF_place = $(FLOW_BUILD)/place/carmel_lmm.def
 LAYOUT_ODB = $(LAYOUT_ODB_$(CHECK_LAYOUT))
 LAYOUT_DEF = $(LAYOUT_DEF_$(CHECK_LAYOUT))
 SCAN_CHAIN_LIST = $(LAYOUT_RESULTS)/scan_chains.txt
-CHECK_SYNTH_NETLIST = $(FLOW_BUILD)/synth/carmel_lmm.v
+CHECK_SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/carmel_lmm.v
 
-RTL_SOURCES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's://.*::' -e 's:#.*::' -e '/^ *+/d' $(PROJECT_ROOT)/rtl/files.f))
+# RTL_ROOT may name a patched copy of the sources in the build folder.
+RTL_ROOT ?= $(PROJECT_ROOT)
+RTL_SOURCES = $(addprefix $(RTL_ROOT)/,$(shell sed -e 's://.*::' -e 's:#.*::' -e '/^ *+/d' $(RTL_ROOT)/rtl/files.f))
 SIM_MODELS = $(wildcard $(PROJECT_ROOT)/rtl/models/*.sv)
 
 # Fails a recipe when a file that a check reads is missing.
@@ -44,7 +48,7 @@ CELL_MODELS = $(CHECKS_BUILD)/netlist/cell_models.v
 
 .PHONY: checks-layout-netlist checks-cell-models
 checks-layout-netlist:
-	@$(if $(LAYOUT_ODB),,echo "CHECK_LAYOUT must be eco, final or place"; exit 1;)
+	@$(if $(LAYOUT_ODB),,echo "CHECK_LAYOUT must be rev02, eco, final or place"; exit 1;)
 	@$(call require_file,$(LAYOUT_ODB),layout netlist)
 	mkdir -p $(dir $(LAYOUT_NETLIST))
 	rm -f $(LAYOUT_NETLIST)
@@ -93,7 +97,7 @@ $(RESET_X_RUNS): check-reset-x-%:
 	rm -rf $(RESET_X_DIR)/$*
 	mkdir -p $(RESET_X_DIR)/$*
 	@echo "reset X check on the $* design"
-	cd $(RESET_X_DIR)/$* && $(CHECK_TIMEOUT) $(call FOUR_STATE_SIM,reset_x_tb,$(PROJECT_ROOT)/rtl,$(RESET_X_SOURCES_$*) \
+	cd $(RESET_X_DIR)/$* && $(CHECK_TIMEOUT) $(call FOUR_STATE_SIM,reset_x_tb,$(RTL_ROOT)/rtl,$(RESET_X_SOURCES_$*) \
 	    $(PROJECT_ROOT)/tests/reset_x_tb.sv) > sim.log 2>&1; status=$$?; tail -12 sim.log; exit $$status
 	@grep -q "^reset X check: [0-9]\+ passed, 0 failed$$" $(RESET_X_DIR)/$*/sim.log || { echo "reset X check: no passing summary in the log"; exit 1; }
 
@@ -103,7 +107,7 @@ FIGURES_DIR = $(CHECKS_BUILD)/figures
 
 .PHONY: check-layout-figures
 check-layout-figures:
-	@$(if $(LAYOUT_DEF),,echo "CHECK_LAYOUT must be eco, final or place"; exit 1;)
+	@$(if $(LAYOUT_DEF),,echo "CHECK_LAYOUT must be rev02, eco, final or place"; exit 1;)
 	@$(call require_file,$(LAYOUT_DEF),layout figures)
 	@$(call require_file,$(CHECK_SYNTH_NETLIST),layout figures)
 	mkdir -p $(FIGURES_DIR)
@@ -131,10 +135,11 @@ check-scan-enable: checks-layout-netlist
 # flow's own reports, and macros, supply pins, wires, constraints and slack from sessions on the
 # database. Negative slack passes only where signoff/pending lists it.
 ROUTE_DIR = $(CHECKS_BUILD)/route
-ROUTE_REPORTS = $(FLOW_BUILD)/reports/asap7/carmel_lmm/eco
-ROUTE_LOGS = $(FLOW_BUILD)/logs/asap7/carmel_lmm/eco
-ROUTE_ODB = $(ECO_LAYOUT_RESULTS)/6_final.odb
-ROUTE_SPEF = $(ECO_LAYOUT_RESULTS)/6_final.spef
+ROUTE_VARIANT ?= eco
+ROUTE_REPORTS = $(FLOW_BUILD)/reports/asap7/carmel_lmm/$(ROUTE_VARIANT)
+ROUTE_LOGS = $(FLOW_BUILD)/logs/asap7/carmel_lmm/$(ROUTE_VARIANT)
+ROUTE_ODB = $(FLOW_BUILD)/results/asap7/carmel_lmm/$(ROUTE_VARIANT)/6_final.odb
+ROUTE_SPEF = $(FLOW_BUILD)/results/asap7/carmel_lmm/$(ROUTE_VARIANT)/6_final.spef
 ROUTE_MODES = func shift flow
 ROUTE_SLACK_MODES = func shift
 # The register port ignores the two low address bits, so synthesis leaves their inputs unloaded and

@@ -154,9 +154,10 @@ early: place
 # The insertion window at every ck_core register and SRAM clock pin, the skew of the PHY port
 # registers, and the table of scheduled offsets, each from the database after the ECO round, which
 # sign-off reads, and its parasitics.
-CLOCK_CHECK_DIR = $(FLOW_BUILD)/clock_checks
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
-FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
+CLOCK_CHECK_DIR ?= $(FLOW_BUILD)/clock_checks
+CLOCK_RESULTS ?= $(ECO_RESULTS)
+FINAL_ODB = $(CLOCK_RESULTS)/6_final.odb
+FINAL_SPEF = $(CLOCK_RESULTS)/6_final.spef
 CLOCK_SESSION = ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF) SDC_FILE=$(PROJECT_ROOT)/constraints/carmel_lmm_func.sdc
 
 define require_layout

@@ -5,9 +5,9 @@ include $(PROJECT_ROOT)/tools/views.mk
 
 # HAND-OFF VIEWS
 # The views depend on the database after the ECO round alone, so make views never reruns the flow.
-VIEWS_DIR = $(PROJECT_ROOT)/build/views
+VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
-VIEWS_RESULTS = $(FLOW_BUILD)/results/asap7/carmel_lmm/eco
+VIEWS_RESULTS ?= $(FLOW_BUILD)/results/asap7/carmel_lmm/eco
 VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SCRIPTS = $(PROJECT_ROOT)/scripts
 VIEWS_CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/carmel_lmm_*.sdc)
