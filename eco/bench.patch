@@ -57,7 +57,7 @@
        for (int n = 0; n < EVENT_COUNT; n++)
          reg_check(REG_COUNTER + 16'(4 * n), $sformatf("COUNT %0d %s", n, where));
      endtask
-@@ -3580,6 +3589,201 @@
+@@ -3580,6 +3589,205 @@
        check_counters("after random traffic");
      endtask
  
@@ -76,6 +76,10 @@
 +      reg_check(REG_ID + 16'd2, "ID, byte address 2");
 +      for (int n = 0; n < EVENT_COUNT; n++)
 +        reg_write_checked(REG_COUNTER + 16'(4 * n), 32'hFFFF_FFFF - 32'(n % 4));
++
++      // the rest of the counters' page reads 0 while they hold values
++      for (int n = 0; n < EVENT_COUNT; n++)
++        reg_check(REG_COUNTER + 16'h0040 + 16'(4 * n), "unmapped, beside the counters");
 +      random_state[STREAM_TEST] = traffic_state;
 +      test_random(seed % 3 == 0);
 +      model.counter[EV_STALL] = stall_count();
@@ -259,7 +263,7 @@
      function void host_engine_step();
        logic stall_now;
        cycle = cycle + 1;
-@@ -3761,6 +3965,7 @@
+@@ -3761,6 +3969,7 @@
          "resets": test_resets();
          "modelcases": test_modelcases();
          "random": test_random(seed % 3 == 0);
