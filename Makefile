@@ -14,6 +14,7 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make ci        what CI runs: lock, design, bench, flow through the ECO round, early sign-off, checks"
 	@echo "make signoff   every level from a clean checkout to GDS, the sign-off command and the own checks"
+	@echo "make eco-mutants  hand-written mutants of revision 02 against its saturation run"
 
 # RTL
 lint:
@@ -32,6 +33,7 @@ model:
 -include tools/equivalence.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include eco/bench.mk
 
 clean:
 	rm -rf build/*
