@@ -384,8 +384,8 @@ ends is a new access.
    * - 0x0000
      - ID
      - RO
-     - 0x4C4D4D01
-     - block identity
+     - 0x4C4D4D02
+     - block identity and revision (0x4C4D4D01 in revision 01)
    * - 0x0004
      - WAYS
      - RO
@@ -490,7 +490,7 @@ ends is a new access.
      - COUNT n
      - RW
      - 0
-     - 32-bit event counter n; a write loads it
+     - 32-bit event counter n, saturating at 0xFFFFFFFF; a write loads it
 
 Timing parameters are 16 bits wide and count core cycles of the host timeline. The end of write data
 is cycle WL + 4 of the write.
@@ -585,6 +585,33 @@ applied first, so the entry is kept.
      - 13
      - dropped link headers
 
+A counter that is at 0xFFFFFFFF stays there on further events, so a counter at 0xFFFFFFFE that sees two
+events reads 0xFFFFFFFF. A write loads any value, also into a saturated counter, and counting goes on
+from there. A write to COUNT n in the core cycle in which its event counts wins, and that event is
+lost, at 0xFFFFFFFF as below it.
+
+Revisions
+---------
+
+ID tells the two revisions apart. They differ only as the table shows; ports, timing, resets and
+every other register are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ID
+     - release
+     - an event at a count of 0xFFFFFFFF
+   * - 01
+     - 0x4C4D4D01
+     - 1.2
+     - wraps the count to 0
+   * - 02
+     - 0x4C4D4D02
+     - 1.3
+     - leaves the count at 0xFFFFFFFF
+
 Where requests meet
 -------------------
 
@@ -608,6 +635,8 @@ Where requests meet
      - cannot overlap: the handshake allows one at a time
    * - register write against an MRW to the same mode register in the same core cycle
      - the MRW value stands
+   * - register write to COUNT n against an event of counter n in the same core cycle
+     - the written value stands and the event is not counted
    * - host read and write wanting one macro slot, possible only when a timing rule is broken
      - the read takes the slot; the order of the two for the same sector is then free
    * - a reset against a transfer in flight

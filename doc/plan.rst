@@ -291,6 +291,15 @@ more on its global routes. Each clock port has its own buffer, locked beside the
 built to 45 ps of slew on global routes, 5 ps inside the flow SDC's 50 ps, judged at every pin of
 the net. ``doc/offsets.rst`` lists the offsets and the slack of the paths they serve.
 
+Once routed, a few long clock nets still came out over 50 ps of slew at SS on extracted wires (on
+the layout of 5f703a2, nine pins on nets of 120 to 180 um whose far loads stood 60 to 115 um from a
+driver that was already the largest), and every earlier fix of them on global routes moved arrivals
+out of the window (run 013). The ECO round therefore runs a clock step on extracted wires, before its
+timing rounds and again after them. A net over 48 ps hands its far loads to a copy of its driver, a
+pad over it is set together with its leaf, and leaves that these edits or the routing moved out of the
+window are set again as in the tree step. Each pass routes the changed nets and extracts again, until
+nothing is left or the passes run out.
+
 Clock gates cover the sector-state rows, the tag banks, the wide data registers and the counters.
 The crossings are the Gray FIFO pointers, the core and link levels, the register handshake with its
 held data, and the three resets. Each is bounded by a maximum delay of 800 ps.
@@ -384,3 +393,39 @@ and how the RTL stands against them:
 - The retry block between ACT-1 and ACT-2 and the latched stall decision were never needed in the
   model, because a precharge cancels the pending row first. Both are kept.
 
+
+Revision 02
+-----------
+
+Revision 02 makes COUNT 0 to COUNT 13 saturate and ID read 0x4C4D4D02 (interface, Revisions). Release
+1.2 was already placed in the chip, so the change is made as an ECO on its routed database (the
+layout after the ECO round) and the chip's copy of the outline, pins, placement and clock tree stays
+valid. The RTL, bench and scripts of release 1.2 are not touched, and ``make signoff`` still rebuilds
+it.
+
+- ``eco/rtl.patch`` and ``eco/bench.patch`` are applied by make to a copy of ``rtl/`` and ``tb/`` in the
+  build folder, which ``eco/design.json`` names. The copy is synthesized with the release's script as
+  the reference for equivalence. It is not laid out.
+- In the RTL, a counter's clock-gate enable takes the event only while the count is below
+  0xFFFFFFFF: ``enable = (event_seen[n] & ~saturated) | load | ~rst_n``. Loads and the reset still open
+  the gate, so a load in the cycle of an event still wins.
+- ``eco/layout.tcl`` edits the release database. It finds the registers by name (synthesis keeps
+  them) and the logic between them by structure: for each counter the one pin of the clock gate's
+  enable logic that reads ``event_seen[n]``, and the D pins of ``held_rdata[1:0]``. The flops give QN
+  only, so the event pin moves to ``QN | saturated``, with ``saturated`` a NOR of two OR4 of eight OR4
+  over the 32 value QN pins. A strobe of ``bus_valid`` and ``bus_addr[15:2]`` all zero clears bit 0 and
+  sets bit 1 at the read-data D pins.
+- Every new cell starts at the mean place of its input drivers, fill gives way, and the new cells are
+  legalized with every other cell locked. The stage stops if any cell of the release moved. Only the
+  nets at new cells are routed again. Setup and hold are judged at the ends of the change (the 14
+  clock-gate enables and two D pins), where new cells may be sized up or a delay cell added, and the
+  stage stops on a miss there after routing and extraction.
+
+The budget comes from the gates of the change. Each counter takes 8 OR4 for its nibbles, 2 OR4, a
+NOR2 and the OR2 at the event pin, 12 cells or 168 in all. ID takes three AND4 and an AND2 over the
+address, an inverter for ``bus_valid``, the AND5 strobe, its inverter and the AND2 and OR2 at the two
+D pins, 9 cells. With one delay cell for each of the 16 ends, at most 193 cells are added. The change
+creates 177 nets and adds a load to 479 (448 value bits, 14 events, 14 address bits, ``bus_valid`` and
+the two old D nets), 656 in all, and half as many again is allowed for neighbours that the router
+moves, 1,000 nets. The sign-off configuration ``signoff/carmel_lmm-rev02.toml`` holds these as goals,
+with nothing moved or removed.

@@ -10,15 +10,15 @@ gds = "build/flow/results/asap7/carmel_lmm/rev02/6_final.gds"
 
 # RELEASE 1.2 LAYOUT KEPT
 [frozen]
-start = "build/flow/results/asap7/carmel_lmm/eco/6_final.odb"
+start = "build/flow/results/asap7/carmel_lmm/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "revision 02 is an ECO on the routed layout of release 1.2, whose outline, pins, placement and clock tree the chip already holds"
 
 # ECO BUDGET
-# 176 gates for the change (doc/plan.rst, functional ECO) and one hold pad for each of its 16 ends
+# 177 gates for the change (doc/plan.rst, revision 02) and one hold pad for each of its 16 ends
 [[goal]]
 figure = "cells_added"
-max = 192
+max = 193
 
 [[goal]]
 figure = "cells_moved"
@@ -28,7 +28,7 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# 655 nets that the change creates or joins, and half as many again for neighbours the router moves
+# 656 nets that the change creates or joins, and half as many again for neighbours that the router moves
 [[goal]]
 figure = "nets_rerouted"
 max = 1000
