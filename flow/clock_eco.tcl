@@ -1,16 +1,4 @@
 # CLOCK TREES ON THE ROUTED LAYOUT
-# Sourced by the ECO round before its timing repair. The trees are built and their leaves set on
-# global routes, and a few long clock nets still come out over the flow SDC's 50 ps of slew at SS
-# once routed and extracted: on the layout of 5f703a2, nine pins on nets of 120 to 180 um whose far
-# loads (SRAM clock buffers, a gated branch's leaf, the ck_link column of FIFO clock buffers) stand
-# 60 to 115 um from a driver that is already the largest. Every earlier fix of these nets on global
-# routes moved arrivals that the extracted layout then showed outside the insertion window (run 013).
-# Here both are judged on extracted wires: a net over the target hands its far loads to a copy of
-# its driver, a pad over it is set together with its leaf, and the leaves that these edits or the
-# routing moved out of the window are set again with the same lifts, pads, cell copies and moves as
-# in the tree step. Each pass routes the changed nets and extracts the layout again, until nothing
-# is left or the passes run out. The ECO round sources this step once before its timing rounds and
-# once after them.
 source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # The ECO script may be sourced inside a procedure, so what the procedures below share is global.
