@@ -120,3 +120,10 @@ signoff-rev02:
 	@for part in $(ECO_SIGNOFF_PARTS); do \
 	    test "$$(cat $(ECO_SIGNOFF_STATUS)/$$part 2>/dev/null)" = 0 || { echo "make signoff-rev02: $$part failed"; exit 1; }; \
 	done; echo "make signoff-rev02: sign-off command, own checks, equivalence and views passed"
+
+# PICTURES OF THE REVISION 02 LAYOUT
+.PHONY: eco-image
+eco-image:
+	mkdir -p $(FLOW_BUILD)/final_image_rev02
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(REV02_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/final_image_rev02/carmel_lmm.png \
+	    ROUTED_IMAGE_FILE=$(FLOW_BUILD)/final_image_rev02/carmel_lmm_routed.png openroad -no_init -exit $(FLOW_DIR)/layout_image.tcl
