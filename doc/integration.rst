@@ -178,6 +178,29 @@ the chains.
 
 ``make check-scan-shift`` flushes every chain in a netlist simulation of the final layout.
 
+Revision 02
+-----------
+
+Revision 02 (release 1.3, ID 0x4C4D4D02) makes the event counters saturate. It is an ECO on the
+routed database of release 1.2, so a chip that has placed release 1.2 keeps its copy of the outline,
+pins, placement and clock tree. ``make signoff-rev02`` builds it and ``make eco-views`` writes its
+views into build/views_rev02, read back as for the release.
+
+- The block adds 177 cells in free sites of the release 1.2 layout and moves or removes none (the
+  sign-off command's frozen check: ports, pins, pin order, outline, placement and clock tree
+  unchanged, 665 nets rerouted).
+- The LEF abstract equals release 1.2's in size, pins (540, every shape and direction) and layers.
+- Of 2,007 timing tables in each model, 7 at SS and 4 at FF moved by more than 0.5 ps. ``reg_ack``
+  is later by up to 10.8 ps at SS and 5.5 ps at FF, and the ``ck_reg`` minimum period grew by as
+  much, because the reset net of the register port that its path crosses gained 0.8 fF and its
+  buffered branch 2.0 fF of coupling from the new wires beside them. ``reg_rdata[2]`` and
+  ``reg_rdata[5]`` moved by 0.7 ps at SS. Against the 20 ns of ``ck_reg`` these change nothing at the
+  top. No ``ck_core`` or ``ck_link`` arc moved.
+- Software tells the revisions apart by ID (interface, Revisions).
+
+``build/views_rev02/compare_release_1.2.txt`` holds the comparison, which ``make eco-views`` writes
+and which fails if the abstract's size, pins or layers differ.
+
 Open items
 ----------
 

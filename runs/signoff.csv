@@ -14,3 +14,18 @@ carmel_lmm,setup_slack_ns,0.063976
 carmel_lmm,synth_cells,72519
 carmel_lmm,timed_endpoints,66043
 carmel_lmm,wire_length_um,1.28977e+06
+carmel_lmm-rev02,bench_burst_interval_cycles,4
+carmel_lmm-rev02,bench_read_latency_cycles,8
+carmel_lmm-rev02,cell_area_um2,14194.3
+carmel_lmm-rev02,core_area_um2,90538.9
+carmel_lmm-rev02,die_area_um2,93071.4
+carmel_lmm-rev02,excepted_endpoints,18873
+carmel_lmm-rev02,exceptions,20
+carmel_lmm-rev02,hold_slack_ns,0.012302
+carmel_lmm-rev02,max_delays_ns,0.8
+carmel_lmm-rev02,period_ns,0.8333
+carmel_lmm-rev02,power_mw,157.066
+carmel_lmm-rev02,setup_slack_ns,0.063976
+carmel_lmm-rev02,synth_cells,72473
+carmel_lmm-rev02,timed_endpoints,66043
+carmel_lmm-rev02,wire_length_um,1.29201e+06
