@@ -320,3 +320,34 @@ also takes them by their clock and counts 17,944 as well. The merge was seen to 
 
 The route checks time the layout with the flow's own extraction, and the sign-off command with its
 own, so their slacks differ by up to 20 ps (run 009). Only the command's figures sign off.
+
+Revision 02
+-----------
+
+The bench of revision 02 is ``eco/bench.patch`` on the release bench. The reference model saturates
+its counters and expects ID 0x4C4D4D02, and counter 10 is followed from its last load so that it
+saturates like the others. The design may have twelve runs, so ``+test=random +seed=3`` became
+``+test=saturation +seed=3``. It reads ID, loads all 14 counters near the top and replays the same
+seed-3 traffic, whose first 693 commands are unchanged. After a core reset it takes each counter from
+0xFFFFFFFC past the top with its own events, loads it while saturated, and loads 0xFFFFFFFE for two
+more events. It then loads counter 10 at 0xFFFFFFFF, 0xFFFFFFFE and 0x1000 during a held stall, in
+which an event falls in every cycle, walks counter 12 across every count with one bit low, and reads
+the unmapped rest of the counters' page. On the release 1.2 RTL the patched bench fails the
+registers, resets and saturation runs.
+
+The sign-off mutant draw seldom lands on the new lines, so ``make eco-mutants`` applies eleven
+hand-written mutants of the change (``eco/mutants/``: saturation ignored, without bit 0, 17 or 31,
+blocking a load, only in counter 0, counter 13 wrapping, the event added to or winning over a load at
+the top, either ID bit wrong) and runs the saturation run on each. It fails unless every mutant is
+caught and the unmutated copy passes, and it was seen to fail with the release 1.2 bench, which
+catches none of them. Not covered:
+
+- A load and an event in one cycle below the top: the register port is asynchronous, so the load's
+  cycle is known only within about 196 cycles. At 0xFFFFFFFF the check is exact.
+- Counter 10 at 0xFFFFFFFE sees at least two events, since a stall's length cannot be set.
+- Counters other than 12 are not walked bit by bit; they are checked as they pass 0xFFFFFFFF.
+
+The own checks above run on the revision 02 layout with ``make eco-own-checks``, and its netlist is
+proved equal to the patched RTL with ``make eco-equivalence``. That proof, run on the release 1.2
+netlist, fails. ``make eco-views`` compares its views with release 1.2's and fails if the abstract's
+size, pins or layers differ. It was seen to fail on a LEF with the ``ck_reg`` pin moved by 1 um.
