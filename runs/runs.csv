@@ -22,3 +22,4 @@ run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,hold_buff
 022,2026-12-25,1789bd8,make signoff from a clean checkout; CI,+64.0 (sign-off),0.0,+12.3 (sign-off FF),6,0,14177,6.71,0,SIGNOFF PASS 28 checks (lock not applicable in the clone) with record 17 of 17; every own check passes; views read back; 50 min 35 s beside CI (13 min 55 s green)
 023,2026-12-25,1789bd8,release run (--release),+64.0 (sign-off),0.0,+12.3 (sign-off FF),6,0,14177,6.71,0,SIGNOFF PASS 29 checks with release bars and record; release 1.2 declared; overflow 6 edges open
 024,2026-12-25,566bcb6,revision 02 layout ECO on release 1.2; whole sign-off of carmel_lmm-rev02 with record,+64.0 (sign-off),0.0,+12.3 (sign-off FF),6 (release 1.2 layout),0,14194,6.71,0,SIGNOFF PASS 29 checks; frozen 6 of 6 unchanged; 177 cells added (budget 193); 665 nets rerouted (budget 1000); own checks pass; equivalence proved; CI green 24 min 47 s
+025,2026-12-25,566bcb6,make signoff-rev02 from a clean clone,+64.0 (sign-off),0.0,+12.3 (sign-off FF),6 (release 1.2 layout),0,14194,6.71,0,SIGNOFF PASS 29 checks (lock not applicable in the clone) with record 17 of 17; own checks; equivalence proved; views compared; 39 min 40 s; DEF equal to run 024
