@@ -9,6 +9,8 @@ def = "build/flow/results/asap7/carmel_lmm/rev02/6_final.def"
 gds = "build/flow/results/asap7/carmel_lmm/rev02/6_final.gds"
 
 # RELEASE 1.2 LAYOUT KEPT
+# The start is the release database's DEF, since the command's own layout program cannot read the
+# newer schema of the flow's .odb.
 [frozen]
 start = "build/flow/results/asap7/carmel_lmm/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
