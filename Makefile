@@ -16,6 +16,7 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, the sign-off command and the own checks"
 	@echo "make signoff-rev02  release 1.2 and its revision 02 ECO from a clean checkout, with the ECO's sign-off, checks and views"
 	@echo "make eco-mutants  hand-written mutants of revision 02 against its saturation run"
+	@echo "make release-1.3  release 1.3 (and 1.2, its base) rebuilt and signed off from a clean clone of its release commit"
 
 # RTL
 lint:
@@ -35,6 +36,7 @@ model:
 -include flow/views.mk
 -include eco/eco.mk
 -include eco/bench.mk
+-include checks/releases.mk
 
 clean:
 	rm -rf build/*

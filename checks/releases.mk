@@ -1,0 +1,23 @@
+# EARLIER RELEASES
+# Release 1.3 (revision 02) is rebuilt from a clean clone of its release commit inside the build
+# folder, by that commit's own make signoff-rev02: release 1.2's flow to its ECO round (the base),
+# the revision 02 ECO on it, the sign-off command on the revision 02 configuration with its record
+# check against that commit's runs/signoff.csv, the own checks, the equivalence proof and the views.
+# The two DEFs are then held against the digests of the release runs (runs 025 and 027). The target
+# is not part of CI; it takes about 40 minutes on 15 cores.
+RELEASE_1_3_COMMIT = 566bcb6f520e25529721af70a414c7fda3bbd2c7
+RELEASE_1_3_DIR = $(PROJECT_ROOT)/build/release_1.3
+RELEASE_1_3_DEF_MD5 = 5a18b4762dffc8c3494ab51e46995e31
+RELEASE_1_2_DEF_MD5 = be1b163c5cb78c5bf9c173a41d4d9cb5
+
+.PHONY: release-1.3
+release-1.3:
+	rm -rf $(RELEASE_1_3_DIR)
+	git clone --quiet --no-checkout $(PROJECT_ROOT) $(RELEASE_1_3_DIR)
+	git -C $(RELEASE_1_3_DIR) checkout --quiet --detach $(RELEASE_1_3_COMMIT)
+	$(MAKE) -C $(RELEASE_1_3_DIR) --no-print-directory signoff-rev02 2>&1 | tee $(RELEASE_1_3_DIR).log; \
+	    test $${PIPESTATUS[0]} = 0
+	cd $(RELEASE_1_3_DIR)/build/flow/results/asap7/carmel_lmm && \
+	    echo "$(RELEASE_1_3_DEF_MD5)  rev02/6_final.def" | md5sum -c && \
+	    echo "$(RELEASE_1_2_DEF_MD5)  eco/6_final.def" | md5sum -c
+	@echo "make release-1.3: release 1.3 and its base release 1.2 rebuilt from $(RELEASE_1_3_COMMIT), signed off, DEFs equal to the release runs'"
