@@ -14,8 +14,7 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make ci        what CI runs: lock, design, bench, flow through the ECO round, early sign-off, checks"
 	@echo "make signoff   every level from a clean checkout to GDS, the sign-off command and the own checks"
-	@echo "make signoff-rev02  release 1.2 and its revision 02 ECO from a clean checkout, with the ECO's sign-off, checks and views"
-	@echo "make eco-mutants  hand-written mutants of revision 02 against its saturation run"
+	@echo "make hand-mutants  hand-written mutants of the RTL (tests/cases/mutants) against the bench runs that they need"
 	@echo "make release-1.3  release 1.3 (and 1.2, its base) rebuilt and signed off from a clean clone of its release commit"
 
 # RTL
@@ -24,6 +23,21 @@ lint:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# HAND-WRITTEN MUTANTS
+# Each patch in tests/cases/mutants changes one line of a copy of rtl/ (with tb/ beside it), and must make
+# one of the listed bench runs fail. The saturation run holds every directed case of revision 02's
+# counters and ID.
+MUTANT_RUN_ARGS = --run "+test=saturation +seed=3"
+MUTANT_THREADS ?= 8
+
+.PHONY: hand-mutants
+hand-mutants:
+	rm -rf build/mutants/source
+	mkdir -p build/mutants/source
+	cp -r rtl tb build/mutants/source/
+	python3 scripts/check_mutants.py --design design.json --source build/mutants/source --mutants tests/cases/mutants \
+	    $(MUTANT_RUN_ARGS) --out build/mutants/runs --threads $(MUTANT_THREADS)
 
 # MODELS
 model:
@@ -34,8 +48,6 @@ model:
 -include checks/checks.mk
 -include tools/equivalence.mk
 -include flow/views.mk
--include eco/eco.mk
--include eco/bench.mk
 -include checks/releases.mk
 
 clean:
@@ -44,7 +56,7 @@ clean:
 # CI
 # Lock, design and bench on the RTL, the flow at full size through detailed routing and the ECO
 # round, early sign-off on the placed layout, the floorplan and scan targets, the route checks,
-# and the last netlist (after the ECO round) proved equal to the RTL, then the same for revision 02.
+# the hand-written mutants, and the last netlist (after the ECO round) proved equal to the RTL.
 # Under make -k every part runs that the flow has reached.
 .PHONY: ci ci-function ci-layout ci-scan-shift ci-route ci-equivalence
 ci-function:
@@ -61,21 +73,4 @@ ci-route: ci-layout
 ci-equivalence: ci-layout
 	$(MAKE) --no-print-directory equivalence-layout CHECK_LAYOUT=eco
 
-# Revision 02: bench, coverage and mutants on the patched copy, the hand-written mutants of the
-# change, the layout ECO on the release database with its route checks, and its netlist proved
-# equal to the patched RTL.
-.PHONY: ci-rev02-function ci-rev02-layout ci-rev02-route ci-rev02-equivalence
-ci-rev02-function: eco-source
-	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants --out build/signoff/ci_rev02_function
-
-ci-rev02-layout: ci-layout
-	$(MAKE) --no-print-directory eco-layout
-
-ci-rev02-route: ci-rev02-layout
-	$(MAKE) --no-print-directory check-route $(ECO_CHECK_VARIABLES)
-
-ci-rev02-equivalence: ci-rev02-layout
-	$(MAKE) --no-print-directory eco-equivalence
-
-ci: ci-function check-floorplan early ci-scan-shift ci-route ci-equivalence ci-rev02-function eco-mutants \
-    ci-rev02-route ci-rev02-equivalence
+ci: ci-function hand-mutants check-floorplan early ci-scan-shift ci-route ci-equivalence

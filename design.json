@@ -104,7 +104,7 @@
       "+test=modelcases",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=saturation +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

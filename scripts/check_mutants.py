@@ -12,12 +12,12 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 
 def parse_args():
-    parser = argparse.ArgumentParser(description="Hand-written mutants of the ECO logic against its testbench runs.")
-    parser.add_argument("--design", default="eco/design.json")
-    parser.add_argument("--source", default="build/eco/source", help="sources to mutate, laid out as the copy that the design JSON names")
-    parser.add_argument("--mutants", default="eco/mutants", help="folder of mutant patches, one per file")
+    parser = argparse.ArgumentParser(description="Hand-written mutants of the RTL against its testbench runs.")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--source", default="build/mutants/source", help="copy of rtl/ and tb/ to mutate, laid out as the design JSON names them")
+    parser.add_argument("--mutants", default="tests/cases/mutants", help="folder of mutant patches, one per file")
     parser.add_argument("--run", action="append", required=True, help="plusargs of one run, repeatable")
-    parser.add_argument("--out", default="build/eco/mutants")
+    parser.add_argument("--out", default="build/mutants/runs")
     parser.add_argument("--threads", type=int, default=8, help="compiler threads over all parallel builds")
     parser.add_argument("--timeout", type=float, default=120.0, help="seconds for one run")
     return parser.parse_args()
@@ -119,7 +119,7 @@ def main():
     design = json.loads((ROOT / args.design).read_text())
     source = (ROOT / args.source).resolve()
     if not (source / "rtl").is_dir() or not (source / "tb").is_dir():
-        print(f"FAIL: {source} holds no rtl/ and tb/; run make eco-source first")
+        print(f"FAIL: {source} holds no rtl/ and tb/; run make hand-mutants")
         return 1
     patches = sorted((ROOT / args.mutants).glob("*.patch"))
     if not patches:
