@@ -609,8 +609,12 @@ every other register are the same.
      - wraps the count to 0
    * - 02
      - 0x4C4D4D02
-     - 1.3
+     - 1.3, 2.0
      - leaves the count at 0xFFFFFFFF
+
+Release 1.3 made revision 02 as an ECO on the routed layout of release 1.2. Release 2.0 is a new
+layout of revision 02 in the same outline, with the same ports, pins and pin order; it reads the same
+ID, because nothing seen at the ports or registers changes.
 
 Where requests meet
 -------------------
