@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,hold_buff
 025,2026-12-25,566bcb6,make signoff-rev02 from a clean clone,+64.0 (sign-off),0.0,+12.3 (sign-off FF),6 (release 1.2 layout),0,14194,6.71,0,SIGNOFF PASS 29 checks (lock not applicable in the clone) with record 17 of 17; own checks; equivalence proved; views compared; 39 min 40 s; DEF equal to run 024
 026,2026-12-25,566bcb6,release run of revision 02 (--release),+64.0 (sign-off),0.0,+12.3 (sign-off FF),6 (release 1.2 layout),0,14194,6.71,0,SIGNOFF PASS 30 checks with release bars and record; frozen 177 added 0 moved 0 removed 0 resized 665 nets; release 1.3 declared; CI green on b649c02 in 25 min 9 s
 027,2026-12-25,b649c02,make signoff (release 1.2) from a clean clone after revision 02,+64.0 (sign-off),0.0,+12.3 (sign-off FF),6,0,14177,6.71,0,SIGNOFF PASS 28 checks with record 17 of 17; own checks and views pass; DEF after the ECO round equal byte for byte; 42 min 10 s
+028,2026-12-25,566bcb6 (from main 6d1aa20),make release-1.3 (release 1.3 and 1.2 rebuilt),+64.0 (sign-off),0.0,+12.3 (sign-off FF),6 (release 1.2 layout),0,14194,6.71,0,SIGNOFF PASS 29 checks with record 17 of 17; own checks; equivalence; views; both DEFs equal to runs 025 and 027; 48 min beside other work
