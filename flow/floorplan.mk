@@ -25,6 +25,9 @@ export MACRO_CHANNEL = 24
 # M2 and M4 also cross each column at its joints, where the next edges stood.
 export MACRO_FOOT_STRIP = 5.4
 export MACRO_JOINT_GAP = 1.08
+# The ends of the lowest joint of each double column are kept clear of cells for the wires that cross it.
+export MACRO_JOINT_MOUTH_WIDTH = 6
+export MACRO_JOINT_MOUTH_HEIGHT = 12
 export MACRO_PAIR_GAP = 1.08
 export WEST_BAND_SHARE = 0.6
 export DIRECTORY_DENSITY = 0.62

@@ -183,3 +183,24 @@ if {$column_bottom > $core_bottom} {
     puts [format "rows cut under the macro columns: %d, from %.2f to %.2f um, %.2f um high" $cut \
         [expr {$strip_left / double($dbu)}] [expr {$strip_right / double($dbu)}] [expr {$column_bottom - $core_bottom}]]
 }
+
+# MOUTHS OF THE LOWEST JOINTS
+# Where two pairs stand back to back, east-west wires cross the double column through its joint
+# corridors, and global routing ran one track over at both ends of the lowest joint (run 021).
+# Soft blockages keep the global placer's cells off those ends, so that the crossing wires find
+# free M2 and M4 tracks there. Legalization and repair may still put a cell inside.
+set mouth_width $::env(MACRO_JOINT_MOUTH_WIDTH)
+set mouth_height $::env(MACRO_JOINT_MOUTH_HEIGHT)
+set joint_y [expr {$column_bottom + $macro_height + $joint_gap / 2}]
+set mouth_bottom [expr {round(($joint_y - $mouth_height / 2) * $dbu)}]
+set mouth_top [expr {round(($joint_y + $mouth_height / 2) * $dbu)}]
+for {set pair 0} {$pair < $pair_count - 1} {incr pair} {
+    set double_left [expr {$core_left + $west_band + $pair * ($pair_width + $pair_gap) + $macro_width + $channel}]
+    set double_right [expr {$double_left + 2 * $macro_width + $pair_gap}]
+    foreach {left right} [list [expr {$double_left - $mouth_width}] $double_left $double_right [expr {$double_right + $mouth_width}]] {
+        set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] $mouth_bottom [expr {round($right * $dbu)}] $mouth_top]
+        $blockage setSoft
+    }
+}
+puts [format "joint mouths: %d soft blockages of %.1f x %.1f um at y %.2f um" [expr {4 * ($pair_count - 1)}] \
+    $mouth_width $mouth_height $joint_y]
