@@ -39,9 +39,8 @@ export CLOCK_SLEW_TARGET = 45
 export CLOCK_MOVE_REACH = 30
 
 # SCAN ORDER
-# Chains are ordered again by clock arrival in steps of 10 ps, so that shift needs few hold buffers.
+# Chains are ordered again along the tree, leaf by leaf, so that shift needs few hold buffers.
 export SCAN_ORDER_TCL = $(HOOKS)/scan_reorder.tcl
-export SCAN_ORDER_BUCKET = 10
 
 # REPAIR AFTER THE TREE
 # Port budgets follow the built tree, so timing is repaired in the hook after the constraints are

@@ -1,14 +1,15 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
-set bucket_width $::env(SCAN_ORDER_BUCKET)
 
-# SCAN ORDER BY CLOCK ARRIVAL
-# Chains were cut by location before the tree existed, and neighbours on different branches then
-# fail hold in shift by the skew between them. Each chain is ordered again so that the clock
-# arrives no later at a flop than at the one before it, in steps of the bucket width, and by
-# distance within a step. The flops and the chain's last flop stay as they were, so the chain
-# still ends clear of any crossing capture flop.
+# SCAN ORDER BY CLOCK LEAF
+# Chains were cut by location before the tree existed. A link between flops on two leaves is timed
+# in shift against their skew and against the 5% derate on the clock paths that they do not share,
+# which took most of the hold slack of such links at FF. Each chain is therefore ordered along the
+# tree: the flops of one leaf follow each other, the leaves under one buffer follow each other, and
+# sibling branches go from the latest mean arrival to the earliest, so that a link between leaves is
+# captured no later than it is launched. Within a leaf the flops are taken by distance. The chain's
+# last flop stays last, so it still ends clear of any crossing capture flop, and its branch is
+# walked last at every level.
 # Chain domains from the listing, and each chain's flops in order from the database, walked from
 # its scan_in port, through any buffers that repair put there, along the SI connections.
 proc read_domains {path} {
@@ -61,7 +62,7 @@ proc centre_of_inst {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Nearest neighbour from a start point through one bucket of flops.
+# Nearest neighbour from a start point through the flops of one leaf.
 proc order_by_distance {insts x y} {
     set order {}
     set left $insts
@@ -96,27 +97,116 @@ proc qn_net {block inst name} {
     return $net
 }
 
+# The cells from the clock mux down to the leaf that drives a flop, under a common root. The
+# flop's own leaf is marked by a last element, so that the flops of a leaf that also feeds buffers
+# form a branch of their own.
+proc clock_branch {inst} {
+    set branch {.}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set cell [$driver getInst]
+        set branch [linsert $branch 0 [$cell getName]]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    linsert $branch 0 ^
+}
+
+# Depth first from a node of the tree. Siblings are taken by falling mean arrival, and the branch
+# that holds the chain's last flop comes last.
+proc walk_tree {node children sums counts last_branch} {
+    if {![dict exists $children $node]} {
+        return [list $node]
+    }
+    set ranked {}
+    foreach child [dict get $children $node] {
+        set mean [expr {[dict get $sums $child] / [dict get $counts $child]}]
+        lappend ranked [list $child [expr {$child in $last_branch}] $mean]
+    }
+    set ranked [lsort -real -decreasing -index 2 $ranked]
+    set ranked [lsort -integer -increasing -index 1 $ranked]
+    set leaves {}
+    foreach entry $ranked {
+        lappend leaves {*}[walk_tree [lindex $entry 0] $children $sums $counts $last_branch]
+    }
+    return $leaves
+}
+
 set domains [read_domains $chain_file]
 set listing [open $chain_file.new w]
+set links_within 0
+set links_between 0
 foreach index [lsort -integer [dict keys $domains]] {
     set domain [dict get $domains $index]
     set insts [walk_chain $block $index]
     set head_net [[[lindex $insts 0] findITerm SI] getNet]
     set tail [lindex $insts end]
 
-    set buckets {}
-    foreach inst [lrange $insts 0 end-1] {
+    # Branches as lists of node names, each node named by its whole path from the root.
+    set children {}
+    set sums {}
+    set counts {}
+    set members {}
+    foreach inst $insts {
         set arrival [nominal_arrival [sta::db_to_sta_pin [$inst findITerm CLK]]]
-        dict lappend buckets [expr {int(floor($arrival / $bucket_width))}] $inst
+        set node {}
+        foreach cell [clock_branch $inst] {
+            set parent $node
+            lappend node $cell
+            if {$parent ne "" && ![dict exists $counts $node]} {
+                dict lappend children $parent $node
+            }
+            dict incr counts $node
+            dict set sums $node [expr {[dict exists $sums $node] ? [dict get $sums $node] + $arrival : $arrival}]
+        }
+        if {$inst eq $tail} {
+            set tail_leaf $node
+        } else {
+            dict lappend members $node $inst
+        }
     }
-    lassign [centre_of_inst [lindex $insts 0]] x y
+    set last_branch {}
+    for {set depth 0} {$depth < [llength $tail_leaf]} {incr depth} {
+        lappend last_branch [lrange $tail_leaf 0 $depth]
+    }
+
+    # The chain starts beside its scan_in buffer.
+    set head_driver [$head_net getFirstOutput]
+    if {$head_driver ne "NULL"} {
+        lassign [centre_of_inst [$head_driver getInst]] x y
+    } else {
+        lassign [centre_of_inst [lindex $insts 0]] x y
+    }
     set order {}
-    foreach bucket [lsort -integer -decreasing [dict keys $buckets]] {
-        set part [order_by_distance [dict get $buckets $bucket] $x $y]
+    set previous_leaf {}
+    foreach leaf [walk_tree ^ $children $sums $counts $last_branch] {
+        if {![dict exists $members $leaf]} {
+            continue
+        }
+        set part [order_by_distance [dict get $members $leaf] $x $y]
         lappend order {*}$part
         lassign [centre_of_inst [lindex $part end]] x y
+        if {$previous_leaf ne ""} {
+            incr links_between
+        }
+        incr links_within [expr {[llength $part] - 1}]
+        set previous_leaf $leaf
+    }
+    if {$previous_leaf ne $tail_leaf && $previous_leaf ne ""} {
+        incr links_between
+    } else {
+        incr links_within
     }
     lappend order $tail
+    if {[llength $order] != [llength $insts]} {
+        error "chain $index: [llength $order] flops ordered of [llength $insts]"
+    }
 
     foreach inst $order {
         [$inst findITerm SI] disconnect
@@ -159,4 +249,4 @@ while {$again} {
         set again 1
     }
 }
-puts "scan chains ordered by clock arrival: [dict size $domains], $removed unloaded buffers and inverters removed"
+puts "scan chains ordered by clock leaf: [dict size $domains] chains, $links_within links within a leaf, $links_between between leaves, $removed unloaded buffers and inverters removed"
