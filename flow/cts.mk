@@ -46,6 +46,17 @@ export SCAN_ORDER_TCL = $(HOOKS)/scan_reorder.tcl
 # Port budgets follow the built tree, so timing is repaired in the hook after the constraints are
 # read again, and not by the stock step.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# HOLD MARGINS
+# Hold repair pads every end under its margin, and unless told to pad misses only, also ends that
+# meet it narrowly. At 10 ps here and in the global-routing stage, which takes HOLD_SLACK_MARGIN too,
+# that padded about 12,000 scan links that met hold at FF with no pad. A link between two flops of
+# one leaf keeps 8.5 ps or more unpadded on the extracted layout, and sign-off read links near that
+# slack at most 5.4 ps worse than the flow. So scan links are padded only where they miss 8 ps, here
+# and in the ECO round, global routing aims at no margin, and the other ends keep 10 ps here and 15 ps
+# in the ECO round (finish.mk).
+export HOLD_SLACK_MARGIN = 0
+export FUNCTIONAL_HOLD_MARGIN = 10
+export SCAN_HOLD_MARGIN = 8

@@ -448,6 +448,13 @@ estimate_parasitics -placement
 # hold buffers.
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing_helper -hold
+
+# The other ends are repaired first, with the scan links held out by a false path that is taken away
+# again. The links are then padded only where they miss their own margin.
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
+set_false_path -hold -from [get_clocks ck_scan] -to $scan_inputs
+repair_timing_helper -hold -hold_margin $::env(FUNCTIONAL_HOLD_MARGIN)
+unset_path_exceptions -hold -from [get_clocks ck_scan] -to $scan_inputs
+repair_timing_helper -hold -hold_margin $::env(SCAN_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 detailed_placement

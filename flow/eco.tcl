@@ -150,9 +150,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
         incr swapped
     }
     puts "eco round $round: $swapped delay cells on setup misses made buffers"
-    # Hold repair may pad with the LVT delay cells, as in the tree and global routing stages.
+    # Hold repair may pad with the LVT delay cells, as in the tree and global routing stages. The scan
+    # links are held out of the first repair and then get their own margin, as in the tree step.
     unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+    set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
+    set_false_path -hold -from [get_clocks ck_scan] -to $scan_inputs
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+    unset_path_exceptions -hold -from [get_clocks ck_scan] -to $scan_inputs
+    repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
     set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
     # PLACEMENT OF THE CHANGED CELLS
