@@ -364,8 +364,51 @@ Scan
 
 Full scan, 16 chains: 14 in ``ck_core``, one in ``ck_link`` and one in ``ck_reg``, so shift needs no
 lockup latch. Flops are swapped to SDFH after the floorplan and stitched by location after global
-placement. The reset synchronizer flops are the only ones off the chains. In func, ``scan_mode`` and
-``scan_en`` are 0 by case analysis; in shift both are 1 and every tree runs ``ck_scan``.
+placement, each domain cut into vertical stripes of equal flop count. The reset synchronizer flops are
+the only ones off the chains, and no chain ends on the first stage of a synchronizer. In func,
+``scan_mode`` and ``scan_en`` are 0 by case analysis; in shift both are 1 and every tree runs
+``ck_scan``.
+
+A scan link meets hold at FF when the launching flop's clock-to-QN (about 28 ps for the LVT SDFH)
+covers the SI hold time (about 5 ps), the 8 ps hold uncertainty and the lead of the capture clock
+over the launch clock. That lead counts the 5% derate on the clock paths below the point that the two
+flops share. Two flops of one leaf share all but the leaf wire, so their link keeps 8.5 ps or more
+(median 18 ps) with no pad on the extracted layout. Between two leaves the derate alone takes about a
+tenth of the unshared delay. We therefore order every chain again once the tree is built, keeping its
+flops and its last flop:
+
+- the flops of one leaf follow each other, nearest first;
+- the leaves under one buffer follow each other, and so on up the tree;
+- sibling branches go from the latest mean arrival at SS to the earliest, so that a link between leaves
+  is captured no later than it is launched, and the branch of the last flop comes last.
+
+Ordered by arrival in 10 ps steps, 7,803 of the 18,548 links joined two leaves, with the capture clock
+a median 9 ps later after reconvergence. Ordered by the tree, 1,912 do, with a median of 4 ps.
+
+Hold repair keeps these margins at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ends
+     - Tree step
+     - Global routing
+     - ECO round (extracted)
+   * - Scan links (SI)
+     - 8 ps, misses only
+     - 0 ps
+     - 8 ps, misses only
+   * - Every other end
+     - 10 ps
+     - 0 ps
+     - 15 ps, misses only
+
+Sign-off read scan links with under 20 ps of slack at most 5.4 ps worse than the flow's own
+extraction, so 8 ps leaves them about 2.6 ps at sign-off. The 15 ps of the other ends covers the
+11 ps by which sign-off read functional hold worse (runs 008 and 009). Note that the repair also pads
+ends that meet their margin narrowly unless it is told to pad misses only, which global routing is
+not. At 10 ps in the tree step and at global routing, that padded about 12,000 links that met hold
+with no pad.
 
 Protocol models
 ---------------
