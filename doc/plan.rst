@@ -396,19 +396,20 @@ Hold repair keeps these margins at FF:
      - ECO round (extracted)
    * - Scan links (SI)
      - 8 ps, misses only
-     - 0 ps
+     - -0.1 ps, misses only
      - 8 ps, misses only
    * - Every other end
      - 10 ps
-     - 0 ps
+     - -0.1 ps, misses only
      - 15 ps, misses only
 
 Sign-off read scan links with under 20 ps of slack at most 5.4 ps worse than the flow's own
 extraction, so 8 ps leaves them about 2.6 ps at sign-off. The 15 ps of the other ends covers the
 11 ps by which sign-off read functional hold worse (runs 008 and 009). Note that the repair also pads
-ends that meet their margin narrowly unless it is told to pad misses only, which global routing is
-not. At 10 ps in the tree step and at global routing, that padded about 12,000 links that met hold
-with no pad.
+ends that meet their margin narrowly unless it is told to pad misses only. At 10 ps in the tree step
+and at global routing, that padded about 12,000 links that met hold with no pad. Global routing is
+not given that option, and at a margin just under 0 its repair leaves ends that meet hold alone. The
+ECO round then restores both margins on the extracted layout.
 
 Protocol models
 ---------------

@@ -55,8 +55,9 @@ export TNS_END_PERCENT = 100
 # that padded about 12,000 scan links that met hold at FF with no pad. A link between two flops of
 # one leaf keeps 8.5 ps or more unpadded on the extracted layout, and sign-off read links near that
 # slack at most 5.4 ps worse than the flow. So scan links are padded only where they miss 8 ps, here
-# and in the ECO round, global routing aims at no margin, and the other ends keep 10 ps here and 15 ps
-# in the ECO round (finish.mk).
-export HOLD_SLACK_MARGIN = 0
+# and in the ECO round, and the other ends keep 10 ps here and 15 ps in the ECO round (finish.mk).
+# Global routing gets a margin just under 0, at which its repair leaves ends that meet hold alone. At
+# 0 it still added 1,304 cells at 466 ends that met hold, 836 of the cells on scan links.
+export HOLD_SLACK_MARGIN = -0.1
 export FUNCTIONAL_HOLD_MARGIN = 10
 export SCAN_HOLD_MARGIN = 8
