@@ -369,7 +369,7 @@ the only ones off the chains, and no chain ends on the first stage of a synchron
 ``scan_mode`` and ``scan_en`` are 0 by case analysis; in shift both are 1 and every tree runs
 ``ck_scan``.
 
-A scan link meets hold at FF when the launching flop's clock-to-QN (about 28 ps for the LVT SDFH)
+A scan link meets hold at FF when the launching flop's clock-to-QN (about 30 ps for the LVT SDFH)
 covers the SI hold time (about 5 ps), the 8 ps hold uncertainty and the lead of the capture clock
 over the launch clock. That lead counts the 5% derate on the clock paths below the point that the two
 flops share. Two flops of one leaf share all but the leaf wire, so their link keeps 8.5 ps or more
