@@ -39,14 +39,25 @@ export CLOCK_SLEW_TARGET = 45
 export CLOCK_MOVE_REACH = 30
 
 # SCAN ORDER
-# Chains are ordered again by clock arrival in steps of 10 ps, so that shift needs few hold buffers.
+# Chains are ordered again along the tree, leaf by leaf, so that shift needs few hold buffers.
 export SCAN_ORDER_TCL = $(HOOKS)/scan_reorder.tcl
-export SCAN_ORDER_BUCKET = 10
 
 # REPAIR AFTER THE TREE
 # Port budgets follow the built tree, so timing is repaired in the hook after the constraints are
 # read again, and not by the stock step.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# HOLD MARGINS
+# Hold repair pads every end under its margin, and unless told to pad misses only, also ends that
+# meet it narrowly. At 10 ps here and in the global-routing stage, which takes HOLD_SLACK_MARGIN too,
+# that padded about 12,000 scan links that met hold at FF with no pad. A link between two flops of
+# one leaf keeps 8.5 ps or more unpadded on the extracted layout, and sign-off read links near that
+# slack at most 5.4 ps worse than the flow. So scan links are padded only where they miss 8 ps, here
+# and in the ECO round, and the other ends keep 10 ps here and 15 ps in the ECO round (finish.mk).
+# Global routing gets a margin just under 0, at which its repair leaves ends that meet hold alone. At
+# 0 it still added 1,304 cells at 466 ends that met hold, 836 of the cells on scan links.
+export HOLD_SLACK_MARGIN = -0.1
+export FUNCTIONAL_HOLD_MARGIN = 10
+export SCAN_HOLD_MARGIN = 8
