@@ -42,5 +42,6 @@ export SKIP_REPORT_METRICS = 1
 include $(PROJECT_ROOT)/flow/floorplan.mk
 include $(PROJECT_ROOT)/flow/place.mk
 include $(PROJECT_ROOT)/flow/cts.mk
+include $(PROJECT_ROOT)/flow/spares.mk
 include $(PROJECT_ROOT)/flow/route.mk
 include $(PROJECT_ROOT)/flow/finish.mk

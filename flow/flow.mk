@@ -43,15 +43,17 @@ STAMP_INPUTS_2_2_floorplan_macro = $(FLOW_DIR)/macro_place.tcl
 STAMP_INPUTS_2_4_floorplan_pdn = $(FLOW_DIR)/pdn.tcl
 STAMP_INPUTS_3_1_place_gp_skip_io = $(FLOW_DIR)/place.mk
 STAMP_INPUTS_3_3_place_gp = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/clock_sources.tcl
+STAMP_INPUTS_3_4_place_resized = $(FLOW_DIR)/spares.mk $(FLOW_DIR)/spare_cells.tcl
 STAMP_INPUTS_3_5_place_dp = $(FLOW_DIR)/place_repair.tcl
 STAMP_INPUTS_4_1_cts = $(FLOW_DIR)/cts.mk $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts_schedule.tcl \
-    $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/route_layers.tcl $(TOOLS_DIR)/layout.mk
+    $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/route_layers.tcl $(TOOLS_DIR)/layout.mk \
+    $(FLOW_DIR)/spare_scan_order.tcl
 STAMP_INPUTS_5_1_grt = $(FLOW_DIR)/route.mk $(FLOW_DIR)/global_route_setup.tcl $(FLOW_DIR)/route_layers.tcl $(FLOW_DIR)/clock_route_leaves.tcl \
     $(FLOW_DIR)/clock_leaves.tcl
 STAMP_INPUTS_6_1_fill = $(FLOW_DIR)/finish.mk
 
 PLACE_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_1_place_gp_skip_io \
-    3_3_place_gp 3_5_place_dp
+    3_3_place_gp 3_4_place_resized 3_5_place_dp
 LAYOUT_STAGES = $(PLACE_STAGES) 4_1_cts 5_1_grt 6_1_fill
 
 .PHONY: FORCE
