@@ -102,7 +102,8 @@ $(RESET_X_RUNS): check-reset-x-%:
 	@grep -q "^reset X check: [0-9]\+ passed, 0 failed$$" $(RESET_X_DIR)/$*/sim.log || { echo "reset X check: no passing summary in the log"; exit 1; }
 
 # LAYOUT FIGURES
-# Hold-buffer area, SLVT share and utilization, with a table for the README.
+# Hold-buffer area, SLVT share, utilization and the spare cells' count, area and reach, with a table
+# for the README.
 FIGURES_DIR = $(CHECKS_BUILD)/figures
 
 .PHONY: check-layout-figures

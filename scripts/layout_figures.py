@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from lef_cells import LefError, read_lef_cells  # noqa: E402
+from spare_cells import SpareError, group_centre, largest_distance, spare_groups  # noqa: E402
 
 # TARGETS
 HOLD_AREA_MAX_PCT = 7.0          # under
@@ -16,10 +17,12 @@ ASPECT_RATIO = 1.2               # core width over height
 ASPECT_TOLERANCE = 0.02
 START_UTILIZATION_PCT = 62.0
 START_UTILIZATION_TOLERANCE_PCT = 1.0
+SPARE_AREA_MAX_PCT = 1.0         # at most, of cell area
+SPARE_DISTANCE_MAX_UM = 50.0     # at most, from any point of the rows to the nearest group
 
 # Hold repair names each buffer that it adds hold<N>, at the top of the hierarchy. It also swaps
 # buffers that other steps added (port and slew buffers) for delay cells, which serve only hold,
-# so every delay cell off the clock network counts too, whatever its name.
+# so every delay cell off the clock network counts too, whatever its name. Spare cells never count.
 HOLD_BUFFER_NAME = re.compile(r"hold\w*")
 DELAY_CELL = re.compile(r"HB\d\w*")
 
@@ -53,7 +56,7 @@ def read_def(path):
     section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
         raise FigureError(f"{path} has no COMPONENTS section")
-    components = []
+    components, places = [], {}
     for part in section.group(2).split(";"):
         part = part.strip()
         if not part:
@@ -61,7 +64,11 @@ def read_def(path):
         match = re.match(r"- (\S+) (\S+)", part)
         if not match:
             raise FigureError(f"unparsed DEF component: {part[:100]}")
-        components.append((match.group(1).replace("\\", ""), match.group(2)))
+        name = match.group(1).replace("\\", "")
+        components.append((name, match.group(2)))
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", part)
+        if place:
+            places[name] = (int(place.group(1)) / units, int(place.group(2)) / units, place.group(3))
     if len(components) != int(section.group(1)):
         raise FigureError(f"the DEF heads {section.group(1)} components and lists {len(components)}")
 
@@ -69,10 +76,16 @@ def read_def(path):
     if not section:
         raise FigureError(f"{path} has no NETS section")
     clock_cells = set()
+    connections = {}
     for part in section.group(2).split(";"):
         if "+ USE CLOCK" in part:
             clock_cells.update(name.replace("\\", "") for name in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", part))
-    return rows, components, clock_cells
+        head = part.split(" + ")[0].split()
+        if len(head) < 2 or head[0] != "-":
+            continue
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(head[2:])):
+            connections[instance.replace("\\", ""), pin] = head[1]
+    return rows, components, places, clock_cells, connections
 
 
 def core_box(rows, sites):
@@ -109,7 +122,7 @@ def flavour_of(master):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold-buffer area, SLVT share and utilization of a layout against the specification's targets.")
+    parser = argparse.ArgumentParser(description="Hold-buffer area, SLVT share, utilization and spare cells of a layout against their targets.")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF, or the placed one until routing exists")
     parser.add_argument("--lef", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
@@ -118,7 +131,7 @@ def main():
 
     try:
         cells, sites = read_lef_cells(arguments.lef)
-        rows, components, clock_cells = read_def(arguments.layout)
+        rows, components, places, clock_cells, connections = read_def(arguments.layout)
         core = core_box(rows, sites)
         start_area = netlist_area(arguments.netlist, cells)
     except (FigureError, LefError, OSError) as error:
@@ -153,9 +166,40 @@ def main():
         print(f"layout figures: {error}")
         return 1
 
-    named_hold = [(name, master) for name, master in standard if HOLD_BUFFER_NAME.fullmatch(name)]
+    # SPARE CELLS
+    # Count, area and the farthest point of the rows (which the floorplan cuts around each macro
+    # and its halo) from every group.
+    placed = {name: (master, *places[name][:2]) for name, master in standard if name in places}
+    groups, spare_faults = spare_groups(placed, connections, cells)
+    spare_names = {name for members in groups.values() for name in members.values()}
+    unplaced = sorted(spare_names - set(placed))
+    spare_faults += [f"{name} is not placed" for name in unplaced[:5]]
+    spare_masters = collections.Counter(master for name, master in standard if name in spare_names)
+    spare_area = sum(cells[master].area * count for master, count in spare_masters.items())
+    spare_pct = 100 * spare_area / cell_area
+    spare_distance, spare_where = None, None
+    if groups and not spare_faults:
+        row_boxes = [(x, y, x + width, y + sites[site][1]) for site, x, y, width in rows]
+        macro_boxes = []
+        for name, master in macros:
+            x, y, orient = places[name]
+            width, height = cells[master].width, cells[master].height
+            if orient in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            macro_boxes.append((x, y, x + width, y + height))
+        centres = [group_centre(members, placed, cells) for members in groups.values()]
+        try:
+            spare_distance, spare_where = largest_distance(row_boxes, macro_boxes, centres)
+        except SpareError as error:
+            spare_faults.append(str(error))
+    if not groups:
+        spare_faults.append("no spare group in the layout")
+
+    named_hold = [(name, master) for name, master in standard
+                  if HOLD_BUFFER_NAME.fullmatch(name) and name not in spare_names]
     other_delay = [(name, master) for name, master in standard
-                   if not HOLD_BUFFER_NAME.fullmatch(name) and DELAY_CELL.match(master) and name not in clock_cells]
+                   if not HOLD_BUFFER_NAME.fullmatch(name) and DELAY_CELL.match(master) and name not in clock_cells
+                   and name not in spare_names]
     hold = named_hold + other_delay
     hold_area = sum(cells[master].area for _, master in hold)
     hold_pct = 100 * hold_area / cell_area
@@ -178,6 +222,12 @@ def main():
         ("Starting utilization", f"{START_UTILIZATION_PCT:g}%",
          f"{start_pct:.1f}% ({start_area:.0f} um2 synthesized)", abs(start_pct - START_UTILIZATION_PCT) <= START_UTILIZATION_TOLERANCE_PCT),
         ("Utilization of this layout", "", f"{final_pct:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros)", None),
+        ("Spare cells, share of cell area", f"at most {SPARE_AREA_MAX_PCT:g}%",
+         f"{spare_pct:.2f}% ({len(spare_names)} cells in {len(groups)} groups, {spare_area:.1f} um2)",
+         spare_pct <= SPARE_AREA_MAX_PCT and not spare_faults),
+        ("Spare cells, farthest row point", f"at most {SPARE_DISTANCE_MAX_UM:g} um",
+         f"{spare_distance:.1f} um, at ({spare_where[0]:.1f}, {spare_where[1]:.1f})" if spare_distance is not None else "not measured",
+         spare_distance is not None and spare_distance <= SPARE_DISTANCE_MAX_UM),
     ]
     flavours = ", ".join(f"{name} {by_flavour[name]}" for name in ("LVT", "SLVT", "RVT", "SRAM") if by_flavour[name])
 
@@ -189,6 +239,8 @@ def main():
     other_names = collections.Counter(re.sub(r"\d+$", "", name.split(".")[0]) for name, _ in other_delay)
     lines.append(f"hold buffers: {len(named_hold)} cells named hold*, {len(other_delay)} other delay cells off the clock network"
                  + (f" ({', '.join(f'{prefix}* {count}' for prefix, count in other_names.most_common())})" if other_delay else ""))
+    lines.append(f"spare cells: {', '.join(f'{master} {count}' for master, count in sorted(spare_masters.items())) or 'none'}")
+    lines += [f"spare fault: {fault}" for fault in spare_faults[:10]]
     judged = [passed for *_, passed in results if passed is not None]
     lines.append(f"layout figures: {sum(judged)} passed, {len(judged) - sum(judged)} failed")
     sys.stdout.write("\n".join(lines) + "\n")
