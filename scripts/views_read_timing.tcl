@@ -27,7 +27,8 @@ dict for {command count} $commands {
 puts $report "sdc clocks [llength [all_clocks]]: [lsort [lmap clock [all_clocks] {get_name $clock}]]"
 
 # PARASITICS
-# Adder outputs that nothing loads carry no parasitics. Any other driver without them is a fault.
+# Adder outputs and spare cells that nothing loads carry no parasitics. Any other driver without
+# them is a fault.
 read_spef $::env(SPEF_FILE)
 with_output_to_variable unannotated {report_parasitic_annotation -report_unannotated}
 set unloaded 0
