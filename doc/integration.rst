@@ -201,6 +201,38 @@ views into build/views_rev02, read back as for the release.
 ``build/views_rev02/compare_release_1.2.txt`` holds the comparison, which ``make eco-views`` writes
 and which fails if the abstract's size, pins or layers differ.
 
+Spare cells
+-----------
+
+From release 2.0 the block carries 31 groups of spare gates for a later metal-only change (plan,
+Spare cells). Each group holds a ``TIELOx1``, two ``INVx1``, a ``NAND2x1``, a ``NOR2x1``, an
+``AOI21x1``, an ``OAI21x1``, a ``BUFx2`` and a ``DFFHQNx1``, all LVT. Its cells are named
+``spare_<group>_<role>`` (roles ``tie``, ``inv_0``, ``inv_1``, ``nand2``, ``nor2``, ``aoi21``,
+``oai21``, ``buffer`` and ``flop``), every input is on the net ``spare_<group>_tie_lo`` and every
+output is open. The figures below come from the layout of the flow of commit cfceab7 (``make eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - groups
+     - 31
+   * - cells
+     - 279
+   * - area
+     - 28.0 um2, 0.20% of the cells
+   * - farthest point of the rows from a group's centre
+     - 43.1 um, at the east edge (x 331.8, y 251.2 um)
+
+- The netlist and DEF of the hand-off carry the spares, and the DEF gives each group's place. The
+  LEF abstract and the timing views do not change, since no spare reaches a port.
+- Chip-level checks of the netlist will see 31 tie nets of 15 loads each, 248 open outputs and 31
+  flops whose clock is a constant. None of these is a fault.
+- A change takes a spare's inputs off its tie net and wires them to the new logic. The tie cell stays
+  while any input of its group still needs it. A spare flop that is put to use must take its clock
+  from a ``ck_core`` leaf near its place, and its arrival is then held to the 300 to 380 ps window.
+
 Open items
 ----------
 

@@ -367,6 +367,106 @@ lockup latch. Flops are swapped to SDFH after the floorplan and stitched by loca
 placement. The reset synchronizer flops are the only ones off the chains. In func, ``scan_mode`` and
 ``scan_en`` are 0 by case analysis; in shift both are 1 and every tree runs ``ck_scan``.
 
+Spare cells
+-----------
+
+From release 2.0 the layout carries spare gates, so that a later logic change can be made in the
+metal layers alone. They stand in small groups spread over the rows, each group behind a tie cell of
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - width (um)
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 0.162
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 0.162
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 1
+     - 0.324
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - 0.324
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 0.432
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 0.432
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 0.270
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - 1.080
+
+A group takes 3.35 um of one row, 0.904 um2.
+
+- Every input of a group, the flop's D and CLK included, is tied low by the group's TIELO, and every
+  output is open. The cells are LVT, since RVT is barred from the layout and SLVT counts against its
+  share. The flop is a plain one with no SE pin, so it stays off the chains and is never clocked
+  until a change uses it.
+- ``flow/spare_cells.tcl`` adds the groups once global placement has spread the logic and the chains
+  are stitched, before repair (``PRE_RESIZE_TCL``). It samples the rows every 4 um and puts each new
+  group where it brings the most samples within 40 um of a group, until every sample is. A group
+  whose samples are all within reach of others is then dropped. Detailed placement legalizes the
+  groups with the rest, and a group that falls in the directory region joins its placement group,
+  because the legalizer keeps other cells out of the region.
+- The combinational spares, the tie cells and the tie nets are dont_touch, so no repair resizes,
+  buffers or removes them. The flop is left free, because a dont_touch flop stops the tree builder.
+  Its clock is constant, so no timing repair reaches it.
+- The scan order step of the tree stage removes every buffer and inverter that drives nothing. It
+  runs with the spares held out and puts them back in their places (``flow/spare_scan_order.tcl``).
+
+Budget and reach:
+
+- The spares may take 1% of the cell area. Against this release's target of 13,800 um2 that is
+  138 um2, or 152 groups.
+- Every point of the rows must lie within 50 um of a group's centre. The floorplan cuts the rows
+  around each macro and its halo, so the rows are the standard-cell area. A circle of 40 um covers
+  about 5,000 um2, but the channels between the macro columns are 24 um wide and most circles reach
+  over macros, so the cover takes 31 groups (28.0 um2, 0.20% of the target).
+- Placement aims at 40 um, which leaves 10 um for the 4 um sampling and for legalization.
+
+The checks know a spare by this rule: its name is ``spare_<group>_<role>``, and the cell
+``spare_<group>_tie`` of its group drives one net that holds every input of the group's other cells
+and nothing else, while no output of those cells is connected. ``make check-layout-figures`` fails
+on a cell so named that breaks the rule, and when the spares take more than 1% of the cell area or a
+point of the rows lies more than 50 um from every group. It was seen to fail on the layout without
+spares, on one spare input taken off its tie net, on one spare output joined to a net, on the layout
+with every second group renamed (152.7 um), and on a copy cut down to 1,528 um2 of cells (1.83%).
+
+The own checks treat the spares as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - spares
+   * - layout figures
+     - counted in cell area and in the SLVT share like any cell, never as hold buffers, and measured
+       by the rule above
+   * - floorplan and scan targets
+     - counted in the utilization, the keep-outs and the region density. The scan items take only
+       SDFH flops, so the spare flops are outside them
+   * - scan shift, scan-enable proof
+     - not seen, since neither reaches a cell without SI or SE
+   * - reset X
+     - no control output depends on a spare
+   * - route checks
+     - tie nets are routed and checked like other nets. The spare flops are no timing endpoint,
+       because their clock is constant
+   * - equivalence of the layout netlist
+     - the spare flops drive nothing, so no output or register of the design rests on them
+   * - hand-off views
+     - the netlist and SPEF carry the spares. Their open outputs have no parasitics, which the
+       read-back allows as it does for unloaded adder outputs
+
 Protocol models
 ---------------
 
