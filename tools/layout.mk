@@ -9,6 +9,8 @@ export CTS_ESTIMATE_SETUP = set_extraction_rules_file $$::env(RCX_RULES)
 
 # The ECO round on the routed layout changes only cells on failing paths: setup repair would
 # otherwise size every cell of the design together (-few_cells), and hold repair pads ends that
-# already meet (-hold_missed_only). Both are the program's own options.
+# already meet (-hold_missed_only). Both are the program's own options. The tree step's scan-link
+# hold repair (flow/cts_schedule.tcl) takes the hold option too, so that it pads only links that
+# miss their margin.
 export ECO_SETUP_OPTIONS = -few_cells
 export ECO_HOLD_OPTIONS = -hold_missed_only
