@@ -1,5 +1,6 @@
 // Two-clock FIFO of 64 link beats in one lmm_sram_2clk, with Gray pointers.
 module lmm_beat_fifo (
+  input  logic         scan_en,
   input  logic         write_clk,
   input  logic         write_rst_n,
   input  logic         write_flush,
@@ -73,6 +74,7 @@ module lmm_beat_fifo (
 
   // STORAGE
   lmm_sram_2clk u_buffer (
+    .scan_en       (scan_en),
     .write_clk     (write_clk),
     .write_enable  (write_enable),
     .write_address (write_pointer[5:0]),

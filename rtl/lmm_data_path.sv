@@ -242,6 +242,7 @@ module lmm_data_path
   for (genvar macro = 0; macro < DATA_MACROS; macro++) begin : g_macro
     lmm_sram_1p u_data (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (macro_enable[macro]),
       .write_enable (macro_write),
       .address      (macro_address),

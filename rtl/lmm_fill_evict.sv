@@ -187,6 +187,7 @@ module lmm_fill_evict
   logic [127:0]         tx_beat_data;
 
   lmm_beat_fifo u_tx_fifo (
+    .scan_en        (scan_en),
     .write_clk      (clk_core),
     .write_rst_n    (core_rst_n),
     .write_flush    (core_down),
@@ -238,6 +239,7 @@ module lmm_fill_evict
   logic [127:0]         rx_write_data;
 
   lmm_beat_fifo u_rx_fifo (
+    .scan_en        (scan_en),
     .write_clk      (clk_link),
     .write_rst_n    (link_rst_n),
     .write_flush    (link_down),
