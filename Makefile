@@ -27,8 +27,9 @@ bench:
 # HAND-WRITTEN MUTANTS
 # Each patch in tests/cases/mutants changes one line of a copy of rtl/ (with tb/ beside it), and must make
 # one of the listed bench runs fail. The saturation run holds every directed case of revision 02's
-# counters and ID.
-MUTANT_RUN_ARGS = --run "+test=saturation +seed=3"
+# counters and ID, the workload run reads and writes the data macros, and the misses run fills and
+# evicts rows through both FIFOs.
+MUTANT_RUN_ARGS = --run "+test=saturation +seed=3" --run "+test=workload" --run "+test=misses"
 MUTANT_THREADS ?= 8
 
 .PHONY: hand-mutants
