@@ -182,6 +182,16 @@ proc clock_eco_copy {net} {
         return 0
     }
     set input_net [[$driver findITerm A] getNet]
+    # The copy is fed from above the pads that feed the driver alone. A pad that drove a copy as well
+    # came out about 30 ps slower, and put the copy's registers at up to 403 ps.
+    while {1} {
+        set pad [$input_net getFirstOutput]
+        if {$pad eq "NULL" || ![string match clock_pad* [[$pad getInst] getName]]
+            || [llength [clock_eco_input_loads $input_net]] != 1} {
+            break
+        }
+        set input_net [[[$pad getInst] findITerm A] getNet]
+    }
     set source [$input_net getFirstOutput]
     if {$source eq "NULL"} {
         puts "clock eco: [$net getName] is fed from a port, no copy"
@@ -285,6 +295,10 @@ proc clock_eco_single {net} {
             break
         }
     }
+    if {$probe eq ""} {
+        puts "clock eco: [$net getName] drives [$load getName], whose output reaches no input, left"
+        return 0
+    }
     set driver_masters [list [$driver getMaster]]
     if {[regexp {^(HB[0-9]xp67|BUFx2)_ASAP7_75t_(L|SL)$} [[$driver getMaster] getName] -> kind vt]} {
         foreach other {L SL} {
@@ -354,23 +368,14 @@ proc clock_eco_window_misses {leaves low high margin} {
 
 proc clock_eco_leaves {} {
     global block
-    set macro_buffers {}
     set launch_buffers {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match macro_clock_*_buffer $name]} {
-            dict set macro_buffers $name 1
-        } elseif {[string match clock_launch_delay* $name]} {
-            dict set launch_buffers $name 1
+        if {[string match clock_launch_delay* [$inst getName]]} {
+            dict set launch_buffers [$inst getName] 1
         }
     }
-    set core_macro_pins {}
-    foreach pin [all_registers -clock ck_core -clock_pins] {
-        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-            lappend core_macro_pins $pin
-        }
-    }
-    core_leaves [concat [register_clock_pins ck_core] $core_macro_pins] $macro_buffers $launch_buffers
+    set core_macro_pins [core_macro_clock_pins $block]
+    core_leaves [concat [register_clock_pins ck_core] $core_macro_pins] [macro_leaf_drivers $core_macro_pins] $launch_buffers
 }
 
 # Leaves of a list that are still leaves after an edit (a lift removes the cell above a leaf, not
@@ -383,6 +388,238 @@ proc clock_eco_present {leaves names} {
         }
     }
     return $present
+}
+
+# EARLIER TRUNKS
+# A leaf still past the high edge once nothing above it can be lifted hangs from a nearby trunk net
+# that reaches it earlier by its excess. The branch moves whole: a leaf behind a clock gate moves the
+# gate, and a leaf or gate behind pads that drive it alone moves with its pads. Main's layout ended
+# with 289 registers past 380 ps on 16 such leaves, most behind clock gates whose own branch spans
+# up to 85 um.
+proc clock_eco_input {inst} {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}
+}
+
+proc clock_eco_input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# The input pin that moves for a leaf: the nearest clock gate above it, if any, else the leaf
+# itself, in each case at the top of the pads that feed it alone.
+proc clock_eco_branch_input {leaf_inst} {
+    set point [clock_eco_input $leaf_inst]
+    set iterm $point
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set point [$inst findITerm CLK]
+            break
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            break
+        }
+        set iterm [$inst findITerm A]
+    }
+    while {1} {
+        set net [$point getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [clock_eco_input_loads $net]] != 1
+            || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return $point
+        }
+        set point [[$driver getInst] findITerm A]
+    }
+}
+
+# Clock pins of registers and SRAMs below a cell of the tree, with their early and late arrival.
+proc clock_eco_branch_span {inst} {
+    set earliest {}
+    set latest {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue cell]
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [clock_eco_input_loads [$output getNet]] {
+                set load [$iterm getInst]
+                set master [$load getMaster]
+                if {[$master isBlock] || [regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
+                    lassign [slow_arrivals [sta::db_to_sta_pin $iterm]] early late
+                    if {$earliest eq "" || $early < $earliest} {
+                        set earliest $early
+                    }
+                    if {$latest eq "" || $late > $latest} {
+                        set latest $late
+                    }
+                } elseif {[regexp {^(BUF|HB|ICG)} [$master getName]]} {
+                    lappend queue $load
+                }
+            }
+        }
+    }
+    list $earliest $latest
+}
+
+# Trunk nets of the ck_core tree ahead of every clock gate, which drive buffers and gates only.
+proc clock_eco_trunks {block} {
+    set trunks {}
+    set queue [list [[$block findBTerm ck_core] getNet]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set trunk 1
+        set next {}
+        foreach iterm [clock_eco_input_loads $net] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(BUF|OA222|AO222)} $master]} {
+                lappend next [[$iterm getInst] findITerm Y]
+            } elseif {![regexp {^(HB|ICG)} $master]} {
+                set trunk 0
+            }
+        }
+        # A pad belongs to its own leaf, and takes no second load.
+        set driver [$net getFirstOutput]
+        if {$trunk && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+            && ![string match clock_pad* [[$driver getInst] getName]]} {
+            lassign [centre_of_box [[$driver getInst] getBBox]] x y
+            lappend trunks [list $net [late_arrival [sta::db_to_sta_pin $driver]] $x $y]
+        }
+        foreach output $next {
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    return $trunks
+}
+
+proc clock_eco_rehang {block leaves names latest_allowed dbu reach} {
+    set trunks [clock_eco_trunks $block]
+    set wire_delay_per_um 0.35
+    set moves {}
+    set rehung {}
+    foreach name $names {
+        lassign [dict get $leaves $name] driver output input kind
+        set point [clock_eco_branch_input $driver]
+        set cell [$point getInst]
+        if {[dict exists $rehung [$cell getName]]} {
+            continue
+        }
+        dict set rehung [$cell getName] 1
+        lassign [clock_eco_branch_span $cell] earliest latest
+        if {$latest eq "" || $latest <= $latest_allowed} {
+            continue
+        }
+        # The branch aims 2 ps inside the allowed arrival, and pads take back up to 12 ps more.
+        set arrival [late_arrival [sta::db_to_sta_pin $point]]
+        set wanted [expr {$arrival - ($latest - $latest_allowed) - 2}]
+        lassign [centre_of_box [$cell getBBox]] pin_x pin_y
+        set best {}
+        foreach trunk $trunks {
+            lassign $trunk net net_arrival x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            set predicted [expr {$net_arrival + $distance * $wire_delay_per_um}]
+            if {$net eq [$point getNet] || $distance > $reach || $predicted > $wanted || $predicted < $wanted - 12} {
+                continue
+            }
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $net $distance $predicted]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "clock eco: %s (latest %.1f ps) has no trunk within %s um that reaches it by %.1f ps" \
+                [$cell getName] $latest $reach $wanted]
+            continue
+        }
+        lappend moves [list $point [lindex $best 0]]
+        puts [format "clock eco: %s hangs from %s, %.1f um away, %.1f ps earlier by estimate (latest %.1f ps)" \
+            [$cell getName] [[lindex $best 0] getName] [lindex $best 1] [expr {$arrival - [lindex $best 2]}] $latest]
+    }
+    foreach move $moves {
+        lassign $move point net
+        $point disconnect
+        $point connect $net
+    }
+    return [llength $moves]
+}
+
+# PADS AND LEAVES TOGETHER
+# On extracted wires a pad that stands far from the trunk feeding it came out up to 28 ps off its
+# table delay, and a leaf lifted off such a pad and padded again swung past the other edge in the
+# next pass. A leaf behind a pad of its own is therefore set first by the pair of pad and leaf cells,
+# from the pad list, the faster buffers of CLOCK_ECO_FAST_PADS and the leaf's own copies, that comes
+# nearest its target.
+proc clock_eco_tune_pairs {leaves names window} {
+    global db
+    set pad_masters [lmap cell [concat [lmap entry [pad_cell_list] { lindex $entry 0 }] $::env(CLOCK_ECO_FAST_PADS)] {
+        $db findMaster $cell
+    }]
+    set tuned 0
+    set deficits [leaf_deficits $leaves $names $window]
+    foreach name $names {
+        lassign [dict get $leaves $name] driver output input kind
+        set deficit [dict get $deficits $name]
+        if {abs($deficit) < 1} {
+            continue
+        }
+        set above [[$driver findITerm $input] getNet]
+        set output_net [[$driver findITerm $output] getNet]
+        set pad {}
+        set pad_options [list {}]
+        set pad_driver [$above getFirstOutput]
+        if {$pad_driver ne "NULL" && [string match clock_pad* [[$pad_driver getInst] getName]]
+            && [llength [clock_eco_input_loads $above]] == 1} {
+            set pad [$pad_driver getInst]
+            set pad_options [lsort -unique [concat [list [$pad getMaster]] $pad_masters]]
+        }
+        set probe [lindex [leaf_sinks $driver $output] 0]
+        set base [late_arrival $probe]
+        set original [list [expr {$pad eq "" ? {} : [$pad getMaster]}] [$driver getMaster]]
+        set best $original
+        set best_error [expr {abs($deficit)}]
+        foreach pad_master $pad_options {
+            if {$pad ne ""} {
+                $pad swapMaster $pad_master
+            }
+            foreach leaf_master [leaf_variants $db [[lindex $original 1] getName]] {
+                $driver swapMaster $leaf_master
+                if {max([net_slew $above], [net_slew $output_net]) > $::env(CLOCK_ECO_SLEW_TARGET)} {
+                    continue
+                }
+                set error [expr {abs($deficit - [late_arrival $probe] + $base)}]
+                if {$error < $best_error - 0.5} {
+                    set best [list $pad_master $leaf_master]
+                    set best_error $error
+                }
+            }
+        }
+        lassign $best pad_master leaf_master
+        if {$pad ne ""} {
+            $pad swapMaster $pad_master
+        }
+        $driver swapMaster $leaf_master
+        if {$best ne $original} {
+            incr tuned
+        }
+    }
+    return $tuned
 }
 
 # PASSES
@@ -486,8 +723,19 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
         continue
     }
 
-    # Late leaves take their clock one cell further up, then early ones get pads, then every leaf
-    # outside is set by a copy of its own cell, and registers still early move to a later leaf.
+    # Pads and leaves are set first. Leaves still late then take their clock one cell further up or
+    # from an earlier trunk, early ones get pads, every leaf outside is set by its pad and its own
+    # cell, and registers still early move to a later leaf.
+    clock_eco_begin
+    set paired [clock_eco_tune_pairs $leaves $outside $window]
+    set routed [clock_eco_end $spef]
+    set leaves [clock_eco_leaves]
+    lassign [clock_eco_window_misses $leaves $window_low $window_high $eco_window_margin] outside outside_pins
+    puts "clock eco pass $pass: $paired pads and leaves set, $outside_pins window pins on [llength $outside] leaves left"
+    incr ::clock_eco_edits $paired
+    if {![llength $outside]} {
+        continue
+    }
     set selected {}
     foreach name $outside {
         dict set selected $name [dict get $leaves $name]
@@ -498,22 +746,28 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
     set leaves [clock_eco_leaves]
     set names [clock_eco_present $leaves $outside]
     clock_eco_begin
+    set rehung [clock_eco_rehang $block $leaves $names [expr {$window_high - $window_margin}] $dbu \
+        $::env(CLOCK_ECO_REHANG_REACH)]
+    set routed [clock_eco_end $spef]
+    set leaves [clock_eco_leaves]
+    set names [clock_eco_present $leaves $outside]
+    clock_eco_begin
     lassign [pad_leaves $leaves $names $pad_cells $window $dbu [list clock_eco_end $::clock_eco_spef]] pads late
     set leaves [clock_eco_leaves]
     set names [clock_eco_present $leaves $outside]
     clock_eco_begin
-    set resized [tune_leaves $leaves $names $db $window]
+    set resized [clock_eco_tune_pairs $leaves $names $window]
     set selected {}
     foreach name $names {
         dict set selected $name [dict get $leaves $name]
     }
     set moved [move_early_sinks $selected $window $dbu $::env(CLOCK_MOVE_REACH)]
     set routed [clock_eco_end $spef]
-    puts "clock eco pass $pass: $lifts lifts, $pads pads, $resized resized, $moved registers moved, $late leaves past their target"
-    if {$lifts + $pads + $resized + $moved == 0 && ![llength $slew_misses]} {
+    puts "clock eco pass $pass: $lifts lifts, $rehung branches hung from earlier trunks, $pads pads, $resized resized, $moved registers moved, $late leaves past their target"
+    if {$lifts + $rehung + $pads + $resized + $moved == 0 && ![llength $slew_misses]} {
         break
     }
-    incr ::clock_eco_edits [expr {$lifts + $pads + $resized + $moved}]
+    incr ::clock_eco_edits [expr {$lifts + $rehung + $pads + $resized + $moved}]
 }
 lassign [clock_eco_slew_misses $eco_slew_target] slew_misses worst_slew
 set leaves [clock_eco_leaves]

@@ -56,6 +56,41 @@ proc leaf_sinks {driver output_name} {
     return $sinks
 }
 
+# SRAM clock pins that ck_core reaches. The search for registers misses the write clocks of the tx
+# FIFO macros, so the pins are taken from the macros and kept where ck_core arrives.
+proc core_macro_clock_pins {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [sta::db_to_sta_pin $iterm]
+            if {[sta::is_clock $pin] && "ck_core" in [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# Cells that drive SRAM clock pins: the buffers that the tree step put beside the macros, and the
+# clock gates of gated pins.
+proc macro_leaf_drivers {pins} {
+    set drivers {}
+    foreach pin $pins {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] 1
+        }
+    }
+    return $drivers
+}
+
 # Drivers of the ck_core sinks, each with its output pin, input pin and kind of target.
 proc core_leaves {pins macro_buffers launch_buffers} {
     set leaves {}
@@ -89,8 +124,9 @@ proc core_leaves {pins macro_buffers launch_buffers} {
 
 # The late delay that a leaf lacks. Plain registers sit in the middle of the window, so that their
 # earliest early arrival and their latest late arrival keep the same distance to its edges. SRAM
-# pins sit at the low edge and launch registers at the high edge, each inside the margin. SRAM pins
-# keep twice the margin, because their long clock wires came out up to 7 ps earlier once routed.
+# pins sit at the low edge and launch registers at the high edge, each inside twice the margin. SRAM
+# pin wires came out up to 7 ps earlier once routed, and launch leaves up to 8 ps later, since their
+# pads stand far from the trunk that feeds them.
 proc leaf_deficit {leaf window_low window_high window_margin early_ratio} {
     lassign $leaf driver output input kind
     set earliest {}
@@ -109,7 +145,7 @@ proc leaf_deficit {leaf window_low window_high window_margin early_ratio} {
             expr {($window_low + 2 * $window_margin - $earliest) / $early_ratio}
         }
         launch {
-            expr {$window_high - $window_margin - $latest}
+            expr {$window_high - 2 * $window_margin - $latest}
         }
         default {
             expr {($window_high - $latest - $earliest + $window_low) / (1 + $early_ratio)}
@@ -343,9 +379,31 @@ proc window_summary {name pins low high} {
         [llength $pins] [tcl::mathfunc::min {*}$lates] [median $lates] [tcl::mathfunc::max {*}$lates] $outside $low $high]
 }
 
+# The clock gate above a cell of the tree, or an empty name where none is.
+proc gate_above {inst input} {
+    set iterm [$inst findITerm $input]
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set above [$driver getInst]
+        set master [[$above getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$above getName]
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            return {}
+        }
+        set iterm [$above findITerm A]
+    }
+}
+
 # A register whose early arrival stays below the low edge, on a leaf that cannot move without
 # pushing its far registers past the high edge, takes its clock from a nearby leaf that arrives
-# later. On a long leaf net the registers beside the driver came 17 ps before the far ones.
+# later. On a long leaf net the registers beside the driver came 17 ps before the far ones. The
+# other leaf must hang below the same clock gate, or below none: a register moved across gates is
+# clocked in other cycles, and the gate-level workload then read wrong data.
 proc move_early_sinks {leaves window dbu reach} {
     lassign $window window_low window_high window_margin early_ratio
     set registers {}
@@ -355,13 +413,14 @@ proc move_early_sinks {leaves window dbu reach} {
             continue
         }
         set lates [lmap pin [leaf_sinks $driver $output] { late_arrival $pin }]
+        set gate [expr {[string match ICG* [[$driver getMaster] getName]] ? [$driver getName] : [gate_above $driver $input]}]
         if {[llength $lates]} {
-            lappend registers [list $driver $output [tcl::mathfunc::max {*}$lates] [$driver getLocation]]
+            lappend registers [list $driver $output [tcl::mathfunc::max {*}$lates] [$driver getLocation] $gate]
         }
     }
     set moves {}
     foreach entry $registers {
-        lassign $entry driver output
+        lassign $entry driver output latest own_location gate
         foreach pin [leaf_sinks $driver $output] {
             lassign [slow_arrivals $pin] early late
             if {$early >= $window_low + $window_margin} {
@@ -376,8 +435,9 @@ proc move_early_sinks {leaves window dbu reach} {
             set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
             set best {}
             foreach other $registers {
-                lassign $other other_driver other_output other_latest location
-                if {$other_driver eq $driver || $other_latest < $needed || $other_latest > $window_high - $window_margin} {
+                lassign $other other_driver other_output other_latest location other_gate
+                if {$other_driver eq $driver || $other_gate ne $gate || $other_latest < $needed
+                    || $other_latest > $window_high - $window_margin} {
                     continue
                 }
                 lassign $location x y

@@ -20,22 +20,14 @@ eval $::env(CTS_ESTIMATE_SETUP)
 estimate_parasitics -global_routing
 
 set core_pins [register_clock_pins ck_core]
-set core_macro_pins {}
-foreach pin [all_registers -clock ck_core -clock_pins] {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-        lappend core_macro_pins $pin
-    }
-}
+set core_macro_pins [core_macro_clock_pins $block]
 
-# The tree step names the buffers of the SRAM clock pins and of the launch registers.
-set macro_buffers {}
+# The tree step names the buffers of the launch registers.
+set macro_buffers [macro_leaf_drivers $core_macro_pins]
 set launch_buffers {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match macro_clock_*_buffer $name]} {
-        dict set macro_buffers $name 1
-    } elseif {[string match clock_launch_delay* $name]} {
-        dict set launch_buffers $name 1
+    if {[string match clock_launch_delay* [$inst getName]]} {
+        dict set launch_buffers [$inst getName] 1
     }
 }
 set leaves [core_leaves [concat $core_pins $core_macro_pins] $macro_buffers $launch_buffers]

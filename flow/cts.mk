@@ -8,16 +8,23 @@ export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_BUFFER_DISTANCE = 100
 export CTS_CLOCK_GATE = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_REACH = 20
+# The gate of an SRAM clock pin drives the pin's 25 fF alone, where ICGx4 gave about 60 ps of slew at
+# SS. ICGx8DC gives about 35 ps, with a late delay of about 27 ps.
+export CTS_MACRO_GATE = ICGx8DC_ASAP7_75t_SL
+export CLOCK_MACRO_GATE_DELAY = 27
 export PRE_CTS_TCL = $(HOOKS)/cts_setup.tcl
 export POST_CTS_TCL = $(HOOKS)/cts_schedule.tcl
 
 # SCHEDULED OFFSETS
 # The ck_core insertion window at the slow corner, early arrival at or after the low edge and late
 # arrival at or before the high edge, with a margin for the difference between the placement
-# estimate and the extracted layout.
-export CLOCK_WINDOW_LOW = 300
-export CLOCK_WINDOW_HIGH = 380
-export CLOCK_WINDOW_MARGIN = 4
+# estimate and the extracted layout. The window is the specification's 300 to 380 ps less the
+# 5 ps that release 2.0 keeps from each edge. In that window the SRAM pins and the launch registers
+# keep their offsets only with a margin of 2 ps; the clock step of the ECO round sets the leaves
+# again on extracted wires.
+export CLOCK_WINDOW_LOW = 305
+export CLOCK_WINDOW_HIGH = 375
+export CLOCK_WINDOW_MARGIN = 2
 export CTS_LAUNCH_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_SL
 

@@ -106,17 +106,19 @@ foreach pin $core_pins {
 set early_ratio [median $sampled]
 set centre_late [expr {($window_high + $window_low / $early_ratio) / 2}]
 set macro_late [expr {($window_low + $window_margin) / $early_ratio}]
-set launch_late [expr {$window_high - $window_margin}]
+set launch_late [expr {$window_high - 2 * $window_margin}]
 puts [format "window in late arrival: SRAM pins %.1f, registers %.1f, launch registers %.1f ps (early/late %.3f)" \
     $macro_late $centre_late $launch_late $early_ratio]
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
-# Each SRAM clock pin is driven by a buffer of its own just outside the macro, fed from the nearest
-# trunk net of its clock's tree that reaches the pin ahead of its target, so that the padding below
-# can bring it up to the target. Only nets that drive no register count, because the leaf nets
-# are padded themselves. Pins of other clocks aim at the median of their own registers.
+# Each SRAM clock pin is driven by a buffer of its own just outside the macro, or by its clock gate,
+# fed from the nearest trunk net of its clock's tree that reaches the pin ahead of its target, so
+# that the padding below can bring it up to the target. Only nets that drive no register count,
+# because the leaf nets are padded themselves. Pins of other clocks aim at the median of their own
+# registers.
 set wire_delay_per_um 0.35
 set buffer_delay 20.0
+set gate_delay $::env(CLOCK_MACRO_GATE_DELAY)
 set candidates {}
 set targets {}
 foreach port {ck_core ck_link ck_reg} {
@@ -173,35 +175,43 @@ set macro_master [$db findMaster $::env(CTS_MACRO_BUFFER)]
 set macro_buffers {}
 set attached {}
 foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin_name root_name
+    lassign $entry inst_name pin_name root_name gate_name
     set port [dict get $clock_of_root $root_name]
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     lassign [centre_of [$iterm getBBox]] pin_x pin_y
     set target [dict get $targets $port]
+    set delay [expr {$gate_name eq "" ? $buffer_delay : $gate_delay}]
     lassign [early_candidate [dict get $candidates $port] $pin_x $pin_y $target [expr {$port eq "ck_core"}] \
-        $dbu $wire_delay_per_um $buffer_delay] net predicted
+        $dbu $wire_delay_per_um $delay] net predicted
 
-    # The buffer stands beside the macro edge that carries the pin.
+    # A Verilog netlist cannot give a cell and a net one name, so the buffer and its net differ.
+    if {$gate_name eq ""} {
+        set name [format "macro_clock_%s_%s" [regsub -all {[^A-Za-z0-9]+} $inst_name _] $pin_name]
+        set driver [odb::dbInst_create $block $macro_master ${name}_buffer]
+        set input A
+        set pin_net [odb::dbNet_create $block $name]
+        $pin_net setSigType CLOCK
+        [$driver findITerm Y] connect $pin_net
+        $iterm connect $pin_net
+    } else {
+        set driver [$block findInst $gate_name]
+        set input CLK
+    }
+    [$driver findITerm $input] connect $net
+
+    # The buffer or gate stands beside the macro edge that carries the pin.
     set box [$inst getBBox]
     set gap $dbu
     if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-        set x [expr {[$box xMin] - $gap - [$macro_master getWidth]}]
+        set x [expr {[$box xMin] - $gap - [[$driver getMaster] getWidth]}]
     } else {
         set x [expr {[$box xMax] + $gap}]
     }
-    # A Verilog netlist cannot give a cell and a net one name, so the buffer and its net differ.
-    set name [format "macro_clock_%s_%s" [regsub -all {[^A-Za-z0-9]+} $inst_name _] $pin_name]
-    set buffer [odb::dbInst_create $block $macro_master ${name}_buffer]
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set pin_net [odb::dbNet_create $block $name]
-    $pin_net setSigType CLOCK
-    [$buffer findITerm Y] connect $pin_net
-    $iterm connect $pin_net
-    dict set macro_buffers [$buffer getName] $target
-    lappend attached [list $buffer $iterm $port $target $predicted $pin_x $pin_y]
+    $driver setLocation $x $pin_y
+    $driver setPlacementStatus PLACED
+    dict set macro_buffers [$driver getName] $target
+    lappend attached [list $driver $input $iterm $port $target $delay $predicted $pin_x $pin_y]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -212,19 +222,19 @@ set moved 0
 for {set round 0} {$round < 2} {incr round} {
     set updated {}
     foreach entry $attached {
-        lassign $entry buffer iterm port target predicted pin_x pin_y
+        lassign $entry driver input iterm port target delay predicted pin_x pin_y
         set miss [expr {[late_arrival [sta::db_to_sta_pin $iterm]] - $target}]
         if {$miss > -2 && $port eq "ck_core" || abs($miss) > 8 && $port ne "ck_core"} {
             lassign [early_candidate [dict get $candidates $port] $pin_x $pin_y [expr {$predicted - $miss}] \
-                [expr {$port eq "ck_core"}] $dbu $wire_delay_per_um $buffer_delay] net predicted
-            set input [$buffer findITerm A]
-            if {[$input getNet] ne $net} {
-                $input disconnect
-                $input connect $net
+                [expr {$port eq "ck_core"}] $dbu $wire_delay_per_um $delay] net predicted
+            set input_iterm [$driver findITerm $input]
+            if {[$input_iterm getNet] ne $net} {
+                $input_iterm disconnect
+                $input_iterm connect $net
                 incr moved
             }
         }
-        lappend updated [list $buffer $iterm $port $target $predicted $pin_x $pin_y]
+        lappend updated [list $driver $input $iterm $port $target $delay $predicted $pin_x $pin_y]
     }
     set attached $updated
     estimate_parasitics -placement

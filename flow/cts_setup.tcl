@@ -14,8 +14,10 @@ foreach region [$block getRegions] {
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder would put the SRAM clock pins on a macro tree of their own, whose arrival
 # lies far from that of the register tree. They are disconnected here and hung on the register
-# tree once it is built (cts_schedule.tcl).
+# tree once it is built (cts_schedule.tcl). A pin behind its own clock gate stays on the gate, and
+# the gate's clock input is taken off instead, so that the gate is hung on the tree in its place.
 set ::macro_clock_pins {}
+set ::macro_clock_gates {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -30,11 +32,23 @@ foreach inst [$block getInsts] {
         if {![get_property [lindex [get_lib_pins */[$master getName]/$pin_name] 0] is_clock]} {
             continue
         }
-        lappend ::macro_clock_pins [list [$inst getName] $pin_name [$net getName]]
-        $iterm disconnect
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            if {[llength [$net getITerms]] != 2} {
+                error "clock gate [[$driver getInst] getName] drives more than the SRAM clock pin [$inst getName]/$pin_name"
+            }
+            set gate [$driver getInst]
+            set gate_clock [$gate findITerm CLK]
+            lappend ::macro_clock_pins [list [$inst getName] $pin_name [[$gate_clock getNet] getName] [$gate getName]]
+            dict set ::macro_clock_gates [$gate getName] [$inst getName]/$pin_name
+            $gate_clock disconnect
+        } else {
+            lappend ::macro_clock_pins [list [$inst getName] $pin_name [$net getName] {}]
+            $iterm disconnect
+        }
     }
 }
-puts "macro clock pins taken off the tree: [llength $::macro_clock_pins]"
+puts "macro clock pins taken off the tree: [llength $::macro_clock_pins], [dict size $::macro_clock_gates] of them behind a clock gate"
 
 # WIRE ESTIMATES
 # The leaves are padded into a window about 23 ps wide in late arrival, so placement estimates must
@@ -45,27 +59,30 @@ eval $::env(CTS_ESTIMATE_SETUP)
 
 # CLOCK GATES
 # The RTL instantiates the smallest RVT gate, which drives a branch of the tree too slowly.
-# Each gate takes the stronger SLVT cell of the same function.
+# Each gate takes the stronger SLVT cell of the same function, and a gate of an SRAM clock pin the
+# one that drives the pin's load within the slew target.
 set db [ord::get_db]
 set gate_master [$db findMaster $::env(CTS_CLOCK_GATE)]
+set macro_gate_master [$db findMaster $::env(CTS_MACRO_GATE)]
 set resized 0
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
-        $inst swapMaster $gate_master
+    set master [expr {[dict exists $::macro_clock_gates [$inst getName]] ? $macro_gate_master : $gate_master}]
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $master} {
+        $inst swapMaster $master
         incr resized
     }
 }
-puts "clock gates resized to $::env(CTS_CLOCK_GATE): $resized"
+puts "clock gates resized to $::env(CTS_CLOCK_GATE) and $::env(CTS_MACRO_GATE): $resized"
 
 # CLOCK GATES BESIDE THEIR REGISTERS
 # Placement puts a clock gate near its enable logic, up to 90 um from its registers, and the branch
 # behind it then crosses a macro column, where a clock wire detoured once routed and came out 25 ps
 # later than the estimates showed. A gate far from its registers is moved to their centre, and the
-# enable takes the long wire instead.
+# enable takes the long wire instead. Gates of SRAM clock pins are placed with the tree.
 set gate_reach [expr {$::env(CLOCK_GATE_REACH) * [$block getDbUnitsPerMicron]}]
 set moved_gates 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $::macro_clock_gates [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm GCLK] getNet]
@@ -101,9 +118,10 @@ puts "clock gates moved to their registers: $moved_gates"
 # Built in one pass, the tree reached the clock gates as late as the plain registers, so every
 # gated register came 100 to 150 ps after the rest. The branches behind the gates are built first,
 # and the trees from the clock muxes then count their delay and feed the gates early.
+# The gates of SRAM clock pins drive their pin alone, and get no tree behind them.
 set gated_nets {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $::macro_clock_gates [$inst getName]]} {
         set net [[$inst findITerm GCLK] getNet]
         if {$net ne "NULL"} {
             lappend gated_nets [$net getName]

@@ -17,4 +17,10 @@ export ECO_ROUNDS = 2
 export CLOCK_ECO_SLEW_TARGET = 48
 export CLOCK_ECO_WINDOW_MARGIN = 1
 export CLOCK_ECO_GROUP_REACH = 40
+# Pads that the clock step may also swap in where a pad of the list comes out too slow on extracted
+# wires.
+export CLOCK_ECO_FAST_PADS = BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+# A late branch may hang from a trunk net this near (um). A clock gate hung 47 um from its trunk
+# came out 35 ps later, not 11 ps earlier as estimated.
+export CLOCK_ECO_REHANG_REACH = 20
 export CLOCK_ECO_PASSES = 6
