@@ -78,6 +78,12 @@ def check_corner(name, corner):
     total = sum(row["pins"] for row in groups.values())
     if total != corner["sinks"]:
         raise TableError(f"{name}: the groups hold {total} pins, but ck_core has {corner['sinks']} sinks")
+    gates = corner["layout"].get("sram_gate")
+    if gates is None:
+        raise TableError(f"{name}: no count of clock gates at SRAM clock pins in the layout")
+    gated = sum(row["gates"] for (kind, _), row in groups.items() if kind == "sram")
+    if gated != gates:
+        raise TableError(f"{name}: the SRAM rows hold {gated} clock gates, but the layout has {gates} at SRAM clock pins")
     for kind in KINDS:
         cells = corner["layout"].get(kind)
         if cells is None:
@@ -93,7 +99,7 @@ def macro_order(key):
 
 def label(kind, name, gates):
     if kind == "sram":
-        return f"SRAM clock pin ``{name}``"
+        return f"SRAM clock pin ``{name}``" + (" behind its clock gate" if gates else "")
     if kind == "launch":
         return f"launch registers in ``{name}``"
     if kind == "port":
@@ -105,14 +111,15 @@ def label(kind, name, gates):
     return "reference: registers without offset"
 
 
-def served(kind, name, units):
+def served(kind, name, units, gates):
     if kind == "sram":
         pin = name.rsplit("/", 1)[1]
+        gate = ", and the enable into its clock gate" if gates else ""
         if pin == "wclk":
-            return "write address, data and enable into the macro"
+            return "write address, data and enable into the macro" + gate
         if pin == "rclk":
-            return "read address and enable into the macro, read data out of it"
-        return "address, write data and controls into the macro, read data out of it"
+            return "read address and enable into the macro, read data out of it" + gate
+        return "address, write data and controls into the macro, read data out of it" + gate
     if kind == "launch":
         return "from these registers into the SRAM inputs"
     if kind == "port":
@@ -196,7 +203,7 @@ def main():
                 ps(row["arrival"]),
                 ps(row["arrival"] - slow["median"]),
                 ps(other["arrival"] - fast["median"]),
-                served(kind, key[1], row["units"]),
+                served(kind, key[1], row["units"], row["gates"]),
                 ps(row["setup"]),
                 ps(other["setup"]),
                 ps(row["hold"]),

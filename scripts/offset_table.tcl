@@ -168,12 +168,35 @@ if {[dict exists $groups $reference_key]} {
 
 # CELLS THAT MAKE AN OFFSET
 # Counted from the cells themselves and not from the groups, so that a group left empty shows.
+# The clock gate of a gated SRAM clock pin drives that pin alone, and its row holds the gate.
+proc sram_gate {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match ICG* [get_property [get_property $driver instance] ref_name]]} {
+        return [get_property $driver instance]
+    }
+    return {}
+}
+
+# Counted from the gates' loads, so that a gated ck_core pin whose row misses its gate shows.
+set sram_gates {}
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    set gated_net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    foreach load [get_pins -quiet -of_objects $gated_net -filter "direction == input"] {
+        if {[dict exists $sram_cells [get_full_name [get_property $load instance]]] && [dict exists $sinks [get_full_name $load]]} {
+            dict set sram_gates [get_full_name $cell] 1
+        }
+    }
+}
+
 set padded_gates 0
 set plain_pads 0
 foreach cell [get_cells -quiet clock_pad*] {
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"] {
         set load_cell [get_property $load instance]
         set load_name [get_full_name $load_cell]
+        if {[dict exists $sram_gates $load_name]} {
+            continue
+        }
         if {[string match ICG* [get_property $load_cell ref_name]]} {
             incr padded_gates
         } elseif {![string match clock_pad* $load_name] && ![string match macro_clock_* $load_name] \
@@ -183,6 +206,7 @@ foreach cell [get_cells -quiet clock_pad*] {
     }
 }
 puts $output [join [list layout sram [dict size $sram_cells]] \t]
+puts $output [join [list layout sram_gate [dict size $sram_gates]] \t]
 puts $output [join [list layout launch [llength [get_cells -quiet clock_launch_delay*]]] \t]
 set port_registers 0
 foreach cell_name [dict keys $port_cells] {
@@ -204,7 +228,8 @@ foreach key [dict keys $groups] {
     set gates {}
     switch $kind {
         sram {
-            set slacks [worst_of [worst_slacks to -to $cells] [worst_slacks from -from $members]]
+            set gates [sram_gate [lindex $members 0]]
+            set slacks [worst_of [worst_slacks to -to [concat $cells $gates]] [worst_slacks from -from $members]]
         }
         launch {
             set slacks [worst_slacks from -from $cells -to $sram_list]
