@@ -209,11 +209,11 @@ instance of its own (``lmm_read_channel``), so that synthesis keeps one 256-bit 
 the three AND-ORs in one block, synthesis built each bit's 16-input OR across all pairs, six side
 macros' raw read data crossed the centre pair on M6, and detailed routing could not finish.
 
-Every data macro is clocked every cycle and accessed through one shared address bus and one shared
-write-data bus. Host reads and writes own the slots that RL and WL fix. Fill writes and evict reads
-take the free slots, and a host access always wins. At most one slot in four is taken by a sustained
-hit stream, and a row fill needs one slot every six core cycles at the link's full rate, so fills
-keep up.
+Every data macro is clocked only in the cycles in which it is accessed (SRAM clock gates, below),
+and is accessed through one shared address bus and one shared write-data bus. Host reads and writes
+own the slots that RL and WL fix. Fill writes and evict reads take the free slots, and a host access
+always wins. At most one slot in four is taken by a sustained hit stream, and a row fill needs one
+slot every six core cycles at the link's full rate, so fills keep up.
 
 Fill and evict
 --------------
@@ -283,6 +283,23 @@ registers' median. The macros' 50 ps hold is met by the bus fanout buffers and a
 (smallest FF hold at a macro input 14.8 ps). The port registers (phy_* pins and ``stall_req``) must
 stay within 60 ps of each other, and within 41.7 ps (5% of the period) for the sign-off check.
 
+From release 2.0 every pin must also stay 5 ps inside both edges (305 to 375 ps), so the flow aims
+at that window. In late arrival it is only about 12 ps wide (363 to 375 ps), and the offsets shrink
+with it. SRAM pins aim at an early arrival of 309 ps and launch registers at a late arrival of
+371 ps, twice the flow's 2 ps margin inside the edges, which leaves about 3 ps between them where
+there were 9 ps before. Hold into the macros is still met at FF (15.9 ps at the worst macro input).
+
+The guard is not met yet. On the layout of run gating-g4 (commit d91bc23) every ck_core pin lies
+between 300.6 and 379.9 ps, where main's layout had 290 pins past 380 ps, but ``make clock-window``
+still finds 294 pins within 5 ps of an edge:
+
+- 254 late: 114 launch registers, whose pads came out slower than their table delay, and 140
+  registers behind the read-mux gate and three sector-state row gates;
+- 40 early: one sector-state row, one launch register and the clock pin of data macro 10
+  (300.6 ps), whose gate lacks about 8 ps, less than the smallest pad adds.
+
+The other 19 SRAM clock pins lie between 306.1 and 372.3 ps.
+
 The trees are built from the clock gates up, then from the clock muxes, with a buffer at least every
 100 um of trunk, and each leaf net is then padded at its driver (one or two small buffers or delay
 cells, or a resized leaf buffer) to its place in the window, with estimates from the extraction
@@ -300,9 +317,75 @@ pad over it is set together with its leaf, and leaves that these edits or the ro
 window are set again as in the tree step. Each pass routes the changed nets and extracts again, until
 nothing is left or the passes run out.
 
-Clock gates cover the sector-state rows, the tag banks, the wide data registers and the counters.
+Clock gates cover the sector-state rows, the tag banks, the wide data registers, the counters and
+every SRAM clock pin.
 The crossings are the Gray FIFO pointers, the core and link levels, the register handshake with its
 held data, and the three resets. Each is bounded by a maximum delay of 800 ps.
+
+SRAM clock gates
+----------------
+
+The macros draw most of their Liberty power at the clock pin, on every edge that reaches it, while
+only four data macros are accessed at all in the sign-off workload, and those in 3.4% of the cycles.
+Every SRAM clock pin therefore has a clock gate of its own (``lmm_clock_gate`` in ``lmm_sram_1p`` and
+``lmm_sram_2clk``), 16 on the data macros and 8 on the register-file ports. Each gate is enabled by
+exactly the enable that the macro pin itself samples: chip enable of a data macro, write enable at
+``wclk`` and read enable at ``rclk``. An edge is thus removed only where the macro would have done
+nothing, and the function is unchanged. The one visible difference is in the behavioral model, where
+an idle data macro keeps its read data instead of driving X. In shift mode ``scan_en`` opens every
+gate, so the macros see ``ck_scan`` as before.
+
+The gate is placed beside its macro pin and drives it alone (ICGx8DC, about 35 ps of slew at SS into
+the pin's 25 fF). The tree step hangs the gate on the register tree where the macro buffer used to
+stand, and pads it as the pin's leaf.
+
+The gate's latch closes at the rising edge of its own clock, so an enable must settle before that
+edge at the gate, about 30 ps ahead of the edge at the macro pin. Each enable is formed in the cycle
+before the access from registers of the same clock, as the macro's own enable pin already required,
+and no exception is needed. The table gives the worst setup slack at SS (func mode) and hold slack at
+FF at the gate's enable pin, timed on the routed layout of run gating-g4 (commit d91bc23) with its
+extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - enable and its registers
+     - setup SS (ps)
+     - hold FF (ps)
+   * - ``clk`` of the 16 data macros
+     - ``ck_core``
+     - ``macro_enable[m]`` of ``lmm_macro_port``, registered at the end of the issue cycle, so the
+       gate passes the next edge. At SS it arrives 471 to 734 ps after the launching edge at the clock
+       port, and the gate needs it by 1,008 to 1,052 ps.
+     - 275.7 to 561.4
+     - 65.8 to 184.1
+   * - ``wclk`` of the tx FIFO macros
+     - ``ck_core``
+     - ``fifo_write`` of ``lmm_evict_reader``: ``core_run`` and the registered evict read valid or
+       ``high_pending``
+     - 285.7, 304.1
+     - 141.9, 146.4
+   * - ``rclk`` of the rx FIFO macros
+     - ``ck_core``
+     - ``fifo_read`` of ``lmm_fill_writer``: its own state, ``core_run`` and the FIFO's
+       ``read_available`` (read pointer against the synchronized write pointer)
+     - 234.1, 237.0
+     - 152.5, 155.1
+   * - ``wclk`` of the rx FIFO macros
+     - ``ck_link``
+     - ``fifo_write`` of ``lmm_link_rx``: frame beat, ``accepting`` and ``link_run``
+     - 1,911.9, 2,017.3
+     - 98.6, 143.4
+   * - ``rclk`` of the tx FIFO macros
+     - ``ck_link``
+     - ``beat_read`` of ``lmm_link_tx``: framer state, the FIFO's ``read_available`` and the output
+       register's hand-off, which follows ``lnk_tx_ready``
+     - 924.2, 924.9
+     - 109.5, 113.3
+
+The rows of ``doc/offsets.rst`` for the SRAM pins include the enable paths into their gates.
 
 Budgets
 -------
@@ -358,6 +441,54 @@ M1 rails, M5 and M6 straps, and M7 straps that are the block's supply pins. M5 s
 macro to reach its M4 supply stripes. The macros draw 4 mW each (1 mW each for the link macros) on top
 of their Liberty power. The static drop is judged at SS, so it must stay under 3% of 0.63 V (18.9 mV)
 on each rail.
+
+Power
+-----
+
+Power is the sign-off command's figure at SS on the bench's whole workload run at the signed-off
+period. Release 2.0 aims at 110 mW or less. The parts below are summed from that check's
+``power/instances.tsv``. The clock network is every cell reached from the clock ports through
+buffers, pads, muxes and gates, and leakage is taken out of every part into a row of its own.
+Before is main's layout at commit 6d1aa20 (``signoff run signoff/carmel_lmm.toml --only power``,
+run power_1), after is the layout of run gating-g4 at commit d91bc23 (run power_3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - before (mW)
+     - after (mW)
+   * - data macros, Liberty, dynamic
+     - 51.79
+     - 0.51
+   * - register files, Liberty, dynamic
+     - 17.28
+     - 1.26
+   * - macro allowance (4 mW a data macro, 1 mW a register file)
+     - 68.00
+     - 68.00
+   * - clock buffers, pads and muxes, dynamic
+     - 7.16
+     - 7.14
+   * - clock gates, dynamic
+     - 0.64
+     - 0.67
+   * - flops, dynamic
+     - 4.00
+     - 3.99
+   * - other logic, dynamic
+     - 3.44
+     - 3.56
+   * - leakage, all cells and macros
+     - 4.80
+     - 4.79
+   * - total (``power_mw``)
+     - 157.12
+     - 89.92
+
+The gates took 65.3 mW off the macros' Liberty power and added 0.05 mW in their own cells. What
+remains is the allowance, leakage and the rest of the logic. The macro views are typical only, so
+these figures are estimates.
 
 Scan
 ----
