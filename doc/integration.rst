@@ -157,8 +157,8 @@ Scan
 
 Full scan with 16 chains, each in one clock domain, so shift needs no lockup latch. In shift mode
 ``scan_mode`` and ``scan_en`` are high and every tree runs ``ck_scan`` (10 ns) through the three clock
-muxes. ``scan_out`` is held low in functional mode. The reset synchronizers are the only flops off
-the chains.
+muxes. ``scan_out`` is held low in functional mode. The reset synchronizers and the spare flops
+(Spare cells) are the only flops off the chains.
 
 .. list-table::
    :header-rows: 1

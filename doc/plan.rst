@@ -495,8 +495,8 @@ Scan
 
 Full scan, 16 chains: 14 in ``ck_core``, one in ``ck_link`` and one in ``ck_reg``, so shift needs no
 lockup latch. Flops are swapped to SDFH after the floorplan and stitched by location after global
-placement, each domain cut into vertical stripes of equal flop count. The reset synchronizer flops are
-the only ones off the chains, and no chain ends on the first stage of a synchronizer. In func,
+placement, each domain cut into vertical stripes of equal flop count. The reset synchronizer flops and
+the spare flops are the only ones off the chains, and no chain ends on the first stage of a synchronizer. In func,
 ``scan_mode`` and ``scan_en`` are 0 by case analysis; in shift both are 1 and every tree runs
 ``ck_scan``.
 
