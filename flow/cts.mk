@@ -18,13 +18,13 @@ export POST_CTS_TCL = $(HOOKS)/cts_schedule.tcl
 # SCHEDULED OFFSETS
 # The ck_core insertion window at the slow corner, early arrival at or after the low edge and late
 # arrival at or before the high edge, with a margin for the difference between the placement
-# estimate and the extracted layout. The window is the specification's 300 to 380 ps less the
-# 5 ps that release 2.0 keeps from each edge. In that window the SRAM pins and the launch registers
-# keep their offsets only with a margin of 2 ps; the clock step of the ECO round sets the leaves
-# again on extracted wires.
-export CLOCK_WINDOW_LOW = 305
-export CLOCK_WINDOW_HIGH = 375
-export CLOCK_WINDOW_MARGIN = 2
+# estimate and the extracted layout. The clock step of the ECO round sets the leaves again on
+# extracted wires. Aimed 5 ps inside each edge (305 to 375 ps, margin 2), the steps left clock nets
+# at 68 ps of slew and 377 pins outside the window on the layout with the scan and spare-cell
+# changes, against 49 ps and 237 pins with the specification's window (run 029).
+export CLOCK_WINDOW_LOW = 300
+export CLOCK_WINDOW_HIGH = 380
+export CLOCK_WINDOW_MARGIN = 4
 export CTS_LAUNCH_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_SL
 

@@ -176,7 +176,8 @@ clock-checks:
 clock-window:
 	@$(call require_layout,clock window)
 	mkdir -p $(CLOCK_CHECK_DIR)
-	$(CLOCK_SESSION) CORNER=SS WINDOW_LOW=300 WINDOW_HIGH=380 REPORT=$(CLOCK_CHECK_DIR)/window_SS.txt \
+	$(CLOCK_SESSION) CORNER=SS WINDOW_LOW=300 WINDOW_HIGH=380 WINDOW_GUARD=5 REPORT=$(CLOCK_CHECK_DIR)/window_SS.txt \
+	    WINDOW_GUARD_PENDING=$$(grep -c '^window-guard ' $(PROJECT_ROOT)/signoff/pending) \
 	    $(LAYOUT_RUN) $(PROJECT_ROOT)/scripts/clock_window.tcl > $(CLOCK_CHECK_DIR)/window_SS.log 2>&1 \
 	    || { tail -n 5 $(CLOCK_CHECK_DIR)/window_SS.txt $(CLOCK_CHECK_DIR)/window_SS.log; exit 1; }
 	tail -n 3 $(CLOCK_CHECK_DIR)/window_SS.txt

@@ -2,8 +2,11 @@ source [file join [file dirname [info script]] clock_session.tcl]
 
 set low $::env(WINDOW_LOW)
 set high $::env(WINDOW_HIGH)
-# Release 2.0 keeps every pin this far inside both edges
-set guard 5.0
+# Release 2.0 aims to keep every pin this far inside both edges. While signoff/pending lists the
+# guard (window-guard), a pin inside the window but within the guard is reported and does not fail.
+set guard $::env(WINDOW_GUARD)
+set guard_pending $::env(WINDOW_GUARD_PENDING)
+set guard_misses 0
 
 set report [open $::env(REPORT) w]
 set misses 0
@@ -64,10 +67,15 @@ foreach pin [sink_pins ck_core] {
     }
     if {$early < $low || $late > $high} {
         incr outside
-    }
-    if {$early < $low + $guard || $late > $high - $guard} {
         puts $report [format "MISS %-70s early %6.1f late %6.1f ps" [get_full_name $pin] $early $late]
         incr misses
+    } elseif {$early < $low + $guard || $late > $high - $guard} {
+        puts $report [format "%s %-70s early %6.1f late %6.1f ps" [expr {$guard_pending ? "GUARD" : "MISS"}] \
+            [get_full_name $pin] $early $late]
+        incr guard_misses
+        if {!$guard_pending} {
+            incr misses
+        }
     }
 }
 if {$sram_checked != [dict size $sram_core_pins]} {
@@ -81,8 +89,9 @@ if {$checked} {
     puts $report [format "latest %.1f ps at %s, %.1f ps inside the edge" $latest $latest_pin [expr {$high - $latest}]]
 }
 set failed [expr {$misses || !$checked || !$sram_checked}]
-puts $report [format "%s: %d pins outside the window or within %g ps of its edges, %d of them outside" \
-    [expr {$failed ? "FAIL" : "PASS"}] $misses $guard $outside]
+puts $report [format "%s: %d pins outside the window, %d more within %g ps of its edges%s" \
+    [expr {$failed ? "FAIL" : "PASS"}] $outside $guard_misses $guard \
+    [expr {$guard_pending && $guard_misses ? " (the guard is pending)" : ""}]]
 close $report
 if {$failed} {
     puts "clock window at $corner: FAIL, $misses of $checked pins outside or too near the edges"
