@@ -1,8 +1,10 @@
 # CORE
-# A 1.2:1 core at 62% of the synthesized cells and macros.
-export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 0.8333
-export CORE_MARGIN = 2
+# The chip keeps release 1.3's outline: a 1.2:1 core that release 1.2 sized at 62% of its
+# synthesized cells and macros (CORE_UTILIZATION 62, CORE_ASPECT_RATIO 0.8333, CORE_MARGIN 2).
+export DIE_AREA = 0 0 333.801 278.823
+export CORE_AREA = 2.052 2.16 331.776 276.75
+# Every signal pin stands where release 1.3 has it (pins.tcl).
+export FROZEN_PINS_DEF = $(PROJECT_ROOT)/signoff/release_1.3_pins.def
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FLOORPLAN_TCL = $(HOOKS)/floorplan_setup.tcl

@@ -38,7 +38,7 @@ STAMP_INPUTS_synth = $(RTL_FILES) $(PROJECT_ROOT)/rtl/files.f $(PROJECT_ROOT)/co
 STAMP_INPUTS_1_synth = $(PROJECT_ROOT)/constraints/carmel_lmm_flow.sdc $(SDC_SHARED) $(FLOW_CONFIG) \
     $(TOOLS_DIR)/tools.mk
 STAMP_INPUTS_2_1_floorplan = $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/floorplan_setup.tcl $(FLOW_DIR)/scan_swap.tcl \
-    $(FLOW_DIR)/pins.tcl
+    $(FLOW_DIR)/pins.tcl $(PROJECT_ROOT)/signoff/release_1.3_pins.def
 STAMP_INPUTS_2_2_floorplan_macro = $(FLOW_DIR)/macro_place.tcl
 STAMP_INPUTS_2_4_floorplan_pdn = $(FLOW_DIR)/pdn.tcl
 STAMP_INPUTS_3_1_place_gp_skip_io = $(FLOW_DIR)/place.mk

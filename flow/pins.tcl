@@ -20,33 +20,65 @@ if {[llength $unplaced]} {
     error "ports without a side: $unplaced"
 }
 
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
-set_io_pin_constraint -pin_names $north_pins -region top:*
+# PINS OF THE CHIP'S FLOORPLAN
+# The chip holds release 1.3's abstract, so every signal pin is placed where release 1.3 has it,
+# on the same layer and with the same shape, from the outline and pins cut from its routed DEF.
+# The sides above must agree with it. The placer then leaves the fixed pins alone.
+proc frozen_pins {path} {
+    set pins {}
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set section [regexp -inline {PINS \d+ ;.*END PINS} $text]
+    if {$section eq ""} {
+        error "no PINS section in $path"
+    }
+    foreach entry [lrange [split [string map [list "\n    - " "\x01"] [lindex $section 0]] "\x01"] 1 end] {
+        if {![regexp {^\s*(\S+) \+ NET} $entry -> name]} {
+            continue
+        }
+        if {[string match "*USE POWER*" $entry] || [string match "*USE GROUND*" $entry]} {
+            continue
+        }
+        if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*(PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} \
+            $entry -> layer x0 y0 x1 y1 status x y orientation]} {
+            error "unreadable pin $name in $path"
+        }
+        if {$orientation ne "N"} {
+            error "pin $name in $path has orientation $orientation"
+        }
+        dict set pins $name [list $layer $x0 $y0 $x1 $y1 $x $y]
+    }
+    return $pins
+}
 
-# CLOCK PINS
-# Each functional clock enters at the middle of its side, where its scan clock mux is placed, so
-# that the tree starts as close to the centre of the core as the side allows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_left [expr {[$die xMin] / double($dbu)}]
-set die_bottom [expr {[$die yMin] / double($dbu)}]
-set die_width [expr {[$die dx] / double($dbu)}]
-set die_height [expr {[$die dy] / double($dbu)}]
-set middle_y [expr {$die_bottom + $die_height / 2}]
-set middle_x [expr {$die_left + $die_width / 2}]
-set_io_pin_constraint -pin_names ck_core -region [format "left:%.2f-%.2f" [expr {$middle_y - 2}] [expr {$middle_y + 2}]]
-set_io_pin_constraint -pin_names ck_link -region [format "right:%.2f-%.2f" [expr {$middle_y - 2}] [expr {$middle_y + 2}]]
-set_io_pin_constraint -pin_names ck_reg -region [format "top:%.2f-%.2f" [expr {$middle_x - 2}] [expr {$middle_x + 2}]]
-
-# SCAN PIN PAIRS
-# Chain k starts at scan_in[k] and ends at scan_out[k]. The pairs are spread west to east along
-# the north edge in chain order, because the chains are cut from the flops west to east.
-set chains [llength [get_ports scan_in*]]
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set from [expr {$die_left + ($chain + 0.25) * $die_width / $chains}]
-    set to [expr {$die_left + ($chain + 0.75) * $die_width / $chains}]
-    set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
-        -region [format "top:%.2f-%.2f" $from $to]
+set pins [frozen_pins $::env(FROZEN_PINS_DEF)]
+set sides [dict create]
+foreach name $west_pins { dict set sides $name left }
+foreach name $east_pins { dict set sides $name right }
+foreach name [concat $north_pins $scan_pins] { dict set sides $name top }
+dict set sides ck_core left
+dict set sides ck_link right
+dict set sides ck_reg top
+foreach name [port_names *] {
+    if {![dict exists $pins $name]} {
+        error "port $name has no pin in $::env(FROZEN_PINS_DEF)"
+    }
 }
+dict for {name shape} $pins {
+    if {[get_ports -quiet $name] eq ""} {
+        error "pin $name of $::env(FROZEN_PINS_DEF) is no port of the design"
+    }
+    lassign $shape layer x0 y0 x1 y1 x y
+    set side [expr {$x == [$die xMin] + $x1 ? "left" : $x == [$die xMax] - $x1 ? "right" : $y == [$die yMax] - $y1 ? "top" : "other"}]
+    if {$side ne [dict get $sides $name]} {
+        error "pin $name stands on the $side edge, not the [dict get $sides $name] edge"
+    }
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -pin_size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+}
+puts "pins placed as in $::env(FROZEN_PINS_DEF): [dict size $pins]"

@@ -168,10 +168,20 @@ def check_settings(report, settings):
             raise Failed(f"the flow's settings lack {key}")
         return float(settings[key])
 
-    utilization = number("CORE_UTILIZATION")
-    report.item("settings/utilization", abs(utilization - UTILIZATION_PCT) < 1e-6, f"CORE_UTILIZATION {utilization:g} (target {UTILIZATION_PCT:g})")
-    aspect = number("CORE_ASPECT_RATIO")
-    report.item("settings/aspect", abs(1 / aspect - ASPECT_RATIO) < ASPECT_TOLERANCE, f"CORE_ASPECT_RATIO {aspect:g}, width over height {1 / aspect:.3f} (target {ASPECT_RATIO:g})")
+    # A fixed outline (the chip's copy of an earlier release) is held to the targets by its measured
+    # starting utilization and aspect below; the settings then only say what it is.
+    if settings.get("CORE_AREA") and settings.get("DIE_AREA"):
+        core = [float(value) for value in settings["CORE_AREA"].split()]
+        if len(core) != 4:
+            raise Failed(f"CORE_AREA {settings['CORE_AREA']} is not four numbers")
+        aspect = (core[2] - core[0]) / (core[3] - core[1])
+        report.item("settings/utilization", True, f"outline fixed by DIE_AREA {settings['DIE_AREA']} and CORE_AREA {settings['CORE_AREA']}")
+        report.item("settings/aspect", abs(aspect - ASPECT_RATIO) < ASPECT_TOLERANCE, f"CORE_AREA width over height {aspect:.3f} (target {ASPECT_RATIO:g})")
+    else:
+        utilization = number("CORE_UTILIZATION")
+        report.item("settings/utilization", abs(utilization - UTILIZATION_PCT) < 1e-6, f"CORE_UTILIZATION {utilization:g} (target {UTILIZATION_PCT:g})")
+        aspect = number("CORE_ASPECT_RATIO")
+        report.item("settings/aspect", abs(1 / aspect - ASPECT_RATIO) < ASPECT_TOLERANCE, f"CORE_ASPECT_RATIO {aspect:g}, width over height {1 / aspect:.3f} (target {ASPECT_RATIO:g})")
     top = settings.get("MAX_ROUTING_LAYER")
     report.item("settings/top_layer", top == TOP_LAYER, f"MAX_ROUTING_LAYER {top} (target {TOP_LAYER})")
     chains = {"ck_core": number("SCAN_CHAINS_CORE"), "ck_link": number("SCAN_CHAINS_LINK"), "ck_reg": number("SCAN_CHAINS_REG")}
