@@ -32,10 +32,16 @@ if grep -E '$(VIEWS_READ_FAULTS)' $(2); then echo "views: $(3) printed the fault
 endef
 
 .PHONY: views views-read-layout views-read-timing views-read-gds
+# The abstract must keep release 1.3's size and signal pins, which the chip holds.
+VIEWS_FROZEN_DEF = $(PROJECT_ROOT)/signoff/release_1.3_pins.def
+
 views: views-read-gds views-read-layout views-read-timing
 	@cat $(VIEWS_WORK)/read_*.txt > $(VIEWS_DIR)/read_back.txt
 	@ls -l $(VIEW_FILES)
 	@echo "views: every view read back, see $(VIEWS_DIR)/read_back.txt"
+	python3 $(PROJECT_ROOT)/scripts/compare_views.py --before-name "release 1.3" --after-name "this layout" \
+	    --before-def $(VIEWS_FROZEN_DEF) --after-lef $(VIEW_LEF) --report $(VIEWS_DIR)/compare_release_1.3.txt \
+	    > $(VIEWS_WORK)/compare.log; status=$$?; tail -n 4 $(VIEWS_WORK)/compare.log; exit $$status
 
 # GDS
 # The flow's merged stream, with the kit's cell layouts, is the view as it stands.

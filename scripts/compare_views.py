@@ -4,10 +4,12 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--before-lef", required=True)
+before = parser.add_mutually_exclusive_group(required=True)
+before.add_argument("--before-lef")
+before.add_argument("--before-def", help="outline and pins of the earlier release, for the abstract's size and signal pins")
 parser.add_argument("--after-lef", required=True)
-parser.add_argument("--before-lib", nargs="+", required=True, help="CORNER=FILE")
-parser.add_argument("--after-lib", nargs="+", required=True, help="CORNER=FILE")
+parser.add_argument("--before-lib", nargs="+", default=[], help="CORNER=FILE")
+parser.add_argument("--after-lib", nargs="+", default=[], help="CORNER=FILE")
 parser.add_argument("--before-name", required=True)
 parser.add_argument("--after-name", required=True)
 parser.add_argument("--threshold-ps", type=float, default=0.5)
@@ -45,6 +47,43 @@ def read_lef(path):
     obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
     obstruction_layers = sorted(set(re.findall(r"LAYER\s+(\S+)", obstruction.group(1)))) if obstruction else []
     return (float(size.group(1)), float(size.group(2))), pins, obstruction_layers
+
+
+# OUTLINE AND PINS OF A DEF
+# The die is the abstract's size, and each signal pin's shape is placed where the DEF puts it. A DEF
+# holds no obstructions, so those are not compared.
+def read_def(path):
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS (\d+) ;(.*?)^END PINS", text, re.M | re.S)
+    if not units or not die or not section:
+        raise ParseError(f"{path}: no UNITS, DIEAREA or PINS")
+    scale = float(units.group(1))
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    pins = {}
+    entries = section.group(2).split("\n    - ")[1:]
+    if len(entries) != int(section.group(1)):
+        raise ParseError(f"{path}: PINS says {section.group(1)}, the section holds {len(entries)}")
+    for entry in entries:
+        name = entry.split()[0]
+        if "USE POWER" in entry or "USE GROUND" in entry:
+            continue
+        direction = re.search(r"DIRECTION (\w+)", entry)
+        shape = re.search(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;", entry, re.S)
+        if not shape:
+            raise ParseError(f"{path}: pin {name} is unreadable")
+        layer, left, bottom, right, top, x, y = shape.groups()
+        rect = tuple(round(value / scale, 4) for value in (int(x) + int(left), int(y) + int(bottom), int(x) + int(right), int(y) + int(top)))
+        pins[name] = (direction.group(1) if direction else None, [(layer, rect)])
+    return ((x1 - x0) / scale, (y1 - y0) / scale), pins
+
+
+def signal_pins(path, pins):
+    text = open(path).read()
+    supplies = set(re.findall(r"^\s*PIN\s+(\S+)\s*$(?:(?!^\s*END).)*?USE\s+(?:POWER|GROUND)", text, re.M | re.S))
+    return {name: (direction, [(layer, tuple(round(value, 4) for value in rect)) for layer, rect in shapes])
+            for name, (direction, shapes) in pins.items() if name not in supplies}
 
 
 # TIMING MODEL
@@ -99,8 +138,14 @@ def corner_files(entries):
 lines = [f"Views of {args.after_name} against {args.before_name}", ""]
 faults = []
 try:
-    before_size, before_pins, before_layers = read_lef(args.before_lef)
     after_size, after_pins, after_layers = read_lef(args.after_lef)
+    if args.before_def:
+        before_size, before_pins = read_def(args.before_def)
+        before_layers = after_layers
+        after_pins = signal_pins(args.after_lef, after_pins)
+        lines.append(f"signal pins and size against {args.before_def}; obstruction layers not compared")
+    else:
+        before_size, before_pins, before_layers = read_lef(args.before_lef)
     lines.append(f"abstract size {after_size[0]} x {after_size[1]} um, {args.before_name} {before_size[0]} x {before_size[1]} um")
     if before_size != after_size:
         faults.append("the abstract's size changed")
@@ -119,6 +164,9 @@ try:
     after_libs = corner_files(args.after_lib)
     if sorted(before_libs) != sorted(after_libs):
         raise ParseError("the two releases give timing models for other corners")
+    if not before_libs:
+        lines.append("")
+        lines.append("timing models not compared")
     lines.append("")
     lines.append(f"timing arcs that moved by more than {args.threshold_ps} ps in any table entry")
     lines.append("")
