@@ -133,7 +133,8 @@ final: route
 .PHONY: check-floorplan place-report layout-image early
 check-floorplan: place
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(PLACE_DEF) --config $(FLOW_CONFIG) \
-	    --lef $(KIT_LEF_DIR) --netlist $(SYNTH_NETLIST) --report $(PLACE_DIR)/check_floorplan.txt
+	    --lef $(KIT_LEF_DIR) --netlist $(SYNTH_NETLIST) --pending $(PROJECT_ROOT)/signoff/pending \
+	    --report $(PLACE_DIR)/check_floorplan.txt
 
 place-report: place
 	ODB_FILE=$(ORFS_RESULTS)/3_place.odb SDC_FILE=$(PROJECT_ROOT)/constraints/carmel_lmm_func.sdc \

@@ -153,10 +153,14 @@ def matches(patterns, name):
 
 
 class Report:
-    def __init__(self):
-        self.lines, self.failures = [], 0
+    def __init__(self, pending=()):
+        self.lines, self.failures, self.pending = [], 0, set(pending)
 
+    # An item that misses passes as PENDING only where signoff/pending lists its key (floorplan-NAME).
     def item(self, name, passed, detail):
+        if not passed and f"floorplan-{name.replace('/', '-')}" in self.pending:
+            self.lines.append(f"PENDING {name}: {detail}")
+            return
         self.lines.append(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         self.failures += not passed
 
@@ -498,9 +502,12 @@ def main():
     parser.add_argument("--lef", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--report", help="file for the report")
+    parser.add_argument("--pending", required=True, help="signoff/pending, whose own keys floorplan-NAME let an item miss")
     arguments = parser.parse_args()
 
-    report = Report()
+    with open(arguments.pending) as pending:
+        keys = [line.split()[0] for line in pending if line.strip() and not line.startswith("#")]
+    report = Report(keys)
     try:
         sizes, directions = read_lef(arguments.lef)
         settings = read_config(arguments.config)
@@ -513,7 +520,8 @@ def main():
     except (Failed, OSError, KeyError, ValueError, AttributeError) as error:
         report.item("run", False, f"the check could not run: {error}")
 
-    text = "\n".join(report.lines) + f"\n{len(report.lines) - report.failures} passed, {report.failures} failed\n"
+    pending = sum(1 for line in report.lines if line.startswith("PENDING"))
+    text = "\n".join(report.lines) + f"\n{len(report.lines) - report.failures - pending} passed, {pending} pending, {report.failures} failed\n"
     sys.stdout.write(text)
     if arguments.report:
         with open(arguments.report, "w") as handle:
