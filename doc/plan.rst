@@ -283,22 +283,14 @@ registers' median. The macros' 50 ps hold is met by the bus fanout buffers and a
 (smallest FF hold at a macro input 14.8 ps). The port registers (phy_* pins and ``stall_req``) must
 stay within 60 ps of each other, and within 41.7 ps (5% of the period) for the sign-off check.
 
-From release 2.0 every pin must also stay 5 ps inside both edges (305 to 375 ps), so the flow aims
-at that window. In late arrival it is only about 12 ps wide (363 to 375 ps), and the offsets shrink
-with it. SRAM pins aim at an early arrival of 309 ps and launch registers at a late arrival of
-371 ps, twice the flow's 2 ps margin inside the edges, which leaves about 3 ps between them where
-there were 9 ps before. Hold into the macros is still met at FF (15.9 ps at the worst macro input).
-
-The guard is not met yet. On the layout of run gating-g4 (commit d91bc23) every ck_core pin lies
-between 300.6 and 379.9 ps, where main's layout had 290 pins past 380 ps, but ``make clock-window``
-still finds 294 pins within 5 ps of an edge:
-
-- 254 late: 114 launch registers, whose pads came out slower than their table delay, and 140
-  registers behind the read-mux gate and three sector-state row gates;
-- 40 early: one sector-state row, one launch register and the clock pin of data macro 10
-  (300.6 ps), whose gate lacks about 8 ps, less than the smallest pad adds.
-
-The other 19 SRAM clock pins lie between 306.1 and 372.3 ps.
+Release 2.0 also aims to keep every pin 5 ps inside both edges (305 to 375 ps). In late arrival that
+window is only about 12 ps wide (363 to 375 ps), and the offsets shrink with it. Aimed there, the
+tree, routing and ECO steps met it on the gated layout alone except for 294 pins, but on the layout
+with the scan order and spare cells they left gated branches 15 ps late and clock nets at 68 ps of
+slew (run 029). The steps therefore aim at the specification's window again, and the guard stands
+in signoff/pending. On the release 2.0 layout (run 030) every clock net is under 48 ps, 1,128 pins
+lie within the guard, and one pin is outside: the clock pin of data macro 8, 0.2 ps early at
+299.8 ps, whose gate the ECO round's clock step could not slow by less than the smallest pad.
 
 The trees are built from the clock gates up, then from the clock muxes, with a buffer at least every
 100 um of trunk, and each leaf net is then padded at its driver (one or two small buffers or delay
@@ -343,8 +335,9 @@ The gate's latch closes at the rising edge of its own clock, so an enable must s
 edge at the gate, about 30 ps ahead of the edge at the macro pin. Each enable is formed in the cycle
 before the access from registers of the same clock, as the macro's own enable pin already required,
 and no exception is needed. The table gives the worst setup slack at SS (func mode) and hold slack at
-FF at the gate's enable pin, timed on the routed layout of run gating-g4 (commit d91bc23) with its
-extracted parasitics.
+FF at the gate's enable pin, timed on the routed layout of the gating change alone (commit d91bc23,
+run 029) with its extracted parasitics. On the release 2.0 layout ``doc/offsets.rst`` gives each SRAM
+pin's row with the enable paths into its gate.
 
 .. list-table::
    :header-rows: 1

@@ -324,7 +324,8 @@ own, so their slacks differ by up to 20 ps (run 009). Only the command's figures
 Revision 02
 -----------
 
-The bench of revision 02 is ``eco/bench.patch`` on the release bench. The reference model saturates
+Release 1.3 built revision 02 as an ECO, with its bench as ``eco/bench.patch`` on the release bench
+(commit 566bcb6). From release 2.0 that bench is ``tb/`` itself. The reference model saturates
 its counters and expects ID 0x4C4D4D02, and counter 10 is followed from its last load so that it
 saturates like the others. The design may have twelve runs, so ``+test=random +seed=3`` became
 ``+test=saturation +seed=3``. It reads ID, loads all 14 counters near the top and replays the same
@@ -335,8 +336,8 @@ which an event falls in every cycle, walks counter 12 across every count with on
 the unmapped rest of the counters' page. On the release 1.2 RTL the patched bench fails the
 registers, resets and saturation runs.
 
-The sign-off mutant draw seldom lands on the new lines, so ``make eco-mutants`` applies eleven
-hand-written mutants of the change (``eco/mutants/``: saturation ignored, without bit 0, 17 or 31,
+The sign-off mutant draw seldom lands on the new lines, so eleven hand-written mutants of the change
+(``tests/cases/mutants/``, run by ``make hand-mutants``: saturation ignored, without bit 0, 17 or 31,
 blocking a load, only in counter 0, counter 13 wrapping, the event added to or winning over a load at
 the top, either ID bit wrong) and runs the saturation run on each. It fails unless every mutant is
 caught and the unmutated copy passes, and it was seen to fail with the release 1.2 bench, which
@@ -347,7 +348,22 @@ catches none of them. Not covered:
 - Counter 10 at 0xFFFFFFFE sees at least two events, since a stall's length cannot be set.
 - Counters other than 12 are not walked bit by bit; they are checked as they pass 0xFFFFFFFF.
 
-The own checks above run on the revision 02 layout with ``make eco-own-checks``, and its netlist is
-proved equal to the patched RTL with ``make eco-equivalence``. That proof, run on the release 1.2
-netlist, fails. ``make eco-views`` compares its views with release 1.2's and fails if the abstract's
-size, pins or layers differ. It was seen to fail on a LEF with the ``ck_reg`` pin moved by 1 um.
+At release 1.3 the own checks ran on the revision 02 layout with ``make eco-own-checks``, and its
+netlist was proved equal to the patched RTL with ``make eco-equivalence``; ``make release-1.3``
+rebuilds that release from its commit.
+
+SRAM clock gates
+----------------
+
+Release 2.0 gates every SRAM clock pin by the enable that the pin samples (plan, SRAM clock gates).
+A gate that is always enabled only wastes power, so it is not a functional mutant, and the sign-off
+command's proof sets such mutants aside. Six hand-written mutants in ``tests/cases/mutants/`` change
+what a gate sees: a data-macro gate on its write enable or on no enable, and register-file gates on
+the other port's enable, on the other port's clock or on no enable. ``make hand-mutants`` runs the
+saturation, workload and misses runs on each of the 17 mutants and catches all of them. The gates'
+enables are timed like any other path, with no exception, and the sign-off command's gate-level runs
+(gatesim) pass on the routed netlist.
+
+The abstract of every later layout is held to release 1.3's size and signal pins by ``make views``
+(``scripts/compare_views.py --before-def`` on ``signoff/release_1.3_pins.def``), which was seen to
+fail on a LEF with the ``ck_core`` pin moved by 1 um.
