@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by readers who had only the requirements and
-the plan. Each row is a case they worked through that broke the plan, the fix now in doc/plan.rst and
-doc/interface.rst, and the test or run that covers it. Bench runs are named by their ``+test=``
-argument (doc/verification.rst).
+The plan was reviewed twice, and release 2.0's changes once more, against the requirements by
+readers who had only the requirements and the plan. Each row is a case they worked through that
+broke the plan, the fix now in doc/plan.rst and doc/interface.rst, and the test or run that covers
+it. Bench runs are named by their ``+test=`` argument (doc/verification.rst).
 
 First review
 ------------
@@ -164,3 +164,62 @@ Second review
      - The abort is not part of the reset length. The core holds new misses pending until the core and
        link levels report the abort done.
      - bench ``modelcases`` and ``resets``; link model
+
+Release 2.0 review
+------------------
+
+The SRAM clock gates, the window guard, the scan order and hold margins and the spare cells of
+release 2.0 were reviewed the same way, against the plan as it stood after run 030.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - medium
+     - The clock pin of data macro 8 arrives at 299.8 ps at SS, outside the required window, while the
+       plan said no pad could slow its gate by less than too much. A pad of the smallest kind (about
+       20 ps late, 17 ps early) would put the pin at about 317 to 376 ps, inside the window.
+     - Open: the pin stands in signoff/pending. The next layout pads that gate and checks hold at
+       macro 8's inputs, and aims the SRAM pins a few ps inside the low edge.
+     - make clock-window (fails until fixed)
+   * - G2
+     - low
+     - The gate enable table and the power table came from the layout of the gating change alone,
+       not from the release 2.0 layout, and run 029 was cited for two layouts.
+     - The power table now comes from run 030; the enable slacks of the release 2.0 layout are in
+       doc/offsets.rst, and the table says which layout it is from.
+     - run 030, make offset-table
+   * - G3
+     - low
+     - The power text gave 65.3 mW taken off the macros and 0.05 mW added by the gates, against its
+       own table's 67.3 mW and 0.03 mW.
+     - The text was rewritten from run 030's figures.
+     - run 030
+   * - G4
+     - low
+     - The whole workload run, in which four data macros are accessed in 3.4% of the cycles, may not
+       be the sustained run the requirements name; at one access every four cycles macro power would
+       be a few mW higher.
+     - No change: the workload run is the bench's sustained run (hits at the full x16 rate, the
+       stated throughput), and the sign-off command takes its activity. The four-way figure is given
+       beside it.
+     - run 030; carmel_lmm-fourways
+   * - G5
+     - low
+     - The scan hold-repair table said global routing pads misses only, while the text said it is not
+       given that option.
+     - The table now gives -0.1 ps without the option.
+     - doc/plan.rst, Scan
+   * - G6
+     - low
+     - Ordering sibling branches by mean arrival and flops by distance does not make every link between
+       leaves captured no later than launched (a branch from 340 to 360 ps followed by one from 335
+       to 355 ps can join a 340 ps flop to a 355 ps one).
+     - The plan states it as a tendency; hold repair pads those links.
+     - make check-route, sign-off slack

@@ -3,8 +3,30 @@ Integration notes
 
 ``carmel_lmm`` is one flat hard block, the LPDDR5-4800 device model behind one x16 channel. The chip
 carries four copies. These notes give what the chip needs to place, power, clock, reset, test and
-time a copy. Figures come from the final layout (flow of commit c6fdb1a) and its whole sign-off run
-(run 021) unless another run is named.
+time a copy. The section Release 2.0 gives the figures of the release 2.0 layout (flow of commit
+c19d237, run 030); the other sections give release 1.2's (flow of commit c6fdb1a, run 021) unless
+another run is named.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of revision 02 that the chip places where it placed release 1.3. It is
+not signed off yet (signoff/pending): one ``ck_core`` pin is 0.2 ps outside the insertion window.
+
+- Outline, ports, pins and pin order are release 1.3's (the sign-off command's frozen check, 4 of
+  4). The LEF abstract keeps release 1.3's size and every signal pin's shape (``make views``
+  compares it with ``signoff/release_1.3_pins.def``), so the chip's floorplan and routing to the
+  block stand.
+- Timing views change and must be taken anew: every SRAM clock pin now sits behind a clock gate, the
+  clock trees were built again, and the port budgets count from the new insertion delays.
+- The offset table (``doc/offsets.rst``) is new. Every ``ck_core`` sink lies between 299.8 and
+  379.0 ps at SS; the clock pin of data macro 8 is 0.2 ps early. Port-register skew is 15.1 ps at SS
+  and 11.1 ps at FF, and clock-tree slew at most 47.8 ps.
+- Power at SS on the workload is FIGURE_POWER (release 1.3: 157.1 mW), with the macros' allowances
+  of 4 and 1 mW each. With every way filled (the misses run) it is FIGURE_FOURWAY. The chip's
+  grid and bumps take the new figure; the static drop is FIGURE_IR.
+- Hold buffers are 1.04% of the cell area (136.5 of 13,159 um2 by the project's count).
+- The block carries 31 groups of spare cells (Spare cells below).
 
 Outline
 -------

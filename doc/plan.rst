@@ -504,7 +504,9 @@ flops and its last flop:
 - the flops of one leaf follow each other, nearest first;
 - the leaves under one buffer follow each other, and so on up the tree;
 - sibling branches go from the latest mean arrival at SS to the earliest, so that a link between leaves
-  is captured no later than it is launched, and the branch of the last flop comes last.
+  tends to be captured no later than it is launched, and the branch of the last flop comes last.
+  Flops within a branch are ordered by distance, not arrival, so a link at a branch boundary can
+  still be captured later; hold repair pads those (63 links on the layout of commit 0ca6c42).
 
 Ordered by arrival in 10 ps steps, 7,803 of the 18,548 links joined two leaves, with the capture clock
 a median 9 ps later after reconvergence. Ordered by the tree, 1,912 do, with a median of 4 ps.
@@ -520,11 +522,11 @@ Hold repair keeps these margins at FF:
      - ECO round (extracted)
    * - Scan links (SI)
      - 8 ps, misses only
-     - -0.1 ps, misses only
+     - -0.1 ps
      - 8 ps, misses only
    * - Every other end
      - 10 ps
-     - -0.1 ps, misses only
+     - -0.1 ps
      - 15 ps, misses only
 
 Sign-off read scan links with under 20 ps of slack at most 5.4 ps worse than the flow's own
