@@ -22,9 +22,9 @@ not signed off yet (signoff/pending): one ``ck_core`` pin is 0.2 ps outside the 
 - The offset table (``doc/offsets.rst``) is new. Every ``ck_core`` sink lies between 299.8 and
   379.0 ps at SS; the clock pin of data macro 8 is 0.2 ps early. Port-register skew is 15.1 ps at SS
   and 11.1 ps at FF, and clock-tree slew at most 47.8 ps.
-- Power at SS on the workload is FIGURE_POWER (release 1.3: 157.1 mW), with the macros' allowances
-  of 4 and 1 mW each. With every way filled (the misses run) it is FIGURE_FOURWAY. The chip's
-  grid and bumps take the new figure; the static drop is FIGURE_IR.
+- Power at SS on the workload is 89.3 mW (release 1.3: 157.1 mW), with the macros' allowances
+  of 4 and 1 mW each. With every way filled (the misses run) it is 89.0 mW, an own figure from the misses run, whose traffic differs from the workload's. The chip's
+  grid and bumps take the new figure; the static drop is at most 1.10% per rail with the supplies fed at every M7 pin shape.
 - Hold buffers are 1.04% of the cell area (136.5 of 13,159 um2 by the project's count).
 - The block carries 31 groups of spare cells (Spare cells below).
 
@@ -258,12 +258,15 @@ output is open. The figures below come from the layout of the flow of commit cfc
 Open items
 ----------
 
-The whole sign-off command and every own check of ``make signoff`` pass on the final layout
-(run 021, and from a clean checkout in run 022); it is release 1.2 (run 023). One target of the
-project's closure work is not met and stands in signoff/pending:
-global routing ends with 6 edges over the reserved capacity before detailed routing, each one track
-over, at the pin edges of the double macro column between the centre and east channels; detailed
-routing ends with no violation (run 021).
+Release 1.2 and 1.3 pass the whole sign-off command and every own check (runs 021 to 028). Release
+2.0 is not signed off, and signoff/pending lists what stands open on its layout (run 030):
+
+- one ``ck_core`` pin 0.2 ps outside the insertion window (data macro 8's clock pin at 299.8 ps);
+- 1,128 pins within the 5 ps guard inside the window's edges;
+- global routing ends with 6 edges over the reserved capacity before detailed routing, each one
+  track over, at the data macros' M4 pin edges in the double column between the centre and east
+  channels; detailed routing ends with no violation;
+- the placed ``scan_en`` tree has one net of 67 loads against the floorplan check's 64.
 
 The views also leave out what the kit cannot give: a slow and a fast SPEF (the extraction rules hold
 one corner) and the SRAM layouts.

@@ -439,49 +439,49 @@ Power
 -----
 
 Power is the sign-off command's figure at SS on the bench's whole workload run at the signed-off
-period. Release 2.0 aims at 110 mW or less. The parts below are summed from that check's
-``power/instances.tsv``. The clock network is every cell reached from the clock ports through
-buffers, pads, muxes and gates, and leakage is taken out of every part into a row of its own.
-Before is main's layout at commit 6d1aa20 (``signoff run signoff/carmel_lmm.toml --only power``,
-run power_1), after is the layout of run gating-g4 at commit d91bc23 (run power_3).
+period. Release 2.0 aims at 110 mW or less. The parts below come from ``scripts/power_breakdown.py``
+on that check's ``power/instances.tsv``, which fails where they do not add up to the command's figure.
+Dynamic power is internal and switching power, leakage is each part's own, and the macros carry the
+specification's allowance of 4 mW a data macro and 1 mW a register file. The clock network is every
+cell the tree steps named (buffers, pads, muxes), clock gates are every ICG. Release 1.3 is run 028
+(its rebuild, equal to run 024), release 2.0 is run 030.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - before (mW)
-     - after (mW)
-   * - data macros, Liberty, dynamic
-     - 51.79
-     - 0.51
-   * - register files, Liberty, dynamic
-     - 17.28
-     - 1.26
-   * - macro allowance (4 mW a data macro, 1 mW a register file)
-     - 68.00
-     - 68.00
-   * - clock buffers, pads and muxes, dynamic
-     - 7.16
-     - 7.14
-   * - clock gates, dynamic
-     - 0.64
-     - 0.67
-   * - flops, dynamic
-     - 4.00
-     - 3.99
-   * - other logic, dynamic
-     - 3.44
-     - 3.56
-   * - leakage, all cells and macros
-     - 4.80
-     - 4.79
+     - release 1.3 (mW)
+     - release 2.0 (mW)
+   * - data macros: Liberty dynamic, leakage, allowance
+     - 51.79, 2.06, 64.00
+     - 0.51, 2.06, 64.00
+   * - register files: Liberty dynamic, leakage, allowance
+     - 17.29, 0.52, 4.00
+     - 1.26, 0.52, 4.00
+   * - clock network
+     - 7.23
+     - 7.22
+   * - clock gates
+     - 0.83
+     - 0.87
+   * - flops
+     - 4.54
+     - 4.49
+   * - hold buffers
+     - 0.18
+     - 0.10
+   * - other logic
+     - 4.63
+     - 4.31
    * - total (``power_mw``)
-     - 157.12
-     - 89.92
+     - 157.07
+     - 89.33
 
-The gates took 65.3 mW off the macros' Liberty power and added 0.05 mW in their own cells. What
-remains is the allowance, leakage and the rest of the logic. The macro views are typical only, so
-these figures are estimates.
+The gates took 67.3 mW off the macros' Liberty power, and the ICGs of the 24 SRAM gates added about
+0.04 mW. What remains is the allowance, leakage and the logic. The workload touches only way 0; on
+the misses run, which fills all four ways of four banks, release 2.0 draws 89.0 mW and release 1.3
+156.1 mW (``signoff/carmel_lmm-fourways.toml``, an own figure, not a target). The macro views are
+typical only, so these figures are estimates.
 
 Scan
 ----
