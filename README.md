@@ -17,13 +17,13 @@ Routed layout of release 2.0 (run 030, flow of commit c19d237). `doc/layout.png`
 02 (ID 0x4C4D4D02) inside release 1.3's outline, with its ports, pins and pin order, that recovers
 power and area: every SRAM clock pin has a clock gate on its own enable, scan chains are ordered by
 clock leaf with hold margins by kind of end, and 31 groups of spare cells stand ready for a
-metal-only change (doc/plan.rst). On the layout of the flow of commit c19d237 the whole sign-off
-run gives **SIGNOFF PASS** with all 29 checks that apply (run 030), with its frozen check (ports, pins, pin order and outline
-against release 1.3) and the goals power_mw at most 110 and cell_area_um2 at most 13,800. Every own
-check passes on that layout except the clock window: **one of 17,944 `ck_core` pins is outside 300
-to 380 ps**, the clock pin of data macro 8, 0.2 ps early at 299.8 ps. So `make signoff` fails on
-its own checks, the release run was not made, and release 2.0 is not declared. What stands open is
-in `signoff/pending`:
+metal-only change (doc/plan.rst). On the layout of the flow of commit c19d237 the whole sign-off run
+gives **SIGNOFF PASS** with all 29 checks that apply (run 030), with its frozen check (ports, pins,
+pin order and outline against release 1.3) and the goals power_mw at most 110 and cell_area_um2 at
+most 13,800. Every own check passes on that layout except the clock window: **one of 17,944
+`ck_core` pins is outside 300 to 380 ps**, the clock pin of data macro 8, 0.2 ps early at 299.8 ps.
+So `make signoff` fails on its own checks, the release run was not made, and release 2.0 is not
+declared. What stands open is in `signoff/pending`:
 
 - the clock window, one pin 0.2 ps early (above);
 - the 5 ps guard inside the window's edges: 1,128 pins within it (run 029 gives three attempts);
