@@ -61,5 +61,5 @@ With every way filled (``signoff/carmel_lmm-fourways.toml``, the misses run, ``-
 layout draws 89.02 mW. CI passed on a clean clone of 034f6ac in 26 min 47 s, and its rebuild gave the
 same DEF byte for byte.
 
-Not run: ``make signoff`` from a clean checkout and the command's release run, for lack of time in
-the session; release 2.0 is not declared.
+Not run: ``make signoff`` from a clean checkout, for lack of time in the session (the release run
+followed as run 031); release 2.0 is not declared.

@@ -22,8 +22,7 @@ gives **SIGNOFF PASS** with all 29 checks that apply (run 030), with its frozen 
 pin order and outline against release 1.3) and the goals power_mw at most 110 and cell_area_um2 at
 most 13,800. Every own check passes on that layout except the clock window: **one of 17,944
 `ck_core` pins is outside 300 to 380 ps**, the clock pin of data macro 8, 0.2 ps early at 299.8 ps.
-So `make signoff` fails on its own checks, the release run was not made, and release 2.0 is not
-declared. What stands open is in `signoff/pending`:
+So `make signoff` fails on its own checks, and release 2.0 is not declared. What stands open is in `signoff/pending`:
 
 - the clock window, one pin 0.2 ps early (above);
 - the 5 ps guard inside the window's edges: 1,128 pins within it (run 029 gives three attempts);
@@ -32,8 +31,9 @@ declared. What stands open is in `signoff/pending`:
   channels; detailed routing settles them with no violation (nine attempts, runs 012 to 029);
 - the placed `scan_en` tree has one net of 67 loads against the floorplan check's 64.
 
-`make signoff` from a clean checkout was not run on release 2.0 in this session, and neither was the
-command's release run.
+The command's release run passes on the same layout (SIGNOFF PASS, 30 checks with the release bars
+and the record check 17 of 17, run 031). `make signoff` from a clean checkout was not run on release
+2.0.
 
 **Release 1.3 (revision 02) and 1.2, signed off.** Release 1.3 is declared at commit 566bcb6 (runs
 024 to 026) as an ECO on the routed database of release 1.2 (commit 1789bd8, runs 021 to 023).
