@@ -622,6 +622,79 @@ proc clock_eco_tune_pairs {leaves names window} {
     return $tuned
 }
 
+# BUFFERS AFTER SRAM CLOCK GATES
+# The gate of a gated SRAM clock pin drives the pin alone, so a pad can stand only at the gate's
+# input, and there the smallest pad came out 28 ps later at the pin (a BUFx2 into the gate's clock
+# pin), where data macro 8's pin needed 8 ps and had 24 ps of room to the high edge. A gated SRAM
+# pin still early after the pads and leaves are set is therefore driven through a buffer beside its
+# gate: the gate then drives one buffer input, and the buffer's delay into the pin's 25 fF sets the
+# arrival. Of the buffers of CLOCK_ECO_GATE_BUFFERS, the one whose early arrival comes nearest the
+# leaf's target (the low edge plus twice the margin, as leaf_deficit aims SRAM pins), with the nets
+# of gate and buffer under the slew target and the late arrival inside the margin at the high edge,
+# is kept; where none is, the buffer is taken out again. Returns the buffers kept and the leaves
+# tried.
+proc clock_eco_gate_buffers {leaves names window} {
+    global db dbu
+    lassign $window low high margin early_ratio
+    set target [expr {$low + 2 * $margin}]
+    set masters [lmap cell $::env(CLOCK_ECO_GATE_BUFFERS) { $db findMaster $cell }]
+    set kept 0
+    set tried 0
+    foreach name $names {
+        lassign [dict get $leaves $name] driver output input kind
+        if {$kind ne "macro" || ![string match ICG* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set sinks [leaf_sinks $driver $output]
+        if {[llength $sinks] != 1} {
+            continue
+        }
+        set sink [lindex $sinks 0]
+        lassign [slow_arrivals $sink] early late
+        if {$early >= $low + $::env(CLOCK_ECO_WINDOW_MARGIN)} {
+            continue
+        }
+        incr tried
+        set gate_net [[$driver findITerm $output] getNet]
+        lassign [microns $dbu [$driver getLocation]] x y
+        insert_buffer -buffer_cell [[lindex $masters 0] getName] -load_pins $sink -location [list $x $y] \
+            -buffer_name clock_gate_buffer -net_name clock_gate_buffer
+        set buffer [[[[sta::sta_to_db_pin $sink] getNet] getFirstOutput] getInst]
+        set buffer_net [[sta::sta_to_db_pin $sink] getNet]
+        set best {}
+        set best_error {}
+        set best_arrivals {}
+        foreach master $masters {
+            $buffer swapMaster $master
+            if {max([net_slew $gate_net], [net_slew $buffer_net]) > $::env(CLOCK_ECO_SLEW_TARGET)} {
+                continue
+            }
+            lassign [slow_arrivals $sink] new_early new_late
+            if {$new_late > $high - $margin} {
+                continue
+            }
+            set error [expr {abs($new_early - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $master
+                set best_error $error
+                set best_arrivals [list $new_early $new_late]
+            }
+        }
+        if {$best eq ""} {
+            remove_buffers [sta::db_to_sta_inst $buffer]
+            puts [format "clock eco: no buffer after %s brings %s (early %.1f ps) inside the window" \
+                [$driver getName] [get_full_name $sink] $early]
+            continue
+        }
+        $buffer swapMaster $best
+        puts [format "clock eco: %s after %s, %s early %.1f -> %.1f ps, late %.1f -> %.1f ps by estimate" \
+            [$best getName] [$driver getName] [get_full_name $sink] $early [lindex $best_arrivals 0] \
+            $late [lindex $best_arrivals 1]]
+        incr kept
+    }
+    list $kept $tried
+}
+
 # PASSES
 set_case_analysis 0 [get_ports {scan_mode ck_scan}]
 hold_clock_network $block 0
@@ -763,11 +836,24 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
     }
     set moved [move_early_sinks $selected $window $dbu $::env(CLOCK_MOVE_REACH)]
     set routed [clock_eco_end $spef]
-    puts "clock eco pass $pass: $lifts lifts, $rehung branches hung from earlier trunks, $pads pads, $resized resized, $moved registers moved, $late leaves past their target"
-    if {$lifts + $rehung + $pads + $resized + $moved == 0 && ![llength $slew_misses]} {
+    # Gated SRAM pins still early get a buffer after their gate.
+    set leaves [clock_eco_leaves]
+    lassign [clock_eco_window_misses $leaves $window_low $window_high $eco_window_margin] outside outside_pins
+    set gate_buffers 0
+    if {[llength $outside]} {
+        clock_eco_begin
+        lassign [clock_eco_gate_buffers $leaves $outside $window] gate_buffers gate_tried
+        if {$gate_tried} {
+            set routed [clock_eco_end $spef]
+        } else {
+            global_route -end_incremental
+        }
+    }
+    puts "clock eco pass $pass: $lifts lifts, $rehung branches hung from earlier trunks, $pads pads, $resized resized, $moved registers moved, $gate_buffers buffers after SRAM gates, $late leaves past their target"
+    if {$lifts + $rehung + $pads + $resized + $moved + $gate_buffers == 0 && ![llength $slew_misses]} {
         break
     }
-    incr ::clock_eco_edits [expr {$lifts + $rehung + $pads + $resized + $moved}]
+    incr ::clock_eco_edits [expr {$lifts + $rehung + $pads + $resized + $moved + $gate_buffers}]
 }
 lassign [clock_eco_slew_misses $eco_slew_target] slew_misses worst_slew
 set leaves [clock_eco_leaves]

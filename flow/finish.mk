@@ -21,6 +21,12 @@ export CLOCK_ECO_GROUP_REACH = 40
 # Pads that the clock step may also swap in where a pad of the list comes out too slow on extracted
 # wires.
 export CLOCK_ECO_FAST_PADS = BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+# Buffers that may stand between an SRAM clock gate and its pin where the pin is still early
+# (flow/clock_eco.tcl), in the order tried. On the release 2.0 layout, by estimate, a BUFx12f there
+# put data macro 8's pin at 306 ps early and 363 ps late against 300 and 380, and a BUFx8 at 315 and
+# 373; the round kept a BUFx16f (306.9 and 364.4), and the extracted layout has the pin at 307.1 and
+# 364.6 ps (run 032).
+export CLOCK_ECO_GATE_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 # A late branch may hang from a trunk net this near (um). A clock gate hung 47 um from its trunk
 # came out 35 ps later, not 11 ps earlier as estimated.
 export CLOCK_ECO_REHANG_REACH = 20

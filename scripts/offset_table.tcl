@@ -168,10 +168,24 @@ if {[dict exists $groups $reference_key]} {
 
 # CELLS THAT MAKE AN OFFSET
 # Counted from the cells themselves and not from the groups, so that a group left empty shows.
-# The clock gate of a gated SRAM clock pin drives that pin alone, and its row holds the gate.
+# The clock gate of a gated SRAM clock pin drives that pin alone, directly or through a buffer that
+# drives the pin alone (the ECO round's clock step puts one there where the pin came out early), and
+# the pin's row holds the gate.
+proc single_load_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} {
+        return {}
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    expr {[llength $driver] == 1 ? $driver : {}}
+}
+
 proc sram_gate {pin} {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] == 1 && [string match ICG* [get_property [get_property $driver instance] ref_name]]} {
+    set driver [single_load_driver $pin]
+    while {[llength $driver] && [string match BUF* [get_property [get_property $driver instance] ref_name]]} {
+        set driver [single_load_driver [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]]
+    }
+    if {[llength $driver] && [string match ICG* [get_property [get_property $driver instance] ref_name]]} {
         return [get_property $driver instance]
     }
     return {}
@@ -180,8 +194,13 @@ proc sram_gate {pin} {
 # Counted from the gates' loads, so that a gated ck_core pin whose row misses its gate shows.
 set sram_gates {}
 foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
-    set gated_net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-    foreach load [get_pins -quiet -of_objects $gated_net -filter "direction == input"] {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+        -filter "direction == input"]
+    while {[llength $loads] == 1 && [string match BUF* [get_property [get_property [lindex $loads 0] instance] ref_name]]} {
+        set buffer_output [get_pins -of_objects [get_property [lindex $loads 0] instance] -filter "direction == output"]
+        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $buffer_output] -filter "direction == input"]
+    }
+    foreach load $loads {
         if {[dict exists $sram_cells [get_full_name [get_property $load instance]]] && [dict exists $sinks [get_full_name $load]]} {
             dict set sram_gates [get_full_name $cell] 1
         }
