@@ -185,9 +185,12 @@ release 2.0 were reviewed the same way, against the plan as it stood after run 0
      - The clock pin of data macro 8 arrives at 299.8 ps at SS, outside the required window, while the
        plan said no pad could slow its gate by less than too much. A pad of the smallest kind (about
        20 ps late, 17 ps early) would put the pin at about 317 to 376 ps, inside the window.
-     - Open: the pin stands in signoff/pending. The next layout pads that gate and checks hold at
-       macro 8's inputs, and aims the SRAM pins a few ps inside the low edge.
-     - make clock-window (fails until fixed)
+     - Fixed in commit 924bc05, otherwise than proposed: a pad at the gate's input came out 28 ps
+       later at the pin (past the high edge), so the ECO round's clock step drives a gated SRAM pin
+       that stays early through a buffer beside its gate. Macro 8's pin is at 307.1 ps early and
+       364.6 ps late at SS; its input hold at FF is +24.3 ps and its read-data setup at SS +118.2 ps
+       (doc/offsets.rst). The SRAM pins' aim was left at the low edge.
+     - make clock-window (run 032: 0 outside)
    * - G2
      - low
      - The gate enable table and the power table came from the layout of the gating change alone,

@@ -4,14 +4,15 @@ Integration notes
 ``carmel_lmm`` is one flat hard block, the LPDDR5-4800 device model behind one x16 channel. The chip
 carries four copies. These notes give what the chip needs to place, power, clock, reset, test and
 time a copy. The section Release 2.0 gives the figures of the release 2.0 layout (flow of commit
-c19d237, run 030); the other sections give release 1.2's (flow of commit c6fdb1a, run 021) unless
+924bc05, run 032); the other sections give release 1.2's (flow of commit c6fdb1a, run 021) unless
 another run is named.
 
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of revision 02 that the chip places where it placed release 1.3. It is
-not signed off yet (signoff/pending): one ``ck_core`` pin is 0.2 ps outside the insertion window.
+Release 2.0 is a new layout of revision 02 that the chip places where it placed release 1.3. The
+whole sign-off run passes on it with every own check (run 032); signoff/pending lists what stays
+open (Open items below).
 
 - Outline, ports, pins and pin order are release 1.3's (the sign-off command's frozen check, 4 of
   4). The LEF abstract keeps release 1.3's size and every signal pin's shape (``make views``
@@ -19,9 +20,11 @@ not signed off yet (signoff/pending): one ``ck_core`` pin is 0.2 ps outside the 
   block stand.
 - Timing views change and must be taken anew: every SRAM clock pin now sits behind a clock gate, the
   clock trees were built again, and the port budgets count from the new insertion delays.
-- The offset table (``doc/offsets.rst``) is new. Every ``ck_core`` sink lies between 299.8 and
-  379.0 ps at SS; the clock pin of data macro 8 is 0.2 ps early. Port-register skew is 15.1 ps at SS
-  and 11.1 ps at FF, and clock-tree slew at most 47.8 ps.
+- The offset table (``doc/offsets.rst``) is new. Every ``ck_core`` sink lies between 301.2 and
+  379.0 ps at SS. Data macro 8's gate drives its pin through a buffer (BUFx16f) that the ECO round
+  put there to bring the pin into the window (307.1 ps early, 364.6 ps late); the other 23 gates
+  drive their pins directly. Port-register skew is 15.1 ps at SS and 11.1 ps at FF, and clock-tree
+  slew at most 47.8 ps.
 - Power at SS on the workload is 89.3 mW (release 1.3: 157.1 mW), with the macros' allowances
   of 4 and 1 mW each. With every way filled (the misses run) it is 89.0 mW, an own figure from the misses run, whose traffic differs from the workload's. The chip's
   grid and bumps take the new figure; the static drop is at most 1.10% per rail with the supplies fed at every M7 pin shape.
@@ -258,10 +261,9 @@ output is open. The figures below come from the layout of the flow of commit cfc
 Open items
 ----------
 
-Release 1.2 and 1.3 pass the whole sign-off command and every own check (runs 021 to 028). Release
-2.0 is not signed off, and signoff/pending lists what stands open on its layout (run 030):
+Release 1.2 and 1.3 pass the whole sign-off command and every own check (runs 021 to 028), and so
+does release 2.0 (run 032). signoff/pending lists what stands open on the release 2.0 layout:
 
-- one ``ck_core`` pin 0.2 ps outside the insertion window (data macro 8's clock pin at 299.8 ps);
 - 1,128 pins within the 5 ps guard inside the window's edges;
 - global routing ends with 6 edges over the reserved capacity before detailed routing, each one
   track over, at the data macros' M4 pin edges in the double column between the centre and east

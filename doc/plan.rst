@@ -288,9 +288,14 @@ window is only about 12 ps wide (363 to 375 ps), and the offsets shrink with it.
 tree, routing and ECO steps met it on the gated layout alone except for 294 pins, but on the layout
 with the scan order and spare cells they left gated branches 15 ps late and clock nets at 68 ps of
 slew (run 029). The steps therefore aim at the specification's window again, and the guard stands
-in signoff/pending. On the release 2.0 layout (run 030) every clock net is under 48 ps, 1,128 pins
-lie within the guard, and one pin is outside: the clock pin of data macro 8, 0.2 ps early at
-299.8 ps, whose gate the ECO round's clock step could not slow by less than the smallest pad.
+in signoff/pending. On the layout of run 030 one pin was outside: the clock pin of data macro 8,
+0.2 ps early at 299.8 ps. Its gate drives the pin alone, so a pad could stand only at the gate's
+input, where the smallest (a BUFx2) put the pin 28 ps later, past the high edge. The ECO round's
+clock step now drives a gated SRAM pin that is still early through a buffer beside its gate, chosen
+from CLOCK_ECO_GATE_BUFFERS for the early arrival nearest the SRAM target with both nets under the
+slew target. On the release 2.0 layout (run 032) it kept a BUFx16f at macro 8, whose pin now
+arrives at 307.1 ps early and 364.6 ps late at SS; every ``ck_core`` sink lies between 301.2 and
+379.0 ps, every clock net is under 48 ps, and 1,128 pins lie within the guard.
 
 The trees are built from the clock gates up, then from the clock muxes, with a buffer at least every
 100 um of trunk, and each leaf net is then padded at its driver (one or two small buffers or delay
@@ -329,7 +334,9 @@ gate, so the macros see ``ck_scan`` as before.
 
 The gate is placed beside its macro pin and drives it alone (ICGx8DC, about 35 ps of slew at SS into
 the pin's 25 fF). The tree step hangs the gate on the register tree where the macro buffer used to
-stand, and pads it as the pin's leaf.
+stand, and pads it as the pin's leaf. Where the pin still comes out early on the routed layout, the
+ECO round's clock step puts a buffer between the gate and the pin (data macro 8 in release 2.0,
+above).
 
 The gate's latch closes at the rising edge of its own clock, so an enable must settle before that
 edge at the gate, about 30 ps ahead of the edge at the macro pin. Each enable is formed in the cycle
@@ -444,7 +451,7 @@ on that check's ``power/instances.tsv``, which fails where they do not add up to
 Dynamic power is internal and switching power, leakage is each part's own, and the macros carry the
 specification's allowance of 4 mW a data macro and 1 mW a register file. The clock network is every
 cell the tree steps named (buffers, pads, muxes), clock gates are every ICG. Release 1.3 is run 028
-(its rebuild, equal to run 024), release 2.0 is run 030.
+(its rebuild, equal to run 024), release 2.0 is run 030 (run 032 gives the same parts).
 
 .. list-table::
    :header-rows: 1

@@ -29,3 +29,4 @@ run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,hold_buff
 029,2026-12-25,11a88a2 to c19d237,release 2.0 changes joined (flow and ECO round),+53.6 (flow),0.0,+8.2 (flow FF),12 to 6,0,13159,1.04,263 to 1,window and slew by layout in the record; frozen failed before the outline and pins were taken from release 1.3
 030,2026-12-25,c19d237,whole sign-off --record of the release 2.0 layout,+59.0 (sign-off),0.0,+8.0 (sign-off FF),6,0,13159,1.04,1,SIGNOFF PASS 29 checks (frozen 4 of 4 and goals 5 of 5); power 89.33 mW; own checks pass but the clock window (macro 8 pin at 299.8 ps); CI green on 034f6ac in 26 min 47 s
 031,2026-12-25,c19d237,release run (--release) of the release 2.0 layout,+59.0 (sign-off),0.0,+8.0 (sign-off FF),6,0,13159,1.04,1,SIGNOFF PASS 30 checks with release bars and record; not declared (own clock-window check fails on one pin)
+032,2026-12-25,924bc05,clock window fixed by a buffer after macro 8's gate; whole sign-off --record,+59.0 (sign-off),0.0,+8.0 (sign-off FF),6,0,13159,1.04,0,SIGNOFF PASS 29 checks (frozen 4 of 4 and goals 5 of 5); power 89.33 mW; every own check passes (window 301.2 to 379.0 ps; 1128 pins in the pending guard); CI green on 924bc05 in 21 min 12 s
