@@ -10,9 +10,10 @@ another run is named.
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of revision 02 that the chip places where it placed release 1.3. The
-whole sign-off run passes on it with every own check (run 032); signoff/pending lists what stays
-open (Open items below).
+Release 2.0 is a new layout of revision 02 that the chip places where it placed release 1.3. It is
+declared at commit daf3939: the whole sign-off run passes on it with every own check (run 032), as
+do ``make signoff`` from a clean clone (run 033) and the command's release run (run 034);
+signoff/pending lists what stays open (Open items below).
 
 - Outline, ports, pins and pin order are release 1.3's (the sign-off command's frozen check, 4 of
   4). The LEF abstract keeps release 1.3's size and every signal pin's shape (``make views``

@@ -48,3 +48,7 @@ register files 5.77, clock network 7.22, clock gates 0.87, flops 4.49, hold buff
 
 CI (``env HOME= .ci/run``) on a clean clone of 924bc05, beside the sign-off run: exit 0 in
 21 min 12 s.
+
+With every way filled (``signoff run signoff/carmel_lmm-fourways.toml --only power --out
+build/signoff/fourways_032``, the misses run, an own figure and not a target) this layout draws
+89.02 mW, as in run 030.
