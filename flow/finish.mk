@@ -13,10 +13,12 @@ export ECO_ROUNDS = 2
 # Clock nets are held to 48 ps of slew at SS on the extracted layout, 2 ps inside the flow SDC's
 # 50 ps, since the ECO round's routing of its new cells reroutes a few clock nets beside them (a
 # net at 48.7 ps here read 50.4 in the final extraction). Leaves are set again where a sink stands
-# within 1 ps of the window's edges. A net over the target hands the loads within 40 um of its
+# within 6 ps of the window's edges, 1 ps more than release 2.0's 5 ps guard: on the release 2.0
+# layout this left 257 pins within the guard against 1,128 with a margin of 1 ps, with the tree
+# and routing steps unchanged (run 035). A net over the target hands the loads within 40 um of its
 # farthest one to a copy of its driver.
 export CLOCK_ECO_SLEW_TARGET = 48
-export CLOCK_ECO_WINDOW_MARGIN = 1
+export CLOCK_ECO_WINDOW_MARGIN = 6
 export CLOCK_ECO_GROUP_REACH = 40
 # Pads that the clock step may also swap in where a pad of the list comes out too slow on extracted
 # wires.
