@@ -190,7 +190,7 @@ release 2.0 were reviewed the same way, against the plan as it stood after run 0
        that stays early through a buffer beside its gate. Macro 8's pin is at 307.1 ps early and
        364.6 ps late at SS; its input hold at FF is +24.3 ps and its read-data setup at SS +118.2 ps
        (doc/offsets.rst). The SRAM pins' aim was left at the low edge.
-     - make clock-window (run 032: 0 outside)
+     - make clock-window (runs 032 and 035: 0 outside)
    * - G2
      - low
      - The gate enable table and the power table came from the layout of the gating change alone,

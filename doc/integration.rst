@@ -4,15 +4,15 @@ Integration notes
 ``carmel_lmm`` is one flat hard block, the LPDDR5-4800 device model behind one x16 channel. The chip
 carries four copies. These notes give what the chip needs to place, power, clock, reset, test and
 time a copy. The section Release 2.0 gives the figures of the release 2.0 layout (flow of commit
-924bc05, run 032); the other sections give release 1.2's (flow of commit c6fdb1a, run 021) unless
+21022ea, run 035); the other sections give release 1.2's (flow of commit c6fdb1a, run 021) unless
 another run is named.
 
 Release 2.0
 -----------
 
 Release 2.0 is a new layout of revision 02 that the chip places where it placed release 1.3. It is
-declared at commit daf3939: the whole sign-off run passes on it with every own check (run 032), as
-do ``make signoff`` from a clean clone (run 033) and the command's release run (run 034);
+signed off on the layout of run 035: the whole sign-off run passes on it with every own check; the
+README names the release commit with its clean ``make signoff`` and the command's release run;
 signoff/pending lists what stays open (Open items below).
 
 - Outline, ports, pins and pin order are release 1.3's (the sign-off command's frozen check, 4 of
@@ -21,15 +21,16 @@ signoff/pending lists what stays open (Open items below).
   block stand.
 - Timing views change and must be taken anew: every SRAM clock pin now sits behind a clock gate, the
   clock trees were built again, and the port budgets count from the new insertion delays.
-- The offset table (``doc/offsets.rst``) is new. Every ``ck_core`` sink lies between 301.2 and
-  379.0 ps at SS. Data macro 8's gate drives its pin through a buffer (BUFx16f) that the ECO round
-  put there to bring the pin into the window (307.1 ps early, 364.6 ps late); the other 23 gates
-  drive their pins directly. Port-register skew is 15.1 ps at SS and 11.1 ps at FF, and clock-tree
-  slew at most 47.8 ps.
+- The offset table (``doc/offsets.rst``) is new. Every ``ck_core`` sink lies between 303.8 and
+  378.8 ps at SS. Seven SRAM clock gates (data macros 1, 8, 10, 11 and 13, and the rx FIFO's two
+  read ports) drive their pins through a buffer (BUFx12f, BUFx16f at macro 8) that the ECO round put
+  there to bring the pin inside the window and away from its low edge; the other 17 gates drive
+  their pins directly. Port-register skew is 10.1 ps at SS and 10.3 ps at FF, and clock-tree slew at
+  most 47.8 ps.
 - Power at SS on the workload is 89.3 mW (release 1.3: 157.1 mW), with the macros' allowances
   of 4 and 1 mW each. With every way filled (the misses run) it is 89.0 mW, an own figure from the misses run, whose traffic differs from the workload's. The chip's
   grid and bumps take the new figure; the static drop is at most 1.10% per rail with the supplies fed at every M7 pin shape.
-- Hold buffers are 1.04% of the cell area (136.5 of 13,159 um2 by the project's count).
+- Hold buffers are 1.05% of the cell area (138.3 of 13,165 um2 by the project's count).
 - The block carries 31 groups of spare cells (Spare cells below).
 
 Outline
@@ -263,9 +264,9 @@ Open items
 ----------
 
 Release 1.2 and 1.3 pass the whole sign-off command and every own check (runs 021 to 028), and so
-does release 2.0 (run 032). signoff/pending lists what stands open on the release 2.0 layout:
+does release 2.0 (run 035). signoff/pending lists what stands open on the release 2.0 layout:
 
-- 1,128 pins within the 5 ps guard inside the window's edges;
+- 257 pins within the 5 ps guard inside the window's edges (none outside the window);
 - global routing ends with 6 edges over the reserved capacity before detailed routing, each one
   track over, at the data macros' M4 pin edges in the double column between the centre and east
   channels; detailed routing ends with no violation;

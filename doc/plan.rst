@@ -293,9 +293,14 @@ in signoff/pending. On the layout of run 030 one pin was outside: the clock pin 
 input, where the smallest (a BUFx2) put the pin 28 ps later, past the high edge. The ECO round's
 clock step now drives a gated SRAM pin that is still early through a buffer beside its gate, chosen
 from CLOCK_ECO_GATE_BUFFERS for the early arrival nearest the SRAM target with both nets under the
-slew target. On the release 2.0 layout (run 032) it kept a BUFx16f at macro 8, whose pin now
-arrives at 307.1 ps early and 364.6 ps late at SS; every ``ck_core`` sink lies between 301.2 and
-379.0 ps, every clock net is under 48 ps, and 1,128 pins lie within the guard.
+slew target. On the release 2.0 layout of run 032 it kept a BUFx16f at macro 8, whose pin then
+arrived at 307.1 ps early and 364.6 ps late at SS, with 1,128 pins within the guard. The clock step
+now also sets every leaf with a sink within 6 ps of an edge (CLOCK_ECO_WINDOW_MARGIN, 1 ps before),
+with the tree and routing steps unchanged. On the release 2.0 layout (run 035) it put buffers after
+seven SRAM gates; every ``ck_core`` sink lies between 303.8 and 378.8 ps, every clock net is under
+48 ps, and 257 pins lie within the guard (48 at the early edge, 195 at the late one, 158 of them on
+the event counters' gated branches, whose gates have no trunk within 20 um that reaches them early
+enough).
 
 The trees are built from the clock gates up, then from the clock muxes, with a buffer at least every
 100 um of trunk, and each leaf net is then padded at its driver (one or two small buffers or delay
@@ -335,7 +340,7 @@ gate, so the macros see ``ck_scan`` as before.
 The gate is placed beside its macro pin and drives it alone (ICGx8DC, about 35 ps of slew at SS into
 the pin's 25 fF). The tree step hangs the gate on the register tree where the macro buffer used to
 stand, and pads it as the pin's leaf. Where the pin still comes out early on the routed layout, the
-ECO round's clock step puts a buffer between the gate and the pin (data macro 8 in release 2.0,
+ECO round's clock step puts a buffer between the gate and the pin (seven pins in release 2.0,
 above).
 
 The gate's latch closes at the rising edge of its own clock, so an enable must settle before that
@@ -451,7 +456,8 @@ on that check's ``power/instances.tsv``, which fails where they do not add up to
 Dynamic power is internal and switching power, leakage is each part's own, and the macros carry the
 specification's allowance of 4 mW a data macro and 1 mW a register file. The clock network is every
 cell the tree steps named (buffers, pads, muxes), clock gates are every ICG. Release 1.3 is run 028
-(its rebuild, equal to run 024), release 2.0 is run 030 (run 032 gives the same parts).
+(its rebuild, equal to run 024), release 2.0 is run 030 (runs 032 and 035 give the same parts to 0.03 mW: clock network 7.19 mW in run
+035).
 
 .. list-table::
    :header-rows: 1
