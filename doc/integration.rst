@@ -11,8 +11,8 @@ Release 2.0
 -----------
 
 Release 2.0 is a new layout of revision 02 that the chip places where it placed release 1.3. It is
-signed off on the layout of run 035: the whole sign-off run passes on it with every own check; the
-README names the release commit with its clean ``make signoff`` and the command's release run;
+declared at commit a90fe0e: the whole sign-off run passes on it with every own check (run 035), as
+do ``make signoff`` from a clean clone (run 036) and the command's release run (run 037);
 signoff/pending lists what stays open (Open items below).
 
 - Outline, ports, pins and pin order are release 1.3's (the sign-off command's frozen check, 4 of
@@ -28,7 +28,7 @@ signoff/pending lists what stays open (Open items below).
   their pins directly. Port-register skew is 10.1 ps at SS and 10.3 ps at FF, and clock-tree slew at
   most 47.8 ps.
 - Power at SS on the workload is 89.3 mW (release 1.3: 157.1 mW), with the macros' allowances
-  of 4 and 1 mW each. With every way filled (the misses run) it is 89.0 mW, an own figure from the misses run, whose traffic differs from the workload's. The chip's
+  of 4 and 1 mW each. With every way filled (the misses run) it is 88.98 mW, an own figure from the misses run, whose traffic differs from the workload's. The chip's
   grid and bumps take the new figure; the static drop is at most 1.10% per rail with the supplies fed at every M7 pin shape.
 - Hold buffers are 1.05% of the cell area (138.3 of 13,165 um2 by the project's count).
 - The block carries 31 groups of spare cells (Spare cells below).

@@ -9,31 +9,33 @@ two modes (`func`, `shift`), full scan in 16 chains and clock gating.
 
 ![routed layout](doc/layout_routed.png)
 
-Routed layout of release 2.0 (run 032, flow of commit 924bc05). `doc/layout.png` shows it placed.
+Routed layout of release 2.0 (run 035, flow of commit 21022ea). `doc/layout.png` shows it placed.
 
 ## Status
 
-**Release 2.0 (revision 02, new layout): signed off, declared at commit daf3939 (runs 032 to
-034).** Release 2.0 is a new layout of revision 02 (ID 0x4C4D4D02) inside release 1.3's outline,
+**Release 2.0 (revision 02, new layout): signed off, declared at commit a90fe0e (runs 035 to
+037).** Release 2.0 is a new layout of revision 02 (ID 0x4C4D4D02) inside release 1.3's outline,
 with its ports, pins and pin order, that recovers power and area: every SRAM clock pin has a clock
 gate on its own enable, scan chains are ordered by clock leaf with hold margins by kind of end, and
 31 groups of spare cells stand ready for a metal-only change (doc/plan.rst).
 
-- `make signoff` from a clean clone of daf3939 passed in 31 min 45 s: the sign-off command gave
+- `make signoff` from a clean clone of a90fe0e passed in 34 min 47 s: the sign-off command gave
   **SIGNOFF PASS** with 29 checks (frozen 4 of 4 against release 1.3's ports, pins, pin order and
   outline; goals 5 of 5 with power_mw at most 110 and cell_area_um2 at most 13,800; record 17 of 17;
   the lock check does not apply in a clone outside the project folder), every own check passed and
   the views were read back, with the abstract equal to release 1.3's in size, pins and layers. Its
-  rebuild gave the DEF of run 032 byte for byte (run 033).
-- The whole sign-off run with `--record` on the layout of the flow of commit 924bc05 passed with 29
-  checks (run 032), and the command's release run passed on it (SIGNOFF PASS, 30 checks with the
-  release bars, the lock and the record 17 of 17, run 034).
+  rebuild gave the DEF of run 035 byte for byte (run 036).
+- The whole sign-off run with `--record` on the layout of the flow of commit 21022ea passed with 29
+  checks (run 035), and the command's release run passed on it (SIGNOFF PASS, 30 checks with the
+  release bars, the lock and the record 17 of 17, run 037, 22 min 40 s).
+- An earlier layout of release 2.0 (flow of commit 924bc05, with 1,128 pins in the 5 ps guard) passed
+  the same three runs at commit daf3939 (runs 032 to 034); release 2.0 is the later one.
 - `make release-1.3` rebuilds releases 1.3 and 1.2 from their commit (below).
 
 What stands open is in `signoff/pending`, each with its attempts:
 
-- the 5 ps guard inside the insertion window's edges: 1,128 pins within it, none outside the window
-  (run 029 gives three attempts);
+- the 5 ps guard inside the insertion window's edges: 257 pins within it, none outside the window
+  (1,128 before the ECO round's clock step aimed 6 ps inside; runs 029 and 035 give four attempts);
 - global routing ends with 6 edges over the reserved capacity before detailed routing, at the data
   macros' M4 pin edges near the lowest joint of the double column between the centre and east
   channels; detailed routing settles them with no violation (nine attempts, runs 012 to 029);
@@ -49,27 +51,27 @@ RTL freeze is declared at commit 3600ddb. Main took revision 02 from `eco/rtl.pa
 6d1aa20), and release 2.0 changed the RTL only in the SRAM wrappers, for the power target (commit
 c407360).
 
-| target | specification | release 1.3 (runs 024 to 028) | release 2.0 (run 032) |
+| target | specification | release 1.3 (runs 024 to 028) | release 2.0 (run 035) |
 |---|---|---|---|
 | sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (frozen 4 of 4, goals 5 of 5) |
-| power at SS, workload | at most 110 mW (release 2.0) | 157.1 mW | 89.3 mW |
-| power by part: data macros, register files, clock network, clock gates, flops, hold buffers, logic (mW, allowances included) | reported | 117.86, 21.80, 7.23, 0.83, 4.54, 0.18, 4.63 | 66.57, 5.77, 7.22, 0.87, 4.49, 0.10, 4.31 |
-| power with all four ways filled (misses run, own figure) | reported, no target | 156.05 mW | 89.0 mW (runs 030 and 032) |
-| cell area | at most 13,800 um2 (release 2.0) | 14,194 um2 | 13,159 um2 |
-| hold buffers | under 7%; at most 3% (release 2.0) | 6.71% | 1.04% (1,849 cells, 136.5 um2) |
-| SLVT share | at most 25% of cells | 5.47% | 6.68% |
-| ck_core setup at SS / hold at FF, every mode | 0 or better | +64.0 / +12.3 ps | +59.0 / +8.0 ps (shift setup at SS +667.8 ps) |
-| ck_core insertion delay at SS, derate in | 300 to 380 ps at every flop and macro pin | 300.0 to 378.8 ps, 0 outside | 301.2 to 379.0 ps, 0 of 17,944 outside |
-| guard inside the window's edges | 5 ps (release 2.0) | late edge 1.2 ps | **1,128 pins within 5 ps** |
-| port-register skew, own check at SS / FF | at most 60 ps | 7.2 / 9.7 ps | 15.1 / 11.1 ps |
-| clock-tree slew at SS / TT / FF | flow SDC 50 ps | 48.0 / 44.6 / 44.9 ps | 47.8 / 42.3 / 41.8 ps |
+| power at SS, workload | at most 110 mW (release 2.0) | 157.1 mW | 89.3 mW (89.30) |
+| power by part: data macros, register files, clock network, clock gates, flops, hold buffers, logic (mW, allowances included) | reported | 117.86, 21.80, 7.23, 0.83, 4.54, 0.18, 4.63 | 66.57, 5.77, 7.19, 0.87, 4.49, 0.10, 4.31 |
+| power with all four ways filled (misses run, own figure) | reported, no target | 156.05 mW | 88.98 mW |
+| cell area | at most 13,800 um2 (release 2.0) | 14,194 um2 | 13,165 um2 |
+| hold buffers | under 7%; at most 3% (release 2.0) | 6.71% | 1.05% (1,878 cells, 138.3 um2) |
+| SLVT share | at most 25% of cells | 5.47% | 6.61% |
+| ck_core setup at SS / hold at FF, every mode | 0 or better | +64.0 / +12.3 ps | +59.2 / +7.0 ps (shift setup at SS +667.7 ps) |
+| ck_core insertion delay at SS, derate in | 300 to 380 ps at every flop and macro pin | 300.0 to 378.8 ps, 0 outside | 303.8 to 378.8 ps, 0 of 17,944 outside |
+| guard inside the window's edges | 5 ps (release 2.0) | late edge 1.2 ps | **257 pins within 5 ps** |
+| port-register skew, own check at SS / FF | at most 60 ps | 7.2 / 9.7 ps | 10.1 / 10.3 ps |
+| clock-tree slew at SS / TT / FF | flow SDC 50 ps | 48.0 / 44.6 / 44.9 ps | 47.8 / 43.9 / 42.7 ps |
 | global routing before detailed routing | no overflow | **6 edges** | **6 edges** |
 | router and sign-off DRC | none | 0 | 0 |
 | read latency / burst interval | 8 / 4 core cycles | 8 / 4.00 | 8 / 4.00 |
 | spare cells | at most 1% of cell area, a group within about 50 um | none | 31 groups, 279 cells, 0.21%, 43.3 um |
 | outline, pins, pin order | release 1.3's | | frozen check 4 of 4 |
 
-The own figures come from `make own-checks` on the layout of run 032 (the same in the clean rebuild of run 033) (hold buffers and SLVT from
+The own figures come from `make own-checks` on the layout of run 035 (the same in the clean rebuild of run 036) (hold buffers and SLVT from
 `make check-layout-figures`, skew, slew and window from `make clock-checks`, overflow from the flow's
 last global route). The SRAM macros have typical timing views only, so power and the paths through
 them are estimates, and the kit's extraction rules hold one corner.
@@ -114,7 +116,7 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts
     make views     # hand-off views from the layout after the ECO round (build/views), each read
                    # back, and the abstract held to release 1.3's size and pins
     make signoff   # clean rebuild to GDS, the sign-off command, every own check and the views
-                   # (about 32 minutes, run 033)
+                   # (about 32 minutes, runs 033 and 036)
     make release-1.3 # release 1.3 and its base 1.2 rebuilt and signed off from a clean clone of
                    # 566bcb6 in build/release_1.3 (about 50 minutes, outside CI)
 
@@ -124,10 +126,10 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts
 `make views` and `make own-checks` read the layout after the ECO round, so `make eco` comes first on
 an empty build.
 
-`make ci` (through `.ci/run`) was seen to pass on a clean clone of commit 924bc05 with an empty HOME
-in 21 min 12 s with exit code 0, beside the whole sign-off run 032 (hand-written mutants 17 of 17,
+`make ci` (through `.ci/run`) was seen to pass on a clean clone of commit 21022ea with an empty HOME
+in 21 min 36 s with exit code 0, beside the whole sign-off run 035 (hand-written mutants 17 of 17,
 floorplan check 21 passed and 1 pending, route checks 24 of 24, scan shift 16 of 16, the ECO netlist
-proved equal to the RTL). Its clean rebuild gave the same DEF byte for byte as the layout of run 032.
-The commits after 924bc05 change documents and records only.
+proved equal to the RTL). Its clean rebuild gave the same DEF byte for byte as the layout of run 035.
+The commits after 21022ea change documents and records only.
 
 `build/` is where every result goes; it can be a link to a cache folder.
