@@ -16,6 +16,7 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, the sign-off command and the own checks"
 	@echo "make hand-mutants  hand-written mutants of the RTL (tests/cases/mutants) against the bench runs that they need"
 	@echo "make release-1.3  release 1.3 (and 1.2, its base) rebuilt and signed off from a clean clone of its release commit"
+	@echo "make release-2.1  release 2.1 (and 2.0, its base) rebuilt and signed off from a clean clone of its release commit"
 
 # RTL
 lint:
@@ -26,10 +27,10 @@ bench:
 
 # HAND-WRITTEN MUTANTS
 # Each patch in tests/cases/mutants changes one line of a copy of rtl/ (with tb/ beside it), and must make
-# one of the listed bench runs fail. The saturation run holds every directed case of revision 02's
-# counters and ID, the workload run reads and writes the data macros, and the misses run fills and
-# evicts rows through both FIFOs.
-MUTANT_RUN_ARGS = --run "+test=saturation +seed=3" --run "+test=workload" --run "+test=misses"
+# one of the listed bench runs fail. The saturation run holds every directed case of the counters'
+# saturation and the ID, the violations run those of the log's clear, the workload run reads and
+# writes the data macros, and the misses run fills and evicts rows through both FIFOs.
+MUTANT_RUN_ARGS = --run "+test=saturation +seed=3" --run "+test=violations" --run "+test=workload" --run "+test=misses"
 MUTANT_THREADS ?= 8
 
 .PHONY: hand-mutants
@@ -50,7 +51,6 @@ model:
 -include tools/equivalence.mk
 -include flow/views.mk
 -include checks/releases.mk
--include eco/eco.mk
 
 clean:
 	rm -rf build/*
@@ -75,14 +75,4 @@ ci-route: ci-layout
 ci-equivalence: ci-layout
 	$(MAKE) --no-print-directory equivalence-layout CHECK_LAYOUT=eco
 
-# Release 2.1: revision 03's bench and hand-written mutants on the patched RTL, and the metal change on
-# the layout that CI rebuilt, held to release 2.0's digest, with the slack of its paths.
-.PHONY: ci-rev03-function ci-rev03-layout
-ci-rev03-function:
-	$(MAKE) --no-print-directory eco-bench eco-mutants
-
-ci-rev03-layout: ci-layout
-	$(MAKE) --no-print-directory eco-layout
-	$(MAKE) --no-print-directory eco-paths
-
-ci: ci-function hand-mutants check-floorplan early ci-scan-shift ci-route ci-equivalence ci-rev03-function ci-rev03-layout
+ci: ci-function hand-mutants check-floorplan early ci-scan-shift ci-route ci-equivalence

@@ -21,3 +21,22 @@ release-1.3:
 	    echo "$(RELEASE_1_3_DEF_MD5)  rev02/6_final.def" | md5sum -c && \
 	    echo "$(RELEASE_1_2_DEF_MD5)  eco/6_final.def" | md5sum -c
 	@echo "make release-1.3: release 1.3 and its base release 1.2 rebuilt from $(RELEASE_1_3_COMMIT), signed off, DEFs equal to the release runs'"
+
+# Release 2.1 (revision 03) is the metal-only change of release 2.0. Its scripts and patches stay in
+# eco/, outside this build, and run at its release commit, whose make release-2.1 rebuilds release
+# 2.0's layout, holds it to the digest of run 035, makes the change and signs it off (runs 038 and
+# 039). The target is not part of CI; it takes about 50 minutes on 15 cores.
+RELEASE_2_1_COMMIT = 749ad734a5318b719adbb970f1ab9e012051ac92
+RELEASE_2_1_DIR = $(PROJECT_ROOT)/build/release_2.1
+RELEASE_2_1_DEF_MD5 = 056a181e358f4a6b628fea564910d6a5
+
+.PHONY: release-2.1
+release-2.1:
+	rm -rf $(RELEASE_2_1_DIR)
+	git clone --quiet --no-checkout $(PROJECT_ROOT) $(RELEASE_2_1_DIR)
+	git -C $(RELEASE_2_1_DIR) checkout --quiet --detach $(RELEASE_2_1_COMMIT)
+	$(MAKE) -C $(RELEASE_2_1_DIR) --no-print-directory release-2.1 2>&1 | tee $(RELEASE_2_1_DIR).log; \
+	    test $${PIPESTATUS[0]} = 0
+	cd $(RELEASE_2_1_DIR)/build/flow/results/asap7/carmel_lmm/rev03 && \
+	    echo "$(RELEASE_2_1_DEF_MD5)  6_final.def" | md5sum -c
+	@echo "make release-2.1: release 2.1 and its base release 2.0 rebuilt from $(RELEASE_2_1_COMMIT), signed off, DEF equal to the release run's"

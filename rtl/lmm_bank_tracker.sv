@@ -483,8 +483,9 @@ module lmm_bank_tracker
 
   assign bus_hit      = (bus_addr[15:8] == WINDOW);
   assign status_write = bus_valid & bus_write & bus_hit & (bus_addr[7:2] == 6'd0);
-  assign count_write  = bus_valid & bus_write & bus_hit & (bus_addr[7:2] == 6'd1);
-  assign first_write  = bus_valid & bus_write & bus_hit & (bus_addr[7:2] == 6'd2);
+  // COUNT and FIRST are cleared only by a write with bit 31 set
+  assign count_write  = bus_valid & bus_write & bus_hit & (bus_addr[7:2] == 6'd1) & bus_wdata[31];
+  assign first_write  = bus_valid & bus_write & bus_hit & (bus_addr[7:2] == 6'd2) & bus_wdata[31];
   assign status_kept  = status & ~({RULES{status_write}} & bus_wdata[RULES-1:0]);
   assign count_base   = count_write ? 16'd0 : count;
 
