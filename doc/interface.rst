@@ -367,11 +367,12 @@ Register port
 An access is a four-phase handshake on ``ck_reg``. The controller raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the core raises ``reg_ack`` (with ``reg_rdata``
 for a read), the controller drops ``reg_req``, and the core drops ``reg_ack``. ``reg_addr`` is a byte
-address of which bits [1:0] are ignored. An unmapped address reads 0 and ignores writes. For a write, ``reg_rdata``
-carries the register's old value. An access takes three ``ck_reg`` cycles from the edge that samples
-``reg_req`` high to ``reg_ack``, four when a request follows the previous ``reg_ack`` falling at once,
-and up to seven after a reset of either side. A request that is still high when a register-port reset
-ends is a new access.
+address of which bits [1:0] are ignored. An unmapped address reads 0 and ignores writes. For a
+write, ``reg_rdata`` carries the register's old value. An access takes three ``ck_reg`` cycles from
+the edge that samples ``reg_req`` high to ``reg_ack`` (four when the controller drops ``reg_req`` in
+the cycle ``reg_ack`` rises and raises the next request in the cycle ``reg_ack`` falls), and up to
+seven after a reset of either side. A request that is still high when a register-port reset ends is
+a new access.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +401,7 @@ ends is a new access.
      - T_RP
      - RW
      - 22
-     - PRE to ACT
+     - PRE to ACT or REF
    * - 0x0018
      - T_RAS
      - RW
@@ -535,16 +536,27 @@ is cycle WL + 4 of the write.
      - 15
      - bank state
 
-A command that breaks a rule is logged and executed as if the rule had been met. The state rule is
-broken by a RD16, WR16, MWR16 or PRE to a closed bank, an ACT to an open bank, a REF to an open bank,
-and an all-bank REF while a bank is open. PRE all banks never breaks it. tREFI is checked from a
-bank's first REF, a REF exactly tREFI after the last is on time, and an overdue bank is logged again
-every tREFI until it is refreshed. Overdue refreshes count in VIOL_COUNT and in counter 11 like
-violating commands. A parameter of 0 turns its rule off.
+A command that breaks a rule is logged and executed as if the rule had been met. A parameter of 0
+turns its rule off. The rules of an ACT count from its ACT-2. A rule judges a command by the
+parameter in force at the earlier event of the pair, which is the earlier command, the write command
+for tWR and tWTR, and the REF or the last overdue entry for tREFI.
+
+The state rule is broken by a RD16, WR16, MWR16 or PRE to a closed bank, an ACT to an open bank, a
+REF to an open bank, and an all-bank REF while a bank is open. PRE all banks never breaks it. A REF
+to an open bank leaves it open.
 
 tRAS, tRTP and tWR are checked at a PRE of an open bank (every open bank for PRE all banks). AP
-precharges once tRAS, tRTP and tWR are all met, and tRP runs from there. tRRD is measured from the
-last ACT to any other bank. tCCD and tWTR apply to every column command, whatever the bank state.
+precharges once tRAS, tRTP and tWR are all met, and tRP runs from there. A PRE of a closed bank
+starts no tRP. tRRD is measured from the last ACT to any other bank. tCCD and tWTR apply to every
+column command, whatever the bank state.
+
+tREFI is checked from a bank's first REF, and a REF exactly tREFI after the last is on time. An
+overdue bank is logged again every tREFI until it is refreshed. Overdue banks are logged one per
+cycle, lowest bank first, in cycles without a command entry, and a bank that falls overdue again
+before its entry is logged gets one entry, so no entry is lost while tREFI is at least 64. Overdue
+refreshes count in VIOL_COUNT and in counter 11 like violating commands. A REF made while tREFI is 0
+starts no check.
+
 VIOL_FIRST holds the lowest-numbered rule that the first violating command broke, and for an
 all-bank command the lowest bank that broke it. A clearing write in the same cycle as a new entry is
 applied first, so the entry is kept.
