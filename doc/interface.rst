@@ -229,6 +229,10 @@ MWR16 merges the unmasked bytes into the stored sector. WR16 honours the same ma
 keeps its stored value. MWR16 always reads DMI as a mask, with the combined rule when write DBI is
 on, even if DM is off in MR3.
 
+Every WR16 and MWR16 makes its sector dirty, even with every byte masked. A WR16 or MWR16 must not
+bring its data before the data of an earlier RD16 (JESD209-5 read-to-write spacing). The device does
+not check this.
+
 If a pending row is precharged while an access waits on it, the stall is released, a read returns
 zeros, and a write is dropped. MRW to MR0 is ignored and not counted. A new RL or WL applies from the
 cycle after its MRW-2.
@@ -342,7 +346,8 @@ Each reset can be asserted alone, at any time, and must stay low for at least it
        cleared; the row contents are lost
    * - ``rst_link_n``
      - 40 ns
-     - both link FIFOs are flushed; the core keeps its directory and replays every miss in flight
+     - both link FIFOs are flushed and the sequence numbers restart at 0; the core keeps its
+       directory and replays every miss in flight
    * - ``rst_reg_n``
      - 160 ns
      - the register access in flight ends without ``reg_ack``
@@ -353,13 +358,18 @@ outstanding sequence numbers, so that late FILL_DATA frames are dropped. New mis
 banks' pending registers until the link side reports that this is done.
 
 After a link reset the core replays every miss whose fill is incomplete: its EVICT again if that frame
-had not been accepted, then a FILL_REQ with a new sequence number.
+had not been accepted, then a FILL_REQ with a new sequence number. New misses are held in their
+banks' pending registers while the link is down, after a link reset as after a core reset.
 
-After a register-port reset a write whose request had already reached the core is performed, and the
-controller reads the register back to learn the outcome. Reads have no side effects.
+A register access under way when the core resets is either acknowledged before the reset takes
+hold, and then undone by it, or performed after the reset and acknowledged within seven ``ck_reg``
+cycles after ``rst_core_n`` rises. After a register-port reset a write whose request had already
+reached the core is performed, and the controller reads the register back to learn the outcome.
+Reads have no side effects.
 
 No port accepts a transfer while the logic behind it is in reset: the CA pins are ignored,
-``lnk_rx_ready``, ``lnk_tx_valid`` and ``reg_ack`` are 0.
+``lnk_rx_ready``, ``lnk_tx_valid`` and ``reg_ack`` are 0. Commands are taken from the third
+``ck_core`` cycle after ``rst_core_n`` rises.
 
 Register port
 -------------
@@ -575,7 +585,7 @@ applied first, so the entry is kept.
    * - 1
      - RD16
      - 8
-     - EVICT frames accepted
+     - EVICT frames whose last beat passed, repeats after a link reset included
    * - 2
      - WR16
      - 9
@@ -596,6 +606,8 @@ applied first, so the entry is kept.
      - hits
      - 13
      - dropped link headers
+
+Counters 0 to 5 count every such command received, whatever the bank state.
 
 A counter that is at 0xFFFFFFFF stays there on further events, so a counter at 0xFFFFFFFE that sees two
 events reads 0xFFFFFFFF. A write loads any value, also into a saturated counter, and counting goes on
@@ -659,6 +671,8 @@ Where requests meet
      - a hit; accesses to sectors not yet filled stall
    * - ACT to a row whose evict is still in flight
      - a miss; the row is fetched again after the EVICT frame, which the emulator has taken in order
+   * - several banks waiting for a miss-queue entry or a way
+     - served in any order
    * - retry lookup against an ACT lookup in the same cycle
      - the ACT lookup goes first; a retry of a bank is held from its ACT-1 until its ACT-2 lookup
    * - two register accesses
