@@ -233,8 +233,7 @@ Every WR16 and MWR16 makes its sector dirty, even with every byte masked. A WR16
 bring its data before the data of an earlier RD16 (JESD209-5 read-to-write spacing). The device does
 not check this.
 
-If a pending row is precharged while an access waits on it, the stall is released, a read returns
-zeros, and a write is dropped. MRW to MR0 is ignored and not counted. A new RL or WL applies from the
+MRW to MR0 is ignored and not counted. A new RL or WL applies from the
 cycle after its MRW-2.
 
 Stall
@@ -251,9 +250,9 @@ host timeline on ``stall_req`` delayed by P: latencies, write-data capture, the 
 the bank timers do not advance in frozen cycles, and ``phy_rd_valid`` is 0 in them. Every latency and
 timing rule in this note is counted in unfrozen cycles.
 
-``stall_req`` falls once the sector of every stalled access is valid. The stalled access keeps its
-place in the host timeline, so its data and the data of every later command keep their order and
-their latency. Reads that had already reached their macro access before the freeze complete into a
+``stall_req`` falls once the sector of every stalled access is valid or its row has been dropped.
+The stalled access keeps its place in the host timeline, so its data and the data of every later
+command keep their order and their latency. Reads that had already reached their macro access before the freeze complete into a
 two-burst read buffer and wait there. Fills and evicts go on during a freeze.
 
 Row cache
@@ -261,14 +260,23 @@ Row cache
 
 Each bank keeps WAYS resident rows (4 in this build). ACT of a resident row is a hit. ACT of any other
 row is a miss: a way is allocated if a miss-queue entry and an unpinned way are free, and the least
-recently used unpinned way is the victim. A way is pinned while it holds its bank's open row or while
-a fill or evict of it is outstanding. A miss that finds no free entry or no unpinned way waits in its
-bank's pending register and is allocated by a retry lookup later. Accesses to a pending row stall.
+recently used unpinned way is the victim. A way is pinned while it holds its bank's open row, while
+a fill or evict of it is outstanding, or while a host access to it is still under way. A miss that
+finds no free entry or no unpinned way waits in its bank's pending register and is allocated by a
+retry lookup later.
 
-A precharge of a bank (PRE, PRE all banks, or AP) closes its row. PRE and PRE all banks also cancel
-a pending row. AP does not, because the access that carries it waits for that row. An ACT
-to an open bank closes the open row first. A RD16, WR16 or MWR16 to a closed bank is ignored and
-logged as a state violation.
+Every RD16, WR16 or MWR16 is done on the way that its own row was given, whatever the host sends
+afterwards. Accesses to a pending row stall, and an access decided while its row waits for a way
+takes the way when that row is allocated.
+
+A precharge of a bank (PRE, PRE all banks, or AP) closes its row. An ACT to an open bank closes the
+open row first. A RD16, WR16 or MWR16 to a closed bank is ignored and logged as a state violation.
+
+PRE and PRE all banks also drop a pending row, and an ACT to a bank drops the row that waits there
+for a way. The stall of every access waiting on a dropped row is released, a read among them
+returns zeros, and a write is dropped. AP does not drop a pending row, because its access waits for
+that row. Once the row has a way and the access is done, the AP closes the bank. For the state rule a bank
+is closed from the command that carries AP, and an ACT or REF before its precharge point breaks tRP.
 
 A victim with any dirty sector is sent whole in an EVICT frame before the new row's FILL_REQ. Its data
 stay in the macro until the EVICT frame has been accepted, and only then can fill data arrive. Each
@@ -665,8 +673,7 @@ Where requests meet
    * - host read or write against a fill of the same sector
      - the access stalls until the fill has written the sector, then reads or overwrites it
    * - host access against an evict of the same row
-     - cannot happen: the victim is unpinned, so no host access is open to it, and the new row's
-       sectors are invalid until its fill arrives after the EVICT frame
+     - the access is done on its row before the way is read out for the EVICT or refilled
    * - ACT to a row whose fill is still in flight
      - a hit; accesses to sectors not yet filled stall
    * - ACT to a row whose evict is still in flight

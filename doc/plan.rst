@@ -121,19 +121,26 @@ pending register. Pinned flags are read live, never from the preselected copy.
 
 A retry lookup allocates a pending row once an entry and a way free up. It runs only in a cycle
 without an ACT lookup, and never for a bank between its ACT-1 tag select and its ACT-2 lookup, since
-an allocation in between would make the selected tags stale and give a false hit. PRE and PRE all
-banks cancel a bank's pending row, so an abandoned miss never takes a way. AP does not cancel it:
-the access that carries AP is itself stalled on the pending row and could never complete. The row is
-then closed by the next PRE or ACT of the bank.
+an allocation in between would make the selected tags stale and give a false hit. PRE, PRE all
+banks and an ACT of the bank drop its pending row, so an abandoned miss never takes a way, and the
+accesses that wait on the dropped row are released (a read returns zeros and a write is dropped).
+AP does not drop it, because the access that carries AP is itself stalled on the pending row and
+could never complete. Once the row has a way and that access is done, the AP closes the bank.
+
+An access decided while its row waits is held against that row and takes the way when the row is
+allocated. Every access is thus done on the way that its own row was given, whatever PRE, ACT or
+retry lookup comes before its macro slot.
 
 The lookup cycle is kept short by choosing every bank's victim a cycle ahead: the least recently used
-way among those that are not busy with a fill or evict is registered for each bank, with a copy for the
-bank of the latest ACT-1. The lookup cycle itself is the row compare and the allocation decision, and
-the tag bank is written one cycle after an allocation from registers (an ACT-1 in that cycle takes the
-new tag through a forward). A way offered to an allocation is held back from the next one until its
-busy flag rises. The open row of a bank never needs pinning, because the only lookup that could
-choose its way is the bank's own ACT, which closes the row first. Retry lookups take pending banks
-round robin.
+way among those that are not busy with a fill or evict and have no host access under way is
+registered for each bank, with a copy for the bank of the latest ACT-1. The lookup cycle itself is
+the row compare and the allocation decision, and the tag bank is written one cycle after an
+allocation from registers (an ACT-1 in that cycle takes the new tag through a forward). A way offered
+to an allocation is held back from the next one until its busy flag rises. The open row of a bank
+needs no pin of its own, because the only lookup that could choose its way is the bank's own ACT,
+which closes the row first. An access still under way keeps its way out of the choice, because with
+rules broken or off a PRE and an ACT can follow it within its latency. Retry lookups take pending
+banks round robin.
 
 Stall and freeze
 ----------------
@@ -727,7 +734,8 @@ and how the RTL stands against them:
   read up to RL 11 can pass its slot before the freeze and must be reissued. The RTL stops the read
   line two cycles earlier, so only RL 8 and 9 are reissued there; the model does not cover this timing.
 - The retry block between ACT-1 and ACT-2 and the latched stall decision were never needed in the
-  model, because a precharge cancels the pending row first. Both are kept.
+  model, because its legal traffic precharges a bank, which drops the pending row, before the next
+  ACT. Both are kept.
 
 
 Revision 02
