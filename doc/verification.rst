@@ -106,9 +106,9 @@ Runs
        against an MRW to MR2 at 43 offsets
      - register map, counters
    * - ``test=resets``
-     - each reset alone at its minimum length with traffic; a command in the last cycle of a core
-       reset (ignored) and in the first cycle after it (taken); a header offered in the first link
-       cycle and a request in the first ``ck_reg`` cycle after their resets; all three together;
+     - each reset alone at its minimum length with traffic; a command in the first ``ck_core``
+       cycle after ``rst_core_n`` rises (ignored) and in the third (taken); a header offered in the
+       first link cycle and a request in the first ``ck_reg`` cycle after their resets; all three together;
        register and core resets in each ``ck_reg`` cycle of a register write, register resets in each
        cycle of a read; link and core resets at beats 1, 64 and 128 of an EVICT and of a FILL_DATA
      - L3, L4, reset outcomes
@@ -229,11 +229,6 @@ Conventions the bench assumes
 
 The interface leaves these open, and the bench follows the core where it shows a choice:
 
-- tRP and tRFC are counted to ACT-1, the other ACT rules from ACT-2. The planner spaces legal
-  traffic by this. The violation run breaks and meets ACT rules by four cycles either side, and the
-  exact boundaries are met against the later of the ACT's two CKs and broken against the earlier,
-  so that both hold under either edge.
-- An ACT does not cancel its bank's pending row; a retry lookup may still allocate it.
 - A RD16, WR16, MWR16 or PRE to a closed bank may or may not count in its event counter.
 - Burst byte i is bits 8i+7 to 8i of the 256-bit sector that the link carries, low half first.
 
