@@ -322,12 +322,12 @@ of a sector first. FILL_REQ and ABORT are a header alone.
 
 Sequence numbers and repeats:
 
-- An EVICT carries the sequence number of the FILL_REQ that follows it. An ABORT carries the next
-  number, with bank and row zero.
+- An EVICT carries the sequence number of the FILL_REQ that follows it. An ABORT carries the number
+  of the next FILL_REQ (0 after a link reset), with bank and row zero.
 - The core counts an EVICT as delivered only once the FILL_REQ behind it has been accepted. After a
   link reset it sends the EVICT again otherwise, because a reset on the edge where the last beat
-  passes leaves the two ends unsure of that beat. The emulator must accept a repeated EVICT, and must
-  keep a complete EVICT across a link reset. Only an ABORT cancels an EVICT.
+  passes leaves the two ends unsure of that beat. The emulator must accept a repeated EVICT and keep a
+  complete EVICT across a link reset, and it applies an EVICT only when the next header is not ABORT.
 - A FILL_REQ header already offered when the core resets is kept on the link until it is accepted.
   Its answer is then stale and dropped.
 - An EVICT that completes within about three ``ck_link`` cycles after ``rst_core_n`` falls is not
@@ -364,6 +364,14 @@ After a core reset the link side, which keeps its framers, beat counters and seq
 tx frame in progress and sends ABORT, drops the rest of an rx frame in flight and forgets the
 outstanding sequence numbers, so that late FILL_DATA frames are dropped. New misses are held in their
 banks' pending registers until the link side reports that this is done.
+
+A link reset that comes while the core is in reset, or after a core reset before the link side has
+finished with it, makes ABORT the first frame that the core sends, so a padded EVICT is always
+followed by ABORT whatever resets come between. Such an ABORT also comes when no EVICT was cut
+(after power-up, which asserts both resets, or after a link reset that overlaps a core reset), and a
+second ABORT can follow the first in that window. The emulator ignores an ABORT while it holds no
+complete EVICT, and drops a complete EVICT that it holds from before the core reset. A link reset
+while the core is running sends no ABORT.
 
 After a link reset the core replays every miss whose fill is incomplete: its EVICT again if that frame
 had not been accepted, then a FILL_REQ with a new sequence number. New misses are held in their
