@@ -180,17 +180,19 @@ Mode registers
      - 1, 0, 0
      - data mask enable, write DBI enable, read DBI enable
 
-MRW to any other address is counted as unsupported. MRR of any other address returns 0. MRR data
-come back like a read burst at RL: four beats, each with the register in bits [7:0] and zeros
-elsewhere, ``phy_rd_dmi`` zero. MRR never stalls.
+MRW to MR0 is ignored and not counted, and MRW to any other address is counted as unsupported. MRR
+of any other address returns 0. MRR data come back like a read burst at RL: four beats, each with
+the register in bits [7:0] and zeros elsewhere, ``phy_rd_dmi`` zero. MRR never stalls. A new RL or
+WL applies from the cycle after its MRW-2.
 
 Reads
 -----
 
 A read returns one BL16 burst, 32 bytes, as four 64-bit beats on ``phy_rd_data`` in four consecutive
-unfrozen cycles, lowest bytes first. The first beat is at the port in cycle RL, and
-``phy_rd_valid`` is high exactly in the cycles that carry a beat. With read DBI enabled, a byte with
-more than four ones is sent inverted with its ``phy_rd_dmi`` bit set. Otherwise ``phy_rd_dmi`` is 0.
+unfrozen cycles, lowest bytes first. The first beat is at the port in cycle RL, with the RL in force
+at the read command, and ``phy_rd_valid`` is high exactly in the cycles that carry a beat. With read
+DBI enabled, a byte with more than four ones is sent inverted with its ``phy_rd_dmi`` bit set.
+Otherwise ``phy_rd_dmi`` is 0.
 
 Hits sustain one burst every four core cycles, so back-to-back reads to different bank groups at
 tCCD_S give a continuous stream on ``phy_rd_data``.
@@ -198,8 +200,8 @@ tCCD_S give a continuous stream on ``phy_rd_data``.
 Writes
 ------
 
-Write data are at the port in cycles WL to WL+3 of the host timeline, beat 0 first. The DMI bits are
-read according to MR3.
+Write data are at the port in cycles WL to WL+3 of the host timeline, with the WL in force at the
+write command, beat 0 first. The DMI bits are read according to MR3.
 
 .. list-table::
    :header-rows: 1
@@ -232,9 +234,6 @@ on, even if DM is off in MR3.
 Every WR16 and MWR16 makes its sector dirty, even with every byte masked. A WR16 or MWR16 must not
 bring its data before the data of an earlier RD16 (JESD209-5 read-to-write spacing). The device does
 not check this.
-
-MRW to MR0 is ignored and not counted. A new RL or WL applies from the
-cycle after its MRW-2.
 
 Stall
 -----
@@ -572,7 +571,8 @@ REF to an open bank, and an all-bank REF while a bank is open. PRE all banks nev
 to an open bank leaves it open.
 
 tRAS, tRTP and tWR are checked at a PRE of an open bank (every open bank for PRE all banks). AP
-precharges once tRAS, tRTP and tWR are all met, and tRP runs from there. A PRE of a closed bank
+precharges once tRAS, tRTP and tWR are all met, and tRP runs from there. The AP of a write
+precharges no earlier than the end of its write data, also with tWR 0. A PRE of a closed bank
 starts no tRP. tRRD is measured from the last ACT to any other bank. tCCD and tWTR apply to every
 column command, whatever the bank state.
 
