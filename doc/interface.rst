@@ -410,8 +410,8 @@ a new access.
    * - 0x0000
      - ID
      - RO
-     - 0x4C4D4D02
-     - block identity and revision (revision 01 reads 0x4C4D4D01, revision 03 0x4C4D4D03)
+     - 0x4C4D4D04
+     - block identity and revision (Revisions below)
    * - 0x0004
      - WAYS
      - RO
@@ -506,12 +506,13 @@ a new access.
      - VIOL_COUNT
      - RW
      - 0
-     - violating commands, saturating at 0xFFFF; a write clears it (revision 03: a write with bit 31 set)
+     - violating commands, saturating at 0xFFFF, cleared by a write with bit 31 set
    * - 0x0108
      - VIOL_FIRST
      - RW
      - 0
-     - first violation since clearing: bit 31 valid, [11:8] rule, [3:0] bank; a write clears it (revision 03: a write with bit 31 set)
+     - first violation since clearing: bit 31 valid, [11:8] rule, [3:0] bank, cleared by a write
+       with bit 31 set
    * - 0x0200 + 4 n
      - COUNT n
      - RW
@@ -633,8 +634,9 @@ lost, at 0xFFFFFFFF as below it.
 Revisions
 ---------
 
-ID tells the revisions apart. They differ only as the table shows; ports, timing, resets and every
-other register are the same.
+ID tells the revisions apart. Revisions 01 to 03 differ only as the table shows, and their ports,
+timing, resets and other registers are the same. Revision 04 keeps the register map of revision 03
+and changes what is seen at the ports and in the violation log as listed below the table.
 
 .. list-table::
    :header-rows: 1
@@ -659,8 +661,13 @@ other register are the same.
      - 2.1
      - leaves the count at 0xFFFFFFFF
      - clears it only with bit 31 set, and leaves it unchanged with bit 31 clear
+   * - 04
+     - 0x4C4D4D04
+     - 3.0
+     - leaves the count at 0xFFFFFFFF
+     - clears it only with bit 31 set, and leaves it unchanged with bit 31 clear
 
-In revision 03, a saved VIOL_COUNT written back (its bit 31 is always clear) leaves the count as it
+From revision 03, a saved VIOL_COUNT written back (its bit 31 is always clear) leaves the count as it
 is. A saved VIOL_FIRST that holds an entry has bit 31, its valid bit, set, so writing it back still
 clears it. VIOL_STATUS stays RW1C in every revision, and a clearing write in the cycle of a new
 log entry is still applied first, so the entry is kept.
@@ -668,7 +675,22 @@ log entry is still applied first, so the entry is kept.
 Release 1.3 made revision 02 as an ECO on the routed layout of release 1.2. Release 2.0 is a new
 layout of revision 02 in the same outline, with the same ports, pins and pin order; it reads the same
 ID, because nothing seen at the ports or registers changes. Release 2.1 makes revision 03 as a
-metal-only change of release 2.0, in spare cells.
+metal-only change of release 2.0, in spare cells. Release 3.0 is a new layout of revision 04 in
+release 2.0's outline, with the same ports, pins and pin order.
+
+Revision 04 behaves as this note says in the following cases, where revision 03 did not:
+
+- A RD16, WR16 or MWR16 to a row that waited for a way is done on that row whatever the host sends
+  afterwards, or released if the row is dropped, and its AP closes the bank after it.
+- A padded EVICT is followed by ABORT whatever resets come between, and a link reset in the core
+  reset window is followed by ABORT.
+- A RD16 issued at or after the end of write data of a WR16 or MWR16 to its sector, with tWTR met
+  or 0, returns the written bytes.
+- A RL or WL lowered while accesses are in flight leaves each of them its own latency and data.
+- A retry lookup made as a fill of its bank completes takes the way just filled when that way is the
+  least recently used unpinned one, and evicts no other row.
+- A PRE and an ACT that follow an access within its latency leave the access on its own row.
+- tWR, tWTR and the tRP of a waiting auto precharge are not checked while their parameter is 0.
 
 Where requests meet
 -------------------
