@@ -251,8 +251,9 @@ timing rule in this note is counted in unfrozen cycles.
 
 ``stall_req`` falls once the sector of every stalled access is valid or its row has been dropped.
 The stalled access keeps its place in the host timeline, so its data and the data of every later
-command keep their order and their latency. Reads that had already reached their macro access before the freeze complete into a
-two-burst read buffer and wait there. Fills and evicts go on during a freeze.
+command keep their order and their latency. Reads that had already reached their macro access before
+the freeze complete into a two-burst read buffer and wait there. Fills and evicts go on during a
+freeze.
 
 Row cache
 ---------
@@ -274,8 +275,9 @@ open row first. A RD16, WR16 or MWR16 to a closed bank is ignored and logged as 
 PRE and PRE all banks also drop a pending row, and an ACT to a bank drops the row that waits there
 for a way. The stall of every access waiting on a dropped row is released, a read among them
 returns zeros, and a write is dropped. AP does not drop a pending row, because its access waits for
-that row. Once the row has a way and the access is done, the AP closes the bank. For the state rule a bank
-is closed from the command that carries AP, and an ACT or REF before its precharge point breaks tRP.
+that row. Once the row has a way and the access is done, the AP closes the bank. For the state rule
+a bank is closed from the command that carries AP, and an ACT or REF before its precharge point
+breaks tRP.
 
 A victim with any dirty sector is sent whole in an EVICT frame before the new row's FILL_REQ. Its data
 stay in the macro until the EVICT frame has been accepted, and only then can fill data arrive. Each
@@ -330,7 +332,8 @@ Sequence numbers and repeats:
 - A FILL_REQ header already offered when the core resets is kept on the link until it is accepted.
   Its answer is then stale and dropped.
 - An EVICT that completes within about three ``ck_link`` cycles after ``rst_core_n`` falls is not
-  followed by ABORT.
+  followed by ABORT, unless a link reset comes before the link side has finished with the core reset
+  (Resets).
 - Late answers are recognised as stale while fewer than 256 FILL_REQs separate them from their
   request. Headers dropped while the core is in reset are not counted.
 - ``lnk_rx_ready`` is high while the rx FIFO holds 61 beats or fewer. During a core reset it stays high
