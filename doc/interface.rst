@@ -180,17 +180,19 @@ Mode registers
      - 1, 0, 0
      - data mask enable, write DBI enable, read DBI enable
 
-MRW to any other address is counted as unsupported. MRR of any other address returns 0. MRR data
-come back like a read burst at RL: four beats, each with the register in bits [7:0] and zeros
-elsewhere, ``phy_rd_dmi`` zero. MRR never stalls.
+MRW to MR0 is ignored and not counted, and MRW to any other address is counted as unsupported. MRR
+of any other address returns 0. MRR data come back like a read burst at RL: four beats, each with
+the register in bits [7:0] and zeros elsewhere, ``phy_rd_dmi`` zero. MRR never stalls. A new RL or
+WL applies from the cycle after its MRW-2.
 
 Reads
 -----
 
 A read returns one BL16 burst, 32 bytes, as four 64-bit beats on ``phy_rd_data`` in four consecutive
-unfrozen cycles, lowest bytes first. The first beat is at the port in cycle RL, and
-``phy_rd_valid`` is high exactly in the cycles that carry a beat. With read DBI enabled, a byte with
-more than four ones is sent inverted with its ``phy_rd_dmi`` bit set. Otherwise ``phy_rd_dmi`` is 0.
+unfrozen cycles, lowest bytes first. The first beat is at the port in cycle RL, with the RL in force
+at the read command, and ``phy_rd_valid`` is high exactly in the cycles that carry a beat. With read
+DBI enabled, a byte with more than four ones is sent inverted with its ``phy_rd_dmi`` bit set.
+Otherwise ``phy_rd_dmi`` is 0.
 
 Hits sustain one burst every four core cycles, so back-to-back reads to different bank groups at
 tCCD_S give a continuous stream on ``phy_rd_data``.
@@ -198,8 +200,8 @@ tCCD_S give a continuous stream on ``phy_rd_data``.
 Writes
 ------
 
-Write data are at the port in cycles WL to WL+3 of the host timeline, beat 0 first. The DMI bits are
-read according to MR3.
+Write data are at the port in cycles WL to WL+3 of the host timeline, with the WL in force at the
+write command, beat 0 first. The DMI bits are read according to MR3.
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +231,9 @@ MWR16 merges the unmasked bytes into the stored sector. WR16 honours the same ma
 keeps its stored value. MWR16 always reads DMI as a mask, with the combined rule when write DBI is
 on, even if DM is off in MR3.
 
-If a pending row is precharged while an access waits on it, the stall is released, a read returns
-zeros, and a write is dropped. MRW to MR0 is ignored and not counted. A new RL or WL applies from the
-cycle after its MRW-2.
+Every WR16 and MWR16 makes its sector dirty, even with every byte masked. A WR16 or MWR16 must not
+bring its data before the data of an earlier RD16 (JESD209-5 read-to-write spacing). The device does
+not check this.
 
 Stall
 -----
@@ -247,24 +249,35 @@ host timeline on ``stall_req`` delayed by P: latencies, write-data capture, the 
 the bank timers do not advance in frozen cycles, and ``phy_rd_valid`` is 0 in them. Every latency and
 timing rule in this note is counted in unfrozen cycles.
 
-``stall_req`` falls once the sector of every stalled access is valid. The stalled access keeps its
-place in the host timeline, so its data and the data of every later command keep their order and
-their latency. Reads that had already reached their macro access before the freeze complete into a
-two-burst read buffer and wait there. Fills and evicts go on during a freeze.
+``stall_req`` falls once the sector of every stalled access is valid or its row has been dropped.
+The stalled access keeps its place in the host timeline, so its data and the data of every later
+command keep their order and their latency. Reads that had already reached their macro access before
+the freeze complete into a two-burst read buffer and wait there. Fills and evicts go on during a
+freeze.
 
 Row cache
 ---------
 
 Each bank keeps WAYS resident rows (4 in this build). ACT of a resident row is a hit. ACT of any other
 row is a miss: a way is allocated if a miss-queue entry and an unpinned way are free, and the least
-recently used unpinned way is the victim. A way is pinned while it holds its bank's open row or while
-a fill or evict of it is outstanding. A miss that finds no free entry or no unpinned way waits in its
-bank's pending register and is allocated by a retry lookup later. Accesses to a pending row stall.
+recently used unpinned way is the victim. A way is pinned while it holds its bank's open row, while
+a fill or evict of it is outstanding, or while a host access to it is still under way. A miss that
+finds no free entry or no unpinned way waits in its bank's pending register and is allocated by a
+retry lookup later.
 
-A precharge of a bank (PRE, PRE all banks, or AP) closes its row. PRE and PRE all banks also cancel
-a pending row. AP does not, because the access that carries it waits for that row. An ACT
-to an open bank closes the open row first. A RD16, WR16 or MWR16 to a closed bank is ignored and
-logged as a state violation.
+Every RD16, WR16 or MWR16 is done on the way that its own row was given, whatever the host sends
+afterwards. Accesses to a pending row stall, and an access decided while its row waits for a way
+takes the way when that row is allocated.
+
+A precharge of a bank (PRE, PRE all banks, or AP) closes its row. An ACT to an open bank closes the
+open row first. A RD16, WR16 or MWR16 to a closed bank is ignored and logged as a state violation.
+
+PRE and PRE all banks also drop a pending row, and an ACT to a bank drops the row that waits there
+for a way. The stall of every access waiting on a dropped row is released, a read among them
+returns zeros, and a write is dropped. AP does not drop a pending row, because its access waits for
+that row. Once the row has a way and the access is done, the AP closes the bank. For the state rule
+a bank is closed from the command that carries AP, and an ACT or REF before its precharge point
+breaks tRP.
 
 A victim with any dirty sector is sent whole in an EVICT frame before the new row's FILL_REQ. Its data
 stay in the macro until the EVICT frame has been accepted, and only then can fill data arrive. Each
@@ -310,16 +323,17 @@ of a sector first. FILL_REQ and ABORT are a header alone.
 
 Sequence numbers and repeats:
 
-- An EVICT carries the sequence number of the FILL_REQ that follows it. An ABORT carries the next
-  number, with bank and row zero.
+- An EVICT carries the sequence number of the FILL_REQ that follows it. An ABORT carries the number
+  of the next FILL_REQ (0 after a link reset), with bank and row zero.
 - The core counts an EVICT as delivered only once the FILL_REQ behind it has been accepted. After a
   link reset it sends the EVICT again otherwise, because a reset on the edge where the last beat
-  passes leaves the two ends unsure of that beat. The emulator must accept a repeated EVICT, and must
-  keep a complete EVICT across a link reset. Only an ABORT cancels an EVICT.
+  passes leaves the two ends unsure of that beat. The emulator must accept a repeated EVICT and keep a
+  complete EVICT across a link reset, and it applies an EVICT only when the next header is not ABORT.
 - A FILL_REQ header already offered when the core resets is kept on the link until it is accepted.
   Its answer is then stale and dropped.
 - An EVICT that completes within about three ``ck_link`` cycles after ``rst_core_n`` falls is not
-  followed by ABORT.
+  followed by ABORT, unless a link reset comes before the link side has finished with the core reset
+  (Resets).
 - Late answers are recognised as stale while fewer than 256 FILL_REQs separate them from their
   request. Headers dropped while the core is in reset are not counted.
 - ``lnk_rx_ready`` is high while the rx FIFO holds 61 beats or fewer. During a core reset it stays high
@@ -342,7 +356,8 @@ Each reset can be asserted alone, at any time, and must stay low for at least it
        cleared; the row contents are lost
    * - ``rst_link_n``
      - 40 ns
-     - both link FIFOs are flushed; the core keeps its directory and replays every miss in flight
+     - both link FIFOs are flushed and the sequence numbers restart at 0; the core keeps its
+       directory and replays every miss in flight
    * - ``rst_reg_n``
      - 160 ns
      - the register access in flight ends without ``reg_ack``
@@ -352,14 +367,27 @@ tx frame in progress and sends ABORT, drops the rest of an rx frame in flight an
 outstanding sequence numbers, so that late FILL_DATA frames are dropped. New misses are held in their
 banks' pending registers until the link side reports that this is done.
 
-After a link reset the core replays every miss whose fill is incomplete: its EVICT again if that frame
-had not been accepted, then a FILL_REQ with a new sequence number.
+A link reset that comes while the core is in reset, or after a core reset before the link side has
+finished with it, makes ABORT the first frame that the core sends, so a padded EVICT is always
+followed by ABORT whatever resets come between. Such an ABORT also comes when no EVICT was cut
+(after power-up, which asserts both resets, or after a link reset that overlaps a core reset), and a
+second ABORT can follow the first in that window. The emulator ignores an ABORT while it holds no
+complete EVICT, and drops a complete EVICT that it holds from before the core reset. A link reset
+while the core is running sends no ABORT.
 
-After a register-port reset a write whose request had already reached the core is performed, and the
-controller reads the register back to learn the outcome. Reads have no side effects.
+After a link reset the core replays every miss whose fill is incomplete: its EVICT again if that frame
+had not been accepted, then a FILL_REQ with a new sequence number. New misses are held in their
+banks' pending registers while the link is down, after a link reset as after a core reset.
+
+A register access under way when the core resets is either acknowledged before the reset takes
+hold, and then undone by it, or performed after the reset and acknowledged within seven ``ck_reg``
+cycles after ``rst_core_n`` rises. After a register-port reset a write whose request had already
+reached the core is performed, and the controller reads the register back to learn the outcome.
+Reads have no side effects.
 
 No port accepts a transfer while the logic behind it is in reset: the CA pins are ignored,
-``lnk_rx_ready``, ``lnk_tx_valid`` and ``reg_ack`` are 0.
+``lnk_rx_ready``, ``lnk_tx_valid`` and ``reg_ack`` are 0. Commands are taken from the third
+``ck_core`` cycle after ``rst_core_n`` rises.
 
 Register port
 -------------
@@ -367,11 +395,12 @@ Register port
 An access is a four-phase handshake on ``ck_reg``. The controller raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the core raises ``reg_ack`` (with ``reg_rdata``
 for a read), the controller drops ``reg_req``, and the core drops ``reg_ack``. ``reg_addr`` is a byte
-address of which bits [1:0] are ignored. An unmapped address reads 0 and ignores writes. For a write, ``reg_rdata``
-carries the register's old value. An access takes three ``ck_reg`` cycles from the edge that samples
-``reg_req`` high to ``reg_ack``, four when a request follows the previous ``reg_ack`` falling at once,
-and up to seven after a reset of either side. A request that is still high when a register-port reset
-ends is a new access.
+address of which bits [1:0] are ignored. An unmapped address reads 0 and ignores writes. For a
+write, ``reg_rdata`` carries the register's old value. An access takes three ``ck_reg`` cycles from
+the edge that samples ``reg_req`` high to ``reg_ack`` (four when the controller drops ``reg_req`` in
+the cycle ``reg_ack`` rises and raises the next request in the cycle ``reg_ack`` falls), and up to
+seven after a reset of either side. A request that is still high when a register-port reset ends is
+a new access.
 
 .. list-table::
    :header-rows: 1
@@ -384,8 +413,8 @@ ends is a new access.
    * - 0x0000
      - ID
      - RO
-     - 0x4C4D4D02
-     - block identity and revision (revision 01 reads 0x4C4D4D01, revision 03 0x4C4D4D03)
+     - 0x4C4D4D04
+     - block identity and revision (Revisions below)
    * - 0x0004
      - WAYS
      - RO
@@ -400,7 +429,7 @@ ends is a new access.
      - T_RP
      - RW
      - 22
-     - PRE to ACT
+     - PRE to ACT or REF
    * - 0x0018
      - T_RAS
      - RW
@@ -480,12 +509,13 @@ ends is a new access.
      - VIOL_COUNT
      - RW
      - 0
-     - violating commands, saturating at 0xFFFF; a write clears it (revision 03: a write with bit 31 set)
+     - violating commands, saturating at 0xFFFF, cleared by a write with bit 31 set
    * - 0x0108
      - VIOL_FIRST
      - RW
      - 0
-     - first violation since clearing: bit 31 valid, [11:8] rule, [3:0] bank; a write clears it (revision 03: a write with bit 31 set)
+     - first violation since clearing: bit 31 valid, [11:8] rule, [3:0] bank, cleared by a write
+       with bit 31 set
    * - 0x0200 + 4 n
      - COUNT n
      - RW
@@ -535,16 +565,28 @@ is cycle WL + 4 of the write.
      - 15
      - bank state
 
-A command that breaks a rule is logged and executed as if the rule had been met. The state rule is
-broken by a RD16, WR16, MWR16 or PRE to a closed bank, an ACT to an open bank, a REF to an open bank,
-and an all-bank REF while a bank is open. PRE all banks never breaks it. tREFI is checked from a
-bank's first REF, a REF exactly tREFI after the last is on time, and an overdue bank is logged again
-every tREFI until it is refreshed. Overdue refreshes count in VIOL_COUNT and in counter 11 like
-violating commands. A parameter of 0 turns its rule off.
+A command that breaks a rule is logged and executed as if the rule had been met. A parameter of 0
+turns its rule off. The rules of an ACT count from its ACT-2. A rule judges a command by the
+parameter in force at the earlier event of the pair, which is the earlier command, the write command
+for tWR and tWTR, and the REF or the last overdue entry for tREFI.
+
+The state rule is broken by a RD16, WR16, MWR16 or PRE to a closed bank, an ACT to an open bank, a
+REF to an open bank, and an all-bank REF while a bank is open. PRE all banks never breaks it. A REF
+to an open bank leaves it open.
 
 tRAS, tRTP and tWR are checked at a PRE of an open bank (every open bank for PRE all banks). AP
-precharges once tRAS, tRTP and tWR are all met, and tRP runs from there. tRRD is measured from the
-last ACT to any other bank. tCCD and tWTR apply to every column command, whatever the bank state.
+precharges once tRAS, tRTP and tWR are all met, and tRP runs from there. The AP of a write
+precharges no earlier than the end of its write data, also with tWR 0. A PRE of a closed bank
+starts no tRP. tRRD is measured from the last ACT to any other bank. tCCD and tWTR apply to every
+column command, whatever the bank state.
+
+tREFI is checked from a bank's first REF, and a REF exactly tREFI after the last is on time. An
+overdue bank is logged again every tREFI until it is refreshed. Overdue banks are logged one per
+cycle, lowest bank first, in cycles without a command entry, and a bank that falls overdue again
+before its entry is logged gets one entry, so no entry is lost while tREFI is at least 64. Overdue
+refreshes count in VIOL_COUNT and in counter 11 like violating commands. A REF made while tREFI is 0
+starts no check.
+
 VIOL_FIRST holds the lowest-numbered rule that the first violating command broke, and for an
 all-bank command the lowest bank that broke it. A clearing write in the same cycle as a new entry is
 applied first, so the entry is kept.
@@ -563,7 +605,7 @@ applied first, so the entry is kept.
    * - 1
      - RD16
      - 8
-     - EVICT frames accepted
+     - EVICT frames whose last beat passed, repeats after a link reset included
    * - 2
      - WR16
      - 9
@@ -585,6 +627,8 @@ applied first, so the entry is kept.
      - 13
      - dropped link headers
 
+Counters 0 to 5 count every such command received, whatever the bank state.
+
 A counter that is at 0xFFFFFFFF stays there on further events, so a counter at 0xFFFFFFFE that sees two
 events reads 0xFFFFFFFF. A write loads any value, also into a saturated counter, and counting goes on
 from there. A write to COUNT n in the core cycle in which its event counts wins, and that event is
@@ -593,8 +637,9 @@ lost, at 0xFFFFFFFF as below it.
 Revisions
 ---------
 
-ID tells the revisions apart. They differ only as the table shows; ports, timing, resets and every
-other register are the same.
+ID tells the revisions apart. Revisions 01 to 03 differ only as the table shows, and their ports,
+timing, resets and other registers are the same. Revision 04 keeps the register map of revision 03
+and changes what is seen at the ports and in the violation log as listed below the table.
 
 .. list-table::
    :header-rows: 1
@@ -619,8 +664,13 @@ other register are the same.
      - 2.1
      - leaves the count at 0xFFFFFFFF
      - clears it only with bit 31 set, and leaves it unchanged with bit 31 clear
+   * - 04
+     - 0x4C4D4D04
+     - 3.0
+     - leaves the count at 0xFFFFFFFF
+     - clears it only with bit 31 set, and leaves it unchanged with bit 31 clear
 
-In revision 03, a saved VIOL_COUNT written back (its bit 31 is always clear) leaves the count as it
+From revision 03, a saved VIOL_COUNT written back (its bit 31 is always clear) leaves the count as it
 is. A saved VIOL_FIRST that holds an entry has bit 31, its valid bit, set, so writing it back still
 clears it. VIOL_STATUS stays RW1C in every revision, and a clearing write in the cycle of a new
 log entry is still applied first, so the entry is kept.
@@ -628,7 +678,22 @@ log entry is still applied first, so the entry is kept.
 Release 1.3 made revision 02 as an ECO on the routed layout of release 1.2. Release 2.0 is a new
 layout of revision 02 in the same outline, with the same ports, pins and pin order; it reads the same
 ID, because nothing seen at the ports or registers changes. Release 2.1 makes revision 03 as a
-metal-only change of release 2.0, in spare cells.
+metal-only change of release 2.0, in spare cells. Release 3.0 is a new layout of revision 04 in
+release 2.0's outline, with the same ports, pins and pin order.
+
+Revision 04 behaves as this note says in the following cases, where revision 03 did not:
+
+- A RD16, WR16 or MWR16 to a row that waited for a way is done on that row whatever the host sends
+  afterwards, or released if the row is dropped, and its AP closes the bank after it.
+- A padded EVICT is followed by ABORT whatever resets come between, and a link reset in the core
+  reset window is followed by ABORT.
+- A RD16 issued at or after the end of write data of a WR16 or MWR16 to its sector, with tWTR met
+  or 0, returns the written bytes.
+- A RL or WL lowered while accesses are in flight leaves each of them its own latency and data.
+- A retry lookup made as a fill of its bank completes takes the way just filled when that way is the
+  least recently used unpinned one, and evicts no other row.
+- A PRE and an ACT that follow an access within its latency leave the access on its own row.
+- tWR, tWTR and the tRP of a waiting auto precharge are not checked while their parameter is 0.
 
 Where requests meet
 -------------------
@@ -641,12 +706,13 @@ Where requests meet
    * - host read or write against a fill of the same sector
      - the access stalls until the fill has written the sector, then reads or overwrites it
    * - host access against an evict of the same row
-     - cannot happen: the victim is unpinned, so no host access is open to it, and the new row's
-       sectors are invalid until its fill arrives after the EVICT frame
+     - the access is done on its row before the way is read out for the EVICT or refilled
    * - ACT to a row whose fill is still in flight
      - a hit; accesses to sectors not yet filled stall
    * - ACT to a row whose evict is still in flight
      - a miss; the row is fetched again after the EVICT frame, which the emulator has taken in order
+   * - several banks waiting for a miss-queue entry or a way
+     - served in any order
    * - retry lookup against an ACT lookup in the same cycle
      - the ACT lookup goes first; a retry of a bank is held from its ACT-1 until its ACT-2 lookup
    * - two register accesses
