@@ -106,15 +106,22 @@ module lmm_bank_tracker
   assign group_target = GROUPS'(1) << command_bank[3:2];
 
   // WRITE-DATA SPANS
-  // tWR and tWTR count from the end of write data, WL + 4 cycles after the write command
+  // tWR and tWTR count from the end of write data, WL + 4 cycles after the write command. These
+  // spans are never 0, so a rule that is off is flagged apart from its span.
   host_time_t wr_span;
   host_time_t wtr_long_span;
   host_time_t wtr_short_span;
+  logic       wr_on;
+  logic       wtr_long_on;
+  logic       wtr_short_on;
 
   always_ff @(posedge clk) begin
     wr_span        <= TIME_BITS'(timing.t_wr) + TIME_BITS'(write_latency) + TIME_BITS'(4);
     wtr_long_span  <= TIME_BITS'(timing.t_wtr_l) + TIME_BITS'(write_latency) + TIME_BITS'(4);
     wtr_short_span <= TIME_BITS'(timing.t_wtr_s) + TIME_BITS'(write_latency) + TIME_BITS'(4);
+    wr_on          <= timing.t_wr != 16'd0;
+    wtr_long_on    <= timing.t_wtr_l != 16'd0;
+    wtr_short_on   <= timing.t_wtr_s != 16'd0;
   end
 
   // BANK STATE
@@ -135,6 +142,7 @@ module lmm_bank_tracker
   logic [BANKS-1:0] wr_pending;
   logic [BANKS-1:0] ccdmw_pending;
   logic [BANKS-1:0] rfc_pending;
+  logic [BANKS-1:0] wr_checked;        // tWR was not 0 at the last write of the bank
   logic             rtp_zero;
 
   assign open_target    = target & bank_open;
@@ -219,6 +227,15 @@ module lmm_bank_tracker
     end
   end
 
+  // The tWR timer runs with tWR 0 as well, because it holds a write's auto precharge until after
+  // its data. Only the check is turned off.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wr_checked <= '0;
+    else
+      wr_checked <= (wr_checked & ~bank_start[TIMER_WR]) | (bank_start[TIMER_WR] & {BANKS{wr_on}});
+  end
+
   assign rcd_pending   = bank_armed[TIMER_RCD] & ~bank_match[TIMER_RCD];
   assign ras_pending   = bank_armed[TIMER_RAS] & ~bank_match[TIMER_RAS];
   assign rc_pending    = bank_armed[TIMER_RC] & ~bank_match[TIMER_RC];
@@ -241,6 +258,7 @@ module lmm_bank_tracker
   localparam int TIMER_WTR_SHORT = 3;
 
   host_time_t [GROUP_TIMERS-1:0]              group_span;
+  logic       [GROUP_TIMERS-1:0]              group_on;
   logic       [GROUP_TIMERS-1:0][GROUPS-1:0] group_start;
   logic       [GROUP_TIMERS-1:0][GROUPS-1:0] group_armed;
   logic       [GROUP_TIMERS-1:0][GROUPS-1:0] group_match;
@@ -250,6 +268,11 @@ module lmm_bank_tracker
   assign group_span[TIMER_CCD_SHORT] = TIME_BITS'(timing.t_ccd_s);
   assign group_span[TIMER_WTR_LONG]  = wtr_long_span;
   assign group_span[TIMER_WTR_SHORT] = wtr_short_span;
+
+  assign group_on[TIMER_CCD_LONG]  = timing.t_ccd_l != 16'd0;
+  assign group_on[TIMER_CCD_SHORT] = timing.t_ccd_s != 16'd0;
+  assign group_on[TIMER_WTR_LONG]  = wtr_long_on;
+  assign group_on[TIMER_WTR_SHORT] = wtr_short_on;
 
   assign group_start[TIMER_CCD_LONG]  = {GROUPS{access_now}} & group_target;
   assign group_start[TIMER_CCD_SHORT] = {GROUPS{access_now}} & group_target;
@@ -271,7 +294,7 @@ module lmm_bank_tracker
         .host_time_next (host_time_next),
         .time_runs      (time_runs),
         .start          (group_start[r][g]),
-        .start_armed    (group_span[r] != '0),
+        .start_armed    (group_on[r]),
         .start_match    (group_span[r] == TIME_BITS'(time_runs)),
         .deadline       (deadline),
         .armed          (group_armed[r][g]),
@@ -374,8 +397,8 @@ module lmm_bank_tracker
   logic [BANKS-1:0] all_banks_broken;   // banks that break the lowest broken rule
   logic             state_broken;
 
-  // A waiting auto precharge blocks ACT and REF; in its starting cycle it blocks only if tRP is not 0
-  assign rp_blocked = rp_pending | (closing & (~precharge_free | {BANKS{bank_span[TIMER_RP] != '0}}));
+  // A waiting auto precharge blocks ACT and REF only while tRP is not 0
+  assign rp_blocked = rp_pending | (closing & {BANKS{timing.t_rp != 16'd0}});
 
   assign state_broken = (act_now & |(target & bank_open))
                       | ((access_now | pre_now) & |(target & ~bank_open))
@@ -394,7 +417,7 @@ module lmm_bank_tracker
   assign broken[RULE_WTR_S] = read_now & |(~group_target & group_pending[TIMER_WTR_SHORT]);
   assign broken[RULE_CCDMW] = masked_now & |(open_target & ccdmw_pending);
   assign broken[RULE_RTP]   = |(pre_close & rtp_pending);
-  assign broken[RULE_WR]    = |(pre_close & wr_pending);
+  assign broken[RULE_WR]    = |(pre_close & wr_pending & wr_checked);
   assign broken[RULE_RFC]   = (bank_now | all_now) & |(scope & rfc_pending);
   assign broken[RULE_REFI]  = 1'b0;
   assign broken[RULE_STATE] = state_broken;
@@ -408,7 +431,7 @@ module lmm_bank_tracker
     else if (broken[RULE_RTP])
       all_banks_broken = pre_close & rtp_pending;
     else if (broken[RULE_WR])
-      all_banks_broken = pre_close & wr_pending;
+      all_banks_broken = pre_close & wr_pending & wr_checked;
     else if (broken[RULE_RFC])
       all_banks_broken = rfc_pending;
     else
