@@ -47,6 +47,7 @@ module lmm_fill_evict
   logic core_flushed;
   logic link_run;
   logic link_down;
+  logic link_abort;
   logic link_idle;
   logic tx_idle;
   logic rx_idle;
@@ -65,7 +66,8 @@ module lmm_fill_evict
     .link_rst_n   (link_rst_n),
     .link_idle    (link_idle),
     .link_run     (link_run),
-    .link_down    (link_down)
+    .link_down    (link_down),
+    .link_abort   (link_abort)
   );
 
   // MISS QUEUE
@@ -301,6 +303,7 @@ module lmm_fill_evict
     .rst_n          (link_rst_n),
     .scan_en        (scan_en),
     .link_run       (link_run),
+    .abort_request  (link_abort),
     .tx_idle        (tx_idle),
     .desc_available (tx_desc_available),
     .desc_evict     (tx_desc_evict),

@@ -9,7 +9,8 @@ module lmm_link_handshake (
   input  logic link_rst_n,
   input  logic link_idle,       // no frame in flight on either framer
   output logic link_run,
-  output logic link_down        // link side flushes
+  output logic link_down,       // link side flushes
+  output logic link_abort       // ABORT to be sent first after a link reset
 );
 
   typedef enum logic [1:0] {
@@ -27,6 +28,10 @@ module lmm_link_handshake (
   logic        link_up_sync;
   logic        link_up_late;
   logic        link_up_seen;
+  logic        core_reset_pending;
+  logic        reset_pending_sync;
+  logic [1:0]  settle_count;
+  logic        link_settled;
 
   // CORE SIDE
   // The synchronizer resets to 1, so after a core reset the core waits until
@@ -80,6 +85,16 @@ module lmm_link_handshake (
     end
   end
 
+  // Set from a core reset until the core runs again. A link reset loses the link side's record of
+  // an ABORT owed to a padded EVICT, so the link side sends one after its own reset while this is set.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      core_reset_pending <= 1'b1;
+    end else if (core_state == CORE_WAIT && link_up_seen) begin
+      core_reset_pending <= 1'b0;
+    end
+  end
+
   assign core_up   = core_state[0];
   assign core_run  = (core_state == CORE_RUN) && link_up_seen;
   assign core_down = core_state == CORE_DOWN;
@@ -102,13 +117,33 @@ module lmm_link_handshake (
 
   assign core_up_seen = core_up_sync && core_up_late;
 
+  lmm_sync u_reset_pending_sync (
+    .clk      (clk_link),
+    .rst_n    (link_rst_n),
+    .async_in (core_reset_pending),
+    .sync_out (reset_pending_sync)
+  );
+
+  // The flag is read once, in the first cycle in which the synchronizer no longer shows its own
+  // reset value, and the link stays down until then.
+  always_ff @(posedge clk_link) begin
+    if (!link_rst_n) begin
+      settle_count <= '0;
+    end else if (!link_settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
+  assign link_settled = settle_count == 2'd3;
+  assign link_abort   = settle_count == 2'd2 && reset_pending_sync;
+
   always_ff @(posedge clk_link) begin
     if (!link_rst_n) begin
       link_up <= 1'b0;
     end else if (link_up) begin
       link_up <= core_up_seen;
     end else begin
-      link_up <= core_up_seen && link_idle;
+      link_up <= core_up_seen && link_idle && link_settled;
     end
   end
 

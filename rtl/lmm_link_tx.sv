@@ -6,6 +6,7 @@ module lmm_link_tx
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                link_run,
+  input  logic                abort_request,   // ABORT owed to a core reset, after a link reset
   output logic                tx_idle,
   input  logic                desc_available,
   input  logic                desc_evict,
@@ -134,6 +135,10 @@ module lmm_link_tx
         frame_active <= 1'b0;
         padding      <= 1'b0;
         abort_due    <= padding;
+      end
+
+      if (abort_request) begin
+        abort_due <= 1'b1;
       end
 
       // Every FILL_REQ that passes takes a number, also one sent while the
