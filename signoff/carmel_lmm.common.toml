@@ -59,8 +59,8 @@ reason = "Gray-coded FIFO pointers, two-flop synchronizers in the other clock"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fill_evict.u_handshake.core_state[0]", "u_fill_evict.u_handshake.link_up",
-        "u_fill_evict.u_link_rx.drop_toggle", "u_reg_port.request_level", "u_reg_port.done_level",
-        "u_reg_port.core_up"]
+        "u_fill_evict.u_handshake.core_reset_pending", "u_fill_evict.u_link_rx.drop_toggle",
+        "u_reg_port.request_level", "u_reg_port.done_level", "u_reg_port.core_up"]
 reason = "levels and toggles of the link and register-port handshakes, each held until the other side answers"
 
 [[crossing]]
