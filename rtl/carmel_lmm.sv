@@ -103,6 +103,7 @@ module carmel_lmm
   logic [BANKS*WAY_BITS-1:0] open_way;
   logic [BANKS-1:0]          open_resident;
   logic [BANKS-1:0]          open_pending;
+  row_event_t                row_event;
   logic                      hit_event;
   logic                      miss_event;
   logic                      alloc_valid;
@@ -215,6 +216,7 @@ module carmel_lmm
     .open_way           (open_way),
     .open_resident      (open_resident),
     .open_pending       (open_pending),
+    .row_event          (row_event),
     .miss_ready         (miss_ready),
     .way_busy           (way_busy),
     .row_dirty          (row_dirty),
@@ -268,6 +270,7 @@ module carmel_lmm
     .open_way           (open_way),
     .open_resident      (open_resident),
     .open_pending       (open_pending),
+    .row_event          (row_event),
     .read_latency       (read_latency),
     .write_latency      (write_latency),
     .dm_enable          (dm_enable),

@@ -13,6 +13,7 @@ module lmm_data_path
   input  logic [BANKS*WAY_BITS-1:0] open_way,
   input  logic [BANKS-1:0]          open_resident,
   input  logic [BANKS-1:0]          open_pending,
+  input  row_event_t                row_event,
   input  logic [4:0]                read_latency,
   input  logic [4:0]                write_latency,
   input  logic                      dm_enable,
@@ -59,7 +60,7 @@ module lmm_data_path
   logic [3:0]          reissue_bank;
   logic [5:0]          reissue_sector;
   logic [WAY_BITS-1:0] reissue_way;
-  logic                reissue_way_live;
+  logic                reissue_drop;
   logic                reissue_grant;
 
   lmm_stall_control u_stall_control (
@@ -72,9 +73,7 @@ module lmm_data_path
     .stall_way          (stall_way),
     .stall_way_live     (stall_way_live),
     .stall_reissue      (stall_reissue),
-    .open_way           (open_way),
-    .open_resident      (open_resident),
-    .open_pending       (open_pending),
+    .row_event          (row_event),
     .stall_query_bank   (stall_query_bank),
     .stall_query_way    (stall_query_way),
     .stall_query_sector (stall_query_sector),
@@ -83,7 +82,7 @@ module lmm_data_path
     .reissue_bank       (reissue_bank),
     .reissue_sector     (reissue_sector),
     .reissue_way        (reissue_way),
-    .reissue_way_live   (reissue_way_live),
+    .reissue_drop       (reissue_drop),
     .reissue_grant      (reissue_grant),
     .stall_req          (stall_req),
     .stall_hold         (stall_hold),
@@ -101,14 +100,14 @@ module lmm_data_path
   logic [3:0]          read_bank;
   logic [5:0]          read_sector;
   logic [WAY_BITS-1:0] read_way;
-  logic                read_way_live;
+  logic                read_drop;
   logic                mrr_issue;
   logic [7:0]          mrr_byte;
   logic                write_fire;
   logic [3:0]          write_bank;
   logic [5:0]          write_sector;
   logic [WAY_BITS-1:0] write_way;
-  logic                write_way_live;
+  logic                write_drop;
   logic [3:0]          capture_beat;
   logic                capture_mwr;
   logic [3:0]          output_beat;
@@ -132,6 +131,7 @@ module lmm_data_path
     .stall_delay1   (stall_delay1),
     .stall_delay2   (stall_delay2),
     .stall_delay3   (stall_delay3),
+    .row_event      (row_event),
     .stall_new      (stall_new),
     .stall_way      (stall_way),
     .stall_way_live (stall_way_live),
@@ -141,14 +141,14 @@ module lmm_data_path
     .read_bank      (read_bank),
     .read_sector    (read_sector),
     .read_way       (read_way),
-    .read_way_live  (read_way_live),
+    .read_drop      (read_drop),
     .mrr_issue      (mrr_issue),
     .mrr_byte       (mrr_byte),
     .write_fire     (write_fire),
     .write_bank     (write_bank),
     .write_sector   (write_sector),
     .write_way      (write_way),
-    .write_way_live (write_way_live),
+    .write_drop     (write_drop),
     .capture_beat   (capture_beat),
     .capture_mwr    (capture_mwr),
     .output_beat    (output_beat),
@@ -189,21 +189,19 @@ module lmm_data_path
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .open_way         (open_way),
-    .open_resident    (open_resident),
     .read_claim       (read_claim),
     .read_issue       (read_issue),
     .read_bank        (read_bank),
     .read_sector      (read_sector),
     .read_way         (read_way),
-    .read_way_live    (read_way_live),
+    .read_drop        (read_drop),
     .mrr_issue        (mrr_issue),
     .mrr_byte         (mrr_byte),
     .write_fire       (write_fire),
     .write_bank       (write_bank),
     .write_sector     (write_sector),
     .write_way        (write_way),
-    .write_way_live   (write_way_live),
+    .write_drop       (write_drop),
     .ready_data       (ready_data),
     .ready_mask       (ready_mask),
     .ready_masked     (ready_masked),
@@ -211,7 +209,7 @@ module lmm_data_path
     .reissue_bank     (reissue_bank),
     .reissue_sector   (reissue_sector),
     .reissue_way      (reissue_way),
-    .reissue_way_live (reissue_way_live),
+    .reissue_drop     (reissue_drop),
     .reissue_grant    (reissue_grant),
     .fe_request       (fe_request),
     .fe_write         (fe_write),

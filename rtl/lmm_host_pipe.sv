@@ -19,6 +19,7 @@ module lmm_host_pipe
   input  logic                      stall_delay1,
   input  logic                      stall_delay2,
   input  logic                      stall_delay3,
+  input  row_event_t                row_event,
   output logic                      stall_new,
   output logic [WAY_BITS-1:0]       stall_way,
   output logic                      stall_way_live,
@@ -28,14 +29,14 @@ module lmm_host_pipe
   output logic [3:0]                read_bank,
   output logic [5:0]                read_sector,
   output logic [WAY_BITS-1:0]       read_way,
-  output logic                      read_way_live,
+  output logic                      read_drop,        // its row never got a way
   output logic                      mrr_issue,
   output logic [7:0]                mrr_byte,
   output logic                      write_fire,
   output logic [3:0]                write_bank,
   output logic [5:0]                write_sector,
   output logic [WAY_BITS-1:0]       write_way,
-  output logic                      write_way_live,
+  output logic                      write_drop,
   output logic [3:0]                capture_beat,     // beat k of a write is in the pin flops
   output logic                      capture_mwr,
   output logic [3:0]                output_beat,      // select beat k for the pins two cycles on
@@ -46,7 +47,6 @@ module lmm_host_pipe
   localparam int ISSUE_POINT  = 7;
   localparam int CAPTURE_LINE = 21;   // 3 to 0 are beats 0 to 3
   localparam int WRITE_LINE   = 4;
-  localparam int DESC_WIDTH   = 11 + WAY_BITS;
 
   // HOST TIME
   // The read line, the write slot line and the beat strobes advance when the pins will be
@@ -114,13 +114,17 @@ module lmm_host_pipe
   assign stall_reissue  = is_read & passes;
 
   // READ LINE
-  logic [READ_LINE-1:0] line_token;
-  logic [READ_LINE-1:0] line_read;
-  logic [READ_LINE-1:0] line_mrr;
-  logic                 insert_token;
-  logic                 insert_read;
-  logic                 insert_mrr;
-  logic [4:0]           insert_position;
+  // A read or MRR carries the index of its descriptor to the issue point, so that it keeps its
+  // own descriptor when a lower RL brings a later access to its slot first.
+  logic [READ_LINE-1:0]                line_token;
+  logic [READ_LINE-1:ISSUE_POINT]      line_read;
+  logic [READ_LINE-1:ISSUE_POINT]      line_mrr;
+  logic [READ_LINE-1:ISSUE_POINT][2:0] line_index;
+  logic                                insert_token;
+  logic                                insert_read;
+  logic                                insert_mrr;
+  logic [4:0]                          insert_position;
+  logic [2:0]                          read_index;
 
   assign insert_token    = read_access | is_mrr;
   assign insert_read     = read_access & ~(stalls & passes) & ~direct;
@@ -134,40 +138,62 @@ module lmm_host_pipe
       line_mrr   <= '0;
     end else begin
       for (int position = 0; position < READ_LINE; position++) begin
-        if (insert_token && insert_position == 5'(position)) begin
+        if (insert_token && insert_position == 5'(position))
           line_token[position] <= 1'b1;
-          line_read[position]  <= insert_read;
-          line_mrr[position]   <= insert_mrr;
-        end else if (host_active) begin
+        else if (host_active)
           line_token[position] <= (position < READ_LINE - 1) ? line_token[position+1] : 1'b0;
-          line_read[position]  <= (position < READ_LINE - 1) ? line_read[position+1] : 1'b0;
-          line_mrr[position]   <= (position < READ_LINE - 1) ? line_mrr[position+1] : 1'b0;
+      end
+      for (int position = ISSUE_POINT; position < READ_LINE; position++) begin
+        if (insert_token && insert_position == 5'(position)) begin
+          line_read[position] <= insert_read;
+          line_mrr[position]  <= insert_mrr;
+        end else if (host_active) begin
+          line_read[position] <= (position < READ_LINE - 1) ? line_read[position+1] : 1'b0;
+          line_mrr[position]  <= (position < READ_LINE - 1) ? line_mrr[position+1] : 1'b0;
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int position = ISSUE_POINT; position < READ_LINE; position++) begin
+      if (insert_token && insert_position == 5'(position))
+        line_index[position] <= read_index;
+      else if (host_active && position < READ_LINE - 1)
+        line_index[position] <= line_index[position+1];
+    end
+  end
+
   // READ DESCRIPTORS
-  // An MRR entry carries its data byte in the bank and column field.
-  logic [DESC_WIDTH-1:0] read_push_data;
-  logic [DESC_WIDTH-1:0] read_head;
+  // An MRR entry carries its data byte in the bank and column fields.
+  logic [3:0]            read_head_bank;
+  logic [5:0]            read_head_column;
+  logic [WAY_BITS-1:0]   read_head_way;
+  logic                  read_head_drop;
   logic                  line_fire_read;
   logic                  line_fire_mrr;
 
-  assign read_push_data = {bank_pending, bank_way, is_mrr ? {2'b00, mrr_data} : {cmd_bank, cmd_col}};
   assign line_fire_read = host_active & line_read[ISSUE_POINT];
   assign line_fire_mrr  = host_active & line_mrr[ISSUE_POINT];
 
-  lmm_slot_queue #(
-    .WIDTH (DESC_WIDTH)
-  ) u_read_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (insert_read | insert_mrr),
-    .push_data (read_push_data),
-    .pop       (line_fire_read | line_fire_mrr),
-    .realign   (~|(line_read | line_mrr)),
-    .head_data (read_head)
+  lmm_slot_queue u_read_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (insert_read | insert_mrr),
+    .push_access (insert_read),
+    .push_live   (bank_pending),
+    .push_bank   (is_mrr ? {2'b00, mrr_data[7:6]} : cmd_bank),
+    .push_column (is_mrr ? mrr_data[5:0] : cmd_col),
+    .push_way    (bank_way),
+    .push_index  (read_index),
+    .pop         (line_fire_read | line_fire_mrr),
+    .pop_index   (line_index[ISSUE_POINT]),
+    .pop_bank    (read_head_bank),
+    .pop_column  (read_head_column),
+    .pop_way     (read_head_way),
+    .pop_drop    (read_head_drop),
+    .flush       (~|(line_read | line_mrr)),
+    .row_event   (row_event)
   );
 
   // READ ISSUE
@@ -179,12 +205,12 @@ module lmm_host_pipe
   assign line_fire     = line_fire_read | line_fire_mrr;
   assign read_claim    = (is_read & direct) | line_fire_read;
   assign read_issue    = (read_access & ~stalls & direct) | line_fire_read;
-  assign read_bank     = line_fire ? read_head[9:6] : cmd_bank;
-  assign read_sector   = line_fire ? read_head[5:0] : cmd_col;
-  assign read_way      = line_fire ? read_head[10 +: WAY_BITS] : bank_way;
-  assign read_way_live = line_fire & read_head[DESC_WIDTH-1];
+  assign read_bank     = line_fire ? read_head_bank : cmd_bank;
+  assign read_sector   = line_fire ? read_head_column : cmd_col;
+  assign read_way      = line_fire ? read_head_way : bank_way;
+  assign read_drop     = line_fire & read_head_drop;
   assign mrr_issue     = (is_mrr & direct) | line_fire_mrr;
-  assign mrr_byte      = line_fire ? read_head[7:0] : mrr_data;
+  assign mrr_byte      = line_fire ? {read_head_bank[1:0], read_head_column} : mrr_data;
 
   // OUTPUT BEATS
   assign output_beat[0] = host_active & line_token[3];
@@ -196,9 +222,11 @@ module lmm_host_pipe
   // CAPTURE LINE
   // The command's second edge was live at the pins, so the line always moves in the
   // decision cycle and beat 0 reaches position 3 at write latency.
-  logic [CAPTURE_LINE-1:0] capture_token;
-  logic [CAPTURE_LINE-1:0] capture_mask_write;
-  logic [4:0]              capture_position;
+  logic [CAPTURE_LINE-1:0]      capture_token;
+  logic [CAPTURE_LINE-1:0]      capture_mask_write;
+  logic [CAPTURE_LINE-1:0][2:0] capture_index;
+  logic [4:0]                   capture_position;
+  logic [2:0]                   write_index;
 
   assign capture_position = write_latency + 5'd1;
 
@@ -219,6 +247,15 @@ module lmm_host_pipe
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < CAPTURE_LINE; position++) begin
+      if (write_access && capture_position == 5'(position))
+        capture_index[position] <= write_index;
+      else if (capture_active && position < CAPTURE_LINE - 1)
+        capture_index[position] <= capture_index[position+1];
+    end
+  end
+
   assign capture_beat[0] = capture_active & capture_token[3];
   assign capture_beat[1] = capture_active & capture_token[2];
   assign capture_beat[2] = capture_active & capture_token[1];
@@ -228,8 +265,9 @@ module lmm_host_pipe
   // WRITE SLOT LINE
   // The slot is four host cycles after the last beat reached the pin flops. Those cycles are
   // counted on the host line, which runs up to three cycles ahead of the capture.
-  logic [WRITE_LINE-1:0] write_line;
-  logic [1:0]            write_position;
+  logic [WRITE_LINE-1:0]      write_line;
+  logic [WRITE_LINE-1:0][2:0] write_line_index;
+  logic [1:0]                 write_position;
 
   assign write_position = {1'b0, stall_delay2} + {1'b0, stall_delay1} + {1'b0, ~host_active};
 
@@ -246,26 +284,36 @@ module lmm_host_pipe
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < WRITE_LINE; position++) begin
+      if (capture_beat[3] && write_position == 2'(position))
+        write_line_index[position] <= capture_index[0];
+      else if (host_active && position < WRITE_LINE - 1)
+        write_line_index[position] <= write_line_index[position+1];
+    end
+  end
+
   assign write_fire = host_active & write_line[0];
 
   // WRITE DESCRIPTORS
-  logic [DESC_WIDTH-1:0] write_head;
-
-  lmm_slot_queue #(
-    .WIDTH (DESC_WIDTH)
-  ) u_write_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (write_access),
-    .push_data ({bank_pending, bank_way, cmd_bank, cmd_col}),
-    .pop       (write_fire),
-    .realign   (~|capture_token & ~|write_line),
-    .head_data (write_head)
+  lmm_slot_queue u_write_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (write_access),
+    .push_access (1'b1),
+    .push_live   (bank_pending),
+    .push_bank   (cmd_bank),
+    .push_column (cmd_col),
+    .push_way    (bank_way),
+    .push_index  (write_index),
+    .pop         (write_fire),
+    .pop_index   (write_line_index[0]),
+    .pop_bank    (write_bank),
+    .pop_column  (write_sector),
+    .pop_way     (write_way),
+    .pop_drop    (write_drop),
+    .flush       (~|capture_token & ~|write_line),
+    .row_event   (row_event)
   );
-
-  assign write_bank     = write_head[9:6];
-  assign write_sector   = write_head[5:0];
-  assign write_way      = write_head[10 +: WAY_BITS];
-  assign write_way_live = write_head[DESC_WIDTH-1];
 
 endmodule

@@ -5,21 +5,19 @@ module lmm_macro_port
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  input  logic [BANKS*WAY_BITS-1:0] open_way,
-  input  logic [BANKS-1:0]          open_resident,
   input  logic                      read_claim,
   input  logic                      read_issue,
   input  logic [3:0]                read_bank,
   input  logic [5:0]                read_sector,
   input  logic [WAY_BITS-1:0]       read_way,
-  input  logic                      read_way_live,
+  input  logic                      read_drop,
   input  logic                      mrr_issue,
   input  logic [7:0]                mrr_byte,
   input  logic                      write_fire,
   input  logic [3:0]                write_bank,
   input  logic [5:0]                write_sector,
   input  logic [WAY_BITS-1:0]       write_way,
-  input  logic                      write_way_live,
+  input  logic                      write_drop,
   input  logic [255:0]              ready_data,
   input  logic [31:0]               ready_mask,
   input  logic                      ready_masked,
@@ -27,7 +25,7 @@ module lmm_macro_port
   input  logic [3:0]                reissue_bank,
   input  logic [5:0]                reissue_sector,
   input  logic [WAY_BITS-1:0]       reissue_way,
-  input  logic                      reissue_way_live,
+  input  logic                      reissue_drop,
   output logic                      reissue_grant,
   input  logic                      fe_request,
   input  logic                      fe_write,
@@ -60,15 +58,12 @@ module lmm_macro_port
   endfunction
 
   // HOST READ
-  // A descriptor queued while its row was pending takes the way that the row got. If the row
-  // never got one, the access is dropped and a read returns zeros.
-  logic [WAY_BITS-1:0] read_way_used;
-  logic                read_send;
-  logic                reissue_send;
+  // A read whose row was dropped before it got a way still takes its slot and returns zeros.
+  logic read_send;
+  logic reissue_send;
 
-  assign read_way_used = read_way_live ? open_way[read_bank*WAY_BITS +: WAY_BITS] : read_way;
-  assign read_send     = read_issue & ~(read_way_live & ~open_resident[read_bank]);
-  assign reissue_send  = reissue_grant & ~reissue_way_live;
+  assign read_send    = read_issue & ~read_drop;
+  assign reissue_send = reissue_grant & ~reissue_drop;
 
   // WRITE JOBS
   // A write whose slot is taken by a read waits in one pending entry. Its burst stays in the
@@ -78,23 +73,19 @@ module lmm_macro_port
   logic [3:0]          pending_bank;
   logic [5:0]          pending_sector;
   logic [WAY_BITS-1:0] pending_way;
-  logic                pending_way_live;
+  logic                pending_drop;
 
   logic                job_valid;
   logic [3:0]          job_bank;
   logic [5:0]          job_sector;
   logic [WAY_BITS-1:0] job_way;
-  logic                job_way_live;
-  logic [WAY_BITS-1:0] job_way_used;
   logic                job_drop;
 
-  assign job_valid    = pending_valid | write_fire;
-  assign job_bank     = pending_valid ? pending_bank : write_bank;
-  assign job_sector   = pending_valid ? pending_sector : write_sector;
-  assign job_way      = pending_valid ? pending_way : write_way;
-  assign job_way_live = pending_valid ? pending_way_live : write_way_live;
-  assign job_way_used = job_way_live ? open_way[job_bank*WAY_BITS +: WAY_BITS] : job_way;
-  assign job_drop     = job_way_live & ~open_resident[job_bank];
+  assign job_valid  = pending_valid | write_fire;
+  assign job_bank   = pending_valid ? pending_bank : write_bank;
+  assign job_sector = pending_valid ? pending_sector : write_sector;
+  assign job_way    = pending_valid ? pending_way : write_way;
+  assign job_drop   = pending_valid ? pending_drop : write_drop;
 
   // ISSUE PIPE
   logic [3:1]          stage_host_read;
@@ -141,7 +132,7 @@ module lmm_macro_port
       pending_bank     <= write_bank;
       pending_sector   <= write_sector;
       pending_way      <= write_way;
-      pending_way_live <= write_way_live;
+      pending_drop     <= write_drop;
     end
   end
 
@@ -154,10 +145,10 @@ module lmm_macro_port
 
   always_ff @(posedge clk) begin
     if (job_rmw) begin
-      rmw_enable  <= macro_of(job_way_used, job_bank[3:2]);
+      rmw_enable  <= macro_of(job_way, job_bank[3:2]);
       rmw_address <= {job_bank[1:0], job_sector};
       rmw_bank    <= job_bank;
-      rmw_way     <= job_way_used;
+      rmw_way     <= job_way;
       rmw_mask    <= ready_mask;
     end
   end
@@ -168,13 +159,13 @@ module lmm_macro_port
       macro_enable <= '0;
       macro_write  <= 1'b0;
     end else if (read_send) begin
-      macro_enable <= macro_of(read_way_used, read_bank[3:2]);
+      macro_enable <= macro_of(read_way, read_bank[3:2]);
       macro_write  <= 1'b0;
     end else if (write_back_send) begin
       macro_enable <= rmw_enable;
       macro_write  <= 1'b1;
     end else if (job_rmw || job_plain) begin
-      macro_enable <= macro_of(job_way_used, job_bank[3:2]);
+      macro_enable <= macro_of(job_way, job_bank[3:2]);
       macro_write  <= job_plain;
     end else if (reissue_send) begin
       macro_enable <= macro_of(reissue_way, reissue_bank[3:2]);
@@ -273,7 +264,7 @@ module lmm_macro_port
       dirty_sector <= rmw_address[5:0];
     end else if (job_plain) begin
       dirty_bank   <= job_bank;
-      dirty_way    <= job_way_used;
+      dirty_way    <= job_way;
       dirty_sector <= job_sector;
     end
   end

@@ -90,4 +90,37 @@ package lmm_pkg;
   parameter int EV_DROP     = 13;
   parameter int EVENTS = 14;
 
+  // ROW EVENTS
+  // What became of a row that waits for a way, as seen by the accesses that wait on it.
+  // PRE and PRE all banks drop it only while it is still open, an ACT-2 of its bank drops it
+  // even after an AP has closed it.
+  typedef struct packed {
+    logic                bind_valid;   // the row got its way in a retry lookup
+    logic [3:0]          bind_bank;
+    logic [WAY_BITS-1:0] bind_way;
+    logic                drop_open;    // PRE, or PRE all banks with drop_all
+    logic                drop_all;
+    logic                drop_every;   // ACT-2
+    logic                close;        // AP
+    logic [3:0]          bank;         // bank of the drop or close
+  } row_event_t;
+
+  // Each test reads only the fields it needs
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic row_bound(input row_event_t row_event, input logic [3:0] bank, input logic live);
+    row_bound = live & row_event.bind_valid & (bank == row_event.bind_bank);
+  endfunction
+
+  function automatic logic row_dropped(input row_event_t row_event, input logic [3:0] bank, input logic live,
+                                       input logic closed);
+    logic same_bank;
+    same_bank   = (bank == row_event.bank);
+    row_dropped = live & ((row_event.drop_open & ~closed & (row_event.drop_all | same_bank)) | (row_event.drop_every & same_bank));
+  endfunction
+
+  function automatic logic row_closed(input row_event_t row_event, input logic [3:0] bank, input logic live);
+    row_closed = live & row_event.close & (bank == row_event.bank);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
 endpackage

@@ -13,6 +13,7 @@ module lmm_row_directory
   output logic [BANKS*WAY_BITS-1:0] open_way,        // way of each bank's open row
   output logic [BANKS-1:0]          open_resident,   // open row has a way
   output logic [BANKS-1:0]          open_pending,    // open row waits for a way
+  output row_event_t                row_event,
   input  logic                      miss_ready,      // free miss entry and link up
   input  logic [BANKS*WAYS-1:0]     way_busy,        // fill or evict outstanding
   input  logic [BANKS*WAYS-1:0]     row_dirty,       // any sector dirty
@@ -117,8 +118,9 @@ module lmm_row_directory
   assign access_ap = cmd_valid & cmd_ap & ((cmd_kind == CMD_RD) | (cmd_kind == CMD_WR) | (cmd_kind == CMD_MWR));
   assign cmd_banks = bank_onehot(cmd_bank);
 
-  // An auto precharge leaves a pending row in place, because the access that carries it
-  // is stalled on that row and can only finish once the retry lookup gives it a way.
+  // An auto precharge closes a pending row to new accesses but leaves it waiting, because the
+  // access that carries it is stalled on that row and can only finish once the retry lookup
+  // gives it a way. PRE then finds the bank closed and leaves the row alone.
   assign cancel_banks = {BANKS{precharge}} & ({BANKS{cmd_ap}} | cmd_banks);
   assign close_banks  = cancel_banks | ({BANKS{access_ap}} & cmd_banks);
 
@@ -138,11 +140,12 @@ module lmm_row_directory
   logic             retry_valid;
   logic [3:0]       retry_bank;
   logic [BANKS-1:0] retry_banks;    // also marks the last candidate while retry_valid is low
-  logic             retry_ready;    // candidate still pending, unblocked, with a free way
+  logic             retry_ready;    // candidate still waiting, unblocked, with a free way
   logic             retry_cancel;
   logic             retry_fire;
+  logic [BANKS-1:0] row_waiting;    // pending register holds a row, open or closed by AP
 
-  assign retry_ready  = |(retry_banks & open_pending & victim_found & ~({BANKS{select_valid}} & select_banks));
+  assign retry_ready  = |(retry_banks & row_waiting & victim_found & ~({BANKS{select_valid}} & select_banks));
   assign retry_cancel = |((({BANKS{act1}} & cmd_banks) | cancel_banks) & retry_banks);
   assign retry_fire   = retry_valid & retry_ready & !act2 & miss_ready & !retry_cancel;
 
@@ -350,18 +353,24 @@ module lmm_row_directory
   end
 
   // OPEN ROWS
+  // A row that was closed by AP while it waited stays closed when the retry lookup allocates it.
   logic [BANKS-1:0]               resident_next;
   logic [BANKS-1:0]               pending_next;
+  logic [BANKS-1:0]               waiting_next;
+  logic [BANKS-1:0]               still_open;
   logic [BANKS-1:0][WAY_BITS-1:0] way_next;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      still_open[bank]    = open_pending[bank] & !close_banks[bank];
       resident_next[bank] = open_resident[bank] & !close_banks[bank];
-      pending_next[bank]  = open_pending[bank] & !cancel_banks[bank];
+      pending_next[bank]  = still_open[bank];
+      waiting_next[bank]  = row_waiting[bank] & !(cancel_banks[bank] & open_pending[bank]);
       way_next[bank]      = open_way_bank[bank];
       if (lookup_banks[bank]) begin
-        resident_next[bank] = lookup_resident;
+        resident_next[bank] = lookup_resident & (act2 | still_open[bank]);
         pending_next[bank]  = !lookup_resident;
+        waiting_next[bank]  = !lookup_resident;
         way_next[bank]      = lookup_way;
       end
     end
@@ -371,12 +380,38 @@ module lmm_row_directory
     if (!rst_n) begin
       open_resident <= '0;
       open_pending  <= '0;
+      row_waiting   <= '0;
       open_way_bank <= '0;
     end else begin
       open_resident <= resident_next;
       open_pending  <= pending_next;
+      row_waiting   <= waiting_next;
       open_way_bank <= way_next;
     end
+  end
+
+  // ROW EVENTS
+  // Accesses that wait on a pending row learn here whether it got a way or was dropped. Every
+  // ACT-2 drops the row that waited in its bank, whatever the lookup finds.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_event.bind_valid <= 1'b0;
+      row_event.drop_open  <= 1'b0;
+      row_event.drop_every <= 1'b0;
+      row_event.close      <= 1'b0;
+    end else begin
+      row_event.bind_valid <= retry_fire;
+      row_event.drop_open  <= precharge;
+      row_event.drop_every <= act2;
+      row_event.close      <= access_ap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_event.bind_bank <= alloc_bank;
+    row_event.bind_way  <= alloc_way;
+    row_event.drop_all  <= cmd_ap;
+    row_event.bank      <= act2 ? select_bank : cmd_bank;
   end
 
   // VICTIM PRECOMPUTE
@@ -432,7 +467,7 @@ module lmm_row_directory
   logic [BANKS-1:0] pick;
   logic [3:0]       pick_bank;
 
-  assign eligible       = open_pending & victim_found & ~({BANKS{select_valid}} & select_banks) & ~({BANKS{retry_valid}} & retry_banks);
+  assign eligible       = row_waiting & victim_found & ~({BANKS{select_valid}} & select_banks) & ~({BANKS{retry_valid}} & retry_banks);
   assign eligible_above = eligible & above;
 
   always_comb begin

@@ -1,49 +1,107 @@
-// In-order queue of access descriptors waiting for their macro slot.
-module lmm_slot_queue #(
-  parameter int WIDTH = 8,
+// Descriptors of accesses waiting for their macro slot, each found by the index that its slot carries.
+module lmm_slot_queue
+  import lmm_pkg::*;
+#(
   parameter int POINTER_BITS = 3
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
-  input  logic             pop,
-  input  logic             realign,      // no access is waiting
-  output logic [WIDTH-1:0] head_data
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    push,
+  input  logic                    push_access,   // RD16, WR16 or MWR16 rather than MRR
+  input  logic                    push_live,     // its row waits for a way
+  input  logic [3:0]              push_bank,
+  input  logic [5:0]              push_column,
+  input  logic [WAY_BITS-1:0]     push_way,
+  output logic [POINTER_BITS-1:0] push_index,
+  input  logic                    pop,
+  input  logic [POINTER_BITS-1:0] pop_index,
+  output logic [3:0]              pop_bank,
+  output logic [5:0]              pop_column,
+  output logic [WAY_BITS-1:0]     pop_way,
+  output logic                    pop_drop,      // the row never got a way
+  input  logic                    flush,         // no access waits for its slot
+  input  row_event_t              row_event
 );
 
   localparam int DEPTH = 1 << POINTER_BITS;
 
-  logic [DEPTH-1:0][WIDTH-1:0] entries;
-  logic [POINTER_BITS-1:0]     write_pointer;
-  logic [POINTER_BITS-1:0]     read_pointer;
+  // Entries are taken in command order. Every entry is popped within DEPTH pushes of its own,
+  // because no access waits longer than eight commands for its slot.
+  logic [POINTER_BITS-1:0] write_pointer;
 
-  // POINTERS
-  // Every push is matched by exactly one pop, so the queue needs no count. The pointers are
-  // realigned whenever no access waits, so a descriptor lost to a latency change in flight
-  // cannot shift the ones that follow.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_pointer <= '0;
+    else if (push)
+      write_pointer <= write_pointer + 1'b1;
+  end
+
+  assign push_index = write_pointer;
+
+  // ENTRIES
+  // Two accesses given one slot, which only a host data-bus clash can cause, leave one entry
+  // without a slot. It is freed when the line next runs empty.
+  logic [DEPTH-1:0][3:0]          entry_bank;
+  logic [DEPTH-1:0][5:0]          entry_column;
+  logic [DEPTH-1:0][WAY_BITS-1:0] entry_way;
+  logic [DEPTH-1:0]               entry_live;     // access waiting for its row's way
+  logic [DEPTH-1:0]               entry_drop;
+  logic [DEPTH-1:0]               entry_closed;   // its row was closed by AP
+  logic [DEPTH-1:0]               entry_push;
+  logic [DEPTH-1:0]               entry_pop;
+  logic [DEPTH-1:0]               entry_bound;
+  logic [DEPTH-1:0]               entry_dropped;
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      entry_push[index]    = push & (write_pointer == POINTER_BITS'(index));
+      entry_pop[index]     = pop & (pop_index == POINTER_BITS'(index));
+      entry_bound[index]   = row_bound(row_event, entry_bank[index], entry_live[index]);
+      entry_dropped[index] = row_dropped(row_event, entry_bank[index], entry_live[index], entry_closed[index]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
+      entry_live   <= '0;
+      entry_drop   <= '0;
+      entry_closed <= '0;
     end else begin
-      if (push)
-        write_pointer <= write_pointer + 1'b1;
-      if (realign)
-        read_pointer <= write_pointer;
-      else if (pop)
-        read_pointer <= read_pointer + 1'b1;
+      for (int index = 0; index < DEPTH; index++) begin
+        if (entry_push[index]) begin
+          entry_live[index]   <= push_access & push_live;
+          entry_drop[index]   <= 1'b0;
+          entry_closed[index] <= 1'b0;
+        end else if (entry_pop[index] || flush) begin
+          entry_live[index] <= 1'b0;
+        end else begin
+          if (entry_bound[index] || entry_dropped[index])
+            entry_live[index] <= 1'b0;
+          if (entry_dropped[index])
+            entry_drop[index] <= 1'b1;
+          if (row_closed(row_event, entry_bank[index], entry_live[index]))
+            entry_closed[index] <= 1'b1;
+        end
+      end
     end
   end
 
-  // STORAGE
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (push && write_pointer == POINTER_BITS'(index))
-        entries[index] <= push_data;
+      if (entry_push[index]) begin
+        entry_bank[index]   <= push_bank;
+        entry_column[index] <= push_column;
+        entry_way[index]    <= push_way;
+      end else if (entry_bound[index]) begin
+        entry_way[index] <= row_event.bind_way;
+      end
     end
   end
 
-  assign head_data = entries[read_pointer];
+  // HEAD
+  assign pop_bank   = entry_bank[pop_index];
+  assign pop_column = entry_column[pop_index];
+  assign pop_way    = entry_way[pop_index];
+  assign pop_drop   = entry_drop[pop_index] | entry_live[pop_index];
 
 endmodule

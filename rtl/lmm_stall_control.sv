@@ -9,11 +9,9 @@ module lmm_stall_control
   input  logic [3:0]                stall_bank,
   input  logic [5:0]                stall_sector,
   input  logic [WAY_BITS-1:0]       stall_way,
-  input  logic                      stall_way_live,   // row pending, way known once resident
+  input  logic                      stall_way_live,   // row pending, way given by a retry lookup
   input  logic                      stall_reissue,    // read slot passes before the freeze
-  input  logic [BANKS*WAY_BITS-1:0] open_way,
-  input  logic [BANKS-1:0]          open_resident,
-  input  logic [BANKS-1:0]          open_pending,
+  input  row_event_t                row_event,
   output logic [3:0]                stall_query_bank,
   output logic [WAY_BITS-1:0]       stall_query_way,
   output logic [5:0]                stall_query_sector,
@@ -22,7 +20,7 @@ module lmm_stall_control
   output logic [3:0]                reissue_bank,
   output logic [5:0]                reissue_sector,
   output logic [WAY_BITS-1:0]       reissue_way,
-  output logic                      reissue_way_live, // row was cancelled, the read is dropped
+  output logic                      reissue_drop,     // row was dropped, the read returns zeros
   input  logic                      reissue_grant,
   output logic                      stall_req,        // pin flop
   output logic                      stall_hold,       // same value, for the core logic
@@ -38,6 +36,8 @@ module lmm_stall_control
   logic [ENTRIES-1:0]                entry_found;      // sector valid, read waits for a free slot
   logic [ENTRIES-1:0]                entry_reissue;
   logic [ENTRIES-1:0]                entry_way_live;
+  logic [ENTRIES-1:0]                entry_drop;
+  logic [ENTRIES-1:0]                entry_closed;     // row closed by AP, PRE leaves it
   logic [ENTRIES-1:0]                entry_serial;     // toggles on each allocation
   logic [ENTRIES-1:0][3:0]           entry_bank;
   logic [ENTRIES-1:0][5:0]           entry_sector;
@@ -60,12 +60,12 @@ module lmm_stall_control
   // One entry is looked up per cycle in rotation. The sector state registers its answer inside,
   // so the answer comes a cycle after the query and is used at once. The serial bit drops an
   // answer for an entry that was freed and taken again meanwhile. A pending row that is
-  // precharged before it gets a way releases its accesses, which the macro port then drops.
+  // dropped before it gets a way releases its accesses, which the macro port then drops.
   logic [1:0]          query_pointer;
   logic                query_active;
   logic [1:0]          query_index;
   logic                query_serial;
-  logic                query_resident;
+  logic                query_bound;
   logic                query_cancel;
   logic [3:0]          query_bank;
   logic [WAY_BITS-1:0] query_way;
@@ -73,17 +73,10 @@ module lmm_stall_control
 
   logic                answer_hit;
   logic                answer_active;
-  logic                answer_resident;
+  logic                answer_bound;
   logic                answer_cancel;
   logic [1:0]          answer_index;
   logic                answer_serial;
-  logic [WAY_BITS-1:0] answer_way;
-
-  logic [3:0]          next_bank;
-  logic [WAY_BITS-1:0] live_way;
-
-  assign next_bank = entry_bank[query_pointer];
-  assign live_way  = open_way[next_bank*WAY_BITS +: WAY_BITS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,8 +95,8 @@ module lmm_stall_control
       query_way    <= '0;
       query_sector <= '0;
     end else if (entry_valid[query_pointer] && !entry_found[query_pointer]) begin
-      query_bank   <= next_bank;
-      query_way    <= entry_way_live[query_pointer] ? live_way : entry_way[query_pointer];
+      query_bank   <= entry_bank[query_pointer];
+      query_way    <= entry_way[query_pointer];
       query_sector <= entry_sector[query_pointer];
     end
   end
@@ -111,8 +104,8 @@ module lmm_stall_control
   always_ff @(posedge clk) begin
     query_index    <= query_pointer;
     query_serial   <= entry_serial[query_pointer];
-    query_resident <= ~entry_way_live[query_pointer] | open_resident[next_bank];
-    query_cancel   <= entry_way_live[query_pointer] & ~open_resident[next_bank] & ~open_pending[next_bank];
+    query_bound    <= ~entry_way_live[query_pointer] & ~entry_drop[query_pointer];
+    query_cancel   <= entry_drop[query_pointer];
   end
 
   assign stall_query_bank   = query_bank;
@@ -127,14 +120,13 @@ module lmm_stall_control
   end
 
   always_ff @(posedge clk) begin
-    answer_index    <= query_index;
-    answer_serial   <= query_serial;
-    answer_way      <= query_way;
-    answer_resident <= query_resident;
-    answer_cancel   <= query_cancel;
+    answer_index  <= query_index;
+    answer_serial <= query_serial;
+    answer_bound  <= query_bound;
+    answer_cancel <= query_cancel;
   end
 
-  assign answer_hit = answer_active & (answer_cancel | (answer_resident & stall_query_valid));
+  assign answer_hit = answer_active & (answer_cancel | (answer_bound & stall_query_valid));
 
   // REISSUE
   logic [ENTRIES-1:0] reissue_ready;
@@ -154,7 +146,7 @@ module lmm_stall_control
   assign reissue_bank     = entry_bank[reissue_index];
   assign reissue_sector   = entry_sector[reissue_index];
   assign reissue_way      = entry_way[reissue_index];
-  assign reissue_way_live = entry_way_live[reissue_index];
+  assign reissue_drop     = entry_drop[reissue_index] | entry_way_live[reissue_index];
 
   // ENTRY UPDATE
   logic [ENTRIES-1:0] answered;
@@ -186,17 +178,51 @@ module lmm_stall_control
     end
   end
 
+  // ROW OF A WAITING ENTRY
+  // The way comes from the retry lookup that allocates the row, never from the bank's open row
+  // at some later time, which may by then be another row.
+  logic [ENTRIES-1:0] entry_bound;
+  logic [ENTRIES-1:0] entry_dropped;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      entry_bound[index]   = row_bound(row_event, entry_bank[index], entry_way_live[index]);
+      entry_dropped[index] = row_dropped(row_event, entry_bank[index], entry_way_live[index], entry_closed[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_way_live <= '0;
+      entry_drop     <= '0;
+      entry_closed   <= '0;
+    end else begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (allocate[index]) begin
+          entry_way_live[index] <= stall_way_live;
+          entry_drop[index]     <= 1'b0;
+          entry_closed[index]   <= 1'b0;
+        end else begin
+          if (entry_bound[index] || entry_dropped[index])
+            entry_way_live[index] <= 1'b0;
+          if (entry_dropped[index])
+            entry_drop[index] <= 1'b1;
+          if (row_closed(row_event, entry_bank[index], entry_way_live[index]))
+            entry_closed[index] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < ENTRIES; index++) begin
       if (allocate[index]) begin
-        entry_bank[index]     <= stall_bank;
-        entry_sector[index]   <= stall_sector;
-        entry_way[index]      <= stall_way;
-        entry_way_live[index] <= stall_way_live;
-        entry_reissue[index]  <= stall_reissue;
-      end else if (answered[index] && entry_way_live[index] && !answer_cancel) begin
-        entry_way[index]      <= answer_way;
-        entry_way_live[index] <= 1'b0;
+        entry_bank[index]    <= stall_bank;
+        entry_sector[index]  <= stall_sector;
+        entry_way[index]     <= stall_way;
+        entry_reissue[index] <= stall_reissue;
+      end else if (entry_bound[index]) begin
+        entry_way[index] <= row_event.bind_way;
       end
     end
   end
