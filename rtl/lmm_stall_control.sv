@@ -146,7 +146,7 @@ module lmm_stall_control
   assign reissue_bank     = entry_bank[reissue_index];
   assign reissue_sector   = entry_sector[reissue_index];
   assign reissue_way      = entry_way[reissue_index];
-  assign reissue_drop     = entry_drop[reissue_index] | entry_way_live[reissue_index];
+  assign reissue_drop     = entry_drop[reissue_index];
 
   // ENTRY UPDATE
   logic [ENTRIES-1:0] answered;
