@@ -114,6 +114,7 @@ module carmel_lmm
   logic                      alloc_victim_dirty;
   logic                      miss_ready;
   logic [BANKS*WAYS-1:0]     way_busy;
+  logic [BANKS*WAYS-1:0]     way_in_use;
   logic [BANKS*WAYS-1:0]     row_dirty;
 
   // SECTOR STATE
@@ -219,6 +220,7 @@ module carmel_lmm
     .row_event          (row_event),
     .miss_ready         (miss_ready),
     .way_busy           (way_busy),
+    .way_in_use         (way_in_use),
     .row_dirty          (row_dirty),
     .alloc_valid        (alloc_valid),
     .alloc_bank         (alloc_bank),
@@ -301,7 +303,8 @@ module carmel_lmm
     .fe_write_data      (fe_write_data),
     .fe_grant           (fe_grant),
     .fe_read_valid      (fe_read_valid),
-    .fe_read_data       (fe_read_data)
+    .fe_read_data       (fe_read_data),
+    .way_in_use         (way_in_use)
   );
 
   lmm_fill_evict u_fill_evict (

@@ -44,8 +44,23 @@ module lmm_data_path
   input  logic [255:0]              fe_write_data,
   output logic                      fe_grant,
   output logic                      fe_read_valid,   // evict read data
-  output logic [255:0]              fe_read_data
+  output logic [255:0]              fe_read_data,
+  output logic [BANKS*WAYS-1:0]     way_in_use       // host access decided, macro access to come
 );
+
+  // WAYS IN USE
+  // Registered, so the victim choice sees them a cycle late. A bank is looked up at the earliest
+  // four cycles after an access to it is decided, because an ACT takes two CKs.
+  logic [BANKS*WAYS-1:0] stall_way_in_use;
+  logic [BANKS*WAYS-1:0] host_way_in_use;
+  logic [BANKS*WAYS-1:0] macro_way_in_use;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      way_in_use <= '0;
+    else
+      way_in_use <= host_way_in_use | macro_way_in_use | stall_way_in_use;
+  end
 
   // STALL
   logic                stall_new;
@@ -88,7 +103,8 @@ module lmm_data_path
     .stall_hold         (stall_hold),
     .stall_delay1       (stall_delay1),
     .stall_delay2       (stall_delay2),
-    .stall_delay3       (stall_delay3)
+    .stall_delay3       (stall_delay3),
+    .way_in_use         (stall_way_in_use)
   );
 
   assign freeze      = stall_delay2;
@@ -152,7 +168,8 @@ module lmm_data_path
     .capture_beat   (capture_beat),
     .capture_mwr    (capture_mwr),
     .output_beat    (output_beat),
-    .output_idle    (output_idle)
+    .output_idle    (output_idle),
+    .way_in_use     (host_way_in_use)
   );
 
   // WRITE ASSEMBLY
@@ -231,8 +248,10 @@ module lmm_data_path
     .dirty_set        (dirty_set),
     .dirty_bank       (dirty_bank),
     .dirty_way        (dirty_way),
-    .dirty_sector     (dirty_sector)
+    .dirty_sector     (dirty_sector),
+    .way_in_use       (macro_way_in_use)
   );
+
 
   // DATA MACROS
   logic [DATA_MACROS-1:0][255:0] macro_read_data;

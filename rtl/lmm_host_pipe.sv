@@ -40,7 +40,8 @@ module lmm_host_pipe
   output logic [3:0]                capture_beat,     // beat k of a write is in the pin flops
   output logic                      capture_mwr,
   output logic [3:0]                output_beat,      // select beat k for the pins two cycles on
-  output logic                      output_idle       // no read burst is on its way
+  output logic                      output_idle,      // no read burst is on its way
+  output logic [BANKS*WAYS-1:0]     way_in_use        // a queued access holds the way
 );
 
   localparam int READ_LINE    = 25;   // 0 to 6 burst tokens, 7 issue, up to 24 waiting
@@ -172,6 +173,7 @@ module lmm_host_pipe
   logic                  read_head_drop;
   logic                  line_fire_read;
   logic                  line_fire_mrr;
+  logic [BANKS*WAYS-1:0] read_way_in_use;
 
   assign line_fire_read = host_active & line_read[ISSUE_POINT];
   assign line_fire_mrr  = host_active & line_mrr[ISSUE_POINT];
@@ -193,7 +195,8 @@ module lmm_host_pipe
     .pop_way     (read_head_way),
     .pop_drop    (read_head_drop),
     .flush       (~|(line_read | line_mrr)),
-    .row_event   (row_event)
+    .row_event   (row_event),
+    .way_in_use  (read_way_in_use)
   );
 
   // READ ISSUE
@@ -296,6 +299,8 @@ module lmm_host_pipe
   assign write_fire = host_active & write_line[0];
 
   // WRITE DESCRIPTORS
+  logic [BANKS*WAYS-1:0] write_way_in_use;
+
   lmm_slot_queue u_write_queue (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -313,7 +318,10 @@ module lmm_host_pipe
     .pop_way     (write_way),
     .pop_drop    (write_drop),
     .flush       (~|capture_token & ~|write_line),
-    .row_event   (row_event)
+    .row_event   (row_event),
+    .way_in_use  (write_way_in_use)
   );
+
+  assign way_in_use = read_way_in_use | write_way_in_use;
 
 endmodule

@@ -47,7 +47,8 @@ module lmm_macro_port
   output logic                      dirty_set,
   output logic [3:0]                dirty_bank,
   output logic [WAY_BITS-1:0]       dirty_way,
-  output logic [5:0]                dirty_sector
+  output logic [5:0]                dirty_sector,
+  output logic [BANKS*WAYS-1:0]     way_in_use        // a write still to reach its macro
 );
 
   // MACRO SELECT, macro index {way, bank[3:2]}
@@ -267,6 +268,16 @@ module lmm_macro_port
       dirty_way    <= job_way;
       dirty_sector <= job_sector;
     end
+  end
+
+  // WAYS IN USE
+  // A write waiting in the pending entry or between its merge read and write-back holds its way.
+  always_comb begin
+    way_in_use = '0;
+    if (pending_valid && !pending_drop)
+      way_in_use = way_in_use | way_flag(pending_bank, pending_way);
+    if (|stage_rmw || write_back_waiting)
+      way_in_use = way_in_use | way_flag(rmw_bank, rmw_way);
   end
 
 endmodule

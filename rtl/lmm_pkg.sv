@@ -123,4 +123,10 @@ package lmm_pkg;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // One bit per way of every bank, as in the busy flags
+  function automatic logic [BANKS*WAYS-1:0] way_flag(input logic [3:0] bank, input logic [WAY_BITS-1:0] way);
+    for (int index = 0; index < BANKS * WAYS; index++)
+      way_flag[index] = (bank == 4'(index / WAYS)) & (way == WAY_BITS'(index % WAYS));
+  endfunction
+
 endpackage

@@ -16,6 +16,7 @@ module lmm_row_directory
   output row_event_t                row_event,
   input  logic                      miss_ready,      // free miss entry and link up
   input  logic [BANKS*WAYS-1:0]     way_busy,        // fill or evict outstanding
+  input  logic [BANKS*WAYS-1:0]     way_in_use,      // host access still to reach its macro
   input  logic [BANKS*WAYS-1:0]     row_dirty,       // any sector dirty
   output logic                      alloc_valid,
   output logic [3:0]                alloc_bank,
@@ -100,7 +101,7 @@ module lmm_row_directory
   logic [BANKS-1:0][WAYS-1:0]               dirty_bank;
 
   assign open_way   = open_way_bank;
-  assign busy_bank  = way_busy;
+  assign busy_bank  = way_busy | way_in_use;
   assign dirty_bank = row_dirty;
 
   // COMMAND DECODE
@@ -415,8 +416,9 @@ module lmm_row_directory
   end
 
   // VICTIM PRECOMPUTE
-  // Only way_busy pins a way here. The open row's pin can be left out because the only lookups
-  // that could pick that way, of the same bank, close the row first.
+  // Fills, evicts and host accesses still to reach their macro pin a way here. The open row's
+  // pin can be left out because the only lookups that could pick that way, of the same bank,
+  // close the row first.
   // The way offered to this cycle's lookup stays masked until its way_busy rises. After a hit the
   // bank has no lookup in the next cycle, so the mask needs no compare result.
   logic [BANKS-1:0][WAYS-1:0]     free_ways;

@@ -20,7 +20,8 @@ module lmm_slot_queue
   output logic [WAY_BITS-1:0]     pop_way,
   output logic                    pop_drop,      // the row never got a way
   input  logic                    flush,         // no access waits for its slot
-  input  row_event_t              row_event
+  input  row_event_t              row_event,
+  output logic [BANKS*WAYS-1:0]   way_in_use
 );
 
   localparam int DEPTH = 1 << POINTER_BITS;
@@ -44,6 +45,7 @@ module lmm_slot_queue
   logic [DEPTH-1:0][3:0]          entry_bank;
   logic [DEPTH-1:0][5:0]          entry_column;
   logic [DEPTH-1:0][WAY_BITS-1:0] entry_way;
+  logic [DEPTH-1:0]               entry_held;     // access with its way, slot still to come
   logic [DEPTH-1:0]               entry_live;     // access waiting for its row's way
   logic [DEPTH-1:0]               entry_drop;
   logic [DEPTH-1:0]               entry_closed;   // its row was closed by AP
@@ -63,18 +65,23 @@ module lmm_slot_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      entry_held   <= '0;
       entry_live   <= '0;
       entry_drop   <= '0;
       entry_closed <= '0;
     end else begin
       for (int index = 0; index < DEPTH; index++) begin
         if (entry_push[index]) begin
+          entry_held[index]   <= push_access & ~push_live;
           entry_live[index]   <= push_access & push_live;
           entry_drop[index]   <= 1'b0;
           entry_closed[index] <= 1'b0;
         end else if (entry_pop[index] || flush) begin
+          entry_held[index] <= 1'b0;
           entry_live[index] <= 1'b0;
         end else begin
+          if (entry_bound[index])
+            entry_held[index] <= 1'b1;
           if (entry_bound[index] || entry_dropped[index])
             entry_live[index] <= 1'b0;
           if (entry_dropped[index])
@@ -103,5 +110,14 @@ module lmm_slot_queue
   assign pop_column = entry_column[pop_index];
   assign pop_way    = entry_way[pop_index];
   assign pop_drop   = entry_drop[pop_index] | entry_live[pop_index];
+
+  // WAYS IN USE
+  always_comb begin
+    way_in_use = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (entry_held[index])
+        way_in_use = way_in_use | way_flag(entry_bank[index], entry_way[index]);
+    end
+  end
 
 endmodule

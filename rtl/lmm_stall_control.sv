@@ -26,7 +26,8 @@ module lmm_stall_control
   output logic                      stall_hold,       // same value, for the core logic
   output logic                      stall_delay1,
   output logic                      stall_delay2,
-  output logic                      stall_delay3
+  output logic                      stall_delay3,
+  output logic [BANKS*WAYS-1:0]     way_in_use        // a read waiting for its reissue
 );
 
   localparam int ENTRIES = 4;
@@ -224,6 +225,15 @@ module lmm_stall_control
       end else if (entry_bound[index]) begin
         entry_way[index] <= row_event.bind_way;
       end
+    end
+  end
+
+  // WAYS IN USE
+  always_comb begin
+    way_in_use = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (entry_valid[index] && entry_reissue[index] && !entry_way_live[index] && !entry_drop[index])
+        way_in_use = way_in_use | way_flag(entry_bank[index], entry_way[index]);
     end
   end
 
