@@ -103,6 +103,7 @@ module carmel_lmm
   logic [BANKS*WAY_BITS-1:0] open_way;
   logic [BANKS-1:0]          open_resident;
   logic [BANKS-1:0]          open_pending;
+  row_event_t                row_event;
   logic                      hit_event;
   logic                      miss_event;
   logic                      alloc_valid;
@@ -113,6 +114,7 @@ module carmel_lmm
   logic                      alloc_victim_dirty;
   logic                      miss_ready;
   logic [BANKS*WAYS-1:0]     way_busy;
+  logic [BANKS*WAYS-1:0]     way_in_use;
   logic [BANKS*WAYS-1:0]     row_dirty;
 
   // SECTOR STATE
@@ -215,8 +217,10 @@ module carmel_lmm
     .open_way           (open_way),
     .open_resident      (open_resident),
     .open_pending       (open_pending),
+    .row_event          (row_event),
     .miss_ready         (miss_ready),
     .way_busy           (way_busy),
+    .way_in_use         (way_in_use),
     .row_dirty          (row_dirty),
     .alloc_valid        (alloc_valid),
     .alloc_bank         (alloc_bank),
@@ -268,6 +272,7 @@ module carmel_lmm
     .open_way           (open_way),
     .open_resident      (open_resident),
     .open_pending       (open_pending),
+    .row_event          (row_event),
     .read_latency       (read_latency),
     .write_latency      (write_latency),
     .dm_enable          (dm_enable),
@@ -298,7 +303,8 @@ module carmel_lmm
     .fe_write_data      (fe_write_data),
     .fe_grant           (fe_grant),
     .fe_read_valid      (fe_read_valid),
-    .fe_read_data       (fe_read_data)
+    .fe_read_data       (fe_read_data),
+    .way_in_use         (way_in_use)
   );
 
   lmm_fill_evict u_fill_evict (

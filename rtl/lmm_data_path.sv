@@ -13,6 +13,7 @@ module lmm_data_path
   input  logic [BANKS*WAY_BITS-1:0] open_way,
   input  logic [BANKS-1:0]          open_resident,
   input  logic [BANKS-1:0]          open_pending,
+  input  row_event_t                row_event,
   input  logic [4:0]                read_latency,
   input  logic [4:0]                write_latency,
   input  logic                      dm_enable,
@@ -43,8 +44,23 @@ module lmm_data_path
   input  logic [255:0]              fe_write_data,
   output logic                      fe_grant,
   output logic                      fe_read_valid,   // evict read data
-  output logic [255:0]              fe_read_data
+  output logic [255:0]              fe_read_data,
+  output logic [BANKS*WAYS-1:0]     way_in_use       // host access decided, macro access to come
 );
+
+  // WAYS IN USE
+  // Registered, so the victim choice sees them a cycle late. A bank is looked up at the earliest
+  // four cycles after an access to it is decided, because an ACT takes two CKs.
+  logic [BANKS*WAYS-1:0] stall_way_in_use;
+  logic [BANKS*WAYS-1:0] host_way_in_use;
+  logic [BANKS*WAYS-1:0] macro_way_in_use;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      way_in_use <= '0;
+    else
+      way_in_use <= host_way_in_use | macro_way_in_use | stall_way_in_use;
+  end
 
   // STALL
   logic                stall_new;
@@ -59,7 +75,7 @@ module lmm_data_path
   logic [3:0]          reissue_bank;
   logic [5:0]          reissue_sector;
   logic [WAY_BITS-1:0] reissue_way;
-  logic                reissue_way_live;
+  logic                reissue_drop;
   logic                reissue_grant;
 
   lmm_stall_control u_stall_control (
@@ -72,9 +88,7 @@ module lmm_data_path
     .stall_way          (stall_way),
     .stall_way_live     (stall_way_live),
     .stall_reissue      (stall_reissue),
-    .open_way           (open_way),
-    .open_resident      (open_resident),
-    .open_pending       (open_pending),
+    .row_event          (row_event),
     .stall_query_bank   (stall_query_bank),
     .stall_query_way    (stall_query_way),
     .stall_query_sector (stall_query_sector),
@@ -83,13 +97,14 @@ module lmm_data_path
     .reissue_bank       (reissue_bank),
     .reissue_sector     (reissue_sector),
     .reissue_way        (reissue_way),
-    .reissue_way_live   (reissue_way_live),
+    .reissue_drop       (reissue_drop),
     .reissue_grant      (reissue_grant),
     .stall_req          (stall_req),
     .stall_hold         (stall_hold),
     .stall_delay1       (stall_delay1),
     .stall_delay2       (stall_delay2),
-    .stall_delay3       (stall_delay3)
+    .stall_delay3       (stall_delay3),
+    .way_in_use         (stall_way_in_use)
   );
 
   assign freeze      = stall_delay2;
@@ -101,14 +116,14 @@ module lmm_data_path
   logic [3:0]          read_bank;
   logic [5:0]          read_sector;
   logic [WAY_BITS-1:0] read_way;
-  logic                read_way_live;
+  logic                read_drop;
   logic                mrr_issue;
   logic [7:0]          mrr_byte;
   logic                write_fire;
   logic [3:0]          write_bank;
   logic [5:0]          write_sector;
   logic [WAY_BITS-1:0] write_way;
-  logic                write_way_live;
+  logic                write_drop;
   logic [3:0]          capture_beat;
   logic                capture_mwr;
   logic [3:0]          output_beat;
@@ -132,6 +147,7 @@ module lmm_data_path
     .stall_delay1   (stall_delay1),
     .stall_delay2   (stall_delay2),
     .stall_delay3   (stall_delay3),
+    .row_event      (row_event),
     .stall_new      (stall_new),
     .stall_way      (stall_way),
     .stall_way_live (stall_way_live),
@@ -141,18 +157,19 @@ module lmm_data_path
     .read_bank      (read_bank),
     .read_sector    (read_sector),
     .read_way       (read_way),
-    .read_way_live  (read_way_live),
+    .read_drop      (read_drop),
     .mrr_issue      (mrr_issue),
     .mrr_byte       (mrr_byte),
     .write_fire     (write_fire),
     .write_bank     (write_bank),
     .write_sector   (write_sector),
     .write_way      (write_way),
-    .write_way_live (write_way_live),
+    .write_drop     (write_drop),
     .capture_beat   (capture_beat),
     .capture_mwr    (capture_mwr),
     .output_beat    (output_beat),
-    .output_idle    (output_idle)
+    .output_idle    (output_idle),
+    .way_in_use     (host_way_in_use)
   );
 
   // WRITE ASSEMBLY
@@ -189,21 +206,19 @@ module lmm_data_path
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .open_way         (open_way),
-    .open_resident    (open_resident),
     .read_claim       (read_claim),
     .read_issue       (read_issue),
     .read_bank        (read_bank),
     .read_sector      (read_sector),
     .read_way         (read_way),
-    .read_way_live    (read_way_live),
+    .read_drop        (read_drop),
     .mrr_issue        (mrr_issue),
     .mrr_byte         (mrr_byte),
     .write_fire       (write_fire),
     .write_bank       (write_bank),
     .write_sector     (write_sector),
     .write_way        (write_way),
-    .write_way_live   (write_way_live),
+    .write_drop       (write_drop),
     .ready_data       (ready_data),
     .ready_mask       (ready_mask),
     .ready_masked     (ready_masked),
@@ -211,7 +226,7 @@ module lmm_data_path
     .reissue_bank     (reissue_bank),
     .reissue_sector   (reissue_sector),
     .reissue_way      (reissue_way),
-    .reissue_way_live (reissue_way_live),
+    .reissue_drop     (reissue_drop),
     .reissue_grant    (reissue_grant),
     .fe_request       (fe_request),
     .fe_write         (fe_write),
@@ -233,8 +248,10 @@ module lmm_data_path
     .dirty_set        (dirty_set),
     .dirty_bank       (dirty_bank),
     .dirty_way        (dirty_way),
-    .dirty_sector     (dirty_sector)
+    .dirty_sector     (dirty_sector),
+    .way_in_use       (macro_way_in_use)
   );
+
 
   // DATA MACROS
   logic [DATA_MACROS-1:0][255:0] macro_read_data;
