@@ -177,7 +177,7 @@ module lmm_host_pipe
   logic line_fire;
 
   assign line_fire     = line_fire_read | line_fire_mrr;
-  assign read_claim    = (is_read & direct) | line_fire_read;
+  assign read_claim    = (read_access & direct) | line_fire_read;
   assign read_issue    = (read_access & ~stalls & direct) | line_fire_read;
   assign read_bank     = line_fire ? read_head[9:6] : cmd_bank;
   assign read_sector   = line_fire ? read_head[5:0] : cmd_col;
