@@ -181,6 +181,7 @@ module lmm_data_path
   logic [255:0]           macro_write_data;
   logic [255:0]           read_data;
   logic                   read_load;
+  logic [255:0]           buffer_data;
   logic                   buffer_write;
   logic                   buffer_mrr;
   logic [7:0]             buffer_byte;
@@ -207,6 +208,7 @@ module lmm_data_path
     .ready_data       (ready_data),
     .ready_mask       (ready_mask),
     .ready_masked     (ready_masked),
+    .ready_load       (capture_beat[3]),
     .reissue_valid    (reissue_valid),
     .reissue_bank     (reissue_bank),
     .reissue_sector   (reissue_sector),
@@ -227,6 +229,7 @@ module lmm_data_path
     .macro_address    (macro_address),
     .macro_write_data (macro_write_data),
     .read_load        (read_load),
+    .buffer_data      (buffer_data),
     .buffer_write     (buffer_write),
     .buffer_mrr       (buffer_mrr),
     .buffer_byte      (buffer_byte),
@@ -273,7 +276,7 @@ module lmm_data_path
     .buffer_write (buffer_write),
     .buffer_mrr   (buffer_mrr),
     .buffer_byte  (buffer_byte),
-    .read_data    (read_data),
+    .read_data    (buffer_data),
     .output_beat  (output_beat),
     .output_idle  (output_idle),
     .rdbi_enable  (rdbi_enable),

@@ -23,6 +23,7 @@ module lmm_macro_port
   input  logic [255:0]              ready_data,
   input  logic [31:0]               ready_mask,
   input  logic                      ready_masked,
+  input  logic                      ready_load,       // ready register takes the write queue's head
   input  logic                      reissue_valid,
   input  logic [3:0]                reissue_bank,
   input  logic [5:0]                reissue_sector,
@@ -43,6 +44,7 @@ module lmm_macro_port
   output logic [7:0]                macro_address,
   output logic [255:0]              macro_write_data,
   output logic                      read_load,
+  output logic [255:0]              buffer_data,
   output logic                      buffer_write,
   output logic                      buffer_mrr,
   output logic [7:0]                buffer_byte,
@@ -56,6 +58,14 @@ module lmm_macro_port
   function automatic logic [DATA_MACROS-1:0] macro_of(input logic [WAY_BITS-1:0] way, input logic [1:0] quad);
     for (int macro = 0; macro < DATA_MACROS; macro++) begin
       macro_of[macro] = (way == WAY_BITS'(macro / 4)) & (quad == 2'(macro % 4));
+    end
+  endfunction
+
+  function automatic logic [WAY_BITS+1:0] macro_number(input logic [DATA_MACROS-1:0] enable);
+    macro_number = '0;
+    for (int macro = 0; macro < DATA_MACROS; macro++) begin
+      if (enable[macro])
+        macro_number = macro_number | (WAY_BITS+2)'(macro);
     end
   endfunction
 
@@ -256,6 +266,106 @@ module lmm_macro_port
   assign buffer_mrr    = stage_mrr[3];
   assign buffer_byte   = stage_byte[3];
   assign fe_read_valid = stage_fe_read[3];
+
+  // READ FORWARDING
+  // A host read can reach the macro before an earlier write of its sector does, while that write
+  // waits in the pending entry, between the read and the write-back of its merge, or in the ready
+  // register before its slot. The read buffer then takes the write's bytes from those registers.
+  // The compares start from registers and the selects at the read buffer are registered, so the
+  // macro read path keeps its single AND-OR.
+  localparam int TAG_BITS = WAY_BITS + 10;
+
+  logic                forward_clk;
+  logic [TAG_BITS-1:0] read_tag;        // way, bank and sector of the read in stage 2
+  logic                read_tag_valid;
+  logic [31:0]         job_bytes;
+  logic [31:0]         rmw_bytes;
+  logic                job_match;
+  logic                rmw_match;
+  logic [255:0]        forward_data;
+  logic [31:0]         forward_mask;    // bytes taken from forward_data
+
+  // Read stage 1 compare
+  assign job_match = pending_valid & (|(macro_enable & macro_of(job_way_used, job_bank[3:2])))
+                   & (macro_address == {job_bank[1:0], job_sector});
+  assign rmw_match = (stage_rmw[2] | stage_rmw[3] | write_back_waiting) & (|(macro_enable & rmw_enable))
+                   & (macro_address == rmw_address);
+  assign job_bytes = {32{job_match}} & ~ready_mask;
+  assign rmw_bytes = {32{rmw_match}} & ~rmw_mask;
+
+  lmm_clock_gate u_forward_gate (
+    .clk       (clk),
+    .enable    (stage_host_read[1]),
+    .scan_en   (scan_en),
+    .gated_clk (forward_clk)
+  );
+
+  // Pending write over merge data
+  always_ff @(posedge forward_clk) begin
+    for (int byte_index = 0; byte_index < 32; byte_index++) begin
+      forward_data[byte_index*8 +: 8] <= job_bytes[byte_index] ? ready_data[byte_index*8 +: 8] : macro_write_data[byte_index*8 +: 8];
+    end
+    forward_mask   <= job_bytes | rmw_bytes;
+    read_tag       <= {macro_number(macro_enable), macro_address};
+    read_tag_valid <= |macro_enable;
+  end
+
+  // READY TAG
+  // The head of the write queue is the burst that the ready register takes.
+  logic [WAY_BITS-1:0] write_way_used;
+  logic [TAG_BITS-1:0] write_tag;
+  logic [TAG_BITS-1:0] ready_tag;
+  logic [TAG_BITS-1:0] ready_tag_next;
+  logic                ready_fresh;     // that write has not had its slot yet
+
+  assign write_way_used = write_way_live ? open_way[write_bank*WAY_BITS +: WAY_BITS] : write_way;
+  assign write_tag      = {write_way_used, write_bank, write_sector};
+  assign ready_tag_next = ready_load ? write_tag : ready_tag;
+
+  always_ff @(posedge clk) begin
+    if (ready_load)
+      ready_tag <= write_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready_fresh <= 1'b0;
+    else
+      ready_fresh <= ready_load | (ready_fresh & ~write_fire);
+  end
+
+  // Read stage 2 compare
+  // Only a write that had not had its slot when the read had its own can be missing here. An
+  // older burst in the ready register has already been written or taken in stage 1.
+  logic        late_armed;
+  logic        late_hit;
+  logic [31:0] late_bytes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_armed <= 1'b0;
+      late_hit   <= 1'b0;
+    end else begin
+      if (stage_host_read[1])
+        late_armed <= ready_fresh | ready_load;
+      if (stage_host_read[2])
+        late_hit <= (late_armed | ready_load) & read_tag_valid & (read_tag == ready_tag_next);
+    end
+  end
+
+  // Read buffer input
+  assign late_bytes = {32{late_hit}} & ~ready_mask;
+
+  always_comb begin
+    for (int byte_index = 0; byte_index < 32; byte_index++) begin
+      if (late_bytes[byte_index])
+        buffer_data[byte_index*8 +: 8] = ready_data[byte_index*8 +: 8];
+      else if (forward_mask[byte_index])
+        buffer_data[byte_index*8 +: 8] = forward_data[byte_index*8 +: 8];
+      else
+        buffer_data[byte_index*8 +: 8] = read_data[byte_index*8 +: 8];
+    end
+  end
 
   // DIRTY BITS
   // Set in the cycle that the macro sees the write.
