@@ -113,6 +113,8 @@ module carmel_lmm
   logic                      alloc_victim_dirty;
   logic                      miss_ready;
   logic [BANKS*WAYS-1:0]     way_busy;
+  logic                      fill_done;
+  logic [BANKS*WAYS-1:0]     head_ways;
   logic [BANKS*WAYS-1:0]     row_dirty;
 
   // SECTOR STATE
@@ -217,6 +219,8 @@ module carmel_lmm
     .open_pending       (open_pending),
     .miss_ready         (miss_ready),
     .way_busy           (way_busy),
+    .fill_done          (fill_done),
+    .head_ways          (head_ways),
     .row_dirty          (row_dirty),
     .alloc_valid        (alloc_valid),
     .alloc_bank         (alloc_bank),
@@ -315,6 +319,8 @@ module carmel_lmm
     .alloc_victim_dirty (alloc_victim_dirty),
     .miss_ready         (miss_ready),
     .way_busy           (way_busy),
+    .fill_done          (fill_done),
+    .head_ways          (head_ways),
     .fill_set           (fill_set),
     .fill_bank          (fill_bank),
     .fill_way           (fill_way),

@@ -15,6 +15,8 @@ module lmm_fill_evict
   input  logic                  alloc_victim_dirty,
   output logic                  miss_ready,
   output logic [BANKS*WAYS-1:0] way_busy,
+  output logic                  fill_done,
+  output logic [BANKS*WAYS-1:0] head_ways,
   output logic                  fill_set,
   output logic [3:0]            fill_bank,
   output logic [WAY_BITS-1:0]   fill_way,
@@ -84,7 +86,6 @@ module lmm_fill_evict
   logic                 head_ready;
   logic [3:0]           head_bank;
   logic [WAY_BITS-1:0]  head_way;
-  logic                 fill_done;
 
   lmm_miss_queue u_miss_queue (
     .clk                (clk_core),
@@ -100,6 +101,7 @@ module lmm_fill_evict
     .alloc_victim_dirty (alloc_victim_dirty),
     .miss_ready         (miss_ready),
     .way_busy           (way_busy),
+    .head_ways          (head_ways),
     .desc_push          (desc_push),
     .desc_evict         (desc_evict),
     .desc_bank          (desc_bank),

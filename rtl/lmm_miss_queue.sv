@@ -15,6 +15,7 @@ module lmm_miss_queue
   input  logic                  alloc_victim_dirty,
   output logic                  miss_ready,
   output logic [BANKS*WAYS-1:0] way_busy,
+  output logic [BANKS*WAYS-1:0] head_ways,        // way of the head miss, freed by fill_done
   output logic                  desc_push,
   output logic                  desc_evict,
   output logic [3:0]            desc_bank,
@@ -127,11 +128,13 @@ module lmm_miss_queue
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int w = 0; w < WAYS; w++) begin
-        busy_set[b*WAYS+w]   = alloc_valid && (alloc_bank == 4'(b)) && (alloc_way == WAY_BITS'(w));
-        busy_clear[b*WAYS+w] = fill_done && (head_bank == 4'(b)) && (head_way == WAY_BITS'(w));
+        busy_set[b*WAYS+w]  = alloc_valid && (alloc_bank == 4'(b)) && (alloc_way == WAY_BITS'(w));
+        head_ways[b*WAYS+w] = (head_bank == 4'(b)) && (head_way == WAY_BITS'(w));
       end
     end
   end
+
+  assign busy_clear = {BANKS*WAYS{fill_done}} & head_ways;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

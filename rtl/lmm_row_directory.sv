@@ -15,6 +15,8 @@ module lmm_row_directory
   output logic [BANKS-1:0]          open_pending,    // open row waits for a way
   input  logic                      miss_ready,      // free miss entry and link up
   input  logic [BANKS*WAYS-1:0]     way_busy,        // fill or evict outstanding
+  input  logic                      fill_done,       // head fill completes, its way_busy clears
+  input  logic [BANKS*WAYS-1:0]     head_ways,       // way of the head fill
   input  logic [BANKS*WAYS-1:0]     row_dirty,       // any sector dirty
   output logic                      alloc_valid,
   output logic [3:0]                alloc_bank,
@@ -96,10 +98,12 @@ module lmm_row_directory
   logic [BANKS-1:0][WAY_BITS-1:0]           victim_way;      // oldest free way, one cycle ahead
   logic [BANKS-1:0]                         victim_found;
   logic [BANKS-1:0][WAYS-1:0]               busy_bank;
+  logic [BANKS-1:0][WAYS-1:0]               head_bank_ways;
   logic [BANKS-1:0][WAYS-1:0]               dirty_bank;
 
-  assign open_way   = open_way_bank;
-  assign busy_bank  = way_busy;
+  assign open_way       = open_way_bank;
+  assign busy_bank      = way_busy;
+  assign head_bank_ways = head_ways;
   assign dirty_bank = row_dirty;
 
   // COMMAND DECODE
@@ -384,22 +388,42 @@ module lmm_row_directory
   // that could pick that way, of the same bank, close the row first.
   // The way offered to this cycle's lookup stays masked until its way_busy rises. After a hit the
   // bank has no lookup in the next cycle, so the mask needs no compare result.
+  // A fill that completes in this cycle frees its way for the next lookup, such as the retry that
+  // its miss-queue entry lets go. fill_done arrives late through the slot arbiter, so the head
+  // bank's victim is made both ways and fill_done only selects.
   logic [BANKS-1:0][WAYS-1:0]     free_ways;
+  logic [BANKS-1:0][WAYS-1:0]     filled_free_ways;
+  logic [BANKS-1:0][WAY_BITS-1:0] kept_victim;
+  logic [BANKS-1:0][WAY_BITS-1:0] filled_victim;
+  logic [BANKS-1:0]               head_banks;
   logic [BANKS-1:0][WAY_BITS-1:0] victim_way_next;
   logic [BANKS-1:0]               found_next;
   logic [BANKS-1:0]               select_banks_next;
+  logic [WAY_BITS-1:0]            select_kept_victim;
+  logic [WAY_BITS-1:0]            select_filled_victim;
+  logic                           select_filled;
   logic [WAY_BITS-1:0]            select_victim_next;
 
   always_comb begin
-    select_victim_next = '0;
+    select_kept_victim   = '0;
+    select_filled_victim = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      free_ways[bank]       = ~busy_bank[bank] & ~({WAYS{alloc_try & alloc_banks[bank]}} & alloc_ways);
-      victim_way_next[bank] = way_number(oldest_free(age[bank], free_ways[bank]));
-      found_next[bank]      = |free_ways[bank];
-      if (select_banks_next[bank])
-        select_victim_next = select_victim_next | victim_way_next[bank];
+      free_ways[bank]        = ~busy_bank[bank] & ~({WAYS{alloc_try & alloc_banks[bank]}} & alloc_ways);
+      filled_free_ways[bank] = ~(busy_bank[bank] & ~head_bank_ways[bank]) & ~({WAYS{alloc_try & alloc_banks[bank]}} & alloc_ways);
+      kept_victim[bank]      = way_number(oldest_free(age[bank], free_ways[bank]));
+      filled_victim[bank]    = way_number(oldest_free(age[bank], filled_free_ways[bank]));
+      head_banks[bank]       = |head_bank_ways[bank];
+      victim_way_next[bank]  = (fill_done & head_banks[bank]) ? filled_victim[bank] : kept_victim[bank];
+      found_next[bank]       = (|free_ways[bank]) | (fill_done & (|filled_free_ways[bank]));
+      if (select_banks_next[bank]) begin
+        select_kept_victim   = select_kept_victim | kept_victim[bank];
+        select_filled_victim = select_filled_victim | filled_victim[bank];
+      end
     end
   end
+
+  assign select_filled      = fill_done & (|(head_banks & select_banks_next));
+  assign select_victim_next = select_filled ? select_filled_victim : select_kept_victim;
 
   // The selected bank's victim has registers of its own, to keep a bank mux off the lookup cycle
   assign select_banks_next = act1 ? cmd_banks : select_banks;
