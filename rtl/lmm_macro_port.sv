@@ -276,6 +276,7 @@ module lmm_macro_port
   localparam int TAG_BITS = WAY_BITS + 10;
 
   logic                forward_clk;
+  logic [WAY_BITS-1:0] pending_way_used;
   logic [TAG_BITS-1:0] read_tag;        // way, bank and sector of the read in stage 2
   logic                read_tag_valid;
   logic [31:0]         job_bytes;
@@ -286,8 +287,9 @@ module lmm_macro_port
   logic [31:0]         forward_mask;    // bytes taken from forward_data
 
   // Read stage 1 compare
-  assign job_match = pending_valid & (|(macro_enable & macro_of(job_way_used, job_bank[3:2])))
-                   & (macro_address == {job_bank[1:0], job_sector});
+  assign pending_way_used = pending_way_live ? open_way[pending_bank*WAY_BITS +: WAY_BITS] : pending_way;
+  assign job_match        = pending_valid & (|(macro_enable & macro_of(pending_way_used, pending_bank[3:2])))
+                          & (macro_address == {pending_bank[1:0], pending_sector});
   assign rmw_match = (stage_rmw[2] | stage_rmw[3] | write_back_waiting) & (|(macro_enable & rmw_enable))
                    & (macro_address == rmw_address);
   assign job_bytes = {32{job_match}} & ~ready_mask;
@@ -315,12 +317,10 @@ module lmm_macro_port
   logic [WAY_BITS-1:0] write_way_used;
   logic [TAG_BITS-1:0] write_tag;
   logic [TAG_BITS-1:0] ready_tag;
-  logic [TAG_BITS-1:0] ready_tag_next;
   logic                ready_fresh;     // that write has not had its slot yet
 
   assign write_way_used = write_way_live ? open_way[write_bank*WAY_BITS +: WAY_BITS] : write_way;
   assign write_tag      = {write_way_used, write_bank, write_sector};
-  assign ready_tag_next = ready_load ? write_tag : ready_tag;
 
   always_ff @(posedge clk) begin
     if (ready_load)
@@ -336,24 +336,35 @@ module lmm_macro_port
 
   // Read stage 2 compare
   // Only a write that had not had its slot when the read had its own can be missing here. An
-  // older burst in the ready register has already been written or taken in stage 1.
+  // older burst in the ready register has already been written or taken in stage 1. A burst
+  // that the ready register takes in this cycle is compared by the queue head's tag, and the
+  // choice is made in stage 3, because ready_load comes late from the capture freeze.
   logic        late_armed;
+  logic        ready_match;
+  logic        head_match;
+  logic        late_loaded;
   logic        late_hit;
   logic [31:0] late_bytes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      late_armed <= 1'b0;
-      late_hit   <= 1'b0;
+      late_armed  <= 1'b0;
+      ready_match <= 1'b0;
+      head_match  <= 1'b0;
+      late_loaded <= 1'b0;
     end else begin
       if (stage_host_read[1])
-        late_armed <= ready_fresh | ready_load;
-      if (stage_host_read[2])
-        late_hit <= (late_armed | ready_load) & read_tag_valid & (read_tag == ready_tag_next);
+        late_armed <= ready_fresh;
+      if (stage_host_read[2]) begin
+        ready_match <= (late_armed | ready_fresh) & read_tag_valid & (read_tag == ready_tag);
+        head_match  <= read_tag_valid & (read_tag == write_tag);
+        late_loaded <= ready_load;
+      end
     end
   end
 
   // Read buffer input
+  assign late_hit   = late_loaded ? head_match : ready_match;
   assign late_bytes = {32{late_hit}} & ~ready_mask;
 
   always_comb begin

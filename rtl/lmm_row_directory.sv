@@ -395,6 +395,8 @@ module lmm_row_directory
   logic [BANKS-1:0][WAYS-1:0]     filled_free_ways;
   logic [BANKS-1:0][WAY_BITS-1:0] kept_victim;
   logic [BANKS-1:0][WAY_BITS-1:0] filled_victim;
+  logic [BANKS-1:0]               kept_found;
+  logic [BANKS-1:0]               filled_found;
   logic [BANKS-1:0]               head_banks;
   logic [BANKS-1:0][WAY_BITS-1:0] victim_way_next;
   logic [BANKS-1:0]               found_next;
@@ -403,6 +405,7 @@ module lmm_row_directory
   logic [WAY_BITS-1:0]            select_filled_victim;
   logic                           select_filled;
   logic [WAY_BITS-1:0]            select_victim_next;
+  logic                           select_found_next;
 
   always_comb begin
     select_kept_victim   = '0;
@@ -413,8 +416,10 @@ module lmm_row_directory
       kept_victim[bank]      = way_number(oldest_free(age[bank], free_ways[bank]));
       filled_victim[bank]    = way_number(oldest_free(age[bank], filled_free_ways[bank]));
       head_banks[bank]       = |head_bank_ways[bank];
+      kept_found[bank]       = |free_ways[bank];
+      filled_found[bank]     = (|filled_free_ways[bank]) & head_banks[bank];
       victim_way_next[bank]  = (fill_done & head_banks[bank]) ? filled_victim[bank] : kept_victim[bank];
-      found_next[bank]       = (|free_ways[bank]) | (fill_done & (|filled_free_ways[bank]));
+      found_next[bank]       = kept_found[bank] | (fill_done & filled_found[bank]);
       if (select_banks_next[bank]) begin
         select_kept_victim   = select_kept_victim | kept_victim[bank];
         select_filled_victim = select_filled_victim | filled_victim[bank];
@@ -424,6 +429,7 @@ module lmm_row_directory
 
   assign select_filled      = fill_done & (|(head_banks & select_banks_next));
   assign select_victim_next = select_filled ? select_filled_victim : select_kept_victim;
+  assign select_found_next  = (|(kept_found & select_banks_next)) | (fill_done & (|(filled_found & select_banks_next)));
 
   // The selected bank's victim has registers of its own, to keep a bank mux off the lookup cycle
   assign select_banks_next = act1 ? cmd_banks : select_banks;
@@ -434,7 +440,7 @@ module lmm_row_directory
       select_found <= 1'b0;
     end else begin
       victim_found <= found_next;
-      select_found <= |(found_next & select_banks_next);
+      select_found <= select_found_next;
     end
   end
 
