@@ -115,6 +115,8 @@ module carmel_lmm
   logic                      miss_ready;
   logic [BANKS*WAYS-1:0]     way_busy;
   logic [BANKS*WAYS-1:0]     way_in_use;
+  logic                      fill_done;
+  logic [BANKS*WAYS-1:0]     head_ways;
   logic [BANKS*WAYS-1:0]     row_dirty;
 
   // SECTOR STATE
@@ -221,6 +223,8 @@ module carmel_lmm
     .miss_ready         (miss_ready),
     .way_busy           (way_busy),
     .way_in_use         (way_in_use),
+    .fill_done          (fill_done),
+    .head_ways          (head_ways),
     .row_dirty          (row_dirty),
     .alloc_valid        (alloc_valid),
     .alloc_bank         (alloc_bank),
@@ -321,6 +325,8 @@ module carmel_lmm
     .alloc_victim_dirty (alloc_victim_dirty),
     .miss_ready         (miss_ready),
     .way_busy           (way_busy),
+    .fill_done          (fill_done),
+    .head_ways          (head_ways),
     .fill_set           (fill_set),
     .fill_bank          (fill_bank),
     .fill_way           (fill_way),
