@@ -272,10 +272,11 @@ takes the way when that row is allocated.
 A precharge of a bank (PRE, PRE all banks, or AP) closes its row. An ACT to an open bank closes the
 open row first. A RD16, WR16 or MWR16 to a closed bank is ignored and logged as a state violation.
 
-PRE and PRE all banks also drop a pending row, and an ACT to a bank drops the row that waits there
-for a way. The stall of every access waiting on a dropped row is released, a read among them
-returns zeros, and a write is dropped. AP does not drop a pending row, because its access waits for
-that row. Once the row has a way and the access is done, the AP closes the bank. For the state rule
+PRE and PRE all banks also drop the pending row of an open bank, and an ACT to a bank drops the row
+that waits there for a way. The stall of every access waiting on a dropped row is released, a read
+among them returns zeros, and a write is dropped. AP does not drop a pending row, because its access
+waits for that row, and a later PRE finds the bank closed and leaves the row waiting. Once the row
+has a way and the access is done, the bank stays closed. For the state rule
 a bank is closed from the command that carries AP, and an ACT or REF before its precharge point
 breaks tRP.
 
@@ -687,8 +688,8 @@ Revision 04 behaves as this note says in the following cases, where revision 03 
   afterwards, or released if the row is dropped, and its AP closes the bank after it.
 - A padded EVICT is followed by ABORT whatever resets come between, and a link reset in the core
   reset window is followed by ABORT.
-- A RD16 issued at or after the end of write data of a WR16 or MWR16 to its sector, with tWTR met
-  or 0, returns the written bytes.
+- A RD16 whose first data beat is due at least 5 cycles after the last data beat of an earlier WR16
+  or MWR16 to its sector returns the written bytes, whatever tWTR is.
 - A RL or WL lowered while accesses are in flight leaves each of them its own latency and data.
 - A retry lookup made as a fill of its bank completes takes the way just filled when that way is the
   least recently used unpinned one, and evicts no other row.
@@ -721,7 +722,9 @@ Where requests meet
      - the MRW value stands
    * - register write to COUNT n against an event of counter n in the same core cycle
      - the written value stands and the event is not counted
-   * - host read and write wanting one macro slot, possible only when a timing rule is broken
-     - the read takes the slot; the order of the two for the same sector is then free
+   * - host read of a sector against an earlier WR16 or MWR16 of it
+     - the read returns the write's bytes when its first data beat is due at least 5 cycles after
+       the write's last data beat (r + RL >= w + WL + 8 for commands in cycles r and w, each with
+       its own latency); closer than that, the order of the two is free
    * - a reset against a transfer in flight
      - as in the reset section

@@ -122,10 +122,12 @@ pending register. Pinned flags are read live, never from the preselected copy.
 A retry lookup allocates a pending row once an entry and a way free up. It runs only in a cycle
 without an ACT lookup, and never for a bank between its ACT-1 tag select and its ACT-2 lookup, since
 an allocation in between would make the selected tags stale and give a false hit. PRE, PRE all
-banks and an ACT of the bank drop its pending row, so an abandoned miss never takes a way, and the
-accesses that wait on the dropped row are released (a read returns zeros and a write is dropped).
-AP does not drop it, because the access that carries AP is itself stalled on the pending row and
-could never complete. Once the row has a way and that access is done, the AP closes the bank.
+banks of an open bank and an ACT of the bank drop its pending row, so an abandoned miss never takes
+a way, and the accesses that wait on the dropped row are released (a read returns zeros and a write
+is dropped). AP does not drop it, because the access that carries AP is itself stalled on the
+pending row and could never complete. AP closes the bank at once, and the row waits on in a flag of
+its own (row_waiting), so a later PRE finds the bank closed and leaves it. The row's accesses are
+done on the way that it gets, and the bank stays closed.
 
 An access decided while its row waits is held against that row and takes the way when the row is
 allocated. Every access is thus done on the way that its own row was given, whatever PRE, ACT or
@@ -133,8 +135,11 @@ retry lookup comes before its macro slot.
 
 The lookup cycle is kept short by choosing every bank's victim a cycle ahead: the least recently used
 way among those that are not busy with a fill or evict and have no host access under way is
-registered for each bank, with a copy for the bank of the latest ACT-1. The lookup cycle itself is
-the row compare and the allocation decision, and the tag bank is written one cycle after an
+registered for each bank, with a copy for the bank of the latest ACT-1. The head fill's bank gets
+its victim both with and without the busy flag of that fill's way, and the fill's completion picks
+between the two, so a lookup in the cycle after a fill completes already sees the filled way
+unpinned. The lookup cycle itself is the row compare and the allocation decision, and the tag bank
+is written one cycle after an
 allocation from registers (an ACT-1 in that cycle takes the new tag through a forward). A way offered
 to an allocation is held back from the next one until its busy flag rises. The open row of a bank
 needs no pin of its own, because the only lookup that could choose its way is the bank's own ACT,
@@ -202,10 +207,20 @@ doc/interface.rst turns each byte into data and a mask. The macros have no byte 
 any masked byte reads the sector, merges and writes it back, which takes two slots. tCCDMW (four
 times tCCD) gives MWR16 the room for this. A plain write registers its macro address at the end of
 cycle WL+5. A masked write reads at the end of WL+5 and writes back three cycles later. Host slots
-never collide while column commands are at least 4 cycles apart, a write's data follow every earlier
-read's data (the JEDEC read-to-write spacing), and tWTR is at least 3. Otherwise the read wins, a
-plain write waits in one pending entry, and a write-back keeps its merged data in the write-data
-register until the next free cycle.
+never collide while column commands are at least 4 cycles apart and a write's data follow every
+earlier read's data (the JEDEC read-to-write spacing). Otherwise the read wins the slot, a plain
+write waits in one pending entry, and a write-back keeps its merged data in the write-data register
+until the next free cycle.
+
+A read can thus reach the macro before an earlier write of its sector. The read buffer then takes
+the write's bytes: in the read's first stage after the macro access its address is compared with
+the pending entry and with a masked write between its read and its write-back, and in the second
+stage with the burst in the ready register that had not had its slot when the read had its own. The
+read buffer is written in cycle RL-3 of the read, and a write's whole burst is in the ready register
+from cycle WL+5, so a read sees every earlier write whose last data beat comes at least 5 cycles
+before its own first beat (r + RL >= w + WL + 8). The compares start from registers and the byte
+selects at the read buffer are registered, so the macro read path keeps its single AND-OR. A RD16
+to a closed bank claims no slot.
 
 Macro slots
 -----------
