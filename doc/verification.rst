@@ -16,7 +16,8 @@ The bench (tb/carmel_lmm_tb.sv) holds four agents and the checkers around one in
   timing rule is broken and write data never precede the data of an earlier read, unless a run asks
   for exact spacing.
 - The emulator answers each FILL_REQ in order with a FILL_DATA frame built from the model's store. It
-  takes an EVICT into the store and undoes it if an ABORT follows. It can hold ``lnk_tx_ready`` low,
+  takes an EVICT into the store, keeps it across a link reset, and undoes it if the next header is an
+  ABORT. It can hold ``lnk_tx_ready`` low,
   leave random gaps in ``lnk_rx_valid``, hold fills back or release them one frame at a time, stop a
   frame after a given beat, and offer headers that the core must drop.
 - The register controller runs the four-phase handshake on ``ck_reg``.
@@ -59,6 +60,13 @@ miss queue. It predicts each lookup and the frames that must follow. Where the o
 a fill completes inside the core, the model marks the bank as not known and learns the allocation
 from the link instead. It then stops judging that bank's hits and misses, but never the data.
 
+A host access pins its way up to the last cycle in which it surely still needs it: a read until
+RL - 8 after its command, a write until the end of its data. For the next 12 cycles of a read and 16
+of a write the way may or may not be free, and a lookup whose victim depends on it marks the bank as
+not known. Accesses decided while their row waits for a way are kept with the row. When the row is
+dropped by PRE, PRE all banks or an ACT of the bank, their reads are expected as zeros, their writes
+are taken out of the host's bytes again, and the stall checks no longer count them.
+
 Runs
 ----
 
@@ -79,13 +87,14 @@ Runs
        Then 160 MWR16 at tCCD_S over eight banks while a FILL_DATA frame streams without gaps, so
        that fill data pile up in the rx FIFO; ``lnk_rx_ready`` must fall and the filled row is read
        back whole
-     - end-to-end data, EVICT data, miss order, rx FIFO back-pressure
+     - end-to-end data, EVICT data, miss order, rx FIFO back-pressure; ``retry_victim`` (run
+       first), ``pinned_access``
    * - ``test=stalls``
      - a stalled read behind two hits and before a third, at RL 8 to 15; sector 0 arriving 0 to 30
        cycles around a read; two stalls back to back; WR16 and MWR16 at WL 12 and a read at RL 20
        against sectors in flight; twice, three accesses stalled one CK apart against rows whose
        fills arrive in the opposite order, and a second window of three as soon as the host resumes
-     - O1, L1, second-review R1, stall table
+     - O1, L1, second-review R1, stall table; ``pending_row``
    * - ``test=coldstart``
      - ACT to all 16 banks with fills held (four FILL_REQs, twelve pending rows), reads to each; five
        rows of one bank at tRC with a dirty first victim; victims read back. After a core reset, the
@@ -94,7 +103,7 @@ Runs
    * - ``test=dmi``
      - WR16 and MWR16 in the four DM and write-DBI modes, reads with and without read DBI, the
        two-byte case of O5, MRR with read DBI on
-     - O5
+     - O5; ``read_after_write``
    * - ``test=violations``
      - each rule broken once next to a use at its limit, checked in VIOL_STATUS, VIOL_COUNT and
        VIOL_FIRST; the four state cases; legal refresh; tREFI with one bank left unrefreshed; then
@@ -104,14 +113,14 @@ Runs
      - every register's reset value, write and read back, read-only and unmapped addresses, byte
        address bits; MRW and MRR; unsupported commands; counters loaded and counted; a register write
        against an MRW to MR2 at 43 offsets
-     - register map, counters
+     - register map, counters; ``latency_change``, ``zero_parameters``
    * - ``test=resets``
      - each reset alone at its minimum length with traffic; a command in the first ``ck_core``
        cycle after ``rst_core_n`` rises (ignored) and in the third (taken); a header offered in the
        first link cycle and a request in the first ``ck_reg`` cycle after their resets; all three together;
        register and core resets in each ``ck_reg`` cycle of a register write, register resets in each
        cycle of a read; link and core resets at beats 1, 64 and 128 of an EVICT and of a FILL_DATA
-     - L3, L4, reset outcomes
+     - L3, L4, reset outcomes; ``abort_link_reset``
    * - ``test=modelcases``
      - a plain write displaced from its macro slot by a read (below); second-review cases: WR16 at WL 12 and RD16 at RL 20 against fills; FILL_DATA half received,
        a sector written, then a link reset; link reset with frames in both directions; core reset
@@ -223,6 +232,112 @@ Two cases are run nearer the ports than the models state them:
   the guarantee, and does not check the hold.
 - M1 asks for the link reset in the cycle in which the miss is allocated. That cycle is internal, so
   the drop is swept over the eight cycles around the ACT-2 lookup, whose cycle the interface gives.
+
+Repair cases
+------------
+
+Revision 04 repairs seven faults of revision 03 that were seen at the ports with legal input. Each
+has a directed case, written from the interface, that runs at the end of an existing run
+(``retry_victim`` at its start). A case starts from a core and link reset together, so that a failing
+case leaves nothing behind, and a fresh reset follows it. Errors inside a case are counted without
+ending the run, at most 24 of them are printed, and the case ends in one line such as
+``CASE pending_row: pass`` or ``CASE pending_row: FAIL, 25 errors``. The plusarg ``+case=NAME`` runs
+one case alone after the power-up resets, and is not used by the sign-off runs. All the checkers
+above stay on throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - case
+     - what the bench drives
+     - checked beyond the checkers
+   * - ``pending_row``
+     - the miss queue held full by four fills, then ACT of row R in bank 14, which waits for a way.
+       A RD16 of sector 49 at cycle 46 at RL 17, 19 and 23, a WR16 at WL 12 and an MWR16 at WL 19
+       (tWR 0), each with PRE at host time 56 after the freeze. A RD16 with AP, then a RD16 of the
+       closed bank. With every rule off, a WR16 of R and an ACT of row X in the stall window. A RD16
+       of R followed by PRE all banks
+     - the read returns R's sector, and a write is read back from R. The RD16 after the AP gives no
+       beat and is logged as a state violation. X reads its own data and R its old data. The read
+       before PRE all banks returns zeros
+   * - ``abort_link_reset``
+     - a dirty row of bank 11 evicted, a 500 ns core reset 20 link cycles after the EVICT header, and
+       a 40 ns link reset while the core is still in reset: as the last padded beat passes, one
+       cycle later, and 20 cycles later with ``lnk_tx_ready`` held low
+     - an ABORT follows the padded frame, so the emulator never applies it, and the victim row is
+       read back with its old data
+   * - ``read_after_write``
+     - every rule off. A WR16 with bytes masked at WL 16 read 20 cycles later. Masked writes read
+       exactly at tWTR of 0 to 3. A plain WR16, a masked WR16 and an MWR16 each read 0 to 5 cycles
+       after its last data beat, at RL 8, 16 and 23 and WL 4, 5, 12, 13, 18 and 19 (162 pairs). The
+       MWR16 case with a RD16 to closed bank 11 between the write and its read
+     - every read returns the written bytes, and the log holds only the state violation of the RD16
+       to the closed bank
+   * - ``latency_change``
+     - RD16 at RL 22 and 23, MRW of MR1 to RL 9 and 8 four cycles later, and a RD16 of another bank
+       six cycles after the first; the same with MWR16 at WL 19 and 17 lowered to 4 and 5
+     - each read's beats at its own latency with its own data, and each write read back from its
+       own sector
+   * - ``retry_victim``
+     - every rule off. Bank 10 holds three dirty rows and a fourth whose fill is held, then hits on
+       the dirty rows and misses in banks 0, 4 and 8 that fill the queue, and a fifth row of bank 10
+       waits. Then the emulator answers
+     - no EVICT, so the only frame after the waiting miss is its FILL_REQ
+   * - ``pinned_access``
+     - every rule off, RL 23 and WL 19. Row A resident in bank 1 and three rows with their fills
+       held. ACT of A at cycle 0, a RD16 (then a WR16) of A at 4, PRE at 6, ACT of row E at 8 and a
+       RD16 of E at 12, which stalls
+     - A's read returns A's data, and A's write is read back from A and not from E
+   * - ``zero_parameters``
+     - every rule off. PRE two cycles after a WR16, RD16 of the same and of another bank group in
+       the write's data, and ACT or REF two cycles after an AP that waits for tWR, tRAS or tRTP.
+       Then tRP 8 with tWR 0, and an ACT-2 two and ten cycles after the end of an AP write's data
+     - nothing logged in the first group. With tRP 8 exactly one tRP entry, for the early ACT, and
+       the AP write read back
+
+Where the repair leaves an outcome internal, the cases take the interface's word. In
+``retry_victim`` the retry can only fire once the first held fill has been written, so the model
+counts the fourth row's way as filled from its last beat on. The model lets a write's pin end at the
+end of its data, so in ``pinned_access`` the miss of E is judged as waiting, or as not known.
+
+On the revision 03 RTL every case fails and the rest of each run passes. The messages are these:
+
+- ``pending_row``: at RL 19 and 23 ``read beat 0 (bank 14 row ... sector 49 ...): data
+  0000000000000000 dmi 00, expected ...``, and the written sector read back without its bytes for
+  both writes. ``phy_rd_valid is 1 with no beat due`` four times for the RD16 after the AP. ``host
+  traffic not done after 4000 cycles`` and X's sector 20 read back with R's bytes. RL 17 and the
+  read before PRE all banks pass.
+- ``abort_link_reset``: in all three points ``no ABORT after the padded EVICT of bank 11 ...``,
+  ``EVICT bank 11 row ... sector 0: data ..., expected ...`` and ``frame with opcode 1 after a cut
+  frame, where ABORT was due``.
+- ``read_after_write``: input A, tWTR 0 to 2, and at RL 8 every masked read 0 to 3 cycles after the
+  last data beat and every plain read in that beat, each as a read beat with the old bytes (32 reads).
+  RL 16 and 23 pass. The MWR16 read behind the RD16 to the closed bank fails the same way. The log
+  after the sweep holds ``VIOL_STATUS 0x0100``, a tWTR_L entry although the rule is off.
+- ``latency_change``: the RL 22 to 9 pair swaps its data, and both write pairs read back each
+  other's bytes. The RL 23 to 8 pair passes.
+- ``retry_victim``: ``model: FILL_REQ bank 10 row ...: EVICT of row ..., but the LRU victim is row
+  ...``, ``retry of bank 10 row ... evicted row ...`` and the frame check.
+- ``pinned_access``: the RD16 of A returns E's sector, the RD16 of E returns A's written bytes, and A
+  read back lacks them.
+- ``zero_parameters``: one log line for each of the eight checks, for example ``tWR 0, PRE before
+  the end of write data: VIOL_STATUS 0x1000, VIOL_COUNT 1, VIOL_FIRST 0x80000c00, expected 0x0000,
+  0, 0x00000000``. The tRP 8 check passes.
+
+The cases add 8% to the simulated time of the twelve runs (1,145 us against 1,058 us). The
+sign-off bench check took 37 s with them, on RTL that still failed ``read_after_write`` and
+``retry_victim``, and 32 s before them. Both figures were taken on a shared machine. Not covered:
+
+- ``retry_victim`` fails on revision 03 when it runs first in its run. Later in the misses run, after
+  fresh resets, the same input gave the right victim on revision 03, and moving the host commands by
+  two and four cycles or the fill release by a link cycle did not bring the fault back. The cause of
+  the difference was not found.
+- ``read_after_write`` checks reads from the cycle of the last data beat, one cycle before the end of
+  write data, so it asks slightly more than the interface states. Reads issued earlier are not
+  judged.
+- The way pin of the model follows the interface's rule and a margin, not the exact cycle in which
+  a repaired core lets a way go.
 
 Conventions the bench assumes
 -----------------------------
