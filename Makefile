@@ -16,6 +16,7 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, the sign-off command and the own checks"
 	@echo "make hand-mutants  hand-written mutants of the RTL (tests/cases/mutants) against the bench runs that they need"
 	@echo "make release-1.3  release 1.3 (and 1.2, its base) rebuilt and signed off from a clean clone of its release commit"
+	@echo "make repair-cases  each repair case of revision 04 alone: fails on revision 03's RTL, passes on the present RTL"
 	@echo "make release-2.1  release 2.1 (and 2.0, its base) rebuilt and signed off from a clean clone of its release commit"
 
 # RTL
@@ -51,6 +52,7 @@ model:
 -include tools/equivalence.mk
 -include flow/views.mk
 -include checks/releases.mk
+-include checks/repair_cases.mk
 
 clean:
 	rm -rf build/*
