@@ -60,7 +60,8 @@ clean:
 # CI
 # Lock, design and bench on the RTL, the flow at full size through detailed routing and the ECO
 # round, early sign-off on the placed layout, the floorplan and scan targets, the route checks,
-# the hand-written mutants, and the last netlist (after the ECO round) proved equal to the RTL.
+# the hand-written mutants, revision 04's repair cases on the RTL before and after the repairs, and
+# the last netlist (after the ECO round) proved equal to the RTL.
 # Under make -k every part runs that the flow has reached.
 .PHONY: ci ci-function ci-layout ci-scan-shift ci-route ci-equivalence
 ci-function:
@@ -77,4 +78,4 @@ ci-route: ci-layout
 ci-equivalence: ci-layout
 	$(MAKE) --no-print-directory equivalence-layout CHECK_LAYOUT=eco
 
-ci: ci-function hand-mutants check-floorplan early ci-scan-shift ci-route ci-equivalence
+ci: ci-function hand-mutants repair-cases check-floorplan early ci-scan-shift ci-route ci-equivalence
