@@ -35,8 +35,9 @@ The checkers compare, in every core cycle:
 - ``stall_req`` against its rules: changes only at CK boundaries, rises two cycles after the decision
   of an access, is high whenever an access reaches a sector whose fill beats have not yet crossed the
   link, and does not fall before they have;
-- every tx frame: header format, sequence numbers, an EVICT followed by its FILL_REQ, ABORT only
-  after a core reset cut a frame, and EVICT data equal to the row as the host last wrote it;
+- every tx frame: header format, sequence numbers, an EVICT followed by its FILL_REQ, an ABORT after
+  every padded EVICT and none outside a core reset's window, and EVICT data equal to the row as the
+  host last wrote it;
 - the register handshake: acknowledge only for a held request, read data stable while acknowledged,
   the old value returned by a write, and the acknowledge latency;
 - ``lnk_rx_ready``, ``lnk_tx_valid`` and ``reg_ack`` low while their reset is asserted.
@@ -243,7 +244,9 @@ case leaves nothing behind, and a fresh reset follows it. Errors inside a case a
 ending the run, at most 24 of them are printed, and the case ends in one line such as
 ``CASE pending_row: pass`` or ``CASE pending_row: FAIL, 25 errors``. The plusarg ``+case=NAME`` runs
 one case alone after the power-up resets, and is not used by the sign-off runs. All the checkers
-above stay on throughout.
+above stay on throughout. ``make repair-cases`` builds the bench twice, with revision 03's RTL
+(commit 8c0e714) and with the present RTL, runs each case alone on both, and fails unless every case
+fails on the first and passes on the second. CI runs it.
 
 .. list-table::
    :header-rows: 1
@@ -325,9 +328,10 @@ On the revision 03 RTL every case fails and the rest of each run passes. The mes
   the end of write data: VIOL_STATUS 0x1000, VIOL_COUNT 1, VIOL_FIRST 0x80000c00, expected 0x0000,
   0, 0x00000000``. The tRP 8 check passes.
 
-The cases add 8% to the simulated time of the twelve runs (1,145 us against 1,058 us). The
-sign-off bench check took 37 s with them, on RTL that still failed ``read_after_write`` and
-``retry_victim``, and 32 s before them. Both figures were taken on a shared machine. Not covered:
+The cases add 8% to the simulated time of the twelve runs (1,145 us against 1,058 us). On the
+repaired RTL the sign-off bench check gave 45 s for the twelve runs with the machine at a load of 8
+(34 s before the repairs on a quiet machine), over the command's 40 s guide, which it notes without
+failing. Not covered:
 
 - ``retry_victim`` fails on revision 03 when it runs first in its run. Later in the misses run, after
   fresh resets, the same input gave the right victim on revision 03, and moving the host commands by
@@ -344,7 +348,6 @@ Conventions the bench assumes
 
 The interface leaves these open, and the bench follows the core where it shows a choice:
 
-- A RD16, WR16, MWR16 or PRE to a closed bank may or may not count in its event counter.
 - Burst byte i is bits 8i+7 to 8i of the 256-bit sector that the link carries, low half first.
 
 Not covered
@@ -361,7 +364,6 @@ Not covered
 - Four stalled accesses at once. The host pauses two cycles after ``stall_req`` rises, so at most
   three column commands, one CK apart, are decided before the freeze, and the stall rises again only
   after the table has emptied. The bench never fills the last of the four stall-table entries.
-- A pending row precharged while an access waits on it.
 - Stale answers 256 or more FILL_REQs behind their request (M2 as the model states it).
 - Scan shift, which has its own simulation.
 
@@ -501,13 +503,11 @@ fail on a LEF with the ``ck_core`` pin moved by 1 um.
 Revision 03
 -----------
 
-Release 2.1 builds revision 03 as an ECO. Its bench is ``eco/bench.patch``, which ``make eco-source``
-applies to a copy of ``tb/`` after the RTL patch. The reference model expects ID 0x4C4D4D03 and
-clears VIOL_COUNT and VIOL_FIRST only on a write with bit 31 set, and the bench clears the log with
-0x80000000 in those two registers. The twelve runs stay as they are, and the workload run is
-unchanged (its figures and log are identical to the revision 02 bench's). The cases of the change are
-added at the end of ``test=violations``, after a core reset, so that refresh checking starts again
-from no bank:
+Revision 03 clears VIOL_COUNT and VIOL_FIRST only on a write with bit 31 set, and the bench clears
+the log with 0x80000000 in those two registers. Release 2.1 built it as an ECO with the bench as
+``eco/bench.patch``, which is now part of ``tb/``. The workload run was unchanged by it (its figures
+and log equal the revision 02 bench's). The cases of the change are at the end of
+``test=violations``, after a core reset, so that refresh checking starts again from no bank:
 
 - Writes away from log events. With two state violations logged (PRE to closed banks 10 and 11),
   VIOL_COUNT and VIOL_FIRST are written with 0x00000000 and 0x7FFFFFFF and must keep their values,
@@ -534,7 +534,8 @@ from no bank:
   after the request.
 
 The sign-off mutant draw did not land on the changed lines, so 17 hand-written mutants of the change
-are kept in ``eco/mutants/`` and ``make eco-mutants`` runs ``test=violations`` on each:
+are kept in ``tests/cases/mutants/`` with the others, and ``make hand-mutants`` runs them with
+``test=violations`` among its runs:
 
 .. list-table::
    :header-rows: 1
