@@ -78,6 +78,7 @@ var
   -- CORE DOMAIN
   core_reset: boolean;
   core_up: boolean;
+  core_reset_pending: boolean;           -- until the core runs after the link side is done with it
   link_up_seen: boolean;
   ways: array [WayIndex] of Way;
   entries: array [EntryIndex] of Entry;   -- miss order, oldest first
@@ -93,6 +94,7 @@ var
   link_reset: boolean;
   link_up: boolean;
   core_up_seen: boolean;
+  reset_flag_checked: boolean;
   next_sequence: Sequence;
   oldest_sequence: Sequence;
   outstanding: OutstandingCount;
@@ -237,6 +239,7 @@ procedure clear_link();
 begin
   link_up := false;
   core_up_seen := false;
+  reset_flag_checked := false;
   next_sequence := 0;
   oldest_sequence := 0;
   outstanding := 0;
@@ -248,14 +251,22 @@ begin
   undefine rx_beats_left;
 end;
 
+procedure drop_held_evict();
+begin
+  evict_held := false;
+  evict_padded := false;
+  undefine evict_row;
+  undefine evict_data;
+end;
+
+-- A complete EVICT stays held through rst_link_n, and only a part-received one is lost.
 procedure clear_emulator();
 begin
+  if emulator_taking_evict then
+    drop_held_evict();
+  end;
   emulator_taking_evict := false;
-  undefine evict_row;
   undefine evict_beats;
-  undefine evict_data;
-  evict_padded := false;
-  evict_held := false;
   undefine requests;
   request_count := 0;
   answering := false;
@@ -267,10 +278,14 @@ begin
   clear_core();
   core_reset := false;
   core_up := true;
+  core_reset_pending := false;
   flush(tx_queue);
   flush(rx_queue);
   clear_link();
+  reset_flag_checked := true;
   link_reset := false;
+  emulator_taking_evict := false;
+  drop_held_evict();
   clear_emulator();
   for r: RowValue do
     for s: SectorIndex do
@@ -436,6 +451,7 @@ begin
 
   if link_up then
     flush(rx_queue);
+    core_reset_pending := false;
   end;
 
   -- link went down: flush the core side and replay every incomplete miss
@@ -478,8 +494,23 @@ end;
 -- Each reader empties its FIFO as the link comes up, because a core reset that
 -- fell wholly inside a link reset is never seen low here and can leave frames
 -- that were written before it.
+-- After a link reset the link side reads the core's reset flag once and, if it is
+-- set, sends ABORT before anything else. A padded EVICT whose ABORT the link reset
+-- lost is then still cancelled. The ABORT may find no EVICT held, or one that was
+-- complete before the core reset, and the emulator ignores or drops it.
+rule "link reads the core reset flag"
+  !link_reset & !reset_flag_checked
+==>
+begin
+  assert tx_state = TX_IDLE "tx framer busy before the link came up";
+  if core_reset_pending then
+    tx_state := TX_ABORT;
+  end;
+  reset_flag_checked := true;
+end;
+
 rule "link_up rises"
-  !link_reset & !link_up & core_up_seen & tx_state = TX_IDLE & rx_state != RX_DROP
+  !link_reset & !link_up & core_up_seen & reset_flag_checked & tx_state = TX_IDLE & rx_state != RX_DROP
 ==>
 begin
   flush(tx_queue);
@@ -556,9 +587,7 @@ begin
     for s: SectorIndex do
       emulator_memory[evict_row][s] := evict_data[s];
     end;
-    evict_held := false;
-    undefine evict_row;
-    undefine evict_data;
+    drop_held_evict();
   end;
 end;
 
@@ -583,11 +612,7 @@ begin
     assert beat.kind = HEADER "emulator took a data beat as a header";
     switch beat.opcode
     case ABORT:
-      assert evict_held & evict_padded "ABORT after an intact frame";
-      evict_held := false;
-      evict_padded := false;
-      undefine evict_row;
-      undefine evict_data;
+      drop_held_evict();
     case EVICT:
       commit_held_evict();
       emulator_taking_evict := true;
@@ -712,6 +737,7 @@ rule "rst_core_n asserted"
 ==>
 begin
   core_reset := true;
+  core_reset_pending := true;
   clear_core();
   mark_all_stale();
 
