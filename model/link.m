@@ -112,6 +112,7 @@ var
   evict_beats: BeatCount;
   evict_data: array [SectorIndex] of Version;
   evict_padded: boolean;
+  evict_stale: boolean;        -- sent before the last core reset
   evict_held: boolean;
   requests: array [0..OUTSTANDING_MAX-1] of Request;
   request_count: 0..OUTSTANDING_MAX;
@@ -193,7 +194,7 @@ end;
 
 procedure mark_stale(var beat: Beat);
 begin
-  if !isundefined(beat.kind) & beat.kind = HEADER & (beat.opcode = FILL_REQ | beat.opcode = FILL_DATA) then
+  if !isundefined(beat.kind) & beat.kind = HEADER then
     beat.stale := true;
   end;
 end;
@@ -212,6 +213,9 @@ begin
     if i < request_count then
       requests[i].stale := true;
     end;
+  end;
+  if evict_held | emulator_taking_evict then
+    evict_stale := true;
   end;
 end;
 
@@ -255,6 +259,7 @@ procedure drop_held_evict();
 begin
   evict_held := false;
   evict_padded := false;
+  undefine evict_stale;
   undefine evict_row;
   undefine evict_data;
 end;
@@ -491,9 +496,6 @@ begin
   end;
 end;
 
--- Each reader empties its FIFO as the link comes up, because a core reset that
--- fell wholly inside a link reset is never seen low here and can leave frames
--- that were written before it.
 -- After a link reset the link side reads the core's reset flag once and, if it is
 -- set, sends ABORT before anything else. A padded EVICT whose ABORT the link reset
 -- lost is then still cancelled. The ABORT may find no EVICT held, or one that was
@@ -509,6 +511,9 @@ begin
   reset_flag_checked := true;
 end;
 
+-- Each reader empties its FIFO as the link comes up, because a core reset that
+-- fell wholly inside a link reset is never seen low here and can leave frames
+-- that were written before it.
 rule "link_up rises"
   !link_reset & !link_up & core_up_seen & reset_flag_checked & tx_state = TX_IDLE & rx_state != RX_DROP
 ==>
@@ -612,6 +617,7 @@ begin
     assert beat.kind = HEADER "emulator took a data beat as a header";
     switch beat.opcode
     case ABORT:
+      assert !evict_held | evict_padded | evict_stale "ABORT dropped an EVICT of the running core";
       drop_held_evict();
     case EVICT:
       commit_held_evict();
@@ -619,6 +625,7 @@ begin
       evict_row := beat.row;
       evict_beats := 0;
       evict_padded := false;
+      evict_stale := beat.stale;
     case FILL_REQ:
       commit_held_evict();
       requests[request_count].sequence := beat.sequence;
