@@ -20,10 +20,15 @@ $(BUILD_DIR):
 $(BUILD_DIR)/%.m: $(MODEL_DIR)/%.m | $(BUILD_DIR)
 	cp $< $@
 
-# same pipeline at RL 10, where the read slot still falls before the freeze
+# Same pipeline at RL 10, where the read slot still falls before the freeze. It
+# leaves out AP and a PRE with accesses in flight, which the RL 8 run covers, to
+# stay well inside the time limit.
 $(BUILD_DIR)/pipeline_rl10.m: $(MODEL_DIR)/pipeline.m | $(BUILD_DIR)
-	sed 's/^  RL: 8;/  RL: 10;/' $< > $@
+	sed -e 's/^  RL: 8;/  RL: 10;/' -e 's/^  PRE_IN_FLIGHT: true;/  PRE_IN_FLIGHT: false;/' \
+	    -e 's/^  AUTO_PRECHARGE: true;/  AUTO_PRECHARGE: false;/' $< > $@
 	grep -q '^  RL: 10;' $@
+	grep -q '^  PRE_IN_FLIGHT: false;' $@
+	grep -q '^  AUTO_PRECHARGE: false;' $@
 
 $(BUILD_DIR)/%.c: $(BUILD_DIR)/%.m
 	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $@ $<

@@ -7,6 +7,8 @@ const
   SECTORS: 2;
   QUEUE_ENTRIES: 1;            -- miss queue
   UNTRACKED_WRITES: false;     -- writes to the untracked bank, 28 minutes when true
+  PRE_IN_FLIGHT: true;         -- PRE while accesses to the bank are in flight
+  AUTO_PRECHARGE: true;
   IN_FLIGHT: 2;                -- data commands in flight
   STALL_LIMIT: 40;             -- cycles
   CCD: 4;
@@ -48,7 +50,9 @@ type
   Access: record
     kind: AccessKind;
     bank: BankIndex;
+    row: RowValue;             -- reference only
     way: WayIndex;             -- known once the row has a way
+    released: boolean;         -- its pending row was dropped
     sector: SectorIndex;
     auto_precharge: boolean;
     age: Age;
@@ -162,6 +166,7 @@ begin
   return result;
 end;
 
+-- open row, fill or evict, or a host access before its macro access
 function pinned(bank: BankIndex; way: WayIndex): boolean;
 begin
   if !isundefined(banks[bank].open_way) & banks[bank].open_way = way then
@@ -169,6 +174,11 @@ begin
   end;
   for e: EntryIndex do
     if e < entry_count & entries[e].bank = bank & entries[e].way = way then
+      return true;
+    end;
+  end;
+  for i: FlightIndex do
+    if i < access_count & accesses[i].bank = bank & !isundefined(accesses[i].way) & accesses[i].way = way then
       return true;
     end;
   end;
@@ -221,13 +231,53 @@ begin
   end;
   banks[bank].dirty[victim] := false;
   banks[bank].open_way := victim;
+
+  -- accesses that wait on the row take its way now and keep it
+  for i: FlightIndex do
+    if i < access_count & accesses[i].bank = bank & isundefined(accesses[i].way) & !isundefined(accesses[i].row) then
+      accesses[i].way := victim;
+    end;
+  end;
+end;
+
+-- A dropped pending row releases its accesses: a read returns zeros and a write is
+-- dropped. Every later write of the location waits on the same row, so undoing the
+-- flips of the released writes restores the reference.
+procedure release(var access: Access);
+begin
+  access.released := true;
+  if access.tracked & access.kind != READ then
+    golden := flip(golden);
+  end;
+  if access.kind = READ & access.reissue then
+    access.reissue := false;
+    access.data_ok := true;
+    access.run := 0;
+  end;
+  access.stalled := false;
+  undefine access.row;
+  undefine access.sector;
+  undefine access.tracked;
+  undefine access.value;
 end;
 
 procedure precharge(bank: BankIndex);
 begin
   undefine banks[bank].open_row;
   undefine banks[bank].open_way;
+  if !isundefined(banks[bank].pending) then
+    for i: FlightIndex do
+      if i < access_count & accesses[i].bank = bank & isundefined(accesses[i].way) & !isundefined(accesses[i].row) then
+        release(accesses[i]);
+      end;
+    end;
+  end;
   undefine banks[bank].pending;
+end;
+
+function own_way(access: Access): boolean;
+begin
+  return banks[access.bank].tags[access.way] = access.row;
 end;
 
 -- MACRO ACCESSES
@@ -235,10 +285,19 @@ end;
 procedure read_macro(var access: Access);
 var content: Content;
 begin
+  assert own_way(access) "access done on another row's way";
   content := banks[access.bank].content[access.way][access.sector];
   access.data_ok := !isundefined(content.other) & content = access.value;
   access.run := 0;
   access.reissue := false;
+  access.stalled := false;
+
+  -- the way is free for a victim from here on
+  undefine access.way;
+  undefine access.row;
+  undefine access.sector;
+  undefine access.tracked;
+  undefine access.value;
   if access.auto_precharge then
     precharge(access.bank);
     access.auto_precharge := false;
@@ -247,6 +306,7 @@ end;
 
 procedure write_macro(var access: Access);
 begin
+  assert own_way(access) "access done on another row's way";
   assert sector_ready(access) "write reached the macro before its sector was valid";
   if access.tracked then
     banks[access.bank].content[access.way][access.sector] := access.value;
@@ -280,7 +340,7 @@ end;
 -- earlier fall lets the host resume before the data are in the read buffer.
 function waiting(access: Access): boolean;
 begin
-  return access.stalled & (!sector_ready(access) | access.reissue);
+  return access.stalled & !access.released & (!sector_ready(access) | access.reissue);
 end;
 
 -- A retry keeps off a bank whose tags sit in the preselect register.
@@ -314,13 +374,15 @@ end;
 
 -- HOST TIMING
 
-function bank_busy(bank: BankIndex): boolean;
+-- A PRE may come while accesses to its bank are in flight, as with tRTP, tWR and
+-- tRAS at 0. After an AP the host treats the bank as closed.
+function precharge_blocked(bank: BankIndex): boolean;
 begin
   if !isundefined(activate.age) & activate.bank = bank then
     return true;
   end;
   for i: FlightIndex do
-    if i < access_count & accesses[i].bank = bank then
+    if i < access_count & accesses[i].bank = bank & (accesses[i].auto_precharge | !PRE_IN_FLIGHT) then
       return true;
     end;
   end;
@@ -339,7 +401,7 @@ end;
 
 function precharge_allowed(bank: BankIndex): boolean;
 begin
-  return host_ready() & !isundefined(banks[bank].open_row) & !bank_busy(bank);
+  return host_ready() & !isundefined(banks[bank].open_row) & !precharge_blocked(bank);
 end;
 
 function access_allowed(kind: AccessKind; bank: BankIndex): boolean;
@@ -388,6 +450,8 @@ begin
   undefine access;
   access.kind := kind;
   access.bank := bank;
+  access.row := banks[bank].open_row;
+  access.released := false;
   access.sector := sector;
   access.auto_precharge := auto_precharge;
   access.age := 1;
@@ -477,7 +541,7 @@ begin
       if i < access_count then
         access := accesses[i];
 
-        if access.age = DECISION & !sector_ready(access) then
+        if access.age = DECISION & !access.released & !sector_ready(access) then
           access.stalled := true;
           stall_raise := true;
         end;
@@ -486,7 +550,10 @@ begin
         if access.kind = READ & access.age = READ_SLOT then
           assert !host_slot "two host accesses in one slot";
           host_slot := true;
-          if sector_ready(access) then
+          if access.released then
+            access.data_ok := true;
+            access.run := 0;
+          elsif sector_ready(access) then
             read_macro(access);
           else
             access.reissue := true;
@@ -497,20 +564,27 @@ begin
         if access.kind = WRITE & access.age = WRITE_SLOT then
           assert !host_slot "two host accesses in one slot";
           host_slot := true;
-          write_macro(access);
+          if !access.released then
+            write_macro(access);
+          end;
         end;
         if access.kind = MASKED_WRITE & access.age = MERGE_READ_SLOT then
           assert !host_slot "two host accesses in one slot";
-          assert sector_ready(access) "masked write read an invalid sector";
           host_slot := true;
-          if access.tracked then
-            access.value := flip(banks[access.bank].content[access.way][access.sector]);
+          if !access.released then
+            assert own_way(access) "access done on another row's way";
+            assert sector_ready(access) "masked write read an invalid sector";
+            if access.tracked then
+              access.value := flip(banks[access.bank].content[access.way][access.sector]);
+            end;
           end;
         end;
         if access.kind = MASKED_WRITE & access.age = MERGE_WRITE_SLOT then
           assert !host_slot "two host accesses in one slot";
           host_slot := true;
-          write_macro(access);
+          if !access.released then
+            write_macro(access);
+          end;
         end;
 
         -- serializer
@@ -519,6 +593,8 @@ begin
         end;
         if access.kind = READ & access.age = OUTPUT_SLOT then
           access.output_ok := access.serial_ok;
+          undefine access.serial_ok;
+          undefine access.buffer_ok;
         end;
         if access.kind = READ & access.age = RL then
           assert access.output_ok "read returned the wrong data";
@@ -631,13 +707,6 @@ begin
     end;
   end;
 
-  -- an access to a pending row takes the way that the retry gave it
-  for i: FlightIndex do
-    if i < access_count & isundefined(accesses[i].way) & !isundefined(banks[accesses[i].bank].open_way) then
-      accesses[i].way := banks[accesses[i].bank].open_way;
-    end;
-  end;
-
   -- an access that no longer waits drops its stall flag
   for i: FlightIndex do
     if i < access_count & accesses[i].stalled & !waiting(accesses[i]) then
@@ -722,7 +791,7 @@ ruleset background: BackgroundChoice; retry_bank: BankIndex do
 
   ruleset bank: BankIndex; sector: SectorIndex; auto_precharge: boolean do
     rule "RD"
-      access_allowed(READ, bank) & choices_useful(background, retry_bank)
+      access_allowed(READ, bank) & (AUTO_PRECHARGE | !auto_precharge) & choices_useful(background, retry_bank)
     ==>
     begin
       issue_access(READ, bank, sector, auto_precharge);
@@ -786,6 +855,12 @@ invariant "open row is resident or pending"
        & banks[b].tags[banks[b].open_way] = banks[b].open_row)
     | (isundefined(banks[b].open_way) & !isundefined(banks[b].pending)
        & banks[b].pending = banks[b].open_row)
+  endforall;
+
+invariant "an access without a way waits on its bank's pending row"
+  forall i: FlightIndex do
+    i >= access_count | !isundefined(accesses[i].way) | isundefined(accesses[i].row)
+    | (!isundefined(banks[accesses[i].bank].pending) & banks[accesses[i].bank].pending = accesses[i].row)
   endforall;
 
 invariant "accesses keep their CK phase"
