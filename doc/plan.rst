@@ -888,7 +888,7 @@ holds four RVT fillers (one DECAPx1, two DECAPx6 and one FILLER) beside the RVT 
 flops that the RTL instantiates. ``FILL_CELLS`` lists the fillers of every flavour that the flow
 allows, and the dont-use list does not reach the fill step, which takes its cells by name. Taking RVT
 out of ``FILL_CELLS`` stops the step, because it then has no filler for the RVT implant. The fillers
-stay in release 2.0 and in release 2.1, since fill lies on the base layers. From the next new layout
-on, ``FILL_RVT_TO_LVT = 1`` (flow/finish.mk) swaps them for their LVT twins, which have the same size
-and pins, and RVT is then kept to the cells that the RTL instantiates.
+stay in release 2.0 and in release 2.1, since fill lies on the base layers. Release 3.0 is laid out
+with ``FILL_RVT_TO_LVT = 1`` (flow/finish.mk), which swaps them for their LVT twins of the same size
+and pins, so RVT is kept to the cells that the RTL instantiates.
 

@@ -6,6 +6,14 @@ export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 # Trunks get a buffer every 100 um. Unbounded, the builder left trunks of up to 238 um, and SRAM
 # clock buffers at their far ends saw over 50 ps of slew at SS; at 50 um the tree came out too late.
 export CLOCK_BUFFER_DISTANCE = 100
+# The trees from the clock muxes take 150 um, and the sink clusters behind the gates span at most
+# 30 um. With the 100 um of the gated trees and no bound on the clusters, revision 04's layout
+# came out with the muxes' tree 26 ps later than revision 03's (295.9 to 326.5 ps at the tree step,
+# 4,182 pins past the window's high edge at SS); the wide data registers' gated trees took a fifth
+# level. With these two bounds the tree step gave 274.9 to 308.8 ps, and 57 leaves past their
+# target after the first padding against 511.
+export CLOCK_ROOT_BUFFER_DISTANCE = 150
+export CLOCK_GATED_CLUSTER_DIAMETER = 30
 export CTS_CLOCK_GATE = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_REACH = 20
 # The gate of an SRAM clock pin drives the pin's 25 fF alone, where ICGx4 gave about 60 ps of slew at

@@ -150,9 +150,10 @@ foreach port {ck_core ck_link ck_reg} {
 }
 set tree_options [list -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUFFER) \
     -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE)]
-clock_tree_synthesis {*}$tree_options -clk_nets $gated_nets
+clock_tree_synthesis {*}$tree_options -sink_clustering_max_diameter $::env(CLOCK_GATED_CLUSTER_DIAMETER) \
+    -clk_nets $gated_nets
 estimate_parasitics -placement
-clock_tree_synthesis {*}$tree_options -clk_nets $root_nets
+clock_tree_synthesis {*}[lreplace $tree_options end end $::env(CLOCK_ROOT_BUFFER_DISTANCE)] -clk_nets $root_nets
 
 # The scan clock runs from the north edge to the three muxes and gets a tree of its own last, so
 # that the functional trees are balanced without it.

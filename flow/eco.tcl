@@ -116,6 +116,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     # failing paths. Slew and load are not repaired here: on the routed layout that buffered the long
     # reset wires anew and broke their delay bound.
     global_route -start_incremental
+
+    # The first round gives the setup slack beyond a margin back to area and leakage, on cells off
+    # the clock network. Revision 04's repairs took the cell area over its goal, and sizing down on
+    # extracted wires took about 210 um2 off with the worst setup slack kept.
+    if {$round == 1 && $::env(ECO_RECOVER_MARGIN) ne "off"} {
+        repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN)
+    }
     if {[sta::worst_slack_cmd max] < 0} {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
             {*}$::env(ECO_SETUP_OPTIONS)

@@ -5,8 +5,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # Fill gives each gap the flavour of the cell on its left, so the gaps after the RVT reset flops
 # are filled with RVT cells. Leaving RVT out of FILL_CELLS does not help, because the fill step then
 # stops for want of an RVT filler. With 1 the ECO step swaps those fillers for their LVT twins.
-# Release 2.0 was laid out with 0, which its rebuild keeps.
-export FILL_RVT_TO_LVT ?= 0
+# Releases 2.0 and 2.1 were laid out with 0, which their rebuilds at their own commits keep.
+export FILL_RVT_TO_LVT ?= 1
 
 # ECO
 # Sign-off's extraction read FF hold up to 11 ps worse than the flow's own on the same layout
@@ -14,6 +14,8 @@ export FILL_RVT_TO_LVT ?= 0
 # (SCAN_HOLD_MARGIN in cts.mk).
 export ECO_HOLD_MARGIN = 15
 export ECO_ROUNDS = 2
+# Setup slack (ps) kept on every path when the first round sizes cells down for area, or off
+export ECO_RECOVER_MARGIN = 20
 
 # CLOCK TREES ON THE ROUTED LAYOUT
 # Clock nets are held to 48 ps of slew at SS on the extracted layout, 2 ps inside the flow SDC's
