@@ -140,7 +140,7 @@ Second review
      - high
      - A retry lookup between ACT-1 and ACT-2 of the same bank replaced the LRU way that ACT-2 then hit
        in its stale tag copy, returning another row's data.
-     - A precharge cancels the pending row; retry lookups of a bank wait from its ACT-1 select until its
+     - PRE, PRE all banks and an ACT of the bank drop the pending row; retry lookups of a bank wait from its ACT-1 select until its
        ACT-2 lookup.
      - bench ``modelcases``; pipeline model
    * - R4

@@ -166,7 +166,8 @@ These cases were added where the mutant check showed that the runs above left a 
 Protocol model cases
 --------------------
 
-Each counterexample of the protocol models is repeated at the ports in ``test=modelcases``. The
+Each counterexample of the protocol models is repeated at the ports: M1 to M9 in
+``test=modelcases``, and M10 to M12 by three of revision 04's repair cases (next section). The
 bench records every tx header, so the cases check the frames that follow a reset in order, by opcode,
 bank and row. All the checkers above stay on throughout.
 
@@ -215,6 +216,18 @@ bank and row. All the checkers above stay on throughout.
    * - M9
      - M7 at RL 10, the beats offered up to 12 cycles after the read
      - as the checkers
+   * - M10
+     - ``abort_link_reset``: steps 1 to 3 at three link-reset points
+     - as that case; steps 4 and 5 (a second link reset after the first ABORT, no EVICT or a
+       complete one at the core reset) are not driven
+   * - M11
+     - ``pending_row``: the write and read with PRE after the allocation (RL 17, 19 and 23), the ACT
+       of X over the waiting row, the AP case, and a read dropped by PRE all banks
+     - as that case; the sweep of the allocation over 14 cycles and a write dropped by a PRE before
+       the allocation are not driven
+   * - M12
+     - ``pinned_access``: steps 1 to 3
+     - as that case
 
 The internal cycle in which a sector becomes valid is not seen at the ports, so M7 to M9 sweep the
 arrival at the link pins instead. A link cycle is three core cycles, and the read is moved by zero,

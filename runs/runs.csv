@@ -39,3 +39,4 @@ run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,hold_buff
 039,2026-12-26,315328d,make release-2.1 from a clean clone,+17.2 (sign-off),0.0,+7.0 (sign-off FF),6,0,13165,1.05,0,SIGNOFF PASS 29 checks with frozen 6 of 6; goals 6 of 6; record 17 of 17 (lock N/A in the clone); own checks; paths; masks; equivalence both ways; views equal to release 2.0 abstract; DEF equal to run 038; 46 min 29 s
 040,2026-12-26,edef51c (layout of 90f9034),release run (--release) of the release 2.1 layout,+17.2 (sign-off),0.0,+7.0 (sign-off FF),6,0,13165,1.05,0,SIGNOFF PASS 30 checks with release bars; lock; frozen 6 of 6; goals 6 of 6; record 17 of 17; release 2.1 declared
 041,2026-12-26,f1ae9bd,make signoff from a clean clone (release 2.0 after the release 2.1 changes),+59.2 (sign-off),0.0,+7.0 (sign-off FF),6,0,13165,1.05,0,SIGNOFF PASS 29 checks with record 17 of 17 (lock N/A in the clone); every own check; views with the abstract equal to release 1.3's; DEF equal to run 035; 44 min 20 s
+042,2026-12-26,00b5ff2,ECO round (revision 04 on release 2.0's flow),+0.9 (sign-off),0.0,+7.1 (sign-off FF),,0,14004,,4182,clock window missed (4182 pins late; mux tree 26 ps later at the tree step) and cell area over its 13800 goal; tree trials and area recovery trial recorded
