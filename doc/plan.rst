@@ -797,8 +797,9 @@ Revision 03 clears VIOL_COUNT and VIOL_FIRST only on a write with bit 31 set and
 0x4C4D4D03 (interface, Revisions). Release 2.1 makes it as a metal-only change of release 2.0. The
 chip keeps release 2.0's base layers, every cell in its place with the fill, and takes new masks only
 for the metal and via layers that change. As for revision 02, ``eco/rtl.patch`` and
-``eco/bench.patch`` are applied to a copy in the build folder, main stays revision 02, and ``make
-signoff`` still rebuilds release 2.0.
+``eco/bench.patch`` were applied to a copy in the build folder. Main has since taken both patches
+and then revision 04. The scripts of the metal change stay in ``eco/`` and run at release 2.1's
+commit, which ``make release-2.1`` checks out into the build folder.
 
 The change in the RTL is ``& bus_wdata[31]`` on ``count_write`` and ``first_write`` of the bank
 tracker and the ID constant. In release 2.0's netlist we found the nets by their logic function
@@ -879,6 +880,47 @@ wires still reached M7 when routed without timing with the changed nets first, a
 ``_0348_`` was routed anew as well. A top layer of M4 for the router reroutes the 14,507 nets that
 have wire above it, and marking every other net dont_touch did not stop that. The masks from V4 up
 therefore change too (the README lists them).
+
+Revision 04
+-----------
+
+Revision 04 (ID 0x4C4D4D04) repairs seven faults of revision 03 that a legal host or emulator could
+see at the ports (interface, Revisions). The repairs touch too many units for a change in spare
+cells, so release 3.0 is a new layout in the chip's outline, with the same ports, pins and pin
+order, and with release 2.0's power and area goals. What changed in the design:
+
+- The host pipe keeps every read and write descriptor in a table of eight entries, allocated in
+  command order, and each slot of the read, capture and write lines carries its descriptor's index.
+  An access whose slot comes first can no longer take an earlier access's descriptor when RL or WL
+  is lowered.
+- The row directory reports each allocation, PRE, PRE all banks, ACT-2 and AP as a row event one
+  cycle after the lookup. Descriptors and stall-table entries that wait on a bank's pending row are
+  bound to the way that it gets, or marked dropped. The macro port takes the way from the
+  descriptor and no longer from the bank's open way at the slot. A row that waits through an AP is
+  held in ``row_waiting`` apart from the open state.
+- The ways that a decided access has yet to reach (read and write queues, the pending write, a
+  masked write between its read and its write-back, and stall-table reissues) are ORed into the
+  registered ``way_in_use``, which the victim choice treats as pinned. A bank is looked up no sooner
+  than four cycles after an access to it is decided, so the register's one cycle of lag is safe.
+- Read forwarding as in Writes above: a 256-bit forward register with its byte mask, and two tag
+  compares.
+- The victim precompute chooses the head fill's bank's victim with and without that fill's way
+  (Row lookup).
+- The link handshake keeps ``core_reset_pending``, set by a core reset and cleared when the core
+  side runs again after the link side has finished with that reset. It crosses to the link domain
+  through a two-flop synchronizer, and after a link reset the link side reads it once the
+  synchronizer has settled (a two-bit count) and sends ABORT first when it is set.
+- The bank tracker registers whether tWR, tWTR_L and tWTR_S are on at each write, keeps one tWR
+  flag a bank, and logs a waiting auto precharge against tRP only while tRP is not 0. The tWR timer
+  still runs with tWR 0, so a write's auto precharge stays after its data.
+
+Synthesis gives 78,766 cells with 19,170 registers, against 72,607 for revision 03: 258 registers
+for the descriptors and ways, 318 for the forwarding and 24 for the link and tracker repairs.
+
+A host with every rule off can pin all ways of a bank with accesses that wait behind a stalled miss
+in that bank. At WAYS 4 the first access reaches its macro at least four cycles before the freeze,
+so this cannot happen. At WAYS 2 or 3, which the design accepts but this build does not use, the core
+can hang on such a sequence; no rule of the interface prevents it.
 
 Fill
 ----
