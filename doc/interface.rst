@@ -688,8 +688,9 @@ Revision 04 behaves as this note says in the following cases, where revision 03 
   afterwards, or released if the row is dropped, and its AP closes the bank after it.
 - A padded EVICT is followed by ABORT whatever resets come between, and a link reset in the core
   reset window is followed by ABORT.
-- A RD16 whose first data beat is due at least 5 cycles after the last data beat of an earlier WR16
-  or MWR16 to its sector returns the written bytes, whatever tWTR is.
+- A RD16 whose first data beat is due at least 8 cycles after the last data beat of an earlier WR16
+  or MWR16 to its sector returns the written bytes, whatever tWTR is. At RL 8 that is every RD16 in
+  or after the cycle of the write's last data beat.
 - A RL or WL lowered while accesses are in flight leaves each of them its own latency and data.
 - A retry lookup made as a fill of its bank completes takes the way just filled when that way is the
   least recently used unpinned one, and evicts no other row.
@@ -723,8 +724,8 @@ Where requests meet
    * - register write to COUNT n against an event of counter n in the same core cycle
      - the written value stands and the event is not counted
    * - host read of a sector against an earlier WR16 or MWR16 of it
-     - the read returns the write's bytes when its first data beat is due at least 5 cycles after
-       the write's last data beat (r + RL >= w + WL + 8 for commands in cycles r and w, each with
+     - the read returns the write's bytes when its first data beat is due at least 8 cycles after
+       the write's last data beat (r + RL >= w + WL + 11 for commands in cycles r and w, each with
        its own latency); closer than that, the order of the two is free
    * - a reset against a transfer in flight
      - as in the reset section

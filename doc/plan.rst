@@ -215,12 +215,12 @@ until the next free cycle.
 A read can thus reach the macro before an earlier write of its sector. The read buffer then takes
 the write's bytes: in the read's first stage after the macro access its address is compared with
 the pending entry and with a masked write between its read and its write-back, and in the second
-stage with the burst in the ready register that had not had its slot when the read had its own. The
-read buffer is written in cycle RL-3 of the read, and a write's whole burst is in the ready register
-from cycle WL+5, so a read sees every earlier write whose last data beat comes at least 5 cycles
-before its own first beat (r + RL >= w + WL + 8). The compares start from registers and the byte
-selects at the read buffer are registered, so the macro read path keeps its single AND-OR. A RD16
-to a closed bank claims no slot.
+stage with the burst in the ready register that had not had its slot when the read had its own. A
+read sees every earlier write whose last data beat comes at least 8 cycles before its own first beat
+(r + RL >= w + WL + 11). That boundary is the bench's: ``read_after_write`` reads at it for RL 8 to
+11, and every read 1 to 3 cycles closer to the write returned the old bytes. The compares start from
+registers and the byte selects at the read buffer are registered, so the macro read path keeps its
+single AND-OR. A RD16 to a closed bank claims no slot.
 
 Macro slots
 -----------

@@ -286,8 +286,10 @@ fails on the first and passes on the second. CI runs it.
    * - ``read_after_write``
      - every rule off. A WR16 with bytes masked at WL 16 read 20 cycles later. Masked writes read
        exactly at tWTR of 0 to 3. A plain WR16, a masked WR16 and an MWR16 each read 0 to 5 cycles
-       after its last data beat, at RL 8, 16 and 23 and WL 4, 5, 12, 13, 18 and 19 (162 pairs). The
-       MWR16 case with a RD16 to closed bank 11 between the write and its read
+       after its last data beat, at RL 8, 16 and 23 and WL 4, 5, 12, 13, 18 and 19 (162 pairs), and
+       each kind read exactly at the interface's boundary (first read beat 8 cycles after the last
+       write beat) at RL 8 to 11 and the same WLs (36 pairs). The MWR16 case with a RD16 to closed
+       bank 11 between the write and its read
      - every read returns the written bytes, and the log holds only the state violation of the RD16
        to the closed bank
    * - ``latency_change``
@@ -350,9 +352,9 @@ failing. Not covered:
   fresh resets, the same input gave the right victim on revision 03, and moving the host commands by
   two and four cycles or the fill release by a link cycle did not bring the fault back. The cause of
   the difference was not found.
-- ``read_after_write`` checks reads from the cycle of the last data beat, one cycle before the end of
-  write data, so it asks slightly more than the interface states. Reads issued earlier are not
-  judged.
+- ``read_after_write`` judges reads at and beyond the interface's boundary. Closer reads have a free
+  order and are not judged; with the boundary moved 1 to 3 cycles closer, every read at RL 8 to 11
+  returned the old bytes.
 - The way pin of the model follows the interface's rule and a margin, not the exact cycle in which
   a repaired core lets a way go.
 
