@@ -89,7 +89,9 @@ Commands
 --------
 
 A command takes one CK, that is two ``ck_core`` cycles: the first edge with ``phy_cs`` high and the
-second edge in the next cycle. ``phy_cs`` is ignored on a second edge. ACT is ACT-1 followed by ACT-2
+second edge in the next cycle. ``phy_cs`` is ignored on a second edge. First edges fall an even
+number of cycles apart, in the phase of the host's CK, from the first command after a core reset on.
+ACT is ACT-1 followed by ACT-2
 in the next CK, and MRW is MRW-1 followed by MRW-2. Commands follow the JESD209-5 edge order: the
 opcode, C0 and C3 to C5 come on the first edge, the bank, C1, C2 and AP on the second.
 
@@ -197,6 +199,11 @@ Otherwise ``phy_rd_dmi`` is 0.
 Hits sustain one burst every four core cycles, so back-to-back reads to different bank groups at
 tCCD_S give a continuous stream on ``phy_rd_data``.
 
+RD16, MRR, WR16 and MWR16 share the device's one DQ bus, and the host must not let the data of two of
+them overlap in time, as JESD209-5 spaces them. The core does not check this (a parameter of 0, a
+lowered RL or WL, or an MRR beside a read can bring bursts together), and where bursts overlap the
+outcome is not defined.
+
 Writes
 ------
 
@@ -271,6 +278,14 @@ takes the way when that row is allocated.
 
 A precharge of a bank (PRE, PRE all banks, or AP) closes its row. An ACT to an open bank closes the
 open row first. A RD16, WR16 or MWR16 to a closed bank is ignored and logged as a state violation.
+An ACT or REF of a bank whose auto precharge still waits for its precharge point cancels that
+precharge, so the new row stays open.
+
+A way becomes the most recently used of its bank when an ACT hits it or a miss is allocated to it. A
+host access pins its way from its command until its macro access: a read's slot RL - 6 cycles after
+its command, a write's WL + 5 cycles after, a masked write's write-back three cycles later, each
+later where a slot collision delays it. Whether a lookup near the end of a pin sees the way pinned
+or free is not defined.
 
 PRE and PRE all banks also drop the pending row of an open bank, and an ACT to a bank drops the row
 that waits there for a way. The stall of every access waiting on a dropped row is released, a read
@@ -353,8 +368,8 @@ Each reset can be asserted alone, at any time, and must stay low for at least it
      - effect
    * - ``rst_core_n``
      - 100 ns
-     - directory, sector state, miss queue, mode registers, timers, log, counters and parameters are
-       cleared; the row contents are lost
+     - directory, sector state, miss queue, timers, log and counters are cleared, mode registers and
+       parameters return to their reset values; the row contents are lost
    * - ``rst_link_n``
      - 40 ns
      - both link FIFOs are flushed and the sequence numbers restart at 0; the core keeps its
@@ -369,7 +384,8 @@ outstanding sequence numbers, so that late FILL_DATA frames are dropped. New mis
 banks' pending registers until the link side reports that this is done.
 
 A link reset that comes while the core is in reset, or after a core reset before the link side has
-finished with it, makes ABORT the first frame that the core sends, so a padded EVICT is always
+finished with it (its framers idle, the ABORT accepted and the link open again, which the core side
+sees a few cycles later), makes ABORT the first frame that the core sends, so a padded EVICT is always
 followed by ABORT whatever resets come between. Such an ABORT also comes when no EVICT was cut
 (after power-up, which asserts both resets, or after a link reset that overlaps a core reset), and a
 second ABORT can follow the first in that window. The emulator ignores an ABORT while it holds no
@@ -388,7 +404,7 @@ Reads have no side effects.
 
 No port accepts a transfer while the logic behind it is in reset: the CA pins are ignored,
 ``lnk_rx_ready``, ``lnk_tx_valid`` and ``reg_ack`` are 0. Commands are taken from the third
-``ck_core`` cycle after ``rst_core_n`` rises.
+``ck_core`` cycle after ``rst_core_n`` rises, and ignored in the two before it.
 
 Register port
 -------------
@@ -569,7 +585,8 @@ is cycle WL + 4 of the write.
 A command that breaks a rule is logged and executed as if the rule had been met. A parameter of 0
 turns its rule off. The rules of an ACT count from its ACT-2. A rule judges a command by the
 parameter in force at the earlier event of the pair, which is the earlier command, the write command
-for tWR and tWTR, and the REF or the last overdue entry for tREFI.
+for tWR and tWTR (the last write to the bank, or to the bank group for tWTR), and the REF or the
+last overdue entry for tREFI.
 
 The state rule is broken by a RD16, WR16, MWR16 or PRE to a closed bank, an ACT to an open bank, a
 REF to an open bank, and an all-bank REF while a bank is open. PRE all banks never breaks it. A REF
@@ -606,7 +623,8 @@ applied first, so the entry is kept.
    * - 1
      - RD16
      - 8
-     - EVICT frames whose last beat passed, repeats after a link reset included
+     - EVICT frames whose last beat passed, repeats after a link reset included, and not an EVICT
+       padded after a core reset
    * - 2
      - WR16
      - 9
@@ -715,6 +733,9 @@ Where requests meet
      - a miss; the row is fetched again after the EVICT frame, which the emulator has taken in order
    * - several banks waiting for a miss-queue entry or a way
      - served in any order
+   * - retry lookup of a pending row against a PRE, PRE all banks or ACT of its bank that drops it
+     - either comes first: the row is allocated, its FILL_REQ sent and its accesses done on it, and
+       then closed or replaced, or it is dropped with its accesses released and no FILL_REQ
    * - retry lookup against an ACT lookup in the same cycle
      - the ACT lookup goes first; a retry of a bank is held from its ACT-1 until its ACT-2 lookup
    * - two register accesses

@@ -207,10 +207,11 @@ doc/interface.rst turns each byte into data and a mask. The macros have no byte 
 any masked byte reads the sector, merges and writes it back, which takes two slots. tCCDMW (four
 times tCCD) gives MWR16 the room for this. A plain write registers its macro address at the end of
 cycle WL+5. A masked write reads at the end of WL+5 and writes back three cycles later. Host slots
-never collide while column commands are at least 4 cycles apart and a write's data follow every
-earlier read's data (the JEDEC read-to-write spacing). Otherwise the read wins the slot, a plain
-write waits in one pending entry, and a write-back keeps its merged data in the write-data register
-until the next free cycle.
+collide only where a read's slot (RL - 6 after its command) falls on a write's (WL + 5 after its
+command, and three cycles later for a masked write's write-back), which tWTR at its JEDEC value rules
+out but a parameter of 0 allows. The read then wins the slot, a write that loses it (plain, or the
+read of a masked write) waits in the one pending entry, and a write-back keeps its merged data in
+the write-data register until the next free cycle.
 
 A read can thus reach the macro before an earlier write of its sector. The read buffer then takes
 the write's bytes: in the read's first stage after the macro access its address is compared with
@@ -892,7 +893,9 @@ order, and with release 2.0's power and area goals. What changed in the design:
 - The host pipe keeps every read and write descriptor in a table of eight entries, allocated in
   command order, and each slot of the read, capture and write lines carries its descriptor's index.
   An access whose slot comes first can no longer take an earlier access's descriptor when RL or WL
-  is lowered.
+  is lowered. A descriptor lives from cycle 2 of its command to its slot (a masked write to its
+  write-back). With bursts that never overlap on the DQ bus (interface, Reads), the bursts of the
+  descriptors live in any cycle t start between t - 8 and t + 21, so at most eight are live.
 - The row directory reports each allocation, PRE, PRE all banks, ACT-2 and AP as a row event one
   cycle after the lookup. Descriptors and stall-table entries that wait on a bank's pending row are
   bound to the way that it gets, or marked dropped. The macro port takes the way from the
