@@ -259,3 +259,101 @@ Findings on the release 2.0 checks and fill, covered with release 2.1:
      - ``FILL_RVT_TO_LVT`` swaps them for LVT twins from the next new layout on. Releases 2.0 and 2.1
        keep them, since fill lies on the base layers.
      - doc/plan.rst, Fill
+
+Revision 04 review
+------------------
+
+The plan and interface of revision 04 were reviewed from the requirements and those two documents
+alone, with concrete cases worked cycle by cycle. Twelve findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - H1
+     - high
+     - Every parameter 0, miss queue full, row E of bank 0 pending. RD16 with AP to bank 0 stalls,
+       and ACT-1 of bank 0 comes in the P window (legal: AP closed the bank, tRP is off). The retry
+       of bank 0 is held from that ACT-1 to its ACT-2, which the paused host sends only after
+       ``stall_req`` falls, and ``stall_req`` waits for E. The core hangs.
+     - Open. The fix is to let a retry allocate during the ACT-1 window and forward its tag into the
+       ACT-1 copy; it was not made in revision 04. Revision 03 hung on the same sequence with a state
+       violation logged.
+     - none
+   * - H2
+     - high (not a fault)
+     - A link reset on the edge where the padded EVICT's ABORT passes leaves the emulator unsure of
+       it, and the core side might count the reset as finished.
+     - The core side clears its reset flag only once it sees the link open again, which the link
+       side does after the ABORT has passed and the link reset closes first, so ABORT is sent again.
+       The interface now says what finished means.
+     - link model (L7, resets in every state); ``abort_link_reset`` does not reset on that edge
+   * - H3
+     - high
+     - RL 17, WL 19, tCCD and tWTR 0: reads and writes alternating every two cycles keep nine or ten
+       descriptors live against a table of eight.
+     - Read and write bursts then overlap on the device's DQ bus. The interface now forbids
+       overlapping bursts (JESD209-5), and the plan shows that eight descriptors suffice without
+       them.
+     - doc/plan.rst, Revision 04; not simulated
+   * - H4
+     - medium
+     - Two bursts on one data port (RL lowered, MRR beside RD16, WR16 after WL lowered) had no stated
+       outcome.
+     - As H3: the host must not overlap bursts; the outcome where it does is not defined.
+     - doc/interface.rst, Reads
+   * - H5
+     - high
+     - WL 8, RL 8, WR16 at 0, RD16 at 8: the stated boundary of 5 cycles (r + RL >= w + WL + 8) does
+       not follow from the stated pipeline cycles.
+     - The bench read exactly at the boundary and failed; reads pass from 8 cycles after the last
+       write beat (r + RL >= w + WL + 11), at RL 8 every RD16 in or after the write's last data beat.
+       Interface and plan give 8 cycles.
+     - ``read_after_write`` (36 reads at the boundary)
+   * - H6
+     - low
+     - A retry and a PRE or ACT that drops the same pending row had no stated order.
+     - Where requests meet: either may come first, with both outcomes given.
+     - doc/interface.rst
+   * - H7
+     - low
+     - An ACT before a waiting auto precharge's precharge point had no stated outcome.
+     - The ACT or REF cancels the waiting precharge (bank tracker: the waiting flag clears on an ACT
+       or REF of the bank).
+     - doc/interface.rst, Row cache; not a bench case
+   * - H8
+     - low
+     - The end of a pin and the LRU order were not stated, so victims near a pin's end were not
+       predictable.
+     - LRU order and the pin's end are stated; a lookup near the end is free.
+     - doc/interface.rst, Row cache; the bench marks such victims as not known
+   * - H9
+     - low
+     - Commands one cycle out of the CK phase make the rule for ``stall_req`` changes ambiguous.
+     - First edges fall an even number of cycles apart.
+     - doc/interface.rst, Commands
+   * - H10
+     - low
+     - The reset row said mode registers and parameters are cleared, against their reset values.
+     - They return to their reset values.
+     - doc/interface.rst, Resets
+   * - H11
+     - low
+     - The plan said host slots never collide with commands 4 cycles apart; WR16 at WL 4 and RD16 at
+       RL 9 six cycles later share slot 9, and the loser's place was not stated for a masked write.
+     - The plan gives when slots collide and that a write that loses its slot waits in the pending
+       entry.
+     - doc/plan.rst, Writes
+   * - H12
+     - low
+     - Commands in the first two cycles after a core reset, counter 8 for a padded EVICT, and which
+       write tWR judges were not stated; "about three ``ck_link`` cycles" for an EVICT completing
+       after a core reset is not exact.
+     - The first three are stated. The three cycles stay approximate: they follow the phase of the
+       reset's synchronizer, and the bench accepts up to four.
+     - doc/interface.rst
