@@ -69,6 +69,19 @@ while {[llength $queue]} {
 set_dont_touch [get_nets [dict keys $clock_nets]]
 puts "eco: [dict size $clock_nets] clock nets held"
 
+# Cell area as the sign-off command counts it: every cell but the macros, taps and fill
+proc cell_area {} {
+    set area 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    return [expr {$area / 1.0e6}]
+}
+
 # ROUNDS
 # Each round times the layout on freshly extracted wires, repairs, and routes the changed nets
 # again. The repair's own view of the rerouted nets is an estimate, so a second round catches
@@ -118,10 +131,18 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     global_route -start_incremental
 
     # The first round gives the setup slack beyond a margin back to area and leakage, on cells off
-    # the clock network. Revision 04's repairs took the cell area over its goal, and sizing down on
-    # extracted wires took about 210 um2 off with the worst setup slack kept.
-    if {$round == 1 && $::env(ECO_RECOVER_MARGIN) ne "off"} {
-        repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN)
+    # the clock network. The repair takes the whole sizing back when one end falls even slightly
+    # under the margin, so the next margin is tried until a sizing is kept.
+    if {$round == 1} {
+        foreach margin $::env(ECO_RECOVER_MARGINS) {
+            set area_before [cell_area]
+            repair_timing -recover_power 100 -setup_margin $margin
+            set area_after [cell_area]
+            puts [format "eco round 1: sizing for area with %s ps of setup kept, cells %.1f to %.1f um2" $margin $area_before $area_after]
+            if {$area_after < $area_before} {
+                break
+            }
+        }
     }
     if {[sta::worst_slack_cmd max] < 0} {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \

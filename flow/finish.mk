@@ -14,8 +14,10 @@ export FILL_RVT_TO_LVT ?= 1
 # (SCAN_HOLD_MARGIN in cts.mk).
 export ECO_HOLD_MARGIN = 15
 export ECO_ROUNDS = 2
-# Setup slack (ps) kept on every path when the first round sizes cells down for area, or off
-export ECO_RECOVER_MARGIN = 20
+# Setup slack (ps) kept on every path when the first round sizes cells down for area, tried in
+# turn until a sizing is kept. On release 3.0's first routed layout, 20 ps took the cell area from
+# 14,204 to 14,046 um2 (10 ps and half the paths gave the same), with hold unchanged.
+export ECO_RECOVER_MARGINS = 20 30 40
 
 # CLOCK TREES ON THE ROUTED LAYOUT
 # Clock nets are held to 48 ps of slew at SS on the extracted layout, 2 ps inside the flow SDC's
