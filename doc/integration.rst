@@ -116,7 +116,7 @@ signoff/pending lists what stays open (Open items below).
   block stand.
 - Timing views change and must be taken anew: every SRAM clock pin now sits behind a clock gate, the
   clock trees were built again, and the port budgets count from the new insertion delays.
-- The offset table (``doc/offsets.rst``) is new. Every ``ck_core`` sink lies between 303.8 and
+- The offset table (``doc/offsets_2.0.rst``) is new. Every ``ck_core`` sink lies between 303.8 and
   378.8 ps at SS. Seven SRAM clock gates (data macros 1, 8, 10, 11 and 13, and the rx FIFO's two
   read ports) drive their pins through a buffer (BUFx12f, BUFx16f at macro 8) that the ECO round put
   there to bring the pin inside the window and away from its low edge; the other 17 gates drive

@@ -371,7 +371,7 @@ edge at the gate, about 30 ps ahead of the edge at the macro pin. Each enable is
 before the access from registers of the same clock, as the macro's own enable pin already required,
 and no exception is needed. The table gives the worst setup slack at SS (func mode) and hold slack at
 FF at the gate's enable pin, timed on the routed layout of the gating change alone (commit d91bc23,
-run 029) with its extracted parasitics. On the release 2.0 layout ``doc/offsets.rst`` gives each SRAM
+run 029) with its extracted parasitics. On the release 2.0 layout ``doc/offsets_2.0.rst`` gives each SRAM
 pin's row with the enable paths into its gate.
 
 .. list-table::
