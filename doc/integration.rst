@@ -3,16 +3,44 @@ Integration notes
 
 ``carmel_lmm`` is one flat hard block, the LPDDR5-4800 device model behind one x16 channel. The chip
 carries four copies. These notes give what the chip needs to place, power, clock, reset, test and
-time a copy. The section Release 2.1 gives what its metal change alters, the section Release 2.0
-gives the figures of the release 2.0 layout (flow of commit 21022ea, run 035), and the other sections give release 1.2's (flow of commit c6fdb1a, run 021) unless
-another run is named.
+time a copy. The section Release 3.0 gives the current layout (flow of commit 95b528d, run 043),
+Release 2.1 what its metal change alters, Release 2.0 the figures of the release 2.0 layout (flow
+of commit 21022ea, run 035), and the other sections give release 1.2's (flow of commit c6fdb1a, run
+021) unless another run is named.
+
+Release 3.0
+-----------
+
+Release 3.0 is revision 04 (ID 0x4C4D4D04, interface, Revisions) as a new layout in the chip's
+outline. It is not signed off: the sign-off command gives SIGNOFF OPEN with 28 checks passed and
+one goal open, the cell area of 14,062 um2 against release 2.0's 13,800 (run 043, signoff/pending).
+Every own check passes.
+
+- Outline, ports, pins and pin order are release 1.3's, as for releases 2.0 and 2.1 (the frozen
+  check, 4 of 4). The LEF abstract keeps that size and every signal pin's shape and layer, so the
+  chip's floorplan and its routing to the block stand.
+- Every layer of the GDS is new, with the netlist, SPEF and timing views, which must be taken anew.
+- Every ``ck_core`` sink lies between 301.4 and 377.6 ps at SS, 170 of them within 5 ps of an edge
+  (release 2.0: 257). The mux tree takes a buffer every 150 um and the gated clusters span 30 um at
+  most (plan, Revision 04), so the offsets differ from release 2.0's (``doc/offsets.rst``).
+  Port-register skew is 8.8 ps at SS and 16.3 ps at FF, and clock-tree slew at most 49.2 ps.
+- Setup slack at SS is +30.3 ps and hold slack at FF +7.9 ps in both modes.
+- Power at SS on the workload is 90.73 mW (release 2.0: 89.30), with the macros' allowances; the
+  clock network takes 7.80 mW and the flops 4.93 mW. The static drop is at most 0.77% per rail.
+- Hold buffers are 1.19% of the cell area (167.8 of 14,062 um2 by the project's count), SLVT cells
+  5.67%, and the 31 groups of spare cells stay (0.20%, every row point within 43.2 um).
+- What the chip sees change at the ports is listed under Revisions in the interface. Two items
+  reach the emulator's side of the link: after power-up and after a link reset that comes in a core
+  reset's window, the first frame is ABORT, which the emulator ignores while it holds no complete
+  EVICT; and the emulator must keep a complete EVICT across a link reset and apply it only when the
+  next header is not ABORT. The host must not let two bursts meet on the DQ bus.
 
 Release 2.1
 -----------
 
 Release 2.1 is revision 03 (ID 0x4C4D4D03, interface, Revisions) made as a metal-only change of
 release 2.0. The chip keeps release 2.0's base layers and re-cuts only the metal and via masks below.
-``make release-2.1`` builds it from a clean checkout and ``make eco-views`` writes its views into
+``make release-2.1`` builds it from a clean clone of its release commit, where ``make eco-views`` writes its views into
 build/views_rev03, read back as for release 2.0.
 
 - Every cell, fill included, keeps its master, place and orientation (the sign-off command's frozen
@@ -358,14 +386,14 @@ output is open. The figures below come from the layout of the flow of commit cfc
 Open items
 ----------
 
-Release 1.2 and 1.3 pass the whole sign-off command and every own check (runs 021 to 028), and so
-does release 2.0 (run 035). signoff/pending lists what stands open on the release 2.0 layout:
+Releases 1.2, 1.3, 2.0 and 2.1 pass the whole sign-off command and every own check (runs 021 to
+028, 035 and 038). Release 3.0 passes every own check, and signoff/pending lists what stands open on
+its layout (run 043):
 
-- 257 pins within the 5 ps guard inside the window's edges (none outside the window);
-- global routing ends with 6 edges over the reserved capacity before detailed routing, each one
-  track over, at the data macros' M4 pin edges in the double column between the centre and east
-  channels; detailed routing ends with no violation;
-- the placed ``scan_en`` tree has one net of 67 loads against the floorplan check's 64.
+- the cell area, 14,062 um2 against release 2.0's goal of 13,800, the one sign-off item open;
+- 170 pins within the 5 ps guard inside the window's edges (none outside the window);
+- global routing ends with 8 edges over the reserved capacity before detailed routing, each one
+  track over, in the data path's channel near x 251 um; detailed routing ends with no violation.
 
 The views also leave out what the kit cannot give: a slow and a fast SPEF (the extraction rules hold
 one corner) and the SRAM layouts.
