@@ -925,6 +925,14 @@ in that bank. At WAYS 4 the first access reaches its macro at least four cycles 
 so this cannot happen. At WAYS 2 or 3, which the design accepts but this build does not use, the core
 can hang on such a sequence; no rule of the interface prevents it.
 
+Release 3.0 is laid out by the same flow with two changes (run 042). On release 2.0's settings the
+tree from the ``ck_core`` mux came out 26 ps later than revision 03's, because the gated trees of
+the wide data registers, which it is balanced against, took a fifth level, and 4,182 pins were past
+the window's high edge. The mux tree now takes a buffer every 150 um and the gated sink clusters span
+at most 30 um, which gave every sink between 301.4 and 377.6 ps at SS (run 043). The ECO round also
+sizes cells down for area where setup keeps a margin, which took 155 um2 off. The cell area of
+14,062 um2 stays over release 2.0's goal of 13,800 um2, and the goal stands open in signoff/pending.
+
 Fill
 ----
 

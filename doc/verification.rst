@@ -344,9 +344,11 @@ On the revision 03 RTL every case fails and the rest of each run passes. The mes
   0, 0x00000000``. The tRP 8 check passes.
 
 The cases add 8% to the simulated time of the twelve runs (1,145 us against 1,058 us). On the
-repaired RTL the sign-off bench check gave 45 s for the twelve runs with the machine at a load of 8
+repaired RTL the sign-off bench check gave 45 to 52 s for the twelve runs with the machine loaded
 (34 s before the repairs on a quiet machine), over the command's 40 s guide, which it notes without
-failing. Not covered:
+failing. The runs pass on both netlists from three random starts and from all ones (run 043), after
+the model was made to read a sector's host view only where one exists: a conditional read of a
+missing key created it, with a random mask from a random start. Not covered:
 
 - ``retry_victim`` fails on revision 03 when it runs first in its run. Later in the misses run, after
   fresh resets, the same input gave the right victim on revision 03, and moving the host commands by
