@@ -715,6 +715,9 @@ Revision 04 behaves as this note says in the following cases, where revision 03 
 - A PRE and an ACT that follow an access within its latency leave the access on its own row.
 - tWR, tWTR and the tRP of a waiting auto precharge are not checked while their parameter is 0.
 
+Revision 04 relies on the host keeping bursts apart on the DQ bus (Reads), as every revision's
+host must.
+
 Where requests meet
 -------------------
 
