@@ -451,9 +451,9 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The list of barred cells holds the delay cells (flow/dont_use.mk). Hold repair may use
+# The platform bars every fractional-drive cell, the delay cells among them. Hold repair may use
 # the LVT delay cells, which pad a path in a fraction of the area of a chain of buffers. Setup
-# repair keeps them barred: given the delay cells too, it buffered long wires with them
+# repair keeps the platform's list: given the delay cells too, it buffered long wires with them
 # (741 rebuffer* delay cells on the layout of ed7f573), which slowed those paths and counted as
 # hold buffers.
 repair_timing_helper -setup

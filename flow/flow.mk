@@ -20,7 +20,9 @@ KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 RTL_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's://.*::' -e 's:#.*::' $(PROJECT_ROOT)/rtl/files.f))
 SDC_SHARED = $(PROJECT_ROOT)/constraints/carmel_lmm_common.sdc $(PROJECT_ROOT)/constraints/carmel_lmm_interfaces.sdc
 
-include $(FLOW_DIR)/dont_use.mk
+# CELLS KEPT OUT OF REPAIR
+# The platform's own list is replaced on the command line, so it is repeated here with the scan-less flops.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQ* DHLx* DLLx* DFFASRHQN* *_ASAP7_75t_R
 
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_CONFIG) PROJECT_ROOT=$(PROJECT_ROOT) FLOW_BUILD=$(FLOW_BUILD) \
@@ -34,7 +36,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAMP_INPUTS_synth = $(RTL_FILES) $(PROJECT_ROOT)/rtl/files.f $(PROJECT_ROOT)/constraints/carmel_lmm_func.sdc \
     $(SDC_SHARED) $(TOOLS_DIR)/synth.tcl
 STAMP_INPUTS_1_synth = $(PROJECT_ROOT)/constraints/carmel_lmm_flow.sdc $(SDC_SHARED) $(FLOW_CONFIG) \
-    $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/dont_use.mk
+    $(TOOLS_DIR)/tools.mk
 STAMP_INPUTS_2_1_floorplan = $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/floorplan_setup.tcl $(FLOW_DIR)/scan_swap.tcl \
     $(FLOW_DIR)/pins.tcl $(PROJECT_ROOT)/signoff/release_1.3_pins.def
 STAMP_INPUTS_2_2_floorplan_macro = $(FLOW_DIR)/macro_place.tcl

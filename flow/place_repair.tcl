@@ -4,10 +4,7 @@
 # placed database. Legalizing after the repair moves only the new and resized cells a little.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-
-# Buffers stay in. With them taken out, the repair's own estimate ended at -73 ps while full timing
-# read -496 ps, and the whole repair was taken back, so the tree was built on paths 300 ps short.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
