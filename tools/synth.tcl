@@ -29,10 +29,8 @@ foreach macro $macros {
 # CELL CHOICE
 # Flops map to DFFHQN, whose scan twin SDFH the layout swaps in after the floorplan.
 # Latches, low-phase flops and DFFHQx4 have none. Clock gates and reset flops come from the RTL only.
-# The cells under x1 drive are free: most complex gates exist only in those sizes, and without them
-# the logic took 1,164 um2 more. Delay cells are left to hold repair.
 set_dont_use {
-    HB*
+    *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQ* DHLx* DLLx*
     SDF* ICG* DFFASRHQN*
     *_ASAP7_75t_R
