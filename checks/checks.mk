@@ -188,7 +188,9 @@ own-checks:
 # Every level from a clean checkout to GDS and through the ECO round, the sign-off command on the
 # whole configuration, the own checks on the layout after the ECO round, which the configuration
 # reads, and the hand-off views. Every part runs, and the target fails if any fails. The exit codes go
-# through files so that make -n never starts the sign-off command.
+# through files so that make -n never starts the sign-off command. The command ends with exit code 0
+# also on SIGNOFF OPEN, when every failing check is listed in signoff/pending, so its part passes only
+# on a SIGNOFF PASS line.
 SIGNOFF_STATUS = $(PROJECT_ROOT)/build/signoff_status
 
 .PHONY: signoff
@@ -199,10 +201,14 @@ signoff:
 	git -C $(PROJECT_ROOT) rev-parse --short HEAD > $(SIGNOFF_STATUS)/commit
 	date -u +%s > $(SIGNOFF_STATUS)/start
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) eco
-	cd $(PROJECT_ROOT) && signoff run signoff/carmel_lmm.toml; echo $$? > $(SIGNOFF_STATUS)/command
+	cd $(PROJECT_ROOT) && signoff run signoff/carmel_lmm.toml 2>&1 | tee $(SIGNOFF_STATUS)/command.log; \
+	    status=$${PIPESTATUS[0]}; grep -q '^SIGNOFF PASS' $(SIGNOFF_STATUS)/command.log || status=1; \
+	    echo $$status > $(SIGNOFF_STATUS)/command
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-checks CHECK_LAYOUT=eco; echo $$? > $(SIGNOFF_STATUS)/own_checks
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) views; echo $$? > $(SIGNOFF_STATUS)/views
 	@echo "make signoff on $$(cat $(SIGNOFF_STATUS)/commit): $$(( ($$(date -u +%s) - $$(cat $(SIGNOFF_STATUS)/start)) / 60 )) minutes"
 	@for part in command own_checks views; do \
-	    test "$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null)" = 0 || { echo "make signoff: $$part failed"; exit 1; }; \
-	done; echo "make signoff: sign-off command, own checks and views passed"
+	    test "$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null)" = 0 || { \
+	        echo "make signoff: $$part failed$$(test $$part = command && grep -h '^SIGNOFF' $(SIGNOFF_STATUS)/command.log | sed 's/^/: /')"; \
+	        exit 1; }; \
+	done; echo "make signoff: SIGNOFF PASS, own checks and views passed"
