@@ -932,6 +932,11 @@ the window's high edge. The mux tree now takes a buffer every 150 um and the gat
 at most 30 um, which gave every sink between 301.4 and 377.6 ps at SS (run 043). The ECO round also
 sizes cells down for area where setup keeps a margin, which took 155 um2 off. The cell area of
 14,062 um2 stays over release 2.0's goal of 13,800 um2, and the goal stands open in signoff/pending.
+The cells under x1 drive, which the platform's list bars, would take about 1,200 um2 off, but on
+their layouts the tree fed the clock gates of the wide data registers (read mux, forward register,
+evict reader, write assembly, fill writer) too late for their 110 to 160 ps branches, and those
+registers ended past the window's high edge (run 044). Using those cells needs the gates fed from an
+early level of the tree by construction.
 
 Fill
 ----

@@ -66,12 +66,18 @@ Layouts
      - +34.7 ps
      - 379 / not read
      - 12,965
-     - 374 outside after the first clock step, 5 nets over 48 ps
+     - 374 outside after the first clock step, 5 nets over 48 ps (run stopped there)
    * - the same as two rows up, trunk reach 40 um
      - +34.7 ps
      - 364 / 517
      - 12,948
-     - 68 outside after the first clock step, 3 nets over 48 ps
+     - 68 outside after the first clock step, 127 at the end, 4 clock nets over 48 ps (worst 64.8)
+   * - the same as three rows up, with a feed buffer from a trunk up to 100 um away for a branch
+       that has no early trunk within 20 um (a trial change of the clock step, not kept)
+     - +34.7 ps
+     - 364 / 517
+     - 12,937
+     - 214 outside after the first clock step, 6 clock nets over 48 ps (run stopped there)
 
 The first layout's repair at placement was taken back whole::
 
@@ -129,9 +135,11 @@ Outcome
 None of the layouts meets the window and the clock slew target, so main keeps run 043's flow and
 layout, and the area goal stays open. The small cells save about 1,200 um2 (12,856 to 12,965 um2
 against 14,062), which would meet the goal with 840 um2 to spare. Meeting the window with them needs
-the wide data registers' clock gates fed early by construction, for example a dedicated feed from an
+the wide data registers' clock gates fed early by construction at the tree step, for example from an
 early trunk level for every gate whose branch is deeper than three levels, or gates split by sink
-cluster so that each feeds a shallow branch. Neither was tried.
+cluster so that each feeds a shallow branch. Neither was tried. Feeds added late, in the ECO round's
+clock step, moved the misses around without ending them: each pass set other leaves outside, and the
+clock nets went over their slew.
 
 Not run on these layouts: the sign-off command's checks beyond the flow's own timing, the equivalence
 proof and the views.
