@@ -95,7 +95,7 @@ Runs
        cycles around a read; two stalls back to back; WR16 and MWR16 at WL 12 and a read at RL 20
        against sectors in flight; twice, three accesses stalled one CK apart against rows whose
        fills arrive in the opposite order, and a second window of three as soon as the host resumes
-     - O1, L1, second-review R1, stall table; ``pending_row``
+     - O1, L1, second-review R1, stall table; ``pending_row``, descriptor entries
    * - ``test=coldstart``
      - ACT to all 16 banks with fills held (four FILL_REQs, twelve pending rows), reads to each; five
        rows of one bank at tRC with a dirty first victim; victims read back. After a core reset, the
@@ -162,6 +162,28 @@ These cases were added where the mutant check showed that the runs above left a 
   macro slot, at (RL, WL) of (8, 5), (9, 4), (8, 7) and (19, 4), and two cycles either side. The
   read's data are checked, and the written sector is read back later at legal spacing.
 - Rx back-pressure and the stall table, as in the run table above.
+- Descriptor entries. The host pipe keeps reads and writes in two tables of eight entries, taken
+  in command order from a core reset, so a fault in one entry shows only for an access placed
+  there. Three cases at the end of ``test=stalls`` repeat a repair scenario in eight rounds and
+  count the accesses since the reset, so that the access under test takes each entry in turn.
+
+  - ``pending_entries``: a WR16 at WL 12 and a RD16 at RL 17 of a row that waits for a way. The
+    read must return the row's sector, and the write is read back at RL 8, which takes no entry.
+  - ``pinned_entries``: four dirty rows in a new bank, a hit on the second with a WR16 at WL 19,
+    then PRE and a miss. The miss must evict the first row, the least recently used, because only
+    the second is pinned.
+  - ``pinned_read_entries``: the read of ``pinned_access`` in a new bank, with a read of bank 12
+    whose slot falls between the decision of A's read and the lookup of E. A's read must still
+    return A's data.
+
+  We added them for four survivors of the sign-off mutant draw, all at one entry: a bound write
+  in entry 2 or a bound read in entry 6 left waiting, so the access was dropped, read entry 4
+  cleared by the pop of any other entry, and write entry 4 on way 1 also pinning way 0. Each is
+  kept as a hand-written mutant in ``tests/cases/mutants/``, and ``make hand-mutants`` runs
+  ``test=stalls`` after the other four runs. Both tables are instances of one module, so a patch
+  tells them apart by ``push_access``, which is tied high in the write table and is high in the
+  read table only in a cycle that takes a read. The cases take the stalls run from 40 us to 98 us of
+  simulated time.
 
 Protocol model cases
 --------------------
@@ -381,6 +403,11 @@ Not covered
 - Four stalled accesses at once. The host pauses two cycles after ``stall_req`` rises, so at most
   three column commands, one CK apart, are decided before the freeze, and the stall rises again only
   after the table has emptied. The bench never fills the last of the four stall-table entries.
+- A PRE or PRE all banks that drops the pending row of an access in the third stall-table entry.
+  That entry is taken only by the third access decided before the freeze, and a PRE after it
+  would be a fourth command in the window, so the table is empty again before the host can send
+  one. The sign-off draw's mutant that keeps that entry from being dropped by a PRE survives for
+  this reason.
 - Stale answers 256 or more FILL_REQs behind their request (M2 as the model states it).
 - Scan shift, which has its own simulation.
 
