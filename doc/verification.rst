@@ -164,26 +164,27 @@ These cases were added where the mutant check showed that the runs above left a 
 - Rx back-pressure and the stall table, as in the run table above.
 - Descriptor entries. The host pipe keeps reads and writes in two tables of eight entries, taken
   in command order from a core reset, so a fault in one entry shows only for an access placed
-  there. Three cases at the end of ``test=stalls`` repeat a repair scenario in eight rounds and
-  count the accesses since the reset, so that the access under test takes each entry in turn.
+  there. Three cases at the end of ``test=stalls`` repeat a repair scenario and count the
+  accesses since the reset, so that the access under test takes each entry in turn.
 
   - ``pending_entries``: a WR16 at WL 12 and a RD16 at RL 17 of a row that waits for a way. The
     read must return the row's sector, and the write is read back at RL 8, which takes no entry.
-  - ``pinned_entries``: four dirty rows in a new bank, a hit on the second with a WR16 at WL 19,
-    then PRE and a miss. The miss must evict the first row, the least recently used, because only
-    the second is pinned.
+  - ``pinned_entries``: in every bank, four rows with the first dirty, a hit on the second with
+    four WR16s at WL 19, then PRE and a miss. The miss must evict the first row, the least
+    recently used, because only the second is pinned. A second round makes the new row the dirty
+    victim, so that the eight writes take all eight entries in each bank.
   - ``pinned_read_entries``: the read of ``pinned_access`` in a new bank, with a read of bank 12
     whose slot falls between the decision of A's read and the lookup of E. A's read must still
     return A's data.
 
   We added them for four survivors of the sign-off mutant draw, all at one entry: a bound write
   in entry 2 or a bound read in entry 6 left waiting, so the access was dropped, read entry 4
-  cleared by the pop of any other entry, and write entry 4 on way 1 also pinning way 0. Each is
-  kept as a hand-written mutant in ``tests/cases/mutants/``, and ``make hand-mutants`` runs
-  ``test=stalls`` after the other four runs. Both tables are instances of one module, so a patch
-  tells them apart by ``push_access``, which is tied high in the write table and is high in the
-  read table only in a cycle that takes a read. The cases take the stalls run from 40 us to 98 us of
-  simulated time.
+  cleared by the pop of any other entry, and write entry 2 on way 1 of bank 5 also pinning way 0
+  of that bank. Each is kept as a hand-written mutant in ``tests/cases/mutants/``, and
+  ``make hand-mutants`` runs ``test=stalls`` after the other four runs. Both tables are instances
+  of one module, so a patch tells them apart by ``push_access``, which is tied high in the write
+  table and is high in the read table only in a cycle that takes a read. The cases take the
+  stalls run from 40 us to 131 us of simulated time.
 
 Protocol model cases
 --------------------
