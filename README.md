@@ -39,8 +39,11 @@ under way, and a parameter of 0 turns tWR, tWTR and the tRP of a waiting auto pr
   OPEN with 28 checks passed and the record 17 of 17, the cell area goal open, with every own check
   and the views passed, in 62 min 41 s (run 045). The target then reported the run as passed, since
   the command ends with exit code 0 on SIGNOFF OPEN; it now fails unless the command says SIGNOFF PASS.
-- CI (`.ci/run` with an empty HOME) passed on a clean clone of e852230 in 44 min 18 s with exit
-  code 0, beside `make signoff`, and its flow gave run 043's DEF byte for byte (run 045).
+- After the bench's descriptor-entry cases were added (commit 72ad898), the whole sign-off run in
+  this checkout gave SIGNOFF OPEN with 29 checks passed (lock 2 of 2, record 17 of 17, mutants with
+  one survivor), the cell area goal open, in 43 min 59 s (run 046).
+- CI (`.ci/run` with an empty HOME) passed with exit code 0 on clean clones of e852230 in 44 min 18 s
+  (run 045) and of 72ad898 in 44 min 28 s (run 046), and each flow gave run 043's DEF byte for byte.
 - The command's release run was not made: its bars allow nothing open.
 
 | target | specification | release 2.0 (run 035) | release 3.0 (run 043) |
@@ -90,15 +93,18 @@ Known limits and weaknesses, besides the open items:
   pin every way of a bank with accesses that wait behind a stalled miss in it, and the core hangs.
 - The host must keep bursts apart on the DQ bus; the core does not check it, and the descriptor
   tables of eight entries rest on it (doc/plan.rst, Revision 04).
-- The bench's twelve runs take 45 to 52 s on a loaded machine against the command's guide of 40 s,
-  which it notes without failing. `retry_victim` shows revision 03's fault only as the first case of
+- The bench's twelve runs took 45 s beside a sign-off run against the command's guide of 40 s, which
+  it notes without failing (run 046). `retry_victim` shows revision 03's fault only as the first case of
   its run, for a reason not found. The model's way pin uses a margin, not the core's exact cycle.
 - The RL 10 run of the pipeline model was cut down to stay under five minutes (no AP, no PRE with
   accesses in flight); the RL 8 run keeps both (model/findings.rst).
 - The hold-buffer share counts cells named `hold*` and delay cells off the clock network; a plain
   buffer added for hold under another name would be missed.
-- One control mutant survives: the serial compare of the fourth stall-table entry, which a host that
-  pauses two cycles after `stall_req` never fills (runs/003, doc/verification.rst).
+- One control mutant of the sign-off command's draw survives: a PRE that fails to drop the pending row
+  of an access in the third stall-table entry. That entry holds the third command of a stall window,
+  so such a PRE would be a fourth, which a host that pauses two cycles after `stall_req` cannot send
+  (doc/verification.rst, Not covered). The bench's descriptor-entry cases catch the draw's four other
+  survivors. The fourth stall-table entry is never filled, for the same reason (runs/003).
 
 ## Earlier releases
 
@@ -170,10 +176,11 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts
 `make views` and `make own-checks` read the layout after the ECO round, so `make eco` comes first on
 an empty build.
 
-`make ci` (through `.ci/run`) was seen to pass on a clean clone of commit e852230 with an empty HOME
-in 44 min 18 s with exit code 0, beside `make signoff` (run 045): design, bench 18 of 18, coverage and
-mutants (five survivors, listed below), hand-written mutants 32 of 32, the seven repair cases failing
-on revision 03's RTL and passing on the present RTL, floorplan check 22 of 22, early sign-off on the
-placed DEF, scan shift 16 of 16, route checks 24 of 24 and the ECO netlist proved equal to the RTL.
+`make ci` (through `.ci/run`) was seen to pass on a clean clone of commit 72ad898 with an empty HOME
+in 44 min 28 s with exit code 0, beside the whole sign-off run (run 046): design, bench 18 of 18,
+coverage and mutants (one survivor, listed below), hand-written mutants 36 of 36, the seven repair
+cases failing on revision 03's RTL and passing on the present RTL, floorplan check 22 of 22, early
+sign-off on the placed DEF, scan shift 16 of 16, route checks 24 of 24 and the ECO netlist proved
+equal to the RTL. The commits after 72ad898 change documents and records only.
 
 `build/` is where every result goes; it can be a link to a cache folder.
