@@ -695,6 +695,139 @@ proc clock_eco_gate_buffers {leaves names window} {
     list $kept $tried
 }
 
+# SMALLER CLOCK CELLS
+# The tree step sizes most clock gates up to the 0.70 um2 cells (ICGx8DC, ICGx6p67DC), over twice
+# the area of ICGx5 (0.32 um2), and most leaf buffers are BUFx12f or BUFx16f, where many branches
+# would meet the window and the slew target with less. On the routed layout each gate that does not
+# drive an SRAM clock pin, and each buffer that drives ck_core registers alone, is tried with the
+# smaller cells that CLOCK_ECO_SMALLER lists for it (FROM:TO:TO), in turn and in its own threshold
+# voltage. It keeps the first with which every net of its branch stays within the slew target and
+# its latest register at least CLOCK_ECO_SMALLER_ROOM inside the ECO margin. The passes then set the
+# leaves as usual.
+proc clock_eco_branch {cell_inst} {
+    set nets {}
+    set pins {}
+    set leaf 1
+    set queue [list $cell_inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue cell]
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            lappend nets [$output getNet]
+            foreach iterm [clock_eco_input_loads [$output getNet]] {
+                set load [$iterm getInst]
+                set master [$load getMaster]
+                if {[$master isBlock]} {
+                    return {}
+                }
+                if {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
+                    lappend pins [sta::db_to_sta_pin $iterm]
+                } elseif {[regexp {^(BUF|HB|ICG)} [$master getName]]} {
+                    lappend queue $load
+                    set leaf 0
+                } else {
+                    return {}
+                }
+            }
+        }
+    }
+    list $nets $pins $leaf
+}
+
+proc clock_eco_smaller_cells {core_pins high margin} {
+    global block db
+    set latest_allowed [expr {$high - $margin}]
+    set smaller {}
+    foreach entry $::env(CLOCK_ECO_SMALLER) {
+        set cells [split $entry :]
+        dict set smaller [lindex $cells 0] [lrange $cells 1 end]
+    }
+    set core {}
+    foreach pin $core_pins {
+        dict set core [get_full_name $pin] 1
+    }
+    set clock_cells {}
+    foreach net [clock_network_nets $block] {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set clock_cells [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    set area_before 0.0
+    set area_after 0.0
+    set kept 0
+    set tried 0
+    set over_slew 0
+    set too_late 0
+    dict for {name inst} $clock_cells {
+        set original [$inst getMaster]
+        if {![regexp {^(ICG|BUF)(x[0-9p]+(DC|f)?)_ASAP7_75t_([A-Z]+)$} [$original getName] -> kind size suffix flavour]} {
+            continue
+        }
+        if {![dict exists $smaller $kind$size] || [regexp {^clock_(pad|gate_buffer|launch)} $name]} {
+            continue
+        }
+        set branch [clock_eco_branch $inst]
+        if {![llength $branch]} {
+            continue
+        }
+        lassign $branch nets pins leaf
+        if {![llength $pins] || ($kind eq "BUF" && !$leaf)} {
+            continue
+        }
+        set foreign 0
+        foreach pin $pins {
+            if {![dict exists $core [get_full_name $pin]]} {
+                set foreign 1
+                break
+            }
+        }
+        if {$foreign} {
+            continue
+        }
+        incr tried
+        set chosen {}
+        foreach cell [dict get $smaller $kind$size] {
+            set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
+            if {$master eq "NULL"} {
+                error "no cell ${cell}_ASAP7_75t_$flavour"
+            }
+            $inst swapMaster $master
+            set slew 0.0
+            foreach net $nets {
+                set slew [expr {max($slew, [net_slew $net])}]
+            }
+            if {$slew > $::env(CLOCK_ECO_SLEW_TARGET)} {
+                incr over_slew
+                continue
+            }
+            set latest 0.0
+            foreach pin $pins {
+                set latest [expr {max($latest, [lindex [slow_arrivals $pin] 1])}]
+            }
+            if {$latest <= $latest_allowed} {
+                set chosen $master
+                break
+            }
+            incr too_late
+        }
+        set area [expr {[$original getWidth] * [$original getHeight] / 1.0e6}]
+        set area_before [expr {$area_before + $area}]
+        if {$chosen eq ""} {
+            $inst swapMaster $original
+            set area_after [expr {$area_after + $area}]
+            continue
+        }
+        set area_after [expr {$area_after + [$chosen getWidth] * [$chosen getHeight] / 1.0e6}]
+        incr kept
+    }
+    puts [format "clock eco: %d of %d clock cells made smaller, %.1f to %.1f um2 (%d tries over the slew target, %d too late)" \
+        $kept $tried $area_before $area_after $over_slew $too_late]
+    return $kept
+}
+
 # PASSES
 set_case_analysis 0 [get_ports {scan_mode ck_scan}]
 hold_clock_network $block 0
@@ -711,6 +844,19 @@ foreach pin $core_pins {
 set early_ratio [median $sampled]
 set window [list $window_low $window_high $window_margin $early_ratio]
 set pad_cells [pad_cell_list]
+
+# Clock cells are made smaller once, on the first call, ahead of the passes that set the leaves.
+if {![info exists ::clock_cells_sized]} {
+    set ::clock_cells_sized 1
+    clock_eco_begin
+    set smaller [clock_eco_smaller_cells $core_pins $window_high [expr {$eco_window_margin + $::env(CLOCK_ECO_SMALLER_ROOM)}]]
+    if {$smaller} {
+        clock_eco_end $spef
+        incr ::clock_eco_edits $smaller
+    } else {
+        global_route -end_incremental
+    }
+}
 set edits_total 0
 if {![info exists ::clock_eco_count]} {
     set ::clock_eco_count 0

@@ -133,7 +133,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     # The first round gives the setup slack beyond a margin back to area and leakage, on cells off
     # the clock network. The repair takes the whole sizing back when one end falls even slightly
     # under the margin, so the next margin is tried until a sizing is kept.
+    #
+    # This sizing may also take the cells under x1 drive that the rest of the flow bars (XNOR2xp5
+    # for XNOR2x2, NAND2xp33 for NAND2x1), the delay cells aside. They come in only here, after the
+    # tree is built and routed, so placement and tree stay as they are. The registers are held: the
+    # sizing otherwise swapped flops to LVT, whose clock pins load the leaves differently, and 4
+    # pins ended past the window's high edge (run 047).
     if {$round == 1} {
+        set small_cells [get_lib_cells -quiet -filter "name !~ HB*" {*/*xp*_ASAP7_75t_L */*xp*_ASAP7_75t_SL}]
+        unset_dont_use $small_cells
+        set registers [all_registers -cells]
+        set_dont_touch $registers
         foreach margin $::env(ECO_RECOVER_MARGINS) {
             set area_before [cell_area]
             repair_timing -recover_power 100 -setup_margin $margin
@@ -143,6 +153,32 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
                 break
             }
         }
+        set_dont_use $small_cells
+        unset_dont_touch $registers
+    }
+
+    # HOLD BUFFERS NO LONGER NEEDED
+    # Hold repair ran before the leaves were set on extracted wires, and some paths now meet hold
+    # with their buffers' delay to spare. A hold buffer is taken out where the hold slack at its
+    # output, less its own delay, stays ECO_HOLD_REMOVE_ROOM above the round's hold margin. Each
+    # removal is timed before the next buffer is judged, so a chain loses only what its slack allows.
+    if {$round == 1} {
+        set hold_area [cell_area]
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match hold* [$inst getName]] || [$inst isDoNotTouch]} {
+                continue
+            }
+            set output [sta::db_to_sta_pin [$inst findITerm Y]]
+            set input [sta::db_to_sta_pin [$inst findITerm A]]
+            set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+            if {[get_property $output slack_min] - $delay < $::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_REMOVE_ROOM)} {
+                continue
+            }
+            remove_buffers [sta::db_to_sta_inst $inst]
+            incr removed
+        }
+        puts [format "eco round 1: %d hold buffers taken out, cells %.1f to %.1f um2" $removed $hold_area [cell_area]]
     }
     if {[sta::worst_slack_cmd max] < 0} {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
@@ -234,6 +270,48 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
 
     # DETAILED ROUTE
     detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+}
+
+# WIRING FAULTS
+# After the ECO edits the router once closed a ring on a leaf net of the clock tree (run 047). Nets
+# that the wiring check names are routed again from scratch, and the check must then find nothing.
+proc wiring_fault_nets {} {
+    sta::redirect_string_begin
+    set count [{*}$::env(ECO_WIRE_CHECK)]
+    set text [sta::redirect_string_end]
+    set nets {}
+    set listed 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+) (\S+) (M[0-9]+|V[0-9]+) } $line -> kind name]} {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                error "wiring check names $name, which is no net: $line"
+            }
+            dict set nets $name $net
+            incr listed
+        }
+    }
+    if {$listed != $count} {
+        error "wiring check counts $count faults and lists $listed:\n$text"
+    }
+    return $nets
+}
+set faulty [wiring_fault_nets]
+if {[dict size $faulty]} {
+    puts "eco: wiring faults on [join [dict keys $faulty]], routed again"
+    global_route -start_incremental
+    dict for {name net} $faulty {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+    set faulty [wiring_fault_nets]
+    if {[dict size $faulty]} {
+        error "wiring faults remain on [join [dict keys $faulty]]"
+    }
 }
 
 # FILL, SUPPLIES

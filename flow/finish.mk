@@ -15,9 +15,14 @@ export FILL_RVT_TO_LVT ?= 1
 export ECO_HOLD_MARGIN = 15
 export ECO_ROUNDS = 2
 # Setup slack (ps) kept on every path when the first round sizes cells down for area, tried in
-# turn until a sizing is kept. On release 3.0's first routed layout, 20 ps took the cell area from
-# 14,204 to 14,046 um2 (10 ps and half the paths gave the same), with hold unchanged.
-export ECO_RECOVER_MARGINS = 20 30 40
+# turn until a sizing is kept. With the cells under x1 drive free in that sizing, 20 and 30 ps were
+# taken back for ends 0.6 and 1.3 ps under the margin, and 40 ps took the cell area from 14,168 to
+# 13,813 um2 (run 047).
+export ECO_RECOVER_MARGINS = 20 30 40 45 50
+# Hold slack (ps) beyond ECO_HOLD_MARGIN that a path keeps when one of its hold buffers is taken
+# out. In run 047 this took out 545 buffers (38 um2), and hold at FF stayed at +8.4 ps by the flow's
+# extraction.
+export ECO_HOLD_REMOVE_ROOM = 3
 
 # CLOCK TREES ON THE ROUTED LAYOUT
 # Clock nets are held to 48 ps of slew at SS on the extracted layout, 2 ps inside the flow SDC's
@@ -43,3 +48,9 @@ export CLOCK_ECO_GATE_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_
 # came out 35 ps later, not 11 ps earlier as estimated.
 export CLOCK_ECO_REHANG_REACH = 20
 export CLOCK_ECO_PASSES = 6
+# Smaller cells tried for clock gates and leaf buffers on the routed layout (FROM:TO:TO, each in its
+# own threshold voltage), and the room (ps) that a branch keeps inside the ECO window margin. In run
+# 047, 500 of 1,183 such cells took a smaller size, 53 um2 in all.
+export CLOCK_ECO_SMALLER = ICGx8DC:ICGx5 ICGx6p67DC:ICGx5 ICGx5p33DC:ICGx5 ICGx4DC:ICGx5 \
+    BUFx16f:BUFx10:BUFx12f BUFx12f:BUFx8:BUFx10 BUFx12:BUFx8:BUFx10 BUFx10:BUFx8
+export CLOCK_ECO_SMALLER_ROOM = 2

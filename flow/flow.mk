@@ -3,6 +3,7 @@ FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 
 include $(PROJECT_ROOT)/tools/tools.mk
 include $(PROJECT_ROOT)/tools/layout.mk
+include $(PROJECT_ROOT)/tools/eco.mk
 
 FLOW_DIR = $(PROJECT_ROOT)/flow
 FLOW_CONFIG = $(FLOW_DIR)/config.mk
@@ -248,7 +249,7 @@ offset-table:
 # stock final step then writes its DEF, netlist and parasitics and streams its GDS.
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/carmel_lmm/eco
 STAMP_INPUTS_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_eco.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/finish.mk \
-    $(TOOLS_DIR)/layout.mk
+    $(TOOLS_DIR)/layout.mk $(TOOLS_DIR)/eco.mk
 
 .PHONY: eco
 eco: final $(FLOW_STAMPS)/eco.sha
