@@ -90,10 +90,30 @@ proc cell_area {} {
 # The rounds' routing of new cells reroutes some clock nets beside them, and one came out 1.9 ps
 # over its slew at the clock step. So the clock step runs again after the rounds, and where it
 # changes anything, one more round times the result.
+#
+# That clock step runs as a trial, kept only where it ends with every ck_core sink inside the window
+# and every clock net within the flow SDC's 50 ps. Once, its lifts and rehangs loaded a trunk net to
+# 143 ps, and the passes after them left 1,255 sinks outside (run 047). A step that fails is taken
+# back and tried once more without lifts and rehangs, and failing that taken back too.
+set clock_slew_limit 50
 for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     if {$round > $::env(ECO_ROUNDS)} {
-        source [file join [file dirname [info script]] clock_eco.tcl]
-        if {$::clock_eco_edits == 0} {
+        set kept_step 0
+        foreach trunk_edits {1 0} {
+            set ::clock_eco_trunk_edits $trunk_edits
+            {*}$::env(ECO_TRIAL_BEGIN)
+            source [file join [file dirname [info script]] clock_eco.tcl]
+            if {$outside_pins == 0 && $worst_slew <= $clock_slew_limit} {
+                {*}$::env(ECO_TRIAL_KEEP)
+                set kept_step 1
+                break
+            }
+            puts [format "eco: clock step after the rounds taken back (%d sinks outside the window, clock slew up to %.1f ps)" \
+                $outside_pins $worst_slew]
+            {*}$::env(ECO_TRIAL_UNDO)
+        }
+        set ::clock_eco_trunk_edits 1
+        if {!$kept_step || $::clock_eco_edits == 0} {
             break
         }
     }
@@ -144,6 +164,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
         unset_dont_use $small_cells
         set registers [all_registers -cells]
         set_dont_touch $registers
+        set sizes_before {}
+        foreach inst [$block getInsts] {
+            dict set sizes_before [$inst getName] [[$inst getMaster] getName]
+        }
         foreach margin $::env(ECO_RECOVER_MARGINS) {
             set area_before [cell_area]
             repair_timing -recover_power 100 -setup_margin $margin
@@ -155,6 +179,48 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
         }
         set_dont_use $small_cells
         unset_dont_touch $registers
+
+        # The sizing judges slack, not slew: it left small inverters on long nets at up to 634 ps
+        # against Liberty's 320 ps (run 047). A net over ECO_SLEW_LIMIT at either corner takes back
+        # the size of its driver, or failing that of its loads, where the sizing changed them.
+        for {set pass 1} {$pass <= 3} {incr pass} {
+            set reverted 0
+            set left {}
+            foreach net [$block getNets] {
+                if {[$net getSigType] in {POWER GROUND} || [$net getFirstOutput] eq "NULL" || [$net isDoNotTouch]} {
+                    continue
+                }
+                if {[net_slew $net] <= $::env(ECO_SLEW_LIMIT)} {
+                    continue
+                }
+                set cells [list [[$net getFirstOutput] getInst]]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend cells [$iterm getInst]
+                    }
+                }
+                set done 0
+                foreach inst $cells {
+                    set name [$inst getName]
+                    if {[dict exists $sizes_before $name] && [dict get $sizes_before $name] ne [[$inst getMaster] getName]} {
+                        $inst swapMaster [[ord::get_db] findMaster [dict get $sizes_before $name]]
+                        incr reverted
+                        set done 1
+                        if {$inst eq [lindex $cells 0]} {
+                            break
+                        }
+                    }
+                }
+                if {!$done} {
+                    lappend left [$net getName]
+                }
+            }
+            puts [format "eco round 1: %d sizes taken back for slew, cells now %.1f um2; %d nets over %s ps with no size to take back" \
+                $reverted [cell_area] [llength $left] $::env(ECO_SLEW_LIMIT)]
+            if {!$reverted} {
+                break
+            }
+        }
     }
 
     # HOLD BUFFERS NO LONGER NEEDED

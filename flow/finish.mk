@@ -19,6 +19,9 @@ export ECO_ROUNDS = 2
 # taken back for ends 0.6 and 1.3 ps under the margin, and 40 ps took the cell area from 14,168 to
 # 13,813 um2 (run 047).
 export ECO_RECOVER_MARGINS = 20 30 40 45 50
+# Slew (ps) over which a net takes back the sizes that the sizing for area gave its cells: Liberty
+# allows 320 ps, and the sign-off command extracts the layout on its own.
+export ECO_SLEW_LIMIT = 290
 # Hold slack (ps) beyond ECO_HOLD_MARGIN that a path keeps when one of its hold buffers is taken
 # out. In run 047 this took out 545 buffers (38 um2), and hold at FF stayed at +8.4 ps by the flow's
 # extraction.
