@@ -164,10 +164,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
         unset_dont_use $small_cells
         set registers [all_registers -cells]
         set_dont_touch $registers
-        set sizes_before {}
-        foreach inst [$block getInsts] {
-            dict set sizes_before [$inst getName] [[$inst getMaster] getName]
-        }
         foreach margin $::env(ECO_RECOVER_MARGINS) {
             set area_before [cell_area]
             repair_timing -recover_power 100 -setup_margin $margin
@@ -180,47 +176,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
         set_dont_use $small_cells
         unset_dont_touch $registers
 
-        # The sizing judges slack, not slew: it left small inverters on long nets at up to 634 ps
-        # against Liberty's 320 ps (run 047). A net over ECO_SLEW_LIMIT at either corner takes back
-        # the size of its driver, or failing that of its loads, where the sizing changed them.
-        for {set pass 1} {$pass <= 3} {incr pass} {
-            set reverted 0
-            set left {}
-            foreach net [$block getNets] {
-                if {[$net getSigType] in {POWER GROUND} || [$net getFirstOutput] eq "NULL" || [$net isDoNotTouch]} {
-                    continue
-                }
-                if {[net_slew $net] <= $::env(ECO_SLEW_LIMIT)} {
-                    continue
-                }
-                set cells [list [[$net getFirstOutput] getInst]]
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        lappend cells [$iterm getInst]
-                    }
-                }
-                set done 0
-                foreach inst $cells {
-                    set name [$inst getName]
-                    if {[dict exists $sizes_before $name] && [dict get $sizes_before $name] ne [[$inst getMaster] getName]} {
-                        $inst swapMaster [[ord::get_db] findMaster [dict get $sizes_before $name]]
-                        incr reverted
-                        set done 1
-                        if {$inst eq [lindex $cells 0]} {
-                            break
-                        }
-                    }
-                }
-                if {!$done} {
-                    lappend left [$net getName]
-                }
-            }
-            puts [format "eco round 1: %d sizes taken back for slew, cells now %.1f um2; %d nets over %s ps with no size to take back" \
-                $reverted [cell_area] [llength $left] $::env(ECO_SLEW_LIMIT)]
-            if {!$reverted} {
-                break
-            }
-        }
     }
 
     # HOLD BUFFERS NO LONGER NEEDED
@@ -289,6 +244,51 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     unset_path_exceptions -hold -from [get_clocks ck_scan] -to $scan_inputs
     repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
     set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+
+    # SLEW OF THE CHANGED CELLS
+    # The sizing for area judges slack, not slew: it left small inverters on long nets at up to
+    # 634 ps against Liberty's 320 ps (run 047). Taken back right after the sizing, some of them
+    # were small again at the end of the round, so the check follows all of the round's edits. A
+    # net over ECO_SLEW_LIMIT at either corner takes back the size that its driver had before the
+    # round, or failing that the sizes of its loads.
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set reverted 0
+        set left {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net getFirstOutput] eq "NULL" || [$net isDoNotTouch]} {
+                continue
+            }
+            if {[net_slew $net] <= $::env(ECO_SLEW_LIMIT)} {
+                continue
+            }
+            set cells [list [[$net getFirstOutput] getInst]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend cells [$iterm getInst]
+                }
+            }
+            set done 0
+            foreach inst $cells {
+                set name [$inst getName]
+                if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+                    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+                    incr reverted
+                    set done 1
+                    if {$inst eq [lindex $cells 0]} {
+                        break
+                    }
+                }
+            }
+            if {!$done} {
+                lappend left [$net getName]
+            }
+        }
+        puts [format "eco round %d: %d sizes taken back for slew, cells now %.1f um2; %d nets over %s ps with no size to take back" \
+            $round $reverted [cell_area] [llength $left] $::env(ECO_SLEW_LIMIT)]
+        if {!$reverted} {
+            break
+        }
+    }
 
     # PLACEMENT OF THE CHANGED CELLS
     # Cells that did not change are locked while the new and resized ones are legalized around them.
