@@ -96,6 +96,44 @@ proc cell_area {} {
 # 143 ps, and the passes after them left 1,255 sinks outside (run 047). A step that fails is taken
 # back and tried once more without lifts and rehangs, and failing that taken back too.
 set clock_slew_limit 50
+
+# ROUTER VIOLATIONS
+# Once, the first round's routing ended with 36 shorts and spacing faults on M1 at five crowded pin
+# groups, and the next extraction refused the layout (run 047). The nets that the router's report
+# names lose their wires and are routed again, up to three times.
+proc route_again_on_violations {report} {
+    set block [ord::get_db_block]
+    for {set try 1} {$try <= 3} {incr try} {
+        set nets {}
+        set faults 0
+        if {[file exists $report]} {
+            set file [open $report]
+            set text [read $file]
+            close $file
+            set faults [regexp -all {violation type:} $text]
+            foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets $name $net
+                }
+            }
+        }
+        if {!$faults} {
+            return
+        }
+        puts "eco: $faults router violations on [dict size $nets] nets, routed again (try $try)"
+        global_route -start_incremental
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $report -verbose 1
+    }
+}
+
 for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     if {$round > $::env(ECO_ROUNDS)} {
         set kept_step 0
@@ -336,6 +374,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
 
     # DETAILED ROUTE
     detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+    route_again_on_violations $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 }
 
 # WIRING FAULTS
@@ -374,6 +413,7 @@ if {[dict size $faulty]} {
     }
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+    route_again_on_violations $::env(REPORTS_DIR)/6_0_eco_drc.rpt
     set faulty [wiring_fault_nets]
     if {[dict size $faulty]} {
         error "wiring faults remain on [join [dict keys $faulty]]"
