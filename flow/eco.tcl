@@ -99,30 +99,71 @@ set clock_slew_limit 50
 
 # ROUTER VIOLATIONS
 # Once, the first round's routing ended with 36 shorts and spacing faults on M1 at five crowded pin
-# groups, and the next extraction refused the layout (run 047). The nets that the router's report
-# names lose their wires and are routed again, up to three times.
+# groups, and the next extraction refused the layout (run 047). Routing the named nets again gave
+# the same faults, so the cells at each fault are spread by a padding of one more site a try, placed
+# again around the locked rest, and their nets routed again with the nets that the report names.
 proc route_again_on_violations {report} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     for {set try 1} {$try <= 3} {incr try} {
         set nets {}
-        set faults 0
+        set boxes {}
         if {[file exists $report]} {
             set file [open $report]
             set text [read $file]
             close $file
-            set faults [regexp -all {violation type:} $text]
             foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
                 set net [$block findNet $name]
                 if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
                     dict set nets $name $net
                 }
             }
+            foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+                lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round(($value) * $dbu)} }]
+            }
         }
-        if {!$faults} {
+        if {![llength $boxes]} {
             return
         }
-        puts "eco: $faults router violations on [dict size $nets] nets, routed again (try $try)"
+        set reach [expr {$dbu / 2}]
+        set spread {}
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set near 0
+            foreach fault $boxes {
+                lassign $fault x0 y0 x1 y1
+                if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                lappend spread $inst
+            } else {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        puts "eco: [llength $boxes] router violations, [llength $spread] cells spread by $try sites and [dict size $nets] nets routed again (try $try)"
         global_route -start_incremental
+        set_placement_padding -instances [lmap inst $spread { sta::db_to_sta_inst $inst }] -left $try -right $try
+        detailed_placement
+        set_placement_padding -instances [lmap inst $spread { sta::db_to_sta_inst $inst }] -left 0 -right 0
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        foreach inst $spread {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
         dict for {name net} $nets {
             set wire [$net getWire]
             if {$wire ne "NULL"} {
