@@ -829,10 +829,6 @@ proc clock_eco_smaller_cells {core_pins high margin} {
 }
 
 # PASSES
-# Lifts and rehangs load the nets above a leaf, and can be left out (eco.tcl).
-if {![info exists ::clock_eco_trunk_edits]} {
-    set ::clock_eco_trunk_edits 1
-}
 set_case_analysis 0 [get_ports {scan_mode ck_scan}]
 hold_clock_network $block 0
 set ::clock_eco_spef $::env(RESULTS_DIR)/6_0_clock_eco.spef
@@ -963,21 +959,17 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
     foreach name $outside {
         dict set selected $name [dict get $leaves $name]
     }
-    set lifts 0
-    set rehung 0
-    if {$::clock_eco_trunk_edits} {
-        clock_eco_begin
-        set lifts [lift_late_leaves $block $selected [expr {$window_high - $window_margin}]]
-        set routed [clock_eco_end $spef]
-        set leaves [clock_eco_leaves]
-        set names [clock_eco_present $leaves $outside]
-        clock_eco_begin
-        set rehung [clock_eco_rehang $block $leaves $names [expr {$window_high - $window_margin}] $dbu \
-            $::env(CLOCK_ECO_REHANG_REACH)]
-        set routed [clock_eco_end $spef]
-        set leaves [clock_eco_leaves]
-        set names [clock_eco_present $leaves $outside]
-    }
+    clock_eco_begin
+    set lifts [lift_late_leaves $block $selected [expr {$window_high - $window_margin}]]
+    set routed [clock_eco_end $spef]
+    set leaves [clock_eco_leaves]
+    set names [clock_eco_present $leaves $outside]
+    clock_eco_begin
+    set rehung [clock_eco_rehang $block $leaves $names [expr {$window_high - $window_margin}] $dbu \
+        $::env(CLOCK_ECO_REHANG_REACH)]
+    set routed [clock_eco_end $spef]
+    set leaves [clock_eco_leaves]
+    set names [clock_eco_present $leaves $outside]
     clock_eco_begin
     lassign [pad_leaves $leaves $names $pad_cells $window $dbu [list clock_eco_end $::clock_eco_spef]] pads late
     set leaves [clock_eco_leaves]

@@ -92,9 +92,8 @@ proc cell_area {} {
 # changes anything, one more round times the result.
 #
 # That clock step runs as a trial, kept only where it ends with every ck_core sink inside the window
-# and every clock net within the flow SDC's 50 ps. Once, its lifts and rehangs loaded a trunk net to
-# 143 ps, and the passes after them left 1,255 sinks outside (run 047). A step that fails is taken
-# back and tried once more without lifts and rehangs, and failing that taken back too.
+# and every clock net within the flow SDC's 50 ps, and else taken back. Once, its lifts and rehangs
+# loaded a trunk net to 143 ps, and the passes after them left 1,255 sinks outside (run 047).
 set clock_slew_limit 50
 
 # ROUTER VIOLATIONS
@@ -177,22 +176,16 @@ proc route_again_on_violations {report} {
 
 for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     if {$round > $::env(ECO_ROUNDS)} {
-        set kept_step 0
-        foreach trunk_edits {1 0} {
-            set ::clock_eco_trunk_edits $trunk_edits
-            {*}$::env(ECO_TRIAL_BEGIN)
-            source [file join [file dirname [info script]] clock_eco.tcl]
-            if {$outside_pins == 0 && $worst_slew <= $clock_slew_limit} {
-                {*}$::env(ECO_TRIAL_KEEP)
-                set kept_step 1
-                break
-            }
+        {*}$::env(ECO_TRIAL_BEGIN)
+        source [file join [file dirname [info script]] clock_eco.tcl]
+        if {$outside_pins > 0 || $worst_slew > $clock_slew_limit} {
             puts [format "eco: clock step after the rounds taken back (%d sinks outside the window, clock slew up to %.1f ps)" \
                 $outside_pins $worst_slew]
             {*}$::env(ECO_TRIAL_UNDO)
+            break
         }
-        set ::clock_eco_trunk_edits 1
-        if {!$kept_step || $::clock_eco_edits == 0} {
+        {*}$::env(ECO_TRIAL_KEEP)
+        if {$::clock_eco_edits == 0} {
             break
         }
     }
