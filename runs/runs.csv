@@ -44,3 +44,4 @@ run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,hold_buff
 044,2026-12-26,3732cbb,ECO round (cells under x1 drive free; eight layouts),+41.8 (flow),0.0,+8.3 (flow FF),9,0,12856,3.42,649,cell area 12856 to 12965 um2 but every layout missed the clock window (52 to 837 pins late behind the wide data registers' clock gates) and the clock slew target; flow reverted to run 043's; make eco at a21aa2f rebuilt run 043's DEF byte for byte
 045,2026-12-26,e852230,make signoff and CI from clean clones (release 3.0),+30.3 (sign-off),0.0,+7.9 (sign-off FF),8,0,14062,1.19,0,SIGNOFF OPEN 28 passed with record 17 of 17 (cell_area_um2 open); DEF equal to run 043; own checks and views pass; make signoff ended with exit 0 on SIGNOFF OPEN (target mended in 313db0d); CI exit 0 in 44 min 18 s; 62 min 41 s
 046,2026-12-26,72ad898,whole sign-off after the descriptor-entry cases; CI from a clean clone,+30.3 (sign-off),0.0,+7.9 (sign-off FF),8,0,14062,1.19,0,SIGNOFF OPEN 29 passed with lock 2 of 2 and record 17 of 17 (cell_area_um2 open); mutants with one survivor (unobservable); CI exit 0 in 44 min 28 s with hand-written mutants 36 of 36; 43 min 59 s
+047,2026-12-27,e3245d1,ECO round for area on run 043 routed layout (trials and final); whole sign-off --record,+30.3 (sign-off),0.0,+7.8 (sign-off FF),8,0,13789,0.96,0,SIGNOFF PASS 29 passed (goals 5 of 5); cell area 14062 to 13789 (goal 13800 met); smaller clock gates and leaf buffers 53 um2; sizing with cells under x1 drive 355 um2; 545 hold buffers out; clock step after the rounds taken back; own clock slew check fails on one pin at 50.6 ps (limit 50); window 0 outside and 348 in the guard

@@ -9,16 +9,17 @@ two modes (`func`, `shift`), full scan in 16 chains and clock gating.
 
 ![routed layout](doc/layout_3.0_routed.png)
 
-Routed layout of release 3.0 (run 043, flow of commit 95b528d). `doc/layout_2.1_routed.png` and
+Routed layout of release 3.0 (run 047, flow of commit e3245d1). `doc/layout_2.1_routed.png` and
 `doc/layout_routed.png` show releases 2.1 and 2.0.
 
 ## Status
 
-**Release 3.0 (revision 04, new layout): not signed off.** The sign-off command gives SIGNOFF OPEN:
-28 checks pass and one goal stays open, the cell area of 14,062 um2 against release 2.0's goal of
-13,800 um2 (run 043). Every other target and every own check is met. `make signoff` builds release
-3.0; its figures below come from the layout of the flow of commit 95b528d, which the flow at later
-commits rebuilds byte for byte (runs 044 and 045).
+**Release 3.0 (revision 04, new layout): the sign-off command gives SIGNOFF PASS (29 checks, run
+047), but one own check fails, so the release is not declared.** The layout of run 047 (flow of
+commit e3245d1) meets the cell area goal with 13,789 um2 against release 2.0's 13,800 um2, after the
+ECO round took the area back on run 043's routed layout. One own check misses: a single clock-tree pin
+at 50.6 ps of slew at SS against the flow SDC's 50 ps, so `make signoff` fails on it
+(signoff/pending, `clock-slew`).
 
 Revision 04 (ID 0x4C4D4D04) repairs seven faults of revision 03 that a legal host or emulator could
 see at the ports: accesses now stay on the way that their own row was given, a padded EVICT is
@@ -32,34 +33,36 @@ under way, and a parameter of 0 turns tWR, tWTR and the tRP of a waiting auto pr
   revision 03's RTL, where all seven fail (4 to 273 errors a case), and on the present RTL, where all
   seven pass; CI runs it. The twelve bench runs pass on RTL and on both netlists from random and
   all-ones starts.
-- The whole sign-off run with `--record` on the layout of run 043 gave SIGNOFF OPEN with 28 checks
-  passed (frozen 4 of 4 against release 1.3's ports, pins, pin order and outline; goals 4 of 5) in
-  51 min 19 s, and renewed the record rows.
-- `make signoff` from a clean clone of e852230 rebuilt run 043's DEF byte for byte and gave SIGNOFF
-  OPEN with 28 checks passed and the record 17 of 17, the cell area goal open, with every own check
-  and the views passed, in 62 min 41 s (run 045). The target then reported the run as passed, since
-  the command ends with exit code 0 on SIGNOFF OPEN; it now fails unless the command says SIGNOFF PASS.
-- After the bench's descriptor-entry cases were added (commit 72ad898), the whole sign-off run in
-  this checkout gave SIGNOFF OPEN with 29 checks passed (lock 2 of 2, record 17 of 17, mutants with
-  one survivor), the cell area goal open, in 43 min 59 s (run 046).
-- CI (`.ci/run` with an empty HOME) passed with exit code 0 on clean clones of e852230 in 44 min 18 s
-  (run 045) and of 72ad898 in 44 min 28 s (run 046), and each flow gave run 043's DEF byte for byte.
-- The command's release run was not made: its bars allow nothing open.
+- The ECO round now takes area back on the routed layout, with placement and tree as in run 043:
+  smaller clock gates and leaf buffers where slew and window allow (53 um2), the cells under x1 drive
+  in its sizing for area with the registers held (355 um2), and hold buffers whose paths keep room
+  without them (545 cells, 38 um2). Nets left over 290 ps of slew take back their sizes, router
+  faults are cleared by spreading the cells at them, and the clock step after the rounds is kept
+  only when the window and clock slew hold (doc/plan.rst, Revision 04; runs/047).
+- The whole sign-off run with `--record` on the layout of run 047 gave SIGNOFF PASS with 29 checks
+  passed (goals 5 of 5, frozen 4 of 4, gatesim 24 of 24, mutants with one survivor) in 49 min 59 s,
+  and renewed the record rows. Every own check passes but the clock slew check (run 047).
+- CI (`.ci/run` with an empty HOME) on a clean clone of e3245d1 ran every target with none failing
+  in 59 min 23 s beside the sign-off run, and its flow gave run 047's DEF byte for byte (md5
+  b13e17b6...). Its exit code was not kept, because a stopped earlier run wrote to the same log.
+- `make signoff` from a clean clone was not run on this layout (run 045 ran it on run 043's). It
+  would fail on the clock slew check above.
+- The command's release run was not made.
 
-| target | specification | release 2.0 (run 035) | release 3.0 (run 043) |
+| target | specification | release 2.0 (run 035) | release 3.0 (run 047) |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | **SIGNOFF OPEN**, 28 checks passed, cell area open |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 | revision, ID | | 02, 0x4C4D4D02 | 04, 0x4C4D4D04 |
 | read latency / burst interval (bench) | 8 / 4 core cycles | 8 / 4.00 | 8 / 4.00 |
-| ck_core setup at SS / hold at FF, every mode | 0 or better | +59.2 / +7.0 ps | +30.3 / +7.9 ps |
-| power at SS, workload | at most 110 mW (release 2.0) | 89.30 mW | 90.73 mW |
-| cell area | at most 13,800 um2 (release 2.0) | 13,164.5 um2 | **14,062 um2** |
-| hold buffers | under 7% | 1.05% | 1.19% (2,215 cells, 167.8 um2) |
-| SLVT share | at most 25% of cells | 6.61% | 5.67% |
-| ck_core insertion delay at SS, derate in | 300 to 380 ps at every flop and macro pin | 303.8 to 378.8 ps, 0 outside | 301.4 to 377.6 ps, 0 of 18,540 outside |
-| guard inside the window's edges | 5 ps (release 2.0) | **257 pins within 5 ps** | **170 pins within 5 ps** |
-| port-register skew, own check at SS / FF | at most 60 ps | 10.1 / 10.3 ps | 8.8 / 16.3 ps |
-| clock-tree slew at SS / TT / FF | flow SDC 50 ps | 47.8 / 43.9 / 42.7 ps | 49.2 / 47.1 / 47.7 ps |
+| ck_core setup at SS / hold at FF, every mode | 0 or better | +59.2 / +7.0 ps | +30.3 / +7.8 ps |
+| power at SS, workload | at most 110 mW (release 2.0) | 89.30 mW | 90.03 mW |
+| cell area | at most 13,800 um2 (release 2.0) | 13,164.5 um2 | 13,789 um2 |
+| hold buffers | under 7% | 1.05% | 0.96% (1,707 cells, 131.9 um2) |
+| SLVT share | at most 25% of cells | 6.61% | 4.91% |
+| ck_core insertion delay at SS, derate in | 300 to 380 ps at every flop and macro pin | 303.8 to 378.8 ps, 0 outside | 304.5 to 379.1 ps, 0 outside |
+| guard inside the window's edges | 5 ps (release 2.0) | **257 pins within 5 ps** | **348 pins within 5 ps** |
+| port-register skew, own check at SS / FF | at most 60 ps | 10.1 / 10.3 ps | 9.7 / 16.7 ps |
+| clock-tree slew at SS / TT / FF | flow SDC 50 ps | 47.8 / 43.9 / 42.7 ps | **50.6** / 47.2 / 47.6 ps |
 | static IR drop | 3% per rail | 1.10% | 0.77% |
 | global routing before detailed routing | no overflow | **6 edges** | **8 edges** |
 | router and sign-off DRC | none | 0 | 0 |
@@ -67,19 +70,21 @@ under way, and a parameter of 0 turns tWR, tWTR and the tRP of a waiting auto pr
 | outline, pins, pin order | release 1.3's | frozen check 4 of 4 | frozen check 4 of 4 |
 | synthesized cells | | 72,387 | 78,746 |
 
-The own figures come from `make own-checks` on the layout of run 043 (hold buffers and SLVT from
+The own figures come from `make own-checks` on the layout of run 047 (hold buffers and SLVT from
 `make check-layout-figures`, skew, slew and window from `make clock-checks`, overflow from the flow's
-last global route). The SRAM macros have typical timing views only, so power and the paths through
-them are estimates, and the kit's extraction rules hold one corner.
+last global route, which is run 043's). The SRAM macros have typical timing views only, so power and
+the paths through them are estimates, and the kit's extraction rules hold one corner. Run 043's
+layout (14,062 um2, every own check passed, SIGNOFF OPEN on the area goal) is the one that the flow
+of commit 3274506 and earlier builds.
 
 What stands open is in `signoff/pending`, each with its cause and attempts:
 
-- the cell area goal: revision 04 adds about 600 registers with their logic, and the clock settings
-  that bring the insertion window back add clock buffers and pads; the ECO round's sizing for area
-  takes 155 um2 back and no more. Freeing the cells under x1 drive in synthesis and repair gave 12,856
-  to 12,965 um2, but in eight layouts the tree fed the wide data registers' clock gates too late and
-  52 to 837 pins stayed past the window's high edge, so the flow stays at run 043's (run 044);
-- the 5 ps guard inside the insertion window's edges: 170 pins within it, none outside the window;
+- clock slew: one pin, `clock_launch_delay22761/A`, at 50.6 ps at SS in both modes against the flow
+  SDC's 50 ps. The clock step after the ECO rounds, which would set it, ended with 778 sinks outside
+  the window on this layout and was taken back; a step that only sizes up such a net's driver was
+  written, but its layout was stopped unfinished for time;
+- the 5 ps guard inside the insertion window's edges: 348 pins within it, none outside the window
+  (run 043: 170; the smaller clock cells move branches towards the high edge);
 - global routing ends with 8 edges one track over before detailed routing, which settles them with no
   violation.
 
@@ -161,8 +166,8 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts
     make views     # hand-off views from the layout after the ECO round (build/views), each read
                    # back, and the abstract held to release 1.3's size and pins
     make signoff   # clean rebuild of release 3.0 to GDS, the sign-off command, every own check
-                   # and the views (62 minutes, run 045); it fails while the command
-                   # gives SIGNOFF OPEN
+                   # and the views (62 minutes on run 043's flow, run 045); it fails unless
+                   # the command gives SIGNOFF PASS and every own check passes
     make repair-cases  # each repair case of revision 04 alone, on revision 03's RTL and on the
                    # present RTL (about a minute)
     make release-2.1 # release 2.1 and its base 2.0 from a clean clone of 749ad73 in
@@ -176,11 +181,12 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts
 `make views` and `make own-checks` read the layout after the ECO round, so `make eco` comes first on
 an empty build.
 
-`make ci` (through `.ci/run`) was seen to pass on a clean clone of commit 72ad898 with an empty HOME
-in 44 min 28 s with exit code 0, beside the whole sign-off run (run 046): design, bench 18 of 18,
-coverage and mutants (one survivor, listed below), hand-written mutants 36 of 36, the seven repair
-cases failing on revision 03's RTL and passing on the present RTL, floorplan check 22 of 22, early
-sign-off on the placed DEF, scan shift 16 of 16, route checks 24 of 24 and the ECO netlist proved
-equal to the RTL. The commits after 72ad898 change documents and records only.
+`make ci` (through `.ci/run`) ran on a clean clone of commit e3245d1 with an empty HOME in 59 min 23 s
+beside the whole sign-off run (run 047), with no target failing: design, bench 18 of 18, coverage and
+mutants (one survivor, listed below), hand-written mutants 36 of 36, the seven repair cases, floorplan
+check 22 of 22, early sign-off on the placed DEF, scan shift 16 of 16, route checks 24 of 24 and the
+ECO netlist proved equal to the RTL. Its exit code was not kept (run 047). It passed with exit code 0
+on clean clones of 72ad898 and e852230 (runs 045 and 046). The commits after e3245d1 change documents
+and records only.
 
 `build/` is where every result goes; it can be a link to a cache folder.
