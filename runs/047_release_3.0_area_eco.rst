@@ -95,9 +95,8 @@ Sign-off's slew misses were small inverters on long nets (INVxp33 for INVx1, at 
 Taken back right after the sizing, they were small again at the end of the round, so the check
 now follows all of a round's edits and takes back the sizes of the cells on any net over 290 ps
 (77 cells in the first round). That changed the first round's routing, which then ended with 36 M1
-shorts and spacing faults at five crowded pin groups, and the next extraction refused the layout::
-
-    [ERROR RCX-0577] 16 faults of the layout; no parasitics are kept.
+shorts and spacing faults at five crowded pin groups, and the next round's extraction stopped on
+16 faults of the layout and kept no parasitics.
 
 Routing the named nets again gave the same 36 faults three times. Spreading the 51 cells within half
 a micron of the faults by one site and placing them again cleared them in one try.
