@@ -287,18 +287,18 @@ synchronized inside the block and forced inactive in ``scan_mode``.
 
    * - reset
      - minimum length
-     - what it clears
+     - effect
    * - ``rst_core_n``
      - 100 ns
-     - directory, sector state, miss queue, mode registers, timers, log, counters and parameters; the
-       row contents are lost
+     - directory, sector state, miss queue, timers, log and counters are cleared, mode registers and
+       parameters return to their reset values; the row contents are lost
    * - ``rst_link_n``
      - 40 ns
-     - both link FIFOs; the core replays every miss in flight. The emulator's end of the link must be
-       reset with it
+     - both link FIFOs are flushed and the core replays every miss in flight. The emulator's end of
+       the link must be reset with it
    * - ``rst_reg_n``
      - 160 ns
-     - the register access in flight, which ends without ``reg_ack``
+     - the register access in flight ends without ``reg_ack``
 
 No port accepts a transfer while the logic behind it is in reset.
 
