@@ -828,6 +828,120 @@ proc clock_eco_smaller_cells {core_pins high margin} {
     return $kept
 }
 
+# STRONGER DRIVERS
+# Clock pins of registers and macros anywhere below a cell of the tree.
+proc clock_eco_sinks_below {inst} {
+    set pins {}
+    set seen {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue cell]
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [clock_eco_input_loads [$output getNet]] {
+                set load [$iterm getInst]
+                set master [$load getMaster]
+                if {[$master isBlock] || [regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
+                    lappend pins [sta::db_to_sta_pin $iterm]
+                } elseif {![dict exists $seen [$load getName]]} {
+                    dict set seen [$load getName] 1
+                    lappend queue $load
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# The last step on a clock net still over the slew target: its driver takes the next cell that
+# CLOCK_ECO_STRONGER lists for it (FROM:TO:TO, in its own threshold voltage) while the net and the
+# driver's input stay within the target and every ck_core sink below it stays inside the window. A
+# stronger driver moves its branch earlier, so the low edge is the one that can refuse it. A net
+# whose driver has no stronger cell that serves hands its far loads to a copy of the driver, as in
+# the passes.
+proc clock_eco_stronger_drivers {target core_pins low high} {
+    global block db
+    set stronger {}
+    foreach entry $::env(CLOCK_ECO_STRONGER) {
+        set cells [split $entry :]
+        dict set stronger [lindex $cells 0] [lrange $cells 1 end]
+    }
+    set core {}
+    foreach pin $core_pins {
+        dict set core [get_full_name $pin] 1
+    }
+    lassign [clock_eco_slew_misses $target] misses worst
+    set ::clock_eco_new_nets {}
+    set ::clock_eco_copies {}
+    set ::clock_eco_moves {}
+    set kept 0
+    foreach miss $misses {
+        lassign $miss net slew
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set original [$inst getMaster]
+        if {![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} [$original getName] -> base flavour] || ![dict exists $stronger $base]} {
+            puts [format "clock eco: %s at %.1f ps, no stronger cell listed for %s" [$net getName] $slew [$original getName]]
+            incr kept [clock_eco_copy $net]
+            continue
+        }
+        set input_nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend input_nets [$iterm getNet]
+            }
+        }
+        set sinks {}
+        foreach pin [clock_eco_sinks_below $inst] {
+            if {[dict exists $core [get_full_name $pin]]} {
+                lappend sinks $pin
+            }
+        }
+        set chosen {}
+        foreach cell [dict get $stronger $base] {
+            set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
+            if {$master eq "NULL"} {
+                error "no cell ${cell}_ASAP7_75t_$flavour"
+            }
+            $inst swapMaster $master
+
+            # Window in functional mode, slew in both modes.
+            set inside 1
+            foreach pin $sinks {
+                lassign [slow_arrivals $pin] early late
+                if {$early < $low || $late > $high} {
+                    set inside 0
+                    break
+                }
+            }
+            unset_case_analysis [get_ports {scan_mode ck_scan}]
+            set after [net_slew $net]
+            foreach input_net $input_nets {
+                set after [expr {max($after, [net_slew $input_net])}]
+            }
+            set_case_analysis 0 [get_ports {scan_mode ck_scan}]
+            puts [format "clock eco: %s at %.1f ps, driver %s as %s gives %.1f ps%s" [$net getName] $slew \
+                [$inst getName] [$master getName] $after [expr {$inside ? "" : ", a sink outside the window"}]]
+            if {$after <= $target && $inside} {
+                set chosen $master
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            $inst swapMaster $original
+            incr kept [clock_eco_copy $net]
+            continue
+        }
+        incr kept
+    }
+    return $kept
+}
+
 # PASSES
 set_case_analysis 0 [get_ports {scan_mode ck_scan}]
 hold_clock_network $block 0

@@ -411,6 +411,48 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     route_again_on_violations $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 }
 
+# CLOCK NETS OVER THE SLEW TARGET
+# A clock step taken back leaves the nets that the rounds' routing pushed over the target (one net
+# at 50.6 ps in run 047), and a kept one can leave nets between the target and the limit. Their
+# drivers take stronger cells, or hand far loads to a copy where the driver is already the
+# strongest buffer (both nets over the target in run 047's rebuild were driven by BUFx24), as a
+# trial of its own, kept only if every clock net ends within the limit and every ck_core sink inside
+# the window.
+set_case_analysis 0 [get_ports {scan_mode ck_scan}]
+hold_clock_network $block 0
+clock_eco_parasitics $::clock_eco_spef
+set core_pins [register_clock_pins ck_core]
+lassign [clock_eco_slew_misses $eco_slew_target] slew_misses worst_slew
+if {[llength $slew_misses]} {
+    {*}$::env(ECO_TRIAL_BEGIN)
+    clock_eco_begin
+    set stronger [clock_eco_stronger_drivers $eco_slew_target $core_pins $window_low $window_high]
+    if {$stronger} {
+        clock_eco_end $::clock_eco_spef
+    } else {
+        global_route -end_incremental
+    }
+    lassign [clock_eco_slew_misses $eco_slew_target] slew_misses worst_after
+    set outside_after 0
+    foreach pin $core_pins {
+        lassign [slow_arrivals $pin] early late
+        if {$early < $window_low || $late > $window_high} {
+            incr outside_after
+        }
+    }
+    if {$stronger && ($worst_after > $clock_slew_limit || $outside_after > 0)} {
+        puts [format "eco: %d stronger clock drivers or copies taken back (clock slew up to %.1f ps, %d sinks outside the window)" \
+            $stronger $worst_after $outside_after]
+        {*}$::env(ECO_TRIAL_UNDO)
+    } else {
+        puts [format "eco: %d stronger clock drivers or copies, clock slew %.1f ps before and %.1f after, %d sinks outside the window" \
+            $stronger $worst_slew $worst_after $outside_after]
+        {*}$::env(ECO_TRIAL_KEEP)
+    }
+}
+hold_clock_network $block 1
+unset_case_analysis [get_ports {scan_mode ck_scan}]
+
 # WIRING FAULTS
 # After the ECO edits the router once closed a ring on a leaf net of the clock tree (run 047). Nets
 # that the wiring check names are routed again from scratch, and the check must then find nothing.
