@@ -6,8 +6,9 @@
 REPAIR_CASES = pending_row abort_link_reset read_after_write latency_change retry_victim pinned_access zero_parameters
 REPAIR_BASE_COMMIT = 8c0e7143bfebd7d521b3a39fa8547515c436a29c
 REPAIR_BUILD = $(PROJECT_ROOT)/build/repair_cases
+REPAIR_JOBS ?= 4
 REPAIR_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 -O1 \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(REPAIR_JOBS) -O1 \
     --top-module carmel_lmm_tb -o bench
 
 # $(1): build folder name, $(2): root of the RTL tree
@@ -20,9 +21,9 @@ cd $(2) && $(REPAIR_VERILATOR) --Mdir $(REPAIR_BUILD)/$(1)/obj -I$(PROJECT_ROOT)
     || { tail -20 $(REPAIR_BUILD)/$(1)/build.log; exit 1; }
 endef
 
-# $(1): build folder name, $(2): FAIL or pass
+# $(1): build folder name, $(2): FAIL or pass, $(3): the cases
 define repair_runs
-for name in $(REPAIR_CASES); do \
+for name in $(3); do \
     log=$(REPAIR_BUILD)/$(1)/$$name.log; \
     ( cd $(PROJECT_ROOT) && timeout 300 $(REPAIR_BUILD)/$(1)/obj/bench +verilator+seed+1 +case=$$name +period_ns=0.8333 ) > $$log 2>&1; \
     line=$$(grep "^CASE $$name: " $$log); \
@@ -37,15 +38,57 @@ test -z "$$failed" || { echo "repair cases: some case did not end as expected on
 endef
 
 .PHONY: repair-cases repair-cases-before repair-cases-after
-repair-cases: repair-cases-before repair-cases-after
+repair-cases: repair-cases-before repair-cases-after repair-cases-3.0-before repair-cases-3.0-after
 
 repair-cases-before:
 	rm -rf $(REPAIR_BUILD)/rev03_source
 	mkdir -p $(REPAIR_BUILD)/rev03_source
 	git -C $(PROJECT_ROOT) archive $(REPAIR_BASE_COMMIT) rtl | tar -x -C $(REPAIR_BUILD)/rev03_source
 	$(call repair_bench,rev03,$(REPAIR_BUILD)/rev03_source)
-	@$(call repair_runs,rev03,FAIL)
+	@$(call repair_runs,rev03,FAIL,$(REPAIR_CASES))
 
 repair-cases-after:
 	$(call repair_bench,present,$(PROJECT_ROOT))
-	@$(call repair_runs,present,pass)
+	@$(call repair_runs,present,pass,$(REPAIR_CASES))
+
+# REPAIR CASES OF RELEASE 3.0
+# Three later cases run alone in the same way on the RTL of release 3.0 (commit 653a457), where each
+# must fail, and on the present RTL, where each must pass. pinned_ways hangs only when writes can
+# pin every way of a bank, which needs at most 3 ways, so it runs on a build with 2 ways per bank,
+# made from a copy of the RTL with the package's WAYS changed. The standard build runs it at 4 ways
+# in the misses run.
+RELEASE_3_0_CASES = read_beside_write act_in_stall_window
+RELEASE_3_0_WAYS2_CASES = pinned_ways
+RELEASE_3_0_COMMIT = 653a4577df55ce56ec417cb4fb0f1f1318247b69
+
+# $(1): folder of the copy, $(2): root of the RTL tree
+define repair_ways2_source
+rm -rf $(REPAIR_BUILD)/$(1)
+mkdir -p $(REPAIR_BUILD)/$(1)
+cp -r $(2)/rtl $(REPAIR_BUILD)/$(1)/
+sed -i 's/^\(  parameter int WAYS = \)[0-9]*;/\12;/' $(REPAIR_BUILD)/$(1)/rtl/lmm_pkg.sv
+grep -q '^  parameter int WAYS = 2;' $(REPAIR_BUILD)/$(1)/rtl/lmm_pkg.sv || { echo "repair cases: WAYS not set to 2 in $(1)"; exit 1; }
+endef
+
+# $(1): build folder prefix, $(2): root of the RTL tree, $(3): FAIL or pass
+define release_3_0_cases
+$(call repair_ways2_source,$(1)_ways2_source,$(2))
+$(call repair_bench,$(1),$(2))
+$(call repair_bench,$(1)_ways2,$(REPAIR_BUILD)/$(1)_ways2_source)
+@status=0; \
+( $(call repair_runs,$(1),$(3),$(RELEASE_3_0_CASES)) ) || status=1; \
+( $(call repair_runs,$(1)_ways2,$(3),$(RELEASE_3_0_WAYS2_CASES)) ) || status=1; \
+exit $$status
+endef
+
+.PHONY: repair-cases-3.0 repair-cases-3.0-before repair-cases-3.0-after
+repair-cases-3.0: repair-cases-3.0-before repair-cases-3.0-after
+
+repair-cases-3.0-before:
+	rm -rf $(REPAIR_BUILD)/release_3.0_source
+	mkdir -p $(REPAIR_BUILD)/release_3.0_source
+	git -C $(PROJECT_ROOT) archive $(RELEASE_3_0_COMMIT) rtl | tar -x -C $(REPAIR_BUILD)/release_3.0_source
+	$(call release_3_0_cases,release_3.0,$(REPAIR_BUILD)/release_3.0_source,FAIL)
+
+repair-cases-3.0-after:
+	$(call release_3_0_cases,present_3.0,$(PROJECT_ROOT),pass)

@@ -89,13 +89,14 @@ Runs
        that fill data pile up in the rx FIFO; ``lnk_rx_ready`` must fall and the filled row is read
        back whole
      - end-to-end data, EVICT data, miss order, rx FIFO back-pressure; ``retry_victim`` (run
-       first), ``pinned_access``
+       first), ``pinned_access``, ``pinned_ways``
    * - ``test=stalls``
      - a stalled read behind two hits and before a third, at RL 8 to 15; sector 0 arriving 0 to 30
        cycles around a read; two stalls back to back; WR16 and MWR16 at WL 12 and a read at RL 20
        against sectors in flight; twice, three accesses stalled one CK apart against rows whose
        fills arrive in the opposite order, and a second window of three as soon as the host resumes
-     - O1, L1, second-review R1, stall table; ``pending_row``, descriptor entries
+     - O1, L1, second-review R1, stall table; ``pending_row``, descriptor entries,
+       ``act_in_stall_window``
    * - ``test=coldstart``
      - ACT to all 16 banks with fills held (four FILL_REQs, twelve pending rows), reads to each; five
        rows of one bank at tRC with a dirty first victim; victims read back. After a core reset, the
@@ -104,7 +105,7 @@ Runs
    * - ``test=dmi``
      - WR16 and MWR16 in the four DM and write-DBI modes, reads with and without read DBI, the
        two-byte case of O5, MRR with read DBI on
-     - O5; ``read_after_write``
+     - O5; ``read_after_write``, ``read_beside_write``
    * - ``test=violations``
      - each rule broken once next to a use at its limit, checked in VIOL_STATUS, VIOL_COUNT and
        VIOL_FIRST; the four state cases; legal refresh; tREFI with one bank left unrefreshed; then
@@ -382,6 +383,80 @@ missing key created it, with a random mask from a random start. Not covered:
   returned the old bytes.
 - The way pin of the model follows the interface's rule and a margin, not the exact cycle in which
   a repaired core lets a way go.
+
+Repair cases of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 (commit 653a457) still has three faults that legal input shows at the ports: a read that
+returns the bytes of another write, and two hangs behind a stalled miss. Each has a case of the same
+form as the seven above. ``make repair-cases-3.0``, which ``make repair-cases`` and so CI include,
+runs each alone on release 3.0's RTL, where it must fail, and on the present RTL, where it must pass.
+``pinned_ways`` can only hang when writes pin every way of a bank, which takes 2 or 3 ways, so the
+target runs it on a second build of each RTL with ``WAYS`` set to 2 in a copy of ``rtl/lmm_pkg.sv``
+under ``build/repair_cases``. The standard build runs it at 4 ways in the misses run, where it must
+pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - case (run)
+     - what the bench drives
+     - checked beyond the checkers
+   * - ``read_beside_write`` (dmi)
+     - every rule off, rows open in banks 0, 4, 8 and 12. First WR16s of bank 8 whose last data beat falls
+       from four cycles before to six after the rise of ``stall_req`` for a read of a held fill in
+       bank 6 (as far as WL allows). Then rounds of a write of bank 0, three writes of banks 4 and 12, a write of
+       bank 8 and a RD16 of the bank 0 sector, timed so that its macro slot falls one CK before, in
+       or one CK after the wait of the bank 8 write between its last beat and its slot. The three
+       writes between move the bank 0 write by five descriptor entries a round, so eight rounds put
+       it in every entry. RL 8 and WL 4 with WR16s (the bank 8 one with bytes masked), the same with
+       MWR16s, and RL 15 and WL 17 with an MWR16 of bank 0 beside a WR16 (72 reads)
+     - every read returns its own sector as written, and nothing is logged
+   * - ``act_in_stall_window`` (stalls)
+     - every rule off, the miss queue held full by four fills, then ACT of row E in bank 14, which
+       waits for a way. A RD16 of E at cycle 0 with AP, and in a second pass without, then the
+       ACT-1 of row X in bank 14 at cycle 4, so that its ACT-2 follows the freeze. The fills are
+       then released
+     - ``stall_req`` falls within 6,000 cycles, the frames are FILL_REQ of E and then of X, the read
+       returns E's sector, and X and E read back their own data. Without AP the ACT-1 is logged as
+       a state violation
+   * - ``pinned_ways`` (misses)
+     - every rule off, WL 19. Every way of a bank holds a filled row. Each row in turn is opened and
+       given an MWR16 with AP, six cycles apart, then ACT of row E and a RD16 of E, which stalls.
+       RL 17 to 23, a new bank each
+     - ``stall_req`` falls within 6,000 cycles, the read returns E's sector, every write is read
+       back from its own row, and nothing is logged
+
+A hang must not end the run, so both hang cases wait for ``stall_req`` to fall for at most 6,000
+cycles (the four held fills take about 2,000). A case that times out counts an error, the host drops
+the command that the freeze left half sent, and fresh core and link resets follow before the next
+pass, so the cases after it start clean.
+
+On release 3.0's RTL the three cases fail with these messages:
+
+- ``read_beside_write``: 24 errors, all four beats of six reads, in every setting. The slot one CK
+  before and the slot in the wait fail, each for one entry, and the slot one CK later passes. For
+  example ``read beat 0 (bank 0 row 0x3e0f5 sector 1, ...): data 71ff99a1b19aaa9e dmi 00, expected
+  71ff998eb19a7afd dmi 00``, where the unmasked bytes of the bank 8 write replace the sector's own.
+- ``act_in_stall_window``: with and without AP, ``stall_req still high 6000 cycles after the fills
+  were released, 0 FILL_REQs since the ACT of row E``.
+- ``pinned_ways`` at 2 ways: at every RL from 17 to 23, ``stall_req still high 6000 cycles after the
+  RD16 of row E``. At 4 ways it passes, because the first write is done before the freeze.
+
+The cases add 65 us to the simulated time of the twelve runs (1,294 us against 1,229 us): 13 us in
+the dmi run, 17 us in the stalls run and 35 us in the misses run. Of the stalls run's 17 us, 10 us
+are the two time-outs, and without the hang the case waits only for the fills. The sign-off bench
+check took 56 s and 59 s for the twelve runs in two tries on the loaded machine, and the same twelve runs in three
+parallel jobs took 49.5 s of run time against 45.9 s without the cases. Not covered:
+
+- ``read_beside_write`` runs its rounds after three to six writes whose last beat falls around the
+  rise of ``stall_req``. Which of them the fault needs is not seen at the ports, and other orders
+  of writes and stalls before the rounds are not driven.
+- The expected outcome of ``pinned_ways`` at 2 ways is what the interface requires, the stall ending
+  and every access done on its own row. Which way E takes, and when, is left to the model's rule for
+  unsure victims.
+- 3 and 5 ways are not built.
 
 Conventions the bench assumes
 -----------------------------
