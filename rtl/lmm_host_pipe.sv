@@ -287,10 +287,23 @@ module lmm_host_pipe
     end
   end
 
+  // HEAD INDEX
+  // The index registers have no valid bit. While no write waits at position 0, the head index
+  // follows the capture line's last position, so that the write queue's head outputs describe the
+  // burst that the ready register takes at capture_beat[3]. Bursts that do not overlap on the DQ
+  // bus put an earlier write's slot at least three host cycles before that capture.
+  logic       head_kept;            // a write already in the line is at position 0 next cycle
+  logic [2:0] capture_index_next;
+
+  assign head_kept          = host_active ? write_line[1] : write_line[0];
+  assign capture_index_next = capture_active ? capture_index[1] : capture_index[0];
+
   always_ff @(posedge clk) begin
     for (int position = 0; position < WRITE_LINE; position++) begin
       if (capture_beat[3] && write_position == 2'(position))
         write_line_index[position] <= capture_index[0];
+      else if (position == 0 && !head_kept)
+        write_line_index[position] <= capture_index_next;
       else if (host_active && position < WRITE_LINE - 1)
         write_line_index[position] <= write_line_index[position+1];
     end
