@@ -132,8 +132,8 @@ module lmm_row_directory
   assign close_banks  = cancel_banks | ({BANKS{access_ap}} & cmd_banks);
 
   // PRESELECTED TAGS
-  // The copy follows every allocation in its bank, so an ACT-2 without a new ACT-1 still compares current tags.
-  logic                          select_valid;
+  // The copy follows every allocation in its bank, retries between ACT-1 and ACT-2 included, so the
+  // ACT-2 compares current tags.
   logic [3:0]                    select_bank;
   logic [BANKS-1:0]              select_banks;
   logic [WAY_BITS-1:0]           select_victim;   // victim_way of the selected bank
@@ -147,13 +147,13 @@ module lmm_row_directory
   logic             retry_valid;
   logic [3:0]       retry_bank;
   logic [BANKS-1:0] retry_banks;    // also marks the last candidate while retry_valid is low
-  logic             retry_ready;    // candidate still waiting, unblocked, with a free way
+  logic             retry_ready;    // candidate still waiting, with a free way
   logic             retry_cancel;
   logic             retry_fire;
   logic [BANKS-1:0] row_waiting;    // pending register holds a row, open or closed by AP
 
-  assign retry_ready  = |(retry_banks & row_waiting & victim_found & ~({BANKS{select_valid}} & select_banks));
-  assign retry_cancel = |((({BANKS{act1}} & cmd_banks) | cancel_banks) & retry_banks);
+  assign retry_ready  = |(retry_banks & row_waiting & victim_found);
+  assign retry_cancel = |(cancel_banks & retry_banks);
   assign retry_fire   = retry_valid & retry_ready & !act2 & miss_ready & !retry_cancel;
 
   // BANK LOOKUP
@@ -312,11 +312,14 @@ module lmm_row_directory
   end
 
   // SELECT COPY
-  // A tag written in the cycle before an ACT-1 is still in the write registers, so it is forwarded.
+  // A tag written in the cycle before an ACT-1 is still in the write registers, and a retry of the
+  // same bank in the ACT-1 cycle has not reached them yet, so both are forwarded into the copy.
   logic [WAYS-1:0] forward_ways;
+  logic [WAYS-1:0] retry_forward_ways;
 
-  assign select_enable = !rst_n | act1 | (|(lookup_banks & select_banks));
-  assign forward_ways  = {WAYS{write_valid & (|(write_banks & cmd_banks))}} & write_ways_q;
+  assign select_enable      = !rst_n | act1 | (|(lookup_banks & select_banks));
+  assign forward_ways       = {WAYS{write_valid & (|(write_banks & cmd_banks))}} & write_ways_q;
+  assign retry_forward_ways = {WAYS{retry_fire & (|(retry_banks & cmd_banks))}} & way_onehot(retry_victim);
 
   lmm_clock_gate u_select_gate (
     .clk       (clk),
@@ -329,9 +332,11 @@ module lmm_row_directory
     if (!rst_n) begin
       select_tag_valid <= '0;
     end else if (act1) begin
-      select_tag_valid <= tag_valid[cmd_bank] | forward_ways;
+      select_tag_valid <= tag_valid[cmd_bank] | forward_ways | retry_forward_ways;
       for (int way = 0; way < WAYS; way++) begin
-        if (forward_ways[way])
+        if (retry_forward_ways[way])
+          select_tag[way] <= retry_row;
+        else if (forward_ways[way])
           select_tag[way] <= write_row;
         else
           select_tag[way] <= tag[cmd_bank][way];
@@ -347,15 +352,11 @@ module lmm_row_directory
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_valid <= 1'b0;
       select_bank  <= '0;
       select_banks <= BANKS'(1);
     end else if (act1) begin
-      select_valid <= 1'b1;
       select_bank  <= cmd_bank;
       select_banks <= cmd_banks;
-    end else if (act2) begin
-      select_valid <= 1'b0;
     end
   end
 
@@ -501,7 +502,7 @@ module lmm_row_directory
   logic [BANKS-1:0] pick;
   logic [3:0]       pick_bank;
 
-  assign eligible       = row_waiting & victim_found & ~({BANKS{select_valid}} & select_banks) & ~({BANKS{retry_valid}} & retry_banks);
+  assign eligible       = row_waiting & victim_found & ~({BANKS{retry_valid}} & retry_banks);
   assign eligible_above = eligible & above;
 
   always_comb begin
