@@ -232,6 +232,12 @@ begin
   banks[bank].dirty[victim] := false;
   banks[bank].open_way := victim;
 
+  -- the preselected copy of an ACT to this bank follows the allocation
+  if !isundefined(activate.age) & activate.bank = bank & activate.age > ACT_SELECT then
+    activate.tags := banks[bank].tags;
+    activate.lru := banks[bank].lru;
+  end;
+
   -- accesses that wait on the row take its way now and keep it
   for i: FlightIndex do
     if i < access_count & accesses[i].bank = bank & isundefined(accesses[i].way) & !isundefined(accesses[i].row) then
@@ -343,12 +349,9 @@ begin
   return access.stalled & !access.released & (!sector_ready(access) | access.reissue);
 end;
 
--- A retry keeps off a bank whose tags sit in the preselect register.
 function retry_eligible(bank: BankIndex): boolean;
 begin
-  return !isundefined(banks[bank].pending)
-         & !(!isundefined(activate.age) & activate.bank = bank & activate.age > ACT_SELECT)
-         & entry_count < QUEUE_ENTRIES & free_way(bank);
+  return !isundefined(banks[bank].pending) & entry_count < QUEUE_ENTRIES & free_way(bank);
 end;
 
 -- CHOICES THAT CHANGE NOTHING ARE PRUNED
