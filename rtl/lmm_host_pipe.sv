@@ -47,11 +47,10 @@ module lmm_host_pipe
   localparam int READ_LINE    = 25;   // 0 to 6 burst tokens, 7 issue, up to 24 waiting
   localparam int ISSUE_POINT  = 7;
   localparam int CAPTURE_LINE = 21;   // 3 to 0 are beats 0 to 3
-  localparam int WRITE_LINE   = 4;
 
   // HOST TIME
-  // The read line, the write slot line and the beat strobes advance when the pins will be
-  // live two cycles later. The write capture works on pin flops, one cycle behind the pins.
+  // The read line and the beat strobes advance when the pins will be live two cycles later. The
+  // write capture works on pin flops, one cycle behind the pins.
   logic host_active;
   logic capture_active;
 
@@ -265,51 +264,34 @@ module lmm_host_pipe
   assign capture_beat[3] = capture_active & capture_token[0];
   assign capture_mwr     = |(capture_token[3:0] & capture_mask_write[3:0]);
 
-  // WRITE SLOT LINE
-  // The slot is four host cycles after the last beat reached the pin flops. Those cycles are
-  // counted on the host line, which runs up to three cycles ahead of the capture.
-  logic [WRITE_LINE-1:0]      write_line;
-  logic [WRITE_LINE-1:0][2:0] write_line_index;
-  logic [1:0]                 write_position;
-
-  assign write_position = {1'b0, stall_delay2} + {1'b0, stall_delay1} + {1'b0, ~host_active};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_line <= '0;
-    end else begin
-      for (int position = 0; position < WRITE_LINE; position++) begin
-        if (capture_beat[3] && write_position == 2'(position))
-          write_line[position] <= 1'b1;
-        else if (host_active)
-          write_line[position] <= (position < WRITE_LINE - 1) ? write_line[position+1] : 1'b0;
-      end
-    end
-  end
-
-  // HEAD INDEX
-  // The index registers have no valid bit. While no write waits at position 0, the head index
-  // follows the capture line's last position, so that the write queue's head outputs describe the
-  // burst that the ready register takes at capture_beat[3]. Bursts that do not overlap on the DQ
-  // bus put an earlier write's slot at least three host cycles before that capture.
-  logic       head_kept;            // a write already in the line is at position 0 next cycle
+  // WRITE SLOT
+  // A write takes its slot in the core cycle after its last beat reaches the pin flops, frozen or
+  // not. Its data are then on chip, so a freeze must not hold its macro write: a miss behind the
+  // freeze may wait for the way that this write pins.
+  logic       write_waiting;
+  logic [2:0] write_slot_index;
   logic [2:0] capture_index_next;
 
-  assign head_kept          = host_active ? write_line[1] : write_line[0];
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_waiting <= 1'b0;
+    else
+      write_waiting <= capture_beat[3];
+  end
+
+  // The index register has no valid bit. Between writes it follows the capture line's last
+  // position, so that the write queue's head outputs describe the burst that the ready register
+  // takes at capture_beat[3] as well as the write at its slot.
   assign capture_index_next = capture_active ? capture_index[1] : capture_index[0];
 
   always_ff @(posedge clk) begin
-    for (int position = 0; position < WRITE_LINE; position++) begin
-      if (capture_beat[3] && write_position == 2'(position))
-        write_line_index[position] <= capture_index[0];
-      else if (position == 0 && !head_kept)
-        write_line_index[position] <= capture_index_next;
-      else if (host_active && position < WRITE_LINE - 1)
-        write_line_index[position] <= write_line_index[position+1];
-    end
+    if (capture_beat[3])
+      write_slot_index <= capture_index[0];
+    else
+      write_slot_index <= capture_index_next;
   end
 
-  assign write_fire = host_active & write_line[0];
+  assign write_fire = write_waiting;
 
   // WRITE DESCRIPTORS
   logic [BANKS*WAYS-1:0] write_way_in_use;
@@ -325,12 +307,12 @@ module lmm_host_pipe
     .push_way    (bank_way),
     .push_index  (write_index),
     .pop         (write_fire),
-    .pop_index   (write_line_index[0]),
+    .pop_index   (write_slot_index),
     .pop_bank    (write_bank),
     .pop_column  (write_sector),
     .pop_way     (write_way),
     .pop_drop    (write_drop),
-    .flush       (~|capture_token & ~|write_line),
+    .flush       (~|capture_token & ~write_waiting),
     .row_event   (row_event),
     .way_in_use  (write_way_in_use)
   );
