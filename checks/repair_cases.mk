@@ -95,4 +95,6 @@ repair-cases-3.0-before:
 	$(call release_3_0_cases,release_3.0,$(REPAIR_BUILD)/release_3.0_source,FAIL,FAIL)
 
 repair-cases-3.0-after:
+	@grep -q '^ways-2-hang ' $(PROJECT_ROOT)/signoff/pending \
+	    || { echo "repair cases: pinned_ways may fail at 2 ways only while signoff/pending lists ways-2-hang"; exit 1; }
 	$(call release_3_0_cases,present_3.0,$(PROJECT_ROOT),pass,FAIL)

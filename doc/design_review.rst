@@ -281,10 +281,11 @@ alone, with concrete cases worked cycle by cycle. Twelve findings:
        and ACT-1 of bank 0 comes in the P window (legal: AP closed the bank, tRP is off). The retry
        of bank 0 is held from that ACT-1 to its ACT-2, which the paused host sends only after
        ``stall_req`` falls, and ``stall_req`` waits for E. The core hangs.
-     - Open. The fix is to let a retry allocate during the ACT-1 window and forward its tag into the
-       ACT-1 copy; it was not made in revision 04. Revision 03 hung on the same sequence with a state
-       violation logged.
-     - none
+     - Fixed in the row directory. A retry is no longer held between ACT-1 and ACT-2: the ACT-1 copy
+       of the bank's tags follows every later allocation in its bank, and a retry in the ACT-1 cycle
+       itself is forwarded into it, so the ACT-2 lookup compares current tags. E is allocated and
+       filled, ``stall_req`` falls, the read returns E's sector, and the ACT-2 then opens its row.
+     - ``act_in_stall_window`` (stalls run, with and without AP); ``make repair-cases-3.0``
    * - H2
      - high (not a fault)
      - A link reset on the edge where the padded EVICT's ABORT passes leaves the emulator unsure of

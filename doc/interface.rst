@@ -283,9 +283,12 @@ precharge, so the new row stays open.
 
 A way becomes the most recently used of its bank when an ACT hits it or a miss is allocated to it. A
 host access pins its way from its command until its macro access: a read's slot RL - 6 cycles after
-its command, a write's WL + 5 cycles after, a masked write's write-back three cycles later, each
-later where a slot collision delays it. Whether a lookup near the end of a pin sees the way pinned
-or free is not defined.
+its command, a write's WL + 5 cycles after, a masked write's write-back three cycles later. A write
+whose last data beat has arrived is not held by a freeze that begins after that beat, so it can
+reach its macro in frozen cycles. A lookup up to two cycles after the macro access sees the way
+pinned, and a lookup from five cycles after it sees the way free. A lookup three or four cycles
+after it may see either, because a slot collision can delay a write's macro access or write-back by
+up to two cycles.
 
 PRE and PRE all banks also drop the pending row of an open bank, and an ACT to a bank drops the row
 that waits there for a way. The stall of every access waiting on a dropped row is released, a read
@@ -714,6 +717,12 @@ Revision 04 behaves as this note says in the following cases, where revision 03 
   least recently used unpinned one, and evicts no other row.
 - A PRE and an ACT that follow an access within its latency leave the access on its own row.
 - tWR, tWTR and the tRP of a waiting auto precharge are not checked while their parameter is 0.
+- A RD16 whose slot falls while a later write of another sector waits for its macro write returns
+  its own sector's bytes.
+- An ACT-1 taken in the two cycles after ``stall_req`` rises, to the bank whose pending row a
+  stalled access waits on, lets that row be allocated, and its ACT-2 follows the freeze.
+- With 3 ways per bank, writes that pin every way of a bank no longer hold a stalled miss in that
+  bank, because a write whose data have arrived reaches its macro during the freeze.
 
 Revision 04 relies on the host keeping bursts apart on the DQ bus (Reads), as every revision's
 host must.
@@ -740,7 +749,8 @@ Where requests meet
      - either comes first: the row is allocated, its FILL_REQ sent and its accesses done on it, and
        then closed or replaced, or it is dropped with its accesses released and no FILL_REQ
    * - retry lookup against an ACT lookup in the same cycle
-     - the ACT lookup goes first; a retry of a bank is held from its ACT-1 until its ACT-2 lookup
+     - the ACT lookup goes first. A retry may allocate a bank's pending row between that bank's ACT-1
+       and ACT-2, also during a freeze, and the ACT-2 lookup then finds that row resident
    * - two register accesses
      - cannot overlap: the handshake allows one at a time
    * - register write against an MRW to the same mode register in the same core cycle

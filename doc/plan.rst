@@ -120,8 +120,11 @@ LRU state and 128 sector bits are written in that same cycle. Otherwise the row 
 pending register. Pinned flags are read live, never from the preselected copy.
 
 A retry lookup allocates a pending row once an entry and a way free up. It runs only in a cycle
-without an ACT lookup, and never for a bank between its ACT-1 tag select and its ACT-2 lookup, since
-an allocation in between would make the selected tags stale and give a false hit. PRE, PRE all
+without an ACT lookup, and it may allocate a bank's row between that bank's ACT-1 tag select and
+its ACT-2 lookup, also during a freeze. The selected tags therefore follow every allocation in
+their bank, and a retry in the ACT-1 cycle itself is forwarded into them, so the ACT-2 lookup never
+compares stale tags. Holding the retry instead hangs the core when an ACT-1 is taken in the P
+window of a stall on the bank's pending row, since its ACT-2 comes only after the freeze. PRE, PRE all
 banks of an open bank and an ACT of the bank drop its pending row, so an abandoned miss never takes
 a way, and the accesses that wait on the dropped row are released (a read returns zeros and a write
 is dropped). AP does not drop it, because the access that carries AP is itself stalled on the
@@ -184,8 +187,10 @@ the valid bit of the queried sector, masked by the row match, and the table upda
 the OR of these flops in the next cycle.
 
 Each stage of the core's timeline stops on the copy of ``stall_req`` that matches the pin cycle it
-serves. The read delay line, the write slot line and the beat select stop on ``stall_req`` itself,
-two cycles before the pins freeze, and the write capture stops on ``stall_req`` delayed by three.
+serves. The read delay line and the beat select stop on ``stall_req`` itself, two cycles before the
+pins freeze, and the write capture stops on ``stall_req`` delayed by three. A write takes its macro
+slot in the core cycle after its last beat is captured, frozen or not, so a write whose data came
+before the freeze reaches its macro during it and no longer pins its way there.
 Had the read line stopped with the pins, a read at RL 15 whose slot fell one cycle before the freeze
 would have needed a third burst in the read buffer. At the pins every latency still counts unfrozen
 cycles only.
@@ -749,9 +754,10 @@ and how the RTL stands against them:
 - The model freezes the read line on the delayed stall copy, as first planned, so in the model every
   read up to RL 11 can pass its slot before the freeze and must be reissued. The RTL stops the read
   line two cycles earlier, so only RL 8 and 9 are reissued there; the model does not cover this timing.
-- The retry block between ACT-1 and ACT-2 and the latched stall decision were never needed in the
-  model, because its legal traffic precharges a bank, which drops the pending row, before the next
-  ACT. Both are kept.
+- The latched stall decision was never needed in the model and is kept. The model's host never
+  sends an ACT to a bank whose row still waits after an AP, so the retry between a bank's ACT-1 and
+  ACT-2, which the RTL allows, is not reached in it; its lookup asserts that the selected tags equal
+  the live ones.
 
 
 Revision 02
@@ -916,14 +922,28 @@ order, and with release 2.0's power and area goals. What changed in the design:
 - The bank tracker registers whether tWR, tWTR_L and tWTR_S are on at each write, keeps one tWR
   flag a bank, and logs a waiting auto precharge against tRP only while tRP is not 0. The tWR timer
   still runs with tWR 0, so a write's auto precharge stays after its data.
+- The write line's head index follows the capture line while no write waits at the head, so the
+  ready register takes its tag, fresh flag and late compare from the write whose burst it holds.
+  The line had no valid bit, and an index left there by a write captured in a freeze gave later
+  reads another write's bytes.
+- The retry lookup may run between a bank's ACT-1 and ACT-2, with the selected tags kept current
+  (Row lookup).
+- The write slot line of four positions is one register: a write takes its macro slot in the core
+  cycle after its last beat is captured, frozen or not (Stall).
 
 Synthesis gives 78,766 cells with 19,170 registers, against 72,607 for revision 03: 258 registers
 for the descriptors and ways, 318 for the forwarding and 24 for the link and tracker repairs.
 
-A host with every rule off can pin all ways of a bank with accesses that wait behind a stalled miss
-in that bank. At WAYS 4 the first access reaches its macro at least four cycles before the freeze,
-so this cannot happen. At WAYS 2 or 3, which the design accepts but this build does not use, the core
-can hang on such a sequence; no rule of the interface prevents it.
+A host with every rule off can pin ways of a bank with accesses that still wait for their macro
+access behind a stalled miss in that bank. Accesses to different rows of a bank are at least six
+cycles apart (ACT-1, ACT-2 and the access), and a write reaches its macro in the cycle after its last
+data beat, frozen or not. So only writes whose data are still to come and reads whose slots are still
+ahead keep their ways through the freeze: the one before the stalled access at WL 9 or RL 16 and up,
+the one before that at WL 15 or RL 22 and up, and no third one at any latency. At 3 to 5 ways a miss
+therefore always finds a way that the freeze does not hold. At 2 ways, which the design accepts but
+this build does not use, two such writes can pin both ways and the core hangs (signoff/pending).
+Mending that needs write data kept apart from the ways, or a host rule, and neither is in this
+revision.
 
 Release 3.0 is laid out by the same flow with two changes (run 042). On release 2.0's settings the
 tree from the ``ck_core`` mux came out 26 ps later than revision 03's, because the gated trees of

@@ -392,9 +392,11 @@ returns the bytes of another write, and two hangs behind a stalled miss. Each ha
 form as the seven above. ``make repair-cases-3.0``, which ``make repair-cases`` and so CI include,
 runs each alone on release 3.0's RTL, where it must fail, and on the present RTL, where it must pass.
 ``pinned_ways`` can only hang when writes pin every way of a bank, which takes 2 or 3 ways, so the
-target runs it on a second build of each RTL with ``WAYS`` set to 2 in a copy of ``rtl/lmm_pkg.sv``
-under ``build/repair_cases``. The standard build runs it at 4 ways in the misses run, where it must
-pass.
+target also runs it on builds of each RTL with ``WAYS`` set to 3 and to 2 in copies of
+``rtl/lmm_pkg.sv`` under ``build/repair_cases``. At 3 ways it must fail on release 3.0's RTL and pass
+on the present RTL. At 2 ways the present RTL still hangs (signoff/pending, ``ways-2-hang``), so the
+target requires it to fail there too and reports the moment it stops failing. The standard build
+runs it at 4 ways in the misses run, where it must pass.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +443,9 @@ On release 3.0's RTL the three cases fail with these messages:
   71ff998eb19a7afd dmi 00``, where the unmasked bytes of the bank 8 write replace the sector's own.
 - ``act_in_stall_window``: with and without AP, ``stall_req still high 6000 cycles after the fills
   were released, 0 FILL_REQs since the ACT of row E``.
-- ``pinned_ways`` at 2 ways: at every RL from 17 to 23, ``stall_req still high 6000 cycles after the
-  RD16 of row E``. At 4 ways it passes, because the first write is done before the freeze.
+- ``pinned_ways`` at 2 and at 3 ways: at every RL from 17 to 23, ``stall_req still high 6000 cycles
+  after the RD16 of row E``. At 4 ways it passes, because the first write is done before the freeze.
+  On the present RTL it passes at 3 and 4 ways and fails at 2 ways with the same message.
 
 The cases add 65 us to the simulated time of the twelve runs (1,294 us against 1,229 us): 13 us in
 the dmi run, 17 us in the stalls run and 35 us in the misses run. Of the stalls run's 17 us, 10 us
@@ -456,7 +459,13 @@ parallel jobs took 49.5 s of run time against 45.9 s without the cases. Not cove
 - The expected outcome of ``pinned_ways`` at 2 ways is what the interface requires, the stall ending
   and every access done on its own row. Which way E takes, and when, is left to the model's rule for
   unsure victims.
-- 3 and 5 ways are not built.
+- 5 ways is not built, and at 3 and 2 ways only ``pinned_ways`` runs: the other directed cases
+  assume four rows a bank (``retry_victim`` and ``pinned_entries`` fail at 3 ways on any RTL).
+- The ready register takes the tag of its write's descriptor as it stands when the last beat is
+  captured. If that write's pending row is given its way in that very cycle, the tag holds the old
+  way and the write counts as not waiting, so a read of its sector in the next few cycles would miss
+  its bytes. This needs a retry in the capture cycle of a write to a pending row with tWTR broken or
+  0, and no case drives it.
 
 Conventions the bench assumes
 -----------------------------
