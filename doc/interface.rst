@@ -282,13 +282,14 @@ An ACT or REF of a bank whose auto precharge still waits for its precharge point
 precharge, so the new row stays open.
 
 A way becomes the most recently used of its bank when an ACT hits it or a miss is allocated to it. A
-host access pins its way from its command until its macro access: a read's slot RL - 6 cycles after
-its command, a write's WL + 5 cycles after, a masked write's write-back three cycles later. A write
-whose last data beat has arrived is not held by a freeze that begins after that beat, so it can
-reach its macro in frozen cycles. A lookup up to two cycles after the macro access sees the way
-pinned, and a lookup from five cycles after it sees the way free. A lookup three or four cycles
-after it may see either, because a slot collision can delay a write's macro access or write-back by
-up to two cycles.
+host access pins its way from its command until its macro access, and a lookup sees the way pinned
+up to two cycles after the macro access and free from the third cycle after it. Without a freeze
+the macro access is a read's slot, RL - 6 cycles after its command, or WL + 5 cycles after a write,
+or three cycles later for the write-back of a WR16 or MWR16 with any byte masked. A slot collision
+can delay a write by one cycle and a write-back by two, so a lookup three or four cycles after those
+times may see the way pinned or free, and one from five cycles after sees it free. A stalled read
+reaches its macro when it is issued again after its sector arrives. A write whose last data beat
+has arrived reaches its macro in frozen cycles too, so its way can be free before the freeze ends.
 
 PRE and PRE all banks also drop the pending row of an open bank, and an ACT to a bank drops the row
 that waits there for a way. The stall of every access waiting on a dropped row is released, a read
