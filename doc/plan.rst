@@ -897,9 +897,9 @@ cells, so release 3.0 is a new layout in the chip's outline, with the same ports
 order, and with release 2.0's power and area goals. What changed in the design:
 
 - The host pipe keeps every read and write descriptor in a table of eight entries, allocated in
-  command order, and each slot of the read, capture and write lines carries its descriptor's index.
-  An access whose slot comes first can no longer take an earlier access's descriptor when RL or WL
-  is lowered. A descriptor lives from cycle 2 of its command to its slot (a masked write to its
+  command order, and each slot of the read and capture lines and the write slot register carries
+  its descriptor's index. An access whose slot comes first can no longer take an earlier access's
+  descriptor when RL or WL is lowered. A descriptor lives from cycle 2 of its command to its slot (a masked write to its
   write-back). With bursts that never overlap on the DQ bus (interface, Reads), the bursts of the
   descriptors live in any cycle t start between t - 8 and t + 21, so at most eight are live.
 - The row directory reports each allocation, PRE, PRE all banks, ACT-2 and AP as a row event one
@@ -922,14 +922,13 @@ order, and with release 2.0's power and area goals. What changed in the design:
 - The bank tracker registers whether tWR, tWTR_L and tWTR_S are on at each write, keeps one tWR
   flag a bank, and logs a waiting auto precharge against tRP only while tRP is not 0. The tWR timer
   still runs with tWR 0, so a write's auto precharge stays after its data.
-- The write line's head index follows the capture line while no write waits at the head, so the
-  ready register takes its tag, fresh flag and late compare from the write whose burst it holds.
-  The line had no valid bit, and an index left there by a write captured in a freeze gave later
-  reads another write's bytes.
+- A write takes its macro slot in the core cycle after its last beat is captured, frozen or not
+  (Stall), so the write slot line is one register with its descriptor index. Between writes that
+  index follows the capture line, so the ready register takes its tag, fresh flag and late compare
+  from the write whose burst it holds. The index has no valid bit, and one left behind by a write
+  captured in a freeze had given later reads another write's bytes.
 - The retry lookup may run between a bank's ACT-1 and ACT-2, with the selected tags kept current
   (Row lookup).
-- The write slot line of four positions is one register: a write takes its macro slot in the core
-  cycle after its last beat is captured, frozen or not (Stall).
 
 Synthesis gives 78,766 cells with 19,170 registers, against 72,607 for revision 03: 258 registers
 for the descriptors and ways, 318 for the forwarding and 24 for the link and tracker repairs.
