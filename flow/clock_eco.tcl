@@ -156,8 +156,8 @@ proc clock_eco_clear_point {from_x from_y to_x to_y} {
 
 # A net over the target with several loads: the load farthest from the driver and every other load
 # within the group reach of it that is also more than half as far from the driver. They move to a
-# copy of the driver fed from the driver's own input, which stands halfway from the cell ahead to
-# their centre, where that is clear of the macros. A repeater in front of them put 15 ps onto a
+# copy of the driver (a buffer, or a clock gate with its own enable) fed from the driver's own
+# input, which stands halfway from the cell ahead to their centre, where that is clear of the macros. A repeater in front of them put 15 ps onto a
 # gated branch's registers (395 ps against the window's 380), which no pad can take back, while
 # the copy takes the driver's place in the path and leaves them about as early as before, or
 # earlier, where pads can set them again.
@@ -177,11 +177,11 @@ proc clock_eco_copy {net} {
     if {$load_count == 1} {
         return [clock_eco_single $net]
     }
-    if {![string match BUF* [[$driver getMaster] getName]]} {
+    if {![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
         puts "clock eco: [$net getName] is driven by [[$driver getMaster] getName], no copy"
         return 0
     }
-    set input_net [[$driver findITerm A] getNet]
+    set input_net [[clock_eco_input $driver] getNet]
     # The copy is fed from above the pads that feed the driver alone. A pad that drove a copy as well
     # came out about 30 ps slower, and put the copy's registers at up to 403 ps.
     while {1} {
@@ -249,10 +249,18 @@ proc clock_eco_copy {net} {
     set copy [odb::dbInst_create $block [$driver getMaster] $name]
     $copy setLocation [expr {int($x)}] [expr {int($y)}]
     $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $input_net
+    [clock_eco_input $copy] connect $input_net
     set copy_net [odb::dbNet_create $block ${name}_net]
     $copy_net setSigType CLOCK
-    [$copy findITerm Y] connect $copy_net
+    [$copy findITerm [[$driver_iterm getMTerm] getName]] connect $copy_net
+
+    # A clock gate's copy takes the gate's own enable and scan enable.
+    foreach iterm [$driver getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {ENA SE} && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm $pin] connect [$iterm getNet]
+        }
+    }
     foreach iterm $group {
         $iterm disconnect
         $iterm connect $copy_net
@@ -987,16 +995,12 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
         break
     }
 
-    # Copies first, since they move the leaves below them.
+    # Stronger drivers and copies first, since they move the leaves below them. A copy of a buffer
+    # is fed from the buffer's own input and lengthens that net, so a stronger cell is tried first:
+    # copies of the root buffers of two gated trees had put their clock gates' nets at 62 ps.
     if {[llength $slew_misses]} {
-        set ::clock_eco_new_nets {}
         clock_eco_begin
-        set edits 0
-        foreach miss $slew_misses {
-            lassign $miss net slew
-            puts [format "clock eco: %s at %.1f ps" [$net getName] $slew]
-            incr edits [clock_eco_copy $net]
-        }
+        set edits [clock_eco_stronger_drivers $eco_slew_target $core_pins $window_low $window_high]
         set routed [clock_eco_end $spef]
 
         # A copy or move that leaves its nets, its input's included, worse than before by more than
