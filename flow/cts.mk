@@ -14,11 +14,6 @@ export CLOCK_BUFFER_DISTANCE = 100
 # target after the first padding against 511.
 export CLOCK_ROOT_BUFFER_DISTANCE = 150
 export CLOCK_GATED_CLUSTER_DIAMETER = 30
-# The sinks of the trees from the muxes, clock gates among them, are clustered within 50 um. Without a
-# bound, the layout of the repaired revision 04 had leaves that fed clock gates up to 90 um apart
-# (clknet_leaf_47 at 75 ps of slew on global routes, two FIFO gates 64 um from the other six), which
-# no step after the tree could bring under 50 ps.
-export CLOCK_ROOT_CLUSTER_DIAMETER ?= 50
 export CTS_CLOCK_GATE = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_REACH = 20
 # The gate of an SRAM clock pin drives the pin's 25 fF alone, where ICGx4 gave about 60 ps of slew at

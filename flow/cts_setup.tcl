@@ -153,8 +153,7 @@ set tree_options [list -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_
 clock_tree_synthesis {*}$tree_options -sink_clustering_max_diameter $::env(CLOCK_GATED_CLUSTER_DIAMETER) \
     -clk_nets $gated_nets
 estimate_parasitics -placement
-clock_tree_synthesis {*}[lreplace $tree_options end end $::env(CLOCK_ROOT_BUFFER_DISTANCE)] \
-    -sink_clustering_max_diameter $::env(CLOCK_ROOT_CLUSTER_DIAMETER) -clk_nets $root_nets
+clock_tree_synthesis {*}[lreplace $tree_options end end $::env(CLOCK_ROOT_BUFFER_DISTANCE)] -clk_nets $root_nets
 
 # The scan clock runs from the north edge to the three muxes and gets a tree of its own last, so
 # that the functional trees are balanced without it.
