@@ -281,13 +281,24 @@ proc tune_leaves {leaves names db window} {
 
 # A cell's input takes its clock one buffer further up, where that buffer or pad drives this input
 # alone and is removed. Lifting past a shared buffer hung the leaf on a trunk or on the root of a
-# gated branch, and such nets reached 110 to 190 ps of slew on global routes.
+# gated branch, and such nets reached 110 to 190 ps of slew on global routes. The buffer also stays
+# where the cell stands more than CLOCK_LIFT_REACH from the driver above it, since there it repeats
+# a long wire: lifted clock gates 64 to 150 um from that driver put its net at 75 to 135 ps.
 proc lift {block inst pin_name} {
     set iterm [$inst findITerm $pin_name]
     set net [$iterm getNet]
     set driver [[$net getFirstOutput] getInst]
     if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
         return 0
+    }
+    set above [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$above ne "NULL"} {
+        set from [[$above getInst] getBBox]
+        set to [$inst getBBox]
+        set reach [expr {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])}]
+        if {$reach > $::env(CLOCK_LIFT_REACH) * [$block getDbUnitsPerMicron]} {
+            return 0
+        }
     }
     $iterm disconnect
     $iterm connect [[$driver findITerm A] getNet]

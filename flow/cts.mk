@@ -53,6 +53,10 @@ export CLOCK_SLEW_TARGET = 45
 # A register still early after padding may take its clock from another leaf this near (um).
 export CLOCK_MOVE_REACH = 30
 
+# A late leaf is lifted past the buffer above it only within this reach (um) of the driver above
+# that buffer (flow/clock_leaves.tcl).
+export CLOCK_LIFT_REACH = 40
+
 # SCAN ORDER
 # Chains are ordered again along the tree, leaf by leaf, so that shift needs few hold buffers.
 export SCAN_ORDER_TCL = $(HOOKS)/scan_reorder.tcl
