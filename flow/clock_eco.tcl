@@ -154,6 +154,33 @@ proc clock_eco_clear_point {from_x from_y to_x to_y} {
     return $best
 }
 
+# The point nearest a place (to) that is clear of the macros, on the two L-shaped paths to it from
+# another (from).
+proc clock_eco_near_point {from_x from_y to_x to_y} {
+    global block
+    foreach corner [list [list $from_x $to_y] [list $to_x $from_y]] {
+        lassign $corner corner_x corner_y
+        for {set step 0} {$step <= 100} {incr step} {
+            set t [expr {$step / 50.0}]
+            if {$t <= 1} {
+                set x [expr {$to_x + $t * ($corner_x - $to_x)}]
+                set y [expr {$to_y + $t * ($corner_y - $to_y)}]
+            } else {
+                set x [expr {$corner_x + ($t - 1) * ($from_x - $corner_x)}]
+                set y [expr {$corner_y + ($t - 1) * ($from_y - $corner_y)}]
+            }
+            if {![inside_macro $block $x $y]} {
+                lappend found [list [expr {abs($x - $to_x) + abs($y - $to_y)}] $x $y]
+                break
+            }
+        }
+    }
+    if {![info exists found]} {
+        return [list $from_x $from_y]
+    }
+    lrange [lindex [lsort -real -index 0 $found] 0] 1 2
+}
+
 # A net over the target with several loads: the load farthest from the driver and every other load
 # within the group reach of it that is also more than half as far from the driver. They move to a
 # copy of the driver (a buffer, or a clock gate with its own enable) fed from the driver's own
@@ -229,6 +256,36 @@ proc clock_eco_copy {net} {
     set centre_x [expr {$sum_x / double([llength $group])}]
     set centre_y [expr {$sum_y / double([llength $group])}]
     lassign [clock_eco_clear_point $source_x $source_y $centre_x $centre_y] x y
+
+    # A copy that would stand farther than the group reach from its loads would only move the long
+    # wire to itself: a copy placed halfway to two FIFO gates 150 um from the cell ahead stood 74 um
+    # from them, and its net came out at 71 ps. A repeater on the net near the loads takes them
+    # instead, at the cost of one buffer's delay on their branch, which the leaves then take up.
+    if {[llength $group] < [llength $loads] && abs($x - $centre_x) + abs($y - $centre_y) > $group_reach} {
+        lassign [clock_eco_near_point $driver_x $driver_y $centre_x $centre_y] x y
+        incr ::clock_eco_count
+        while {[$block findInst clock_eco_copy_$::clock_eco_count] ne "NULL"} {
+            incr ::clock_eco_count
+        }
+        set name clock_eco_copy_$::clock_eco_count
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ECO_REPEATER)] $name]
+        $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        set repeater_net [odb::dbNet_create $block ${name}_net]
+        $repeater_net setSigType CLOCK
+        [$repeater findITerm Y] connect $repeater_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $repeater_net
+        }
+        lappend ::clock_eco_copies [list $repeater $repeater_net $net $net $group [net_slew $net]]
+        dict set ::clock_eco_new_nets [$repeater_net getName] 1
+        puts [format "clock eco: repeater on %s for %d of %d loads, %.1f um from the driver and %.1f um from their centre" \
+            [$net getName] [llength $group] [llength $loads] \
+            [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu}]]
+        return 1
+    }
 
     # Where every load is far, the driver itself moves to that place.
     if {[llength $group] == [llength $loads]} {

@@ -38,6 +38,8 @@ export ECO_HOLD_REMOVE_ROOM = 3
 export CLOCK_ECO_SLEW_TARGET = 48
 export CLOCK_ECO_WINDOW_MARGIN = 6
 export CLOCK_ECO_GROUP_REACH = 40
+# Buffer that repeats a clock net near a group of far loads where a copy could not stand near them.
+export CLOCK_ECO_REPEATER = BUFx12f_ASAP7_75t_SL
 # Pads that the clock step may also swap in where a pad of the list comes out too slow on extracted
 # wires.
 export CLOCK_ECO_FAST_PADS = BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
