@@ -261,7 +261,13 @@ proc clock_eco_copy {net} {
     # wire to itself: a copy placed halfway to two FIFO gates 150 um from the cell ahead stood 74 um
     # from them, and its net came out at 71 ps. A repeater on the net near the loads takes them
     # instead, at the cost of one buffer's delay on their branch, which the leaves then take up.
-    if {[llength $group] < [llength $loads] && abs($x - $centre_x) + abs($y - $centre_y) > $group_reach} {
+    #
+    # A copy fed from a clock gate stands next to the gate instead, since the gate has no stronger
+    # cell: copies of a gated tree's root buffer placed halfway to their loads lengthened the gate's
+    # own net to 62 ps.
+    if {[string match ICG* [[[$source getInst] getMaster] getName]]} {
+        lassign [clock_eco_near_point $centre_x $centre_y $source_x $source_y] x y
+    } elseif {[llength $group] < [llength $loads] && abs($x - $centre_x) + abs($y - $centre_y) > $group_reach} {
         lassign [clock_eco_near_point $driver_x $driver_y $centre_x $centre_y] x y
         incr ::clock_eco_count
         while {[$block findInst clock_eco_copy_$::clock_eco_count] ne "NULL"} {
