@@ -610,6 +610,11 @@ proc clock_eco_rehang {block leaves names latest_allowed dbu reach} {
             if {$net eq [$point getNet] || $distance > $reach || $predicted > $wanted || $predicted < $wanted - 12} {
                 continue
             }
+            # A trunk near the slew target takes no more loads: a branch hung from the write
+            # assembly's gated root net took it from 48 to 68 ps.
+            if {[net_slew $net] > $::env(CLOCK_ECO_SLEW_TARGET) - $::env(CLOCK_ECO_LOAD_ROOM)} {
+                continue
+            }
             if {$best eq "" || $distance < [lindex $best 1]} {
                 set best [list $net $distance $predicted]
             }

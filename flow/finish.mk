@@ -52,6 +52,8 @@ export CLOCK_ECO_GATE_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_
 # A late branch may hang from a trunk net this near (um). A clock gate hung 47 um from its trunk
 # came out 35 ps later, not 11 ps earlier as estimated.
 export CLOCK_ECO_REHANG_REACH = 20
+# A trunk whose slew is within this much (ps) of the slew target takes no rehung branch.
+export CLOCK_ECO_LOAD_ROOM = 8
 export CLOCK_ECO_PASSES = 6
 # Smaller cells tried for clock gates and leaf buffers on the routed layout (FROM:TO:TO, each in its
 # own threshold voltage), and the room (ps) that a branch keeps inside the ECO window margin. In run
