@@ -101,6 +101,43 @@ set clock_slew_limit 50
 # groups, and the next extraction refused the layout (run 047). Routing the named nets again gave
 # the same faults, so the cells at each fault are spread by a padding of one more site a try, placed
 # again around the locked rest, and their nets routed again with the nets that the report names.
+# Stronger cells of the same function, threshold voltage and pins as a master, weakest first,
+# leaving out the flow's dont-use list and the sequential cells.
+proc stronger_masters {master} {
+    set pattern {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)([a-z]*)_ASAP7_75t_([A-Z]+)$}
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC|HB|TIE)} [$master getName]] || ![regexp $pattern [$master getName] -> function size - flavour]} {
+        return {}
+    }
+    set own [drive_strength $size]
+    set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp $pattern $name -> other_function other_size - other_flavour]
+                || $other_function ne $function || $other_flavour ne $flavour
+                || [drive_strength $other_size] <= $own
+                || [lsort [lmap mterm [$candidate getMTerms] { $mterm getName }]] ne $pins} {
+                continue
+            }
+            set barred 0
+            foreach barred_pattern $::env(DONT_USE_CELLS) {
+                if {[string match $barred_pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                lappend found [list [drive_strength $other_size] $candidate]
+            }
+        }
+    }
+    lmap entry [lsort -real -index 0 $found] { lindex $entry 1 }
+}
+
+proc drive_strength {size} {
+    expr {[string map {p .} [regsub {^p} $size {0p}]] + 0.0}
+}
+
 proc route_again_on_violations {report} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -361,6 +398,36 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
             break
         }
     }
+
+    # NETS STILL OVER THE LIMIT
+    # A net over ECO_SLEW_LIMIT with no size to take back came out slow from the routing stage, and
+    # sign-off read four such pins over Liberty's 320 ps on the repaired revision's layout (an
+    # inverter of a setup repair chain driving 73 um at 391 ps). Its driver takes the next stronger
+    # cell of its function and threshold voltage that the flow allows, until the net is within the
+    # limit or no stronger cell is left.
+    set upsized 0
+    foreach name $left {
+        set net [$block findNet $name]
+        set driver [[$net getFirstOutput] getInst]
+        set original [$driver getMaster]
+        if {[$driver isDoNotTouch] || [$original isBlock]} {
+            continue
+        }
+        set chosen {}
+        foreach master [stronger_masters $original] {
+            $driver swapMaster $master
+            set chosen $master
+            if {[net_slew $net] <= $::env(ECO_SLEW_LIMIT)} {
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            continue
+        }
+        incr upsized
+    }
+    puts [format "eco round %d: %d drivers of nets over %s ps made stronger, cells now %.1f um2" \
+        $round $upsized $::env(ECO_SLEW_LIMIT) [cell_area]]
 
     # PLACEMENT OF THE CHANGED CELLS
     # Cells that did not change are locked while the new and resized ones are legalized around them.
