@@ -399,36 +399,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
         }
     }
 
-    # NETS STILL OVER THE LIMIT
-    # A net over ECO_SLEW_LIMIT with no size to take back came out slow from the routing stage, and
-    # sign-off read four such pins over Liberty's 320 ps on the repaired revision's layout (an
-    # inverter of a setup repair chain driving 73 um at 391 ps). Its driver takes the next stronger
-    # cell of its function and threshold voltage that the flow allows, until the net is within the
-    # limit or no stronger cell is left.
-    set upsized 0
-    foreach name $left {
-        set net [$block findNet $name]
-        set driver [[$net getFirstOutput] getInst]
-        set original [$driver getMaster]
-        if {[$driver isDoNotTouch] || [$original isBlock]} {
-            continue
-        }
-        set chosen {}
-        foreach master [stronger_masters $original] {
-            $driver swapMaster $master
-            set chosen $master
-            if {[net_slew $net] <= $::env(ECO_SLEW_LIMIT)} {
-                break
-            }
-        }
-        if {$chosen eq ""} {
-            continue
-        }
-        incr upsized
-    }
-    puts [format "eco round %d: %d drivers of nets over %s ps made stronger, cells now %.1f um2" \
-        $round $upsized $::env(ECO_SLEW_LIMIT) [cell_area]]
-
     # PLACEMENT OF THE CHANGED CELLS
     # Cells that did not change are locked while the new and resized ones are legalized around them.
     set changed {}
@@ -519,6 +489,80 @@ if {[llength $slew_misses]} {
 }
 hold_clock_network $block 1
 unset_case_analysis [get_ports {scan_mode ck_scan}]
+
+# SIGNAL NETS OVER THE SLEW LIMIT
+# A net over ECO_SLEW_LIMIT with no size to take back came out slow from the routing stage, and
+# sign-off read four such pins over Liberty's 320 ps on the repaired revision's layout (an inverter
+# of a setup repair chain driving 73 um at 391 ps, and a net at 330 ps at TT where the flow read
+# 353 ps at SS). After the clock steps, the driver of each such net takes the next stronger cell of
+# its function and threshold voltage that the flow allows, until the net is within the limit, as a
+# trial kept only if the clock nets stay within the slew limit and every ck_core sink inside the
+# window. Made in the rounds instead, the larger cells moved the routing enough that the clock step
+# after the rounds ended at 51 ps and was taken back.
+clock_eco_parasitics $::clock_eco_spef
+set over {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getFirstOutput] eq "NULL" || [$net isDoNotTouch]} {
+        continue
+    }
+    if {[net_slew $net] > $::env(ECO_SLEW_LIMIT)} {
+        lappend over $net
+    }
+}
+if {[llength $over]} {
+    {*}$::env(ECO_TRIAL_BEGIN)
+    clock_eco_begin
+    set upsized 0
+    foreach net $over {
+        set driver [[$net getFirstOutput] getInst]
+        if {[$driver isDoNotTouch] || [[$driver getMaster] isBlock]} {
+            continue
+        }
+        set chosen {}
+        foreach master [stronger_masters [$driver getMaster]] {
+            $driver swapMaster $master
+            set chosen $master
+            if {[net_slew $net] <= $::env(ECO_SLEW_LIMIT)} {
+                break
+            }
+        }
+        if {$chosen ne ""} {
+            incr upsized
+        }
+    }
+    if {$upsized} {
+        clock_eco_end $::clock_eco_spef
+        route_again_on_violations $::env(REPORTS_DIR)/6_0_clock_eco_drc.rpt
+        clock_eco_parasitics $::clock_eco_spef
+    } else {
+        global_route -end_incremental
+    }
+    set_case_analysis 0 [get_ports {scan_mode ck_scan}]
+    lassign [clock_eco_slew_misses $eco_slew_target] slew_misses worst_after
+    set outside_after 0
+    foreach pin [register_clock_pins ck_core] {
+        lassign [slow_arrivals $pin] early late
+        if {$early < $window_low || $late > $window_high} {
+            incr outside_after
+        }
+    }
+    unset_case_analysis [get_ports {scan_mode ck_scan}]
+    set still 0
+    foreach net $over {
+        if {[net_slew $net] > $::env(ECO_SLEW_LIMIT)} {
+            incr still
+        }
+    }
+    if {$upsized && ($worst_after > $clock_slew_limit || $outside_after > 0)} {
+        puts [format "eco: %d stronger drivers of %d slow nets taken back (clock slew up to %.1f ps, %d sinks outside the window)" \
+            $upsized [llength $over] $worst_after $outside_after]
+        {*}$::env(ECO_TRIAL_UNDO)
+    } else {
+        puts [format "eco: %d drivers of %d nets over %s ps made stronger, %d still over; cells now %.1f um2, clock slew up to %.1f ps" \
+            $upsized [llength $over] $::env(ECO_SLEW_LIMIT) $still [cell_area] $worst_after]
+        {*}$::env(ECO_TRIAL_KEEP)
+    }
+}
 
 # WIRING FAULTS
 # After the ECO edits the router once closed a ring on a leaf net of the clock tree (run 047). Nets
