@@ -930,8 +930,9 @@ order, and with release 2.0's power and area goals. What changed in the design:
 - The retry lookup may run between a bank's ACT-1 and ACT-2, with the selected tags kept current
   (Row lookup).
 
-Synthesis gives 78,766 cells with 19,170 registers, against 72,607 for revision 03: 258 registers
-for the descriptors and ways, 318 for the forwarding and 24 for the link and tracker repairs.
+Synthesis gives 78,908 cells with 19,157 registers, against 72,607 for revision 03: 258 registers
+for the descriptors and ways, 318 for the forwarding and 24 for the link and tracker repairs, less
+13 for the write slot register and the retry that no longer waits for ACT-2.
 
 A host with every rule off can pin ways of a bank with accesses that still wait for their macro
 access behind a stalled miss in that bank. Accesses to different rows of a bank are at least six
@@ -972,10 +973,25 @@ placement and tree stay as they are (run 047):
 - After a round's routing, the cells within half a micron of each fault that the router leaves are
   spread by a padding of one site more a try and placed again, and their nets routed again.
 
-The layout of run 047 has 13,789 um2 of cells, every ``ck_core`` sink between 304.5 and 379.1 ps at
-SS, and hold buffers at 0.96% of the cell area. Its clock step after the rounds left 778 sinks
-outside the window and was taken back, so one clock-tree pin stays at 50.6 ps of slew at SS, over
-the flow SDC's 50 ps (signoff/pending).
+The repaired netlist's tree came out with a few clock nets far over the slew target on global
+routes (up to 96 ps, run 048), and the clock steps of the ECO round changed where they showed why:
+
+- A late leaf is lifted past the buffer above it only within 40 um of the driver above that
+  buffer, since a lifted clock gate far from it loses the buffer that repeated its wire.
+- A clock net over the target first tries a stronger driver (a one-stage delay cell before an
+  ICGx8DC gate went from 96 to 36 ps as a BUFx2), then a copy of its driver. A copy that could not
+  stand within 40 um of its loads gives way to a repeater near them (BUFx12f), and a copy fed from a
+  clock gate stands next to the gate, which has no stronger cell.
+- No late branch is hung from a trunk within 8 ps of the target.
+- After the clock steps, a clock net still over the target gets a stronger driver or a copy, and
+  the driver of a signal net over 290 ps with no size to take back gets the next stronger cell of
+  its function, each as a trial kept only with every clock net within 50 ps and every sink inside
+  the window. Made inside the rounds, the larger signal drivers moved the routing enough that the
+  clock step after the rounds ended at 51 ps and was taken back.
+
+The layout of run 048 has 13,638 um2 of cells, every ``ck_core`` sink between 302.9 and 375.8 ps at
+SS with 80 within 5 ps of an edge, clock-tree slew at most 48.2 ps, and hold buffers at 0.94% of the
+cell area.
 
 Fill
 ----
