@@ -3,7 +3,7 @@ Integration notes
 
 ``carmel_lmm`` is one flat hard block, the LPDDR5-4800 device model behind one x16 channel. The chip
 carries four copies. These notes give what the chip needs to place, power, clock, reset, test and
-time a copy. The section Release 3.0 gives the current layout (flow of commit 95b528d, run 043),
+time a copy. The section Release 3.0 gives the current layout (flow of commit d448c50, run 048),
 Release 2.1 what its metal change alters, Release 2.0 the figures of the release 2.0 layout (flow
 of commit 21022ea, run 035), and the other sections give release 1.2's (flow of commit c6fdb1a, run
 021) unless another run is named.
@@ -12,23 +12,22 @@ Release 3.0
 -----------
 
 Release 3.0 is revision 04 (ID 0x4C4D4D04, interface, Revisions) as a new layout in the chip's
-outline. It is not signed off: the sign-off command gives SIGNOFF OPEN with 28 checks passed and
-one goal open, the cell area of 14,062 um2 against release 2.0's 13,800 (run 043, signoff/pending).
-Every own check passes.
+outline. It is signed off: the sign-off command gives SIGNOFF PASS with 29 checks on the layout of
+run 048, and every own check passes.
 
 - Outline, ports, pins and pin order are release 1.3's, as for releases 2.0 and 2.1 (the frozen
   check, 4 of 4). The LEF abstract keeps that size and every signal pin's shape and layer, so the
   chip's floorplan and its routing to the block stand.
 - Every layer of the GDS is new, with the netlist, SPEF and timing views, which must be taken anew.
-- Every ``ck_core`` sink lies between 301.4 and 377.6 ps at SS, 170 of them within 5 ps of an edge
+- Every ``ck_core`` sink lies between 302.9 and 375.8 ps at SS, 80 of them within 5 ps of an edge
   (release 2.0: 257). The mux tree takes a buffer every 150 um and the gated clusters span 30 um at
   most (plan, Revision 04), so the offsets differ from release 2.0's (``doc/offsets.rst``).
-  Port-register skew is 8.8 ps at SS and 16.3 ps at FF, and clock-tree slew at most 49.2 ps.
-- Setup slack at SS is +30.3 ps and hold slack at FF +7.9 ps in both modes.
-- Power at SS on the workload is 90.73 mW (release 2.0: 89.30), with the macros' allowances; the
-  clock network takes 7.80 mW and the flops 4.93 mW. The static drop is at most 0.77% per rail.
-- Hold buffers are 1.19% of the cell area (167.8 of 14,062 um2 by the project's count), SLVT cells
-  5.67%, and the 31 groups of spare cells stay (0.20%, every row point within 43.2 um).
+  Port-register skew is 9.4 ps at SS and 11.6 ps at FF, and clock-tree slew at most 48.2 ps.
+- Setup slack at SS is +19.8 ps and hold slack at FF +7.6 ps in both modes.
+- Power at SS on the workload is 89.87 mW (release 2.0: 89.30), with the macros' allowances. The
+  static drop is at most 0.83% per rail.
+- Hold buffers are 0.94% of the cell area (128.7 of 13,638 um2 by the project's count), SLVT cells
+  4.16%, and the 31 groups of spare cells stay (0.21%, every row point within 43.0 um).
 - What the chip sees change at the ports is listed under Revisions in the interface. Two items
   reach the emulator's side of the link: after power-up and after a link reset that comes in a core
   reset's window, the first frame is ABORT, which the emulator ignores while it holds no complete
@@ -387,13 +386,11 @@ Open items
 ----------
 
 Releases 1.2, 1.3, 2.0 and 2.1 pass the whole sign-off command and every own check (runs 021 to
-028, 035 and 038). Release 3.0 passes every own check, and signoff/pending lists what stands open on
-its layout (run 043):
+028, 035 and 038), and so does release 3.0 (run 048). signoff/pending lists what stands open:
 
-- the cell area, 14,062 um2 against release 2.0's goal of 13,800, the one sign-off item open;
-- 170 pins within the 5 ps guard inside the window's edges (none outside the window);
-- global routing ends with 8 edges over the reserved capacity before detailed routing, each one
-  track over, in the data path's channel near x 251 um; detailed routing ends with no violation.
+- 80 pins within the 5 ps guard inside the window's edges (none outside the window);
+- at 2 ways per bank, which this build does not use, writes can pin both ways of a bank behind a
+  stalled miss, and the core hangs (interface, Row cache; plan, Revision 04).
 
 The views also leave out what the kit cannot give: a slow and a fast SPEF (the extraction rules hold
 one corner) and the SRAM layouts.

@@ -9,107 +9,105 @@ two modes (`func`, `shift`), full scan in 16 chains and clock gating.
 
 ![routed layout](doc/layout_3.0_routed.png)
 
-Routed layout of release 3.0 (run 047, flow of commit e3245d1). `doc/layout_2.1_routed.png` and
+Routed layout of release 3.0 (run 048, flow of commit d448c50). `doc/layout_2.1_routed.png` and
 `doc/layout_routed.png` show releases 2.1 and 2.0.
 
 ## Status
 
-**Release 3.0 (revision 04, new layout): the sign-off command gives SIGNOFF PASS (29 checks, run
-047), but one own check fails, so the release is not declared.** The layout of run 047 (flow of
-commit e3245d1) meets the cell area goal with 13,789 um2 against release 2.0's 13,800 um2, after the
-ECO round took the area back on run 043's routed layout. One own check misses: a single clock-tree pin
-at 50.6 ps of slew at SS against the flow SDC's 50 ps, so `make signoff` fails on it
-(signoff/pending, `clock-slew`).
+**Release 3.0 (revision 04, new layout): signed off, declared at commit d448c50 (run 048).** The
+sign-off command gives SIGNOFF PASS with 29 checks on its layout, every own check passes, and the
+hand-off views are written and read back. The layout of run 048 (flow of commit d448c50) is
+revision 04 with both sets of its repairs, laid out again from synthesis.
 
-Revision 04 (ID 0x4C4D4D04) repairs seven faults of revision 03 that a legal host or emulator could
-see at the ports: accesses now stay on the way that their own row was given, a padded EVICT is
-followed by ABORT whatever resets come between, reads see earlier writes of their sector from 8
-cycles after the write's last data beat, a lowered RL or WL leaves each access in flight its own
-descriptor, a retry after a fill takes the filled way, a way is pinned while an access to it is
-under way, and a parameter of 0 turns tWR, tWTR and the tRP of a waiting auto precharge off
+Revision 04 (ID 0x4C4D4D04) repairs ten faults of revision 03 and of its own first repairs that a
+legal host or emulator could see at the ports: accesses stay on the way that their own row was
+given, a padded EVICT is followed by ABORT whatever resets come between, reads see earlier writes of
+their sector from 8 cycles after the write's last data beat and never another write's bytes, a
+lowered RL or WL leaves each access in flight its own descriptor, a retry after a fill takes the
+filled way, a way is pinned while an access to it is under way, a parameter of 0 turns tWR, tWTR and
+the tRP of a waiting auto precharge off, an ACT-1 in the P window of a stall on its bank's pending
+row no longer hangs the core, and a write whose data have come reaches its macro during a freeze
 (doc/interface.rst, Revisions; doc/plan.rst, Revision 04).
 
-- Each repair has a directed case in the bench. `make repair-cases` runs each case alone on
-  revision 03's RTL, where all seven fail (4 to 273 errors a case), and on the present RTL, where all
-  seven pass; CI runs it. The twelve bench runs pass on RTL and on both netlists from random and
-  all-ones starts.
-- The ECO round now takes area back on the routed layout, with placement and tree as in run 043:
-  smaller clock gates and leaf buffers where slew and window allow (53 um2), the cells under x1 drive
-  in its sizing for area with the registers held (355 um2), and hold buffers whose paths keep room
-  without them (545 cells, 38 um2). Nets left over 290 ps of slew take back their sizes, router
-  faults are cleared by spreading the cells at them, and the clock step after the rounds is kept
-  only when the window and clock slew hold (doc/plan.rst, Revision 04; runs/047).
-- The whole sign-off run with `--record` on the layout of run 047 gave SIGNOFF PASS with 29 checks
-  passed (goals 5 of 5, frozen 4 of 4, gatesim 24 of 24, mutants with one survivor) in 49 min 59 s,
-  and renewed the record rows. Every own check passes but the clock slew check (run 047).
-- CI (`.ci/run` with an empty HOME) on a clean clone of e3245d1 ran every target with none failing
-  in 59 min 23 s beside the sign-off run, and its flow gave run 047's DEF byte for byte (md5
-  b13e17b6...). Its exit code was not kept, because a stopped earlier run wrote to the same log.
-- `make signoff` from a clean clone was not run on this layout (run 045 ran it on run 043's). It
-  would fail on the clock slew check above.
-- The command's release run was not made.
+- Each repair has a directed case in the bench. `make repair-cases` runs each case alone on the RTL
+  before its repair, where it fails (revision 03 for the first seven, commit 653a457 for the last
+  three), and on the present RTL, where it passes; CI runs it. The twelve bench runs pass on the RTL
+  and on both netlists from random and all-ones starts (gatesim 24 of 24).
+- At 2 ways per bank, which the requirements accept but this build does not use, writes whose data
+  are still to come can pin both ways of a bank behind a stalled miss in it, and the core hangs
+  (`pinned_ways` fails there; signoff/pending, `ways-2-hang`). 3 to 5 ways cannot hang that way.
+- The layout flow changed where the repaired netlist's tree showed it (runs/048): a late leaf is
+  lifted only within 40 um of the driver above, the ECO round's clock step tries a stronger driver
+  before a copy, puts a repeater near far loads where a copy could not stand near them, keeps copies
+  fed from a clock gate next to the gate and hangs no branch from a trunk near the slew target, and
+  after the clock steps the drivers of signal nets over 290 ps take stronger cells.
+- The whole sign-off run with `--record` on the layout of run 048 gave SIGNOFF PASS with 29 checks
+  passed (goals 5 of 5, frozen 4 of 4, gatesim 24 of 24, electrical 13 of 13, clocks 16 of 16,
+  mutants with the one survivor below) and renewed the record rows.
+- Own checks (`make own-checks` on the layout of run 048): scan shift 16 of 16, reset X on each
+  netlist, scan-enable proof, route checks 24 of 24, window, port skew, clock-tree slew in both modes
+  at three corners, offset table (doc/offsets.rst) and layout figures all pass. `make views` wrote
+  every view, read each back, and found the abstract's size, pins and layers unchanged.
+- CI (`.ci/run` with an empty HOME) on a clean clone of d448c50 passed with exit code 0 in 34 min
+  15 s, and its flow gave run 048's DEF byte for byte (md5 b6caaf4e...).
+- `make signoff` from a clean clone and the command's release run were not run on this layout.
 
-| target | specification | release 2.0 (run 035) | release 3.0 (run 047) |
+| target | specification | release 2.0 (run 035) | release 3.0 (run 048) |
 |---|---|---|---|
 | sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 | revision, ID | | 02, 0x4C4D4D02 | 04, 0x4C4D4D04 |
 | read latency / burst interval (bench) | 8 / 4 core cycles | 8 / 4.00 | 8 / 4.00 |
-| ck_core setup at SS / hold at FF, every mode | 0 or better | +59.2 / +7.0 ps | +30.3 / +7.8 ps |
-| power at SS, workload | at most 110 mW (release 2.0) | 89.30 mW | 90.03 mW |
-| cell area | at most 13,800 um2 (release 2.0) | 13,164.5 um2 | 13,789 um2 |
-| hold buffers | under 7% | 1.05% | 0.96% (1,707 cells, 131.9 um2) |
-| SLVT share | at most 25% of cells | 6.61% | 4.91% |
-| ck_core insertion delay at SS, derate in | 300 to 380 ps at every flop and macro pin | 303.8 to 378.8 ps, 0 outside | 304.5 to 379.1 ps, 0 outside |
-| guard inside the window's edges | 5 ps (release 2.0) | **257 pins within 5 ps** | **348 pins within 5 ps** |
-| port-register skew, own check at SS / FF | at most 60 ps | 10.1 / 10.3 ps | 9.7 / 16.7 ps |
-| clock-tree slew at SS / TT / FF | flow SDC 50 ps | 47.8 / 43.9 / 42.7 ps | **50.6** / 47.2 / 47.6 ps |
-| static IR drop | 3% per rail | 1.10% | 0.77% |
-| global routing before detailed routing | no overflow | **6 edges** | **8 edges** |
+| ck_core setup at SS / hold at FF, every mode | 0 or better | +59.2 / +7.0 ps | +19.8 / +7.6 ps |
+| power at SS, workload | at most 110 mW (release 2.0) | 89.30 mW | 89.87 mW |
+| cell area | at most 13,800 um2 (release 2.0) | 13,164.5 um2 | 13,637.7 um2 |
+| hold buffers | under 7% | 1.05% | 0.94% (1,688 cells, 128.7 um2) |
+| SLVT share | at most 25% of cells | 6.61% | 4.16% |
+| ck_core insertion delay at SS, derate in | 300 to 380 ps at every flop and macro pin | 303.8 to 378.8 ps, 0 outside | 302.9 to 375.8 ps, 0 outside |
+| guard inside the window's edges | 5 ps (release 2.0) | **257 pins within 5 ps** | **80 pins within 5 ps** |
+| port-register skew, own check at SS / FF | at most 60 ps | 10.1 / 10.3 ps | 9.4 / 11.6 ps |
+| clock-tree slew at SS / TT / FF | flow SDC 50 ps | 47.8 / 43.9 / 42.7 ps | 48.2 / 46.3 / 46.8 ps |
+| static IR drop | 3% per rail | 1.10% | 0.83% |
+| global routing before detailed routing | no overflow | **6 edges** | 0 edges |
 | router and sign-off DRC | none | 0 | 0 |
-| spare cells | at most 1% of cell area, a group within about 50 um | 31 groups, 0.21%, 43.3 um | 31 groups, 0.20%, 43.2 um |
+| spare cells | at most 1% of cell area, a group within about 50 um | 31 groups, 0.21%, 43.3 um | 31 groups, 0.21%, 43.0 um |
 | outline, pins, pin order | release 1.3's | frozen check 4 of 4 | frozen check 4 of 4 |
-| synthesized cells | | 72,387 | 78,746 |
+| synthesized cells | | 72,387 | 78,888 |
 
-The own figures come from `make own-checks` on the layout of run 047 (hold buffers and SLVT from
+The own figures come from `make own-checks` on the layout of run 048 (hold buffers and SLVT from
 `make check-layout-figures`, skew, slew and window from `make clock-checks`, overflow from the flow's
-last global route, which is run 043's). The SRAM macros have typical timing views only, so power and
-the paths through them are estimates, and the kit's extraction rules hold one corner. Run 043's
-layout (14,062 um2, every own check passed, SIGNOFF OPEN on the area goal) is the one that the flow
-of commit 3274506 and earlier builds.
+last global route). The SRAM macros have typical timing views only, so power and the paths through
+them are estimates, and the kit's extraction rules hold one corner. Release 3.0's earlier layouts
+(runs 043 and 047, flows of commits 3274506 and e3245d1) were of revision 04 before its second set
+of repairs and are not built any more.
 
 What stands open is in `signoff/pending`, each with its cause and attempts:
 
-- clock slew: one pin, `clock_launch_delay22761/A`, at 50.6 ps at SS in both modes against the flow
-  SDC's 50 ps. The clock step after the ECO rounds, which would set it, ended with 778 sinks outside
-  the window on this layout and was taken back; a step that only sizes up such a net's driver was
-  written, but its layout was stopped unfinished for time;
-- the 5 ps guard inside the insertion window's edges: 348 pins within it, none outside the window
-  (run 043: 170; the smaller clock cells move branches towards the high edge);
-- global routing ends with 8 edges one track over before detailed routing, which settles them with no
-  violation.
+- the 5 ps guard inside the insertion window's edges: 80 pins within it, none outside the window
+  (release 2.0: 257);
+- the hang at 2 ways per bank described above.
 
 Known limits and weaknesses, besides the open items:
 
-- A hang found by the design review and left open: with every parameter 0, an ACT-1 to a bank in the
-  P window of a stall on that bank's pending row (after a RD16 with AP) holds the bank's retry until
-  its ACT-2, which the paused host never sends (doc/design_review.rst, H1). Revision 03 hung on the
-  same sequence with a state violation logged.
-- At WAYS 2 or 3, which the design accepts but this build does not use, a host with every rule off can
-  pin every way of a bank with accesses that wait behind a stalled miss in it, and the core hangs.
 - The host must keep bursts apart on the DQ bus; the core does not check it, and the descriptor
   tables of eight entries rest on it (doc/plan.rst, Revision 04).
-- The bench's twelve runs took 45 s beside a sign-off run against the command's guide of 40 s, which
-  it notes without failing (run 046). `retry_victim` shows revision 03's fault only as the first case of
-  its run, for a reason not found. The model's way pin uses a margin, not the core's exact cycle.
+- The ready register takes its write's tag as the descriptor stands when the last beat is captured,
+  so a write whose pending row gets its way in that very cycle would not be seen by a read of its
+  sector in the next few cycles (tWTR broken or 0); no case drives it (doc/verification.rst).
+- The bench's twelve runs have taken 45 to 58 s on a loaded machine against the sign-off command's
+  guide of 40 s, which it notes without failing; run 048's whole sign-off gave no such note.
+  `retry_victim` shows revision 03's fault only as the first case of its run, for a reason not
+  found. The model's way pin uses a margin, not the core's exact cycle. At 3 and 2 ways only
+  `pinned_ways` runs, since the other directed cases assume four rows a bank.
 - The RL 10 run of the pipeline model was cut down to stay under five minutes (no AP, no PRE with
-  accesses in flight); the RL 8 run keeps both (model/findings.rst).
+  accesses in flight); the RL 8 run keeps both (model/findings.rst). The model's host sends no ACT
+  while a row waits after an AP, so the retry between a bank's ACT-1 and ACT-2 is not reached in it.
 - The hold-buffer share counts cells named `hold*` and delay cells off the clock network; a plain
   buffer added for hold under another name would be missed.
 - One control mutant of the sign-off command's draw survives: a PRE that fails to drop the pending row
   of an access in the third stall-table entry. That entry holds the third command of a stall window,
   so such a PRE would be a fourth, which a host that pauses two cycles after `stall_req` cannot send
-  (doc/verification.rst, Not covered). The bench's descriptor-entry cases catch the draw's four other
-  survivors. The fourth stall-table entry is never filled, for the same reason (runs/003).
+  (doc/verification.rst, Not covered). The fourth stall-table entry is never filled, for the same
+  reason (runs/003).
 
 ## Earlier releases
 
@@ -168,8 +166,8 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts
     make signoff   # clean rebuild of release 3.0 to GDS, the sign-off command, every own check
                    # and the views (62 minutes on run 043's flow, run 045); it fails unless
                    # the command gives SIGNOFF PASS and every own check passes
-    make repair-cases  # each repair case of revision 04 alone, on revision 03's RTL and on the
-                   # present RTL (about a minute)
+    make repair-cases  # each repair case of revision 04 alone, on the RTL before its repair and
+                   # on the present RTL (a few minutes)
     make release-2.1 # release 2.1 and its base 2.0 from a clean clone of 749ad73 in
                    # build/release_2.1, signed off there (about 50 minutes, outside CI)
     make release-1.3 # release 1.3 and its base 1.2 rebuilt and signed off from a clean clone of
@@ -181,12 +179,11 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts
 `make views` and `make own-checks` read the layout after the ECO round, so `make eco` comes first on
 an empty build.
 
-`make ci` (through `.ci/run`) ran on a clean clone of commit e3245d1 with an empty HOME in 59 min 23 s
-beside the whole sign-off run (run 047), with no target failing: design, bench 18 of 18, coverage and
-mutants (one survivor, listed below), hand-written mutants 36 of 36, the seven repair cases, floorplan
-check 22 of 22, early sign-off on the placed DEF, scan shift 16 of 16, route checks 24 of 24 and the
-ECO netlist proved equal to the RTL. Its exit code was not kept (run 047). It passed with exit code 0
-on clean clones of 72ad898 and e852230 (runs 045 and 046). The commits after e3245d1 change documents
-and records only.
+`make ci` (through `.ci/run`) ran on a clean clone of commit d448c50 with an empty HOME and ended
+with exit code 0 in 34 min 15 s beside the whole sign-off run (run 048): design, bench 18 of 18,
+coverage and mutants (one survivor, listed above), hand-written mutants 36 of 36, the repair cases
+before and after, floorplan check 22 of 22, early sign-off on the placed DEF, scan shift 16 of 16,
+route checks 24 of 24 and the ECO netlist proved equal to the RTL. The commits after d448c50 change
+documents and records only.
 
 `build/` is where every result goes; it can be a link to a cache folder.
