@@ -370,7 +370,8 @@ On the revision 03 RTL every case fails and the rest of each run passes. The mes
 The cases add 8% to the simulated time of the twelve runs (1,145 us against 1,058 us). On the
 repaired RTL the sign-off bench check gave 45 to 52 s for the twelve runs with the machine loaded
 (34 s before the repairs on a quiet machine), over the command's 40 s guide, which it notes without
-failing. The runs pass on both netlists from three random starts and from all ones (run 043), after
+failing. The runs pass on both netlists from three random starts and from all ones (runs 043 and
+048), after
 the model was made to read a sector's host view only where one exists: a conditional read of a
 missing key created it, with a random mask from a random start. Not covered:
 
