@@ -210,5 +210,13 @@ CI (``.ci/run`` with an empty HOME) on a clean clone of d448c50 ended with exit 
 clean clone of 5fced27, was stopped when that layout was replaced, and a second start was stopped at
 once because two runs shared one clone.
 
+The command's release run, ``signoff run signoff/carmel_lmm.toml --release``, on the same layout
+after the record was renewed::
+
+    PASS  clocks       16 of 16 items passed, 2102 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS carmel_lmm: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not run on this layout: ``make signoff`` from a clean clone, which would rebuild the layout that CI
-rebuilt and run the same checks in one command, and the command's release run.
+rebuilt and run the same checks in one command.

@@ -50,7 +50,10 @@ row no longer hangs the core, and a write whose data have come reaches its macro
   every view, read each back, and found the abstract's size, pins and layers unchanged.
 - CI (`.ci/run` with an empty HOME) on a clean clone of d448c50 passed with exit code 0 in 34 min
   15 s, and its flow gave run 048's DEF byte for byte (md5 b6caaf4e...).
-- `make signoff` from a clean clone and the command's release run were not run on this layout.
+- The command's release run (`signoff run signoff/carmel_lmm.toml --release`) on the same layout
+  gave SIGNOFF PASS with 30 checks, the record 17 of 17 (run 048).
+- `make signoff` from a clean clone was not run on this layout; its parts (the rebuild, which CI
+  made, the command, the own checks and the views) were each run.
 
 | target | specification | release 2.0 (run 035) | release 3.0 (run 048) |
 |---|---|---|---|
