@@ -282,8 +282,9 @@ An ACT or REF of a bank whose auto precharge still waits for its precharge point
 precharge, so the new row stays open.
 
 A way becomes the most recently used of its bank when an ACT hits it or a miss is allocated to it. A
-host access pins its way from its command until its macro access, and a lookup sees the way pinned
-up to two cycles after the macro access and free from the third cycle after it. Without a freeze
+host access pins its way from its command until its macro access, and a lookup (an ACT's lookup is in
+cycle 2 of its ACT-2) sees the way pinned up to two cycles after the macro access and free from the
+third cycle after it. Without a freeze
 the macro access is a read's slot, RL - 6 cycles after its command, or WL + 5 cycles after a write,
 or three cycles later for the write-back of a WR16 or MWR16 with any byte masked. A slot collision
 can delay a write by one cycle and a write-back by two, so a lookup three or four cycles after those
@@ -758,6 +759,8 @@ Where requests meet
      - the MRW value stands
    * - register write to COUNT n against an event of counter n in the same core cycle
      - the written value stands and the event is not counted
+   * - two WR16 or MWR16 of one sector
+     - they take effect in the order of their data
    * - host read of a sector against an earlier WR16 or MWR16 of it
      - the read returns the write's bytes when its first data beat is due at least 8 cycles after
        the write's last data beat (r + RL >= w + WL + 11 for commands in cycles r and w, each with
