@@ -256,7 +256,8 @@ host timeline on ``stall_req`` delayed by P: latencies, write-data capture, the 
 the bank timers do not advance in frozen cycles, and ``phy_rd_valid`` is 0 in them. Every latency and
 timing rule in this note is counted in unfrozen cycles.
 
-``stall_req`` falls once the sector of every stalled access is valid or its row has been dropped.
+``stall_req`` falls once the sector of every stalled access is valid or held (Row cache), or its row
+has been dropped.
 The stalled access keeps its place in the host timeline, so its data and the data of every later
 command keep their order and their latency. Reads that had already reached their macro access before
 the freeze complete into a two-burst read buffer and wait there. Fills and evicts go on during a
@@ -292,9 +293,21 @@ times may see the way pinned or free, and one from five cycles after sees it fre
 reaches its macro when it is issued again after its sector arrives. A write whose last data beat
 has arrived reaches its macro in frozen cycles too, so its way can be free before the freeze ends.
 
+With 2 ways per bank, accesses whose macro access a freeze holds can pin both ways of a bank, so a
+stalled access of a row that waits for a way is served apart from the ways. While every way of its
+bank is pinned and a miss-queue entry is free, the core sends a FILL_REQ of the waiting row, with no
+EVICT before it, and keeps the sector of each stalled access of that row from the FILL_DATA frame in
+a held sector. There are four held sectors. The stalled access then goes ahead, and every RD16, WR16
+or MWR16 of a held sector is done on it, before and after the row gets a way. Once the retry lookup
+has given the row a way and the FILL_REQ that follows has filled it, each held sector is written into
+the way, dirty if a write was done on it, and the way stays pinned until then. The first frame counts
+as a fill in counter 9. A stalled access that finds the four held sectors taken waits for its row's
+way. With 3 to 5 ways a freeze always leaves a way that the retry lookup can take, and no sector is
+held.
+
 PRE and PRE all banks also drop the pending row of an open bank, and an ACT to a bank drops the row
 that waits there for a way. The stall of every access waiting on a dropped row is released, a read
-among them returns zeros, and a write is dropped. AP does not drop a pending row, because its access
+among them returns zeros, and a write is dropped, with the row's held sectors. AP does not drop a pending row, because its access
 waits for that row, and a later PRE finds the bank closed and leaves the row waiting. Once the row
 has a way and the access is done, the bank stays closed. For the state rule
 a bank is closed from the command that carries AP, and an ACT or REF before its precharge point
@@ -435,7 +448,7 @@ a new access.
    * - 0x0000
      - ID
      - RO
-     - 0x4C4D4D04
+     - 0x4C4D4D05
      - block identity and revision (Revisions below)
    * - 0x0004
      - WAYS
@@ -693,6 +706,11 @@ and changes what is seen at the ports and in the violation log as listed below t
      - 3.0
      - leaves the count at 0xFFFFFFFF
      - clears it only with bit 31 set, and leaves it unchanged with bit 31 clear
+   * - 05
+     - 0x4C4D4D05
+     - 3.1
+     - leaves the count at 0xFFFFFFFF
+     - clears it only with bit 31 set, and leaves it unchanged with bit 31 clear
 
 From revision 03, a saved VIOL_COUNT written back (its bit 31 is always clear) leaves the count as it
 is. A saved VIOL_FIRST that holds an entry has bit 31, its valid bit, set, so writing it back still
@@ -725,6 +743,12 @@ Revision 04 behaves as this note says in the following cases, where revision 03 
   stalled access waits on, lets that row be allocated, and its ACT-2 follows the freeze.
 - With 3 ways per bank, writes that pin every way of a bank no longer hold a stalled miss in that
   bank, because a write whose data have arrived reaches its macro during the freeze.
+
+Revision 05 differs from revision 04 only with 2 ways per bank. There a stalled access of a row that
+waits for a way, in a bank whose ways are pinned by accesses that the freeze holds, is served from a
+held sector (Row cache), where revision 04 hung with ``stall_req`` high. Reads return the row's data,
+writes are kept, and the row takes an extra FILL_REQ. With 3 to 5 ways revision 05 reads its own ID
+and is otherwise seen at the ports and registers exactly as revision 04.
 
 Revision 04 relies on the host keeping bursts apart on the DQ bus (Reads), as every revision's
 host must.
