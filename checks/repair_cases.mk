@@ -38,7 +38,8 @@ test -z "$$failed" || { echo "repair cases: some case did not end as expected on
 endef
 
 .PHONY: repair-cases repair-cases-before repair-cases-after
-repair-cases: repair-cases-before repair-cases-after repair-cases-3.0-before repair-cases-3.0-after
+repair-cases: repair-cases-before repair-cases-after repair-cases-3.0-before repair-cases-3.0-after \
+    repair-cases-3.1-before repair-cases-3.1-after
 
 repair-cases-before:
 	rm -rf $(REPAIR_BUILD)/rev03_source
@@ -56,8 +57,7 @@ repair-cases-after:
 # must fail, and on the present RTL, where each must pass. pinned_ways hangs only when writes can
 # pin every way of a bank, which needs at most 3 ways, so it runs on builds with 3 and with 2 ways
 # per bank, made from copies of the RTL with the package's WAYS changed. The standard build runs it
-# at 4 ways in the misses run. At 2 ways the present RTL still hangs (signoff/pending, ways-2-hang),
-# so that build must still fail there until the fault is mended.
+# at 4 ways in the misses run. Since revision 05 the present RTL must pass it at 2 ways as at 3.
 RELEASE_3_0_CASES = read_beside_write act_in_stall_window
 RELEASE_3_0_WAYS_CASES = pinned_ways
 RELEASE_3_0_COMMIT = 653a4577df55ce56ec417cb4fb0f1f1318247b69
@@ -95,6 +95,37 @@ repair-cases-3.0-before:
 	$(call release_3_0_cases,release_3.0,$(REPAIR_BUILD)/release_3.0_source,FAIL,FAIL)
 
 repair-cases-3.0-after:
-	@grep -q '^ways-2-hang ' $(PROJECT_ROOT)/signoff/pending \
-	    || { echo "repair cases: pinned_ways may fail at 2 ways only while signoff/pending lists ways-2-hang"; exit 1; }
-	$(call release_3_0_cases,present_3.0,$(PROJECT_ROOT),pass,FAIL)
+	$(call release_3_0_cases,present_3.0,$(PROJECT_ROOT),pass,pass)
+
+# REPAIR CASES OF RELEASE 3.1
+# Revision 05 mends the hang of a stalled miss behind two pinned ways, which only a build with 2
+# ways per bank can show. pinned_ways, pinned_reads and pinned_write_stall run alone on builds with
+# 2 and 3 ways per bank, once from the RTL of commit 93e7f52 (revision 04) and once from the
+# present RTL. At 2 ways each must fail on revision 04 and pass on the present RTL. At 3 ways each
+# must pass on both, so that the failure is the hang and not the case.
+RELEASE_3_1_WAYS_CASES = pinned_ways pinned_reads pinned_write_stall
+RELEASE_3_1_BASE_COMMIT = 93e7f523c3d41f423e02a8124e67e21ff6de41cc
+
+# $(1): build folder prefix, $(2): root of the RTL tree, $(3): FAIL or pass at 2 ways
+define release_3_1_cases
+$(call repair_ways_source,$(1)_ways3_source,$(2),3)
+$(call repair_ways_source,$(1)_ways2_source,$(2),2)
+$(call repair_bench,$(1)_ways3,$(REPAIR_BUILD)/$(1)_ways3_source)
+$(call repair_bench,$(1)_ways2,$(REPAIR_BUILD)/$(1)_ways2_source)
+@status=0; \
+( $(call repair_runs,$(1)_ways3,pass,$(RELEASE_3_1_WAYS_CASES)) ) || status=1; \
+( $(call repair_runs,$(1)_ways2,$(3),$(RELEASE_3_1_WAYS_CASES)) ) || status=1; \
+exit $$status
+endef
+
+.PHONY: repair-cases-3.1 repair-cases-3.1-before repair-cases-3.1-after
+repair-cases-3.1: repair-cases-3.1-before repair-cases-3.1-after
+
+repair-cases-3.1-before:
+	rm -rf $(REPAIR_BUILD)/rev04_3.1_source
+	mkdir -p $(REPAIR_BUILD)/rev04_3.1_source
+	git -C $(PROJECT_ROOT) archive $(RELEASE_3_1_BASE_COMMIT) rtl | tar -x -C $(REPAIR_BUILD)/rev04_3.1_source
+	$(call release_3_1_cases,rev04_3.1,$(REPAIR_BUILD)/rev04_3.1_source,FAIL)
+
+repair-cases-3.1-after:
+	$(call release_3_1_cases,present_3.1,$(PROJECT_ROOT),pass)
