@@ -294,20 +294,28 @@ reaches its macro when it is issued again after its sector arrives. A write whos
 has arrived reaches its macro in frozen cycles too, so its way can be free before the freeze ends.
 
 With 2 ways per bank, accesses whose macro access a freeze holds can pin both ways of a bank, so a
-stalled access of a row that waits for a way is served apart from the ways. While every way of its
-bank is pinned and a miss-queue entry is free, the core sends a FILL_REQ of the waiting row, with no
-EVICT before it, and keeps the sector of each stalled access of that row from the FILL_DATA frame in
-a held sector. There are four held sectors. The stalled access then goes ahead, and every RD16, WR16
-or MWR16 of a held sector is done on it, before and after the row gets a way. Once the retry lookup
-has given the row a way and the FILL_REQ that follows has filled it, each held sector is written into
-the way, dirty if a write was done on it, and the way stays pinned until then. The first frame counts
-as a fill in counter 9. A stalled access that finds the four held sectors taken waits for its row's
-way. With 3 to 5 ways a freeze always leaves a way that the retry lookup can take, and no sector is
-held.
+stalled access of a row that waits for a way is served from a held sector apart from the ways. There
+are four held sectors. Each stalled RD16, WR16 or MWR16 of a waiting row takes one for its sector as
+soon as one is free, or shares the one that its sector already has. While every way of the bank is
+pinned and a miss-queue entry is free, the core sends a FILL_REQ of the waiting row, with no EVICT
+before it, for the held sectors that have not been asked for yet, and keeps their sectors from its
+FILL_DATA frame. Once its sector is held a stalled access goes ahead. An access of a waiting row
+still raises ``stall_req`` when its sector is already held, for the shortest stall.
+
+Every RD16, WR16 or MWR16 of a held sector of that row is done on the held sector, until the sector
+is written into a way. A read takes the held data three cycles after its macro slot, and a write
+merges into it in its slot. When the row gets a way, held sectors without data are given up, and
+once that way has been filled by the FILL_REQ that follows, each held sector is written into it,
+dirty if a write was done on it. The way stays pinned until then. A row dropped while it waits keeps
+its held sectors that have data, so the writes done on them stand. It is given a way without being
+opened as soon as its bank has no other row waiting and a way is free, and is then filled and written
+as above. An ACT of the row before that finds its held sectors again. Every FILL_DATA frame counts in
+counter 9. With 3 to 5 ways a freeze always leaves a way that the retry lookup can take, and no sector
+is held.
 
 PRE and PRE all banks also drop the pending row of an open bank, and an ACT to a bank drops the row
 that waits there for a way. The stall of every access waiting on a dropped row is released, a read
-among them returns zeros, and a write is dropped, with the row's held sectors. AP does not drop a pending row, because its access
+among them returns zeros, and a write is dropped. AP does not drop a pending row, because its access
 waits for that row, and a later PRE finds the bank closed and leaves the row waiting. Once the row
 has a way and the access is done, the bank stays closed. For the state rule
 a bank is closed from the command that carries AP, and an ACT or REF before its precharge point
@@ -454,7 +462,7 @@ a new access.
      - WAYS
      - RO
      - 4
-     - ways per bank
+     - ways per bank of the build
    * - 0x0010
      - T_RCD
      - RW
@@ -773,10 +781,17 @@ Where requests meet
      - served in any order
    * - retry lookup of a pending row against a PRE, PRE all banks or ACT of its bank that drops it
      - either comes first: the row is allocated, its FILL_REQ sent and its accesses done on it, and
-       then closed or replaced, or it is dropped with its accesses released and no FILL_REQ
+       then closed or replaced, or it is dropped with its accesses released and no FILL_REQ (with 2
+       ways, one for its held sectors may have gone)
    * - retry lookup against an ACT lookup in the same cycle
      - the ACT lookup goes first. A retry may allocate a bank's pending row between that bank's ACT-1
        and ACT-2, also during a freeze, and the ACT-2 lookup then finds that row resident
+   * - host write of a held sector against the write of that sector into its way
+     - the held sector is written into the way in a cycle without a host write, so the write is in
+       the way's copy either way
+   * - access of a held sector against a PRE or ACT that drops its row
+     - accesses still under way are released as for any dropped row, and writes already done on the
+       held sector stand
    * - two register accesses
      - cannot overlap: the handshake allows one at a time
    * - register write against an MRW to the same mode register in the same core cycle
