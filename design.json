@@ -23,6 +23,7 @@
     "rtl/lmm_read_channel.sv",
     "rtl/lmm_read_mux.sv",
     "rtl/lmm_read_serializer.sv",
+    "rtl/lmm_held_sectors.sv",
     "rtl/lmm_data_path.sv",
     "rtl/lmm_pointer_sync.sv",
     "rtl/lmm_beat_fifo.sv",

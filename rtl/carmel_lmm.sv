@@ -118,6 +118,20 @@ module carmel_lmm
   logic                      fill_done;
   logic [BANKS*WAYS-1:0]     head_ways;
   logic [BANKS*WAYS-1:0]     row_dirty;
+  logic [BANKS-1:0]          fetch_wanted;
+  logic                      fetch_valid;
+  logic [3:0]                fetch_bank;
+  logic [ROW_BITS-1:0]       fetch_row;
+  logic                      capture_valid;
+  logic [3:0]                capture_bank;
+  logic [ROW_BITS-1:0]       capture_row;
+  logic [5:0]                capture_sector;
+  logic                      repend_wanted;
+  logic [3:0]                repend_bank;
+  logic [ROW_BITS-1:0]       repend_row;
+  logic                      pend_valid;
+  logic [3:0]                pend_bank;
+  logic [ROW_BITS-1:0]       pend_row;
 
   // SECTOR STATE
   logic                      check_valid;
@@ -232,6 +246,16 @@ module carmel_lmm
     .alloc_row          (alloc_row),
     .alloc_victim_row   (alloc_victim_row),
     .alloc_victim_dirty (alloc_victim_dirty),
+    .fetch_wanted       (fetch_wanted),
+    .fetch_valid        (fetch_valid),
+    .fetch_bank         (fetch_bank),
+    .fetch_row          (fetch_row),
+    .repend_wanted      (repend_wanted),
+    .repend_bank        (repend_bank),
+    .repend_row         (repend_row),
+    .pend_valid         (pend_valid),
+    .pend_bank          (pend_bank),
+    .pend_row           (pend_row),
     .hit_event          (hit_event),
     .miss_event         (miss_event)
   );
@@ -308,6 +332,26 @@ module carmel_lmm
     .fe_grant           (fe_grant),
     .fe_read_valid      (fe_read_valid),
     .fe_read_data       (fe_read_data),
+    .fetch_wanted       (fetch_wanted),
+    .fetch_valid        (fetch_valid),
+    .fetch_bank         (fetch_bank),
+    .fetch_row          (fetch_row),
+    .capture_valid      (capture_valid),
+    .capture_bank       (capture_bank),
+    .capture_row        (capture_row),
+    .capture_sector     (capture_sector),
+    .fill_done          (fill_done),
+    .head_ways          (head_ways),
+    .alloc_valid        (alloc_valid),
+    .alloc_bank         (alloc_bank),
+    .alloc_way          (alloc_way),
+    .alloc_row          (alloc_row),
+    .pend_valid         (pend_valid),
+    .pend_bank          (pend_bank),
+    .pend_row           (pend_row),
+    .repend_wanted      (repend_wanted),
+    .repend_bank        (repend_bank),
+    .repend_row         (repend_row),
     .way_in_use         (way_in_use)
   );
 
@@ -323,6 +367,9 @@ module carmel_lmm
     .alloc_row          (alloc_row),
     .alloc_victim_row   (alloc_victim_row),
     .alloc_victim_dirty (alloc_victim_dirty),
+    .fetch_valid        (fetch_valid),
+    .fetch_bank         (fetch_bank),
+    .fetch_row          (fetch_row),
     .miss_ready         (miss_ready),
     .way_busy           (way_busy),
     .fill_done          (fill_done),
@@ -340,6 +387,10 @@ module carmel_lmm
     .fe_grant           (fe_grant),
     .fe_read_valid      (fe_read_valid),
     .fe_read_data       (fe_read_data),
+    .capture_valid      (capture_valid),
+    .capture_bank       (capture_bank),
+    .capture_row        (capture_row),
+    .capture_sector     (capture_sector),
     .lnk_rx_valid       (lnk_rx_valid),
     .lnk_rx_data        (lnk_rx_data),
     .lnk_rx_ready       (lnk_rx_ready),

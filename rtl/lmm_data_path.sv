@@ -45,6 +45,26 @@ module lmm_data_path
   output logic                      fe_grant,
   output logic                      fe_read_valid,   // evict read data
   output logic [255:0]              fe_read_data,
+  output logic [BANKS-1:0]          fetch_wanted,    // held sectors wait for their rows' data
+  input  logic                      fetch_valid,
+  input  logic [3:0]                fetch_bank,
+  input  logic [ROW_BITS-1:0]       fetch_row,
+  input  logic                      capture_valid,   // fe_write_data holds a fetched sector
+  input  logic [3:0]                capture_bank,
+  input  logic [ROW_BITS-1:0]       capture_row,
+  input  logic [5:0]                capture_sector,
+  input  logic                      fill_done,
+  input  logic [BANKS*WAYS-1:0]     head_ways,
+  input  logic                      alloc_valid,
+  input  logic [3:0]                alloc_bank,
+  input  logic [WAY_BITS-1:0]       alloc_way,
+  input  logic [ROW_BITS-1:0]       alloc_row,
+  input  logic                      pend_valid,
+  input  logic [3:0]                pend_bank,
+  input  logic [ROW_BITS-1:0]       pend_row,
+  output logic                      repend_wanted,
+  output logic [3:0]                repend_bank,
+  output logic [ROW_BITS-1:0]       repend_row,
   output logic [BANKS*WAYS-1:0]     way_in_use       // host access decided, macro access to come
 );
 
@@ -54,12 +74,13 @@ module lmm_data_path
   logic [BANKS*WAYS-1:0] stall_way_in_use;
   logic [BANKS*WAYS-1:0] host_way_in_use;
   logic [BANKS*WAYS-1:0] macro_way_in_use;
+  logic [BANKS*WAYS-1:0] held_way_in_use;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       way_in_use <= '0;
     else
-      way_in_use <= host_way_in_use | macro_way_in_use | stall_way_in_use;
+      way_in_use <= host_way_in_use | macro_way_in_use | stall_way_in_use | held_way_in_use;
   end
 
   // STALL
@@ -76,6 +97,12 @@ module lmm_data_path
   logic [5:0]          reissue_sector;
   logic [WAY_BITS-1:0] reissue_way;
   logic                reissue_drop;
+  logic                reissue_live;
+  logic                stall_query_live;
+  logic                stall_query_held;
+  logic [3:0]          waiting_valid;
+  logic [3:0][3:0]     waiting_bank;
+  logic [3:0][5:0]     waiting_sector;
   logic                reissue_grant;
 
   lmm_stall_control u_stall_control (
@@ -93,18 +120,24 @@ module lmm_data_path
     .stall_query_way    (stall_query_way),
     .stall_query_sector (stall_query_sector),
     .stall_query_valid  (stall_query_valid),
+    .stall_query_live   (stall_query_live),
+    .stall_query_held   (stall_query_held),
     .reissue_valid      (reissue_valid),
     .reissue_bank       (reissue_bank),
     .reissue_sector     (reissue_sector),
     .reissue_way        (reissue_way),
     .reissue_drop       (reissue_drop),
+    .reissue_live       (reissue_live),
     .reissue_grant      (reissue_grant),
     .stall_req          (stall_req),
     .stall_hold         (stall_hold),
     .stall_delay1       (stall_delay1),
     .stall_delay2       (stall_delay2),
     .stall_delay3       (stall_delay3),
-    .way_in_use         (stall_way_in_use)
+    .way_in_use         (stall_way_in_use),
+    .waiting_valid      (waiting_valid),
+    .waiting_bank       (waiting_bank),
+    .waiting_sector     (waiting_sector)
   );
 
   assign freeze      = stall_delay2;
@@ -117,6 +150,7 @@ module lmm_data_path
   logic [5:0]          read_sector;
   logic [WAY_BITS-1:0] read_way;
   logic                read_drop;
+  logic                read_live;
   logic                mrr_issue;
   logic [7:0]          mrr_byte;
   logic                write_fire;
@@ -124,6 +158,7 @@ module lmm_data_path
   logic [5:0]          write_sector;
   logic [WAY_BITS-1:0] write_way;
   logic                write_drop;
+  logic                write_live;
   logic [3:0]          capture_beat;
   logic                capture_mwr;
   logic [3:0]          output_beat;
@@ -158,6 +193,7 @@ module lmm_data_path
     .read_sector    (read_sector),
     .read_way       (read_way),
     .read_drop      (read_drop),
+    .read_live      (read_live),
     .mrr_issue      (mrr_issue),
     .mrr_byte       (mrr_byte),
     .write_fire     (write_fire),
@@ -165,6 +201,7 @@ module lmm_data_path
     .write_sector   (write_sector),
     .write_way      (write_way),
     .write_drop     (write_drop),
+    .write_live     (write_live),
     .capture_beat   (capture_beat),
     .capture_mwr    (capture_mwr),
     .output_beat    (output_beat),
@@ -202,6 +239,17 @@ module lmm_data_path
   logic                   buffer_write;
   logic                   buffer_mrr;
   logic [7:0]             buffer_byte;
+  logic                   move_wanted;
+  logic [3:0]             move_bank;
+  logic [WAY_BITS-1:0]    move_way;
+  logic [5:0]             move_sector;
+  logic [255:0]           move_data;
+  logic                   move_grant;
+  logic                   write_held;       // the write at the queue head goes to a held sector
+  logic                   macro_dirty_set;
+  logic [3:0]             macro_dirty_bank;
+  logic [WAY_BITS-1:0]    macro_dirty_way;
+  logic [5:0]             macro_dirty_sector;
 
   lmm_macro_port u_macro_port (
     .clk              (clk),
@@ -219,7 +267,7 @@ module lmm_data_path
     .write_bank       (write_bank),
     .write_sector     (write_sector),
     .write_way        (write_way),
-    .write_drop       (write_drop),
+    .write_drop       (write_drop | write_held),
     .ready_data       (ready_data),
     .ready_mask       (ready_mask),
     .ready_masked     (ready_masked),
@@ -238,6 +286,12 @@ module lmm_data_path
     .fe_write_data    (fe_write_data),
     .fe_grant         (fe_grant),
     .fe_read_valid    (fe_read_valid),
+    .move_wanted      (move_wanted),
+    .move_bank        (move_bank),
+    .move_way         (move_way),
+    .move_sector      (move_sector),
+    .move_data        (move_data),
+    .move_grant       (move_grant),
     .read_data        (read_data),
     .macro_enable     (macro_enable),
     .macro_write      (macro_write),
@@ -248,10 +302,10 @@ module lmm_data_path
     .buffer_write     (buffer_write),
     .buffer_mrr       (buffer_mrr),
     .buffer_byte      (buffer_byte),
-    .dirty_set        (dirty_set),
-    .dirty_bank       (dirty_bank),
-    .dirty_way        (dirty_way),
-    .dirty_sector     (dirty_sector),
+    .dirty_set        (macro_dirty_set),
+    .dirty_bank       (macro_dirty_bank),
+    .dirty_way        (macro_dirty_way),
+    .dirty_sector     (macro_dirty_sector),
     .way_in_use       (macro_way_in_use)
   );
 
@@ -285,6 +339,119 @@ module lmm_data_path
 
   assign fe_read_data = read_data;
 
+  // HELD SECTORS
+  // Only 2 ways per bank can all be pinned by accesses that a freeze holds, so only then is a
+  // stalled access of a waiting row served from a sector fetched apart from the ways.
+  logic         read_probe;
+  logic [3:0]   probe_bank;
+  logic [5:0]   probe_sector;
+  logic [WAY_BITS-1:0] probe_way;
+  logic         probe_live;
+  logic         read_held;
+  logic [255:0] read_held_data;
+  logic [255:0] serial_data;
+  logic         held_dirty_set;
+  logic [3:0]   held_dirty_bank;
+  logic [WAY_BITS-1:0] held_dirty_way;
+  logic [5:0]   held_dirty_sector;
+
+  assign read_probe   = (read_issue & ~(read_drop & ~read_live)) | (reissue_grant & ~reissue_drop);
+  assign probe_bank   = read_issue ? read_bank : reissue_bank;
+  assign probe_sector = read_issue ? read_sector : reissue_sector;
+  assign probe_way    = read_issue ? read_way : reissue_way;
+  assign probe_live   = read_issue ? read_live : reissue_live;
+
+  if (WAYS == 2) begin : g_held
+    lmm_held_sectors u_held_sectors (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .row_event      (row_event),
+      .waiting_valid  (waiting_valid),
+      .waiting_bank   (waiting_bank),
+      .waiting_sector (waiting_sector),
+      .pend_valid     (pend_valid),
+      .pend_bank      (pend_bank),
+      .pend_row       (pend_row),
+      .alloc_valid    (alloc_valid),
+      .alloc_bank     (alloc_bank),
+      .alloc_way      (alloc_way),
+      .alloc_row      (alloc_row),
+      .fetch_wanted   (fetch_wanted),
+      .fetch_fire     (fetch_valid),
+      .fetch_bank     (fetch_bank),
+      .fetch_row      (fetch_row),
+      .repend_wanted  (repend_wanted),
+      .repend_bank    (repend_bank),
+      .repend_row     (repend_row),
+      .capture_valid  (capture_valid),
+      .capture_bank   (capture_bank),
+      .capture_row    (capture_row),
+      .capture_sector (capture_sector),
+      .capture_data   (fe_write_data),
+      .fill_done      (fill_done),
+      .head_ways      (head_ways),
+      .query_bank     (stall_query_bank),
+      .query_sector   (stall_query_sector),
+      .query_way      (stall_query_way),
+      .query_live     (stall_query_live),
+      .query_held     (stall_query_held),
+      .read_probe     (read_probe),
+      .read_bank      (probe_bank),
+      .read_sector    (probe_sector),
+      .read_way       (probe_way),
+      .read_live      (probe_live),
+      .read_held      (read_held),
+      .read_held_data (read_held_data),
+      .write_fire     (write_fire & ~(write_drop & ~write_live)),
+      .write_bank     (write_bank),
+      .write_sector   (write_sector),
+      .write_way      (write_way),
+      .write_live     (write_live),
+      .write_data     (ready_data),
+      .write_mask     (ready_mask),
+      .write_held     (write_held),
+      .move_wanted    (move_wanted),
+      .move_bank      (move_bank),
+      .move_way       (move_way),
+      .move_sector    (move_sector),
+      .move_data      (move_data),
+      .move_grant     (move_grant),
+      .dirty_set      (held_dirty_set),
+      .dirty_bank     (held_dirty_bank),
+      .dirty_way      (held_dirty_way),
+      .dirty_sector   (held_dirty_sector),
+      .way_in_use     (held_way_in_use)
+    );
+  end else begin : g_no_held
+    assign fetch_wanted      = '0;
+    assign repend_wanted     = 1'b0;
+    assign repend_bank       = '0;
+    assign repend_row        = '0;
+    assign stall_query_held  = 1'b0;
+    assign read_held         = 1'b0;
+    assign read_held_data    = '0;
+    assign move_wanted       = 1'b0;
+    assign move_bank         = '0;
+    assign move_way          = '0;
+    assign move_sector       = '0;
+    assign move_data         = '0;
+    assign held_dirty_set    = 1'b0;
+    assign held_dirty_bank   = '0;
+    assign held_dirty_way    = '0;
+    assign held_dirty_sector = '0;
+    assign held_way_in_use   = '0;
+    assign write_held        = 1'b0;
+  end
+
+  assign serial_data = read_held ? read_held_data : buffer_data;
+
+  // A sector is moved only in a cycle with no host write at the port, so the two never meet
+  assign dirty_set    = macro_dirty_set | held_dirty_set;
+  assign dirty_bank   = held_dirty_set ? held_dirty_bank : macro_dirty_bank;
+  assign dirty_way    = held_dirty_set ? held_dirty_way : macro_dirty_way;
+  assign dirty_sector = held_dirty_set ? held_dirty_sector : macro_dirty_sector;
+
   // READ SERIALIZER
   lmm_read_serializer u_read_serializer (
     .clk          (clk),
@@ -293,7 +460,7 @@ module lmm_data_path
     .buffer_write (buffer_write),
     .buffer_mrr   (buffer_mrr),
     .buffer_byte  (buffer_byte),
-    .read_data    (buffer_data),
+    .read_data    (serial_data),
     .output_beat  (output_beat),
     .output_idle  (output_idle),
     .rdbi_enable  (rdbi_enable),

@@ -13,6 +13,9 @@ module lmm_fill_evict
   input  logic [ROW_BITS-1:0]   alloc_row,
   input  logic [ROW_BITS-1:0]   alloc_victim_row,
   input  logic                  alloc_victim_dirty,
+  input  logic                  fetch_valid,
+  input  logic [3:0]            fetch_bank,
+  input  logic [ROW_BITS-1:0]   fetch_row,
   output logic                  miss_ready,
   output logic [BANKS*WAYS-1:0] way_busy,
   output logic                  fill_done,
@@ -30,6 +33,10 @@ module lmm_fill_evict
   input  logic                  fe_grant,
   input  logic                  fe_read_valid,
   input  logic [255:0]          fe_read_data,
+  output logic                  capture_valid,
+  output logic [3:0]            capture_bank,
+  output logic [ROW_BITS-1:0]   capture_row,
+  output logic [5:0]            capture_sector,
   input  logic                  lnk_rx_valid,
   input  logic [127:0]          lnk_rx_data,
   output logic                  lnk_rx_ready,
@@ -88,6 +95,8 @@ module lmm_fill_evict
   logic                 head_ready;
   logic [3:0]           head_bank;
   logic [WAY_BITS-1:0]  head_way;
+  logic                 head_fetch;
+  logic [ROW_BITS-1:0]  head_row;
 
   lmm_miss_queue u_miss_queue (
     .clk                (clk_core),
@@ -101,6 +110,9 @@ module lmm_fill_evict
     .alloc_row          (alloc_row),
     .alloc_victim_row   (alloc_victim_row),
     .alloc_victim_dirty (alloc_victim_dirty),
+    .fetch_valid        (fetch_valid),
+    .fetch_bank         (fetch_bank),
+    .fetch_row          (fetch_row),
     .miss_ready         (miss_ready),
     .way_busy           (way_busy),
     .head_ways          (head_ways),
@@ -119,6 +131,8 @@ module lmm_fill_evict
     .head_ready         (head_ready),
     .head_bank          (head_bank),
     .head_way           (head_way),
+    .head_fetch         (head_fetch),
+    .head_row           (head_row),
     .fill_done          (fill_done),
     .fill_event         (fill_event),
     .evict_event        (evict_event)
@@ -225,6 +239,8 @@ module lmm_fill_evict
     .head_ready        (head_ready),
     .head_bank         (head_bank),
     .head_way          (head_way),
+    .head_fetch        (head_fetch),
+    .head_row          (head_row),
     .fill_done         (fill_done),
     .fifo_available    (rx_available),
     .fifo_read         (rx_read),
@@ -234,7 +250,11 @@ module lmm_fill_evict
     .write_way         (fill_write_way),
     .write_sector      (fill_write_sector),
     .write_data        (fe_write_data),
-    .write_granted     (fill_granted)
+    .write_granted     (fill_granted),
+    .capture_valid     (capture_valid),
+    .capture_bank      (capture_bank),
+    .capture_row       (capture_row),
+    .capture_sector    (capture_sector)
   );
 
   // RECEIVE BEATS, link to core

@@ -10,6 +10,8 @@ module lmm_fill_writer
   input  logic                head_ready,
   input  logic [3:0]          head_bank,
   input  logic [WAY_BITS-1:0] head_way,
+  input  logic                head_fetch,       // the head miss has no way, its sectors go to the held sectors
+  input  logic [ROW_BITS-1:0] head_row,
   output logic                fill_done,
   input  logic                fifo_available,
   output logic                fifo_read,
@@ -19,10 +21,15 @@ module lmm_fill_writer
   output logic [WAY_BITS-1:0] write_way,
   output logic [5:0]          write_sector,
   output logic [255:0]        write_data,
-  input  logic                write_granted
+  input  logic                write_granted,
+  output logic                capture_valid,    // write_data holds a sector of a fetch without a way
+  output logic [3:0]          capture_bank,
+  output logic [ROW_BITS-1:0] capture_row,
+  output logic [5:0]          capture_sector
 );
 
   logic               active;
+  logic               fetch;            // the active fill has no way
   logic               read_high;        // next beat read is the upper half of a sector
   logic [5:0]         read_sector;
   logic               reads_done;
@@ -55,6 +62,7 @@ module lmm_fill_writer
   // A fill that ends while the link is going down is left for the replay,
   // which finds every sector valid, so the queue never retires under a flush.
   assign fill_done = active && core_run && ((sector_dropped && (pending_sector == 6'(SECTORS - 1)))
+                                         || (fetch && sector_loaded && (pending_sector == 6'(SECTORS - 1)))
                                          || (write_granted && write_wanted && (write_sector == 6'(SECTORS - 1))));
 
   always_ff @(posedge clk) begin
@@ -104,11 +112,39 @@ module lmm_fill_writer
         write_wanted <= 1'b0;
       end
       if (sector_loaded) begin
-        write_wanted <= 1'b1;
+        write_wanted <= !fetch;
         write_sector <= pending_sector;
       end
     end
   end
+
+  // FETCH WITHOUT A WAY
+  if (WAYS == 2) begin : g_fetch
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fetch         <= 1'b0;
+        capture_valid <= 1'b0;
+      end else if (core_down) begin
+        capture_valid <= 1'b0;
+      end else begin
+        capture_valid <= fetch && sector_loaded;
+        if (!active && core_run && head_ready)
+          fetch <= head_fetch;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!active && core_run && head_ready)
+        capture_row <= head_row;
+    end
+  end else begin : g_no_fetch
+    assign fetch         = 1'b0;
+    assign capture_valid = 1'b0;
+    assign capture_row   = '0;
+  end
+
+  assign capture_bank   = write_bank;
+  assign capture_sector = write_sector;
 
   // WRITTEN SECTORS
   // Only this writer sets valid bits of a busy way, so the record matches the head row and stands

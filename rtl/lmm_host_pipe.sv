@@ -30,6 +30,7 @@ module lmm_host_pipe
   output logic [5:0]                read_sector,
   output logic [WAY_BITS-1:0]       read_way,
   output logic                      read_drop,        // its row never got a way
+  output logic                      read_live,        // its row still waits for a way
   output logic                      mrr_issue,
   output logic [7:0]                mrr_byte,
   output logic                      write_fire,
@@ -37,6 +38,7 @@ module lmm_host_pipe
   output logic [5:0]                write_sector,
   output logic [WAY_BITS-1:0]       write_way,
   output logic                      write_drop,
+  output logic                      write_live,
   output logic [3:0]                capture_beat,     // beat k of a write is in the pin flops
   output logic                      capture_mwr,
   output logic [3:0]                output_beat,      // select beat k for the pins two cycles on
@@ -170,6 +172,7 @@ module lmm_host_pipe
   logic [5:0]            read_head_column;
   logic [WAY_BITS-1:0]   read_head_way;
   logic                  read_head_drop;
+  logic                  read_head_live;
   logic                  line_fire_read;
   logic                  line_fire_mrr;
   logic [BANKS*WAYS-1:0] read_way_in_use;
@@ -193,6 +196,7 @@ module lmm_host_pipe
     .pop_column  (read_head_column),
     .pop_way     (read_head_way),
     .pop_drop    (read_head_drop),
+    .pop_live    (read_head_live),
     .flush       (~|(line_read | line_mrr)),
     .row_event   (row_event),
     .way_in_use  (read_way_in_use)
@@ -211,6 +215,7 @@ module lmm_host_pipe
   assign read_sector   = line_fire ? read_head_column : cmd_col;
   assign read_way      = line_fire ? read_head_way : bank_way;
   assign read_drop     = line_fire & read_head_drop;
+  assign read_live     = line_fire & read_head_live;
   assign mrr_issue     = (is_mrr & direct) | line_fire_mrr;
   assign mrr_byte      = line_fire ? {read_head_bank[1:0], read_head_column} : mrr_data;
 
@@ -312,6 +317,7 @@ module lmm_host_pipe
     .pop_column  (write_sector),
     .pop_way     (write_way),
     .pop_drop    (write_drop),
+    .pop_live    (write_live),
     .flush       (~|capture_token & ~write_waiting),
     .row_event   (row_event),
     .way_in_use  (write_way_in_use)

@@ -36,6 +36,12 @@ module lmm_macro_port
   input  logic [255:0]              fe_write_data,
   output logic                      fe_grant,
   output logic                      fe_read_valid,
+  input  logic                      move_wanted,      // a held sector to write into its way
+  input  logic [3:0]                move_bank,
+  input  logic [WAY_BITS-1:0]       move_way,
+  input  logic [5:0]                move_sector,
+  input  logic [255:0]              move_data,
+  output logic                      move_grant,
   input  logic [255:0]              read_data,
   output logic [DATA_MACROS-1:0]    macro_enable,
   output logic                      macro_write,
@@ -113,7 +119,7 @@ module lmm_macro_port
   assign data_busy      = stage_rmw[1] | stage_rmw[2] | stage_rmw[3] | write_back_waiting;
 
   // ARBITER
-  // Order: host read, write-back, host write, reissued read, fill and evict.
+  // Order: host read, write-back, host write, reissued read, fill and evict, held sector.
   logic write_back_send;
   logic job_go;
   logic job_rmw;
@@ -127,6 +133,7 @@ module lmm_macro_port
   assign port_taken      = read_claim | write_back_due | write_back_waiting | job_valid;
   assign reissue_grant   = reissue_valid & ~port_taken;
   assign fe_grant        = fe_request & ~port_taken & ~reissue_valid & ~(fe_write & data_busy);
+  assign move_grant      = move_wanted & ~port_taken & ~reissue_valid & ~fe_request & ~data_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,6 +191,9 @@ module lmm_macro_port
     end else if (fe_grant) begin
       macro_enable <= macro_of(fe_way, fe_bank[3:2]);
       macro_write  <= fe_write;
+    end else if (move_grant) begin
+      macro_enable <= macro_of(move_way, move_bank[3:2]);
+      macro_write  <= 1'b1;
     end else begin
       macro_enable <= '0;
       macro_write  <= 1'b0;
@@ -201,6 +211,8 @@ module lmm_macro_port
       macro_address <= {reissue_bank[1:0], reissue_sector};
     else if (fe_grant)
       macro_address <= {fe_bank[1:0], fe_sector};
+    else if (move_grant)
+      macro_address <= {move_bank[1:0], move_sector};
   end
 
   // WRITE-DATA BUS
@@ -216,7 +228,7 @@ module lmm_macro_port
     end
   end
 
-  assign write_data_load = job_go | write_back_due | (fe_grant & fe_write);
+  assign write_data_load = job_go | write_back_due | (fe_grant & fe_write) | move_grant;
 
   lmm_clock_gate u_write_data_gate (
     .clk       (clk),
@@ -230,6 +242,8 @@ module lmm_macro_port
       macro_write_data <= merged_data;
     else if (job_go)
       macro_write_data <= ready_data;
+    else if (move_grant)
+      macro_write_data <= move_data;
     else
       macro_write_data <= fe_write_data;
   end

@@ -13,6 +13,9 @@ module lmm_miss_queue
   input  logic [ROW_BITS-1:0]   alloc_row,
   input  logic [ROW_BITS-1:0]   alloc_victim_row,
   input  logic                  alloc_victim_dirty,
+  input  logic                  fetch_valid,      // a waiting row fetched without a way
+  input  logic [3:0]            fetch_bank,
+  input  logic [ROW_BITS-1:0]   fetch_row,
   output logic                  miss_ready,
   output logic [BANKS*WAYS-1:0] way_busy,
   output logic [BANKS*WAYS-1:0] head_ways,        // way of the head miss, freed by fill_done
@@ -31,6 +34,8 @@ module lmm_miss_queue
   output logic                  head_ready,
   output logic [3:0]            head_bank,
   output logic [WAY_BITS-1:0]   head_way,
+  output logic                  head_fetch,
+  output logic [ROW_BITS-1:0]   head_row,
   input  logic                  fill_done,
   output logic                  fill_event,
   output logic                  evict_event
@@ -41,6 +46,7 @@ module lmm_miss_queue
   logic [WAY_BITS-1:0]     entry_way        [MISS_ENTRIES];
   logic [ROW_BITS-1:0]     entry_row        [MISS_ENTRIES];
   logic [ROW_BITS-1:0]     entry_victim_row [MISS_ENTRIES];
+  logic [MISS_ENTRIES-1:0] entry_fetch;
   logic [MISS_ENTRIES-1:0] entry_load;
   logic [MISS_ENTRIES-1:0] evict_done;      // victim clean, or a frame after its EVICT seen accepted
   logic [MISS_ENTRIES-1:0] request_done;    // FILL_REQ seen accepted since the link came up
@@ -70,8 +76,9 @@ module lmm_miss_queue
     logic [WAY_BITS-1:0] way;
     logic [ROW_BITS-1:0] row;
     logic [ROW_BITS-1:0] victim_row;
+    logic                fetch;
 
-    assign entry_load[e] = alloc_valid && (tail_entry == ENTRY_BITS'(e));
+    assign entry_load[e] = (alloc_valid || fetch_valid) && (tail_entry == ENTRY_BITS'(e));
 
     lmm_clock_gate u_entry_gate (
       .clk       (clk),
@@ -80,17 +87,27 @@ module lmm_miss_queue
       .gated_clk (entry_clk)
     );
 
+    // A fetch never meets an allocation in one cycle
     always_ff @(posedge entry_clk) begin
-      bank       <= alloc_bank;
+      bank       <= fetch_valid ? fetch_bank : alloc_bank;
       way        <= alloc_way;
-      row        <= alloc_row;
+      row        <= fetch_valid ? fetch_row : alloc_row;
       victim_row <= alloc_victim_row;
+    end
+
+    if (WAYS == 2) begin : g_fetch
+      always_ff @(posedge entry_clk) begin
+        fetch <= fetch_valid;
+      end
+    end else begin : g_no_fetch
+      assign fetch = 1'b0;
     end
 
     assign entry_bank[e]       = bank;
     assign entry_way[e]        = way;
     assign entry_row[e]        = row;
     assign entry_victim_row[e] = victim_row;
+    assign entry_fetch[e]      = fetch;
   end
 
   // ALLOCATION AND RETIREMENT
@@ -99,7 +116,7 @@ module lmm_miss_queue
       tail <= '0;
       head <= '0;
     end else begin
-      if (alloc_valid) begin
+      if (alloc_valid || fetch_valid) begin
         tail <= tail + 1'b1;
       end
       if (fill_done) begin
@@ -114,7 +131,7 @@ module lmm_miss_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_ready <= 1'b0;
-    end else if (alloc_valid) begin
+    end else if (alloc_valid || fetch_valid) begin
       miss_ready <= core_run && (count_kept < (ENTRY_BITS+1)'(MISS_ENTRIES - 1));
     end else begin
       miss_ready <= core_run && (count_kept < (ENTRY_BITS+1)'(MISS_ENTRIES));
@@ -129,7 +146,7 @@ module lmm_miss_queue
     for (int b = 0; b < BANKS; b++) begin
       for (int w = 0; w < WAYS; w++) begin
         busy_set[b*WAYS+w]  = alloc_valid && (alloc_bank == 4'(b)) && (alloc_way == WAY_BITS'(w));
-        head_ways[b*WAYS+w] = (head_bank == 4'(b)) && (head_way == WAY_BITS'(w));
+        head_ways[b*WAYS+w] = (head_bank == 4'(b)) && (head_way == WAY_BITS'(w)) && !head_fetch;
       end
     end
   end
@@ -213,8 +230,8 @@ module lmm_miss_queue
       if (core_down) begin
         request_done <= '0;
       end
-      if (alloc_valid) begin
-        evict_done[tail_entry]   <= !alloc_victim_dirty;
+      if (alloc_valid || fetch_valid) begin
+        evict_done[tail_entry]   <= fetch_valid || !alloc_victim_dirty;
         request_done[tail_entry] <= 1'b0;
       end
     end
@@ -224,6 +241,8 @@ module lmm_miss_queue
   assign head_ready = (count != '0) && request_done[head_entry];
   assign head_bank  = entry_bank[head_entry];
   assign head_way   = entry_way[head_entry];
+  assign head_fetch = entry_fetch[head_entry];
+  assign head_row   = entry_row[head_entry];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -26,6 +26,16 @@ module lmm_row_directory
   output logic [ROW_BITS-1:0]       alloc_row,
   output logic [ROW_BITS-1:0]       alloc_victim_row,
   output logic                      alloc_victim_dirty,
+  input  logic [BANKS-1:0]          fetch_wanted,    // a held sector waits for its row's data
+  output logic                      fetch_valid,
+  output logic [3:0]                fetch_bank,
+  output logic [ROW_BITS-1:0]       fetch_row,
+  input  logic                      repend_wanted,   // a dropped row with held data waits again
+  input  logic [3:0]                repend_bank,
+  input  logic [ROW_BITS-1:0]       repend_row,
+  output logic                      pend_valid,      // a row became its bank's waiting row, a cycle late
+  output logic [3:0]                pend_bank,
+  output logic [ROW_BITS-1:0]       pend_row,
   output logic                      hit_event,
   output logic                      miss_event
 );
@@ -155,6 +165,16 @@ module lmm_row_directory
   assign retry_ready  = |(retry_banks & row_waiting & victim_found);
   assign retry_cancel = |(cancel_banks & retry_banks);
   assign retry_fire   = retry_valid & retry_ready & !act2 & miss_ready & !retry_cancel;
+
+  // ROW WAITING APART
+  // At 2 ways a dropped row whose held sectors have data waits again in its bank's pending register
+  // while no other row waits there, beside whatever row is open, and takes a way from the retry
+  // lookup without touching the open row.
+  logic             repend_fire;
+  logic [BANKS-1:0] repend_banks;
+  logic [BANKS-1:0] row_apart;
+
+  assign repend_banks = {BANKS{repend_fire}} & bank_onehot(repend_bank);
 
   // BANK LOOKUP
   logic [WAYS-1:0]     hit_ways;
@@ -288,7 +308,7 @@ module lmm_row_directory
     // Enabled for every lookup of the bank, hit or miss, so the compare stays off the gate enable
     lmm_clock_gate u_lookup_gate (
       .clk       (clk),
-      .enable    (!rst_n | lookup_banks[bank]),
+      .enable    (!rst_n | lookup_banks[bank] | repend_banks[bank]),
       .scan_en   (scan_en),
       .gated_clk (lookup_clk)
     );
@@ -303,6 +323,8 @@ module lmm_row_directory
     always_ff @(posedge lookup_clk) begin
       if (act2)
         bank_pending_row <= cmd_row;
+      else if (repend_banks[bank])
+        bank_pending_row <= repend_row;
     end
 
     assign tag[bank]         = bank_tag;
@@ -373,13 +395,15 @@ module lmm_row_directory
       still_open[bank]    = open_pending[bank] & !close_banks[bank];
       resident_next[bank] = open_resident[bank] & !close_banks[bank];
       pending_next[bank]  = still_open[bank];
-      waiting_next[bank]  = row_waiting[bank] & !(cancel_banks[bank] & open_pending[bank]);
+      waiting_next[bank]  = (row_waiting[bank] & !(cancel_banks[bank] & open_pending[bank])) | repend_banks[bank];
       way_next[bank]      = open_way_bank[bank];
       if (lookup_banks[bank]) begin
-        resident_next[bank] = lookup_resident & (act2 | still_open[bank]);
-        pending_next[bank]  = !lookup_resident;
-        waiting_next[bank]  = !lookup_resident;
-        way_next[bank]      = lookup_way;
+        waiting_next[bank] = !lookup_resident;
+        if (act2 || !row_apart[bank]) begin
+          resident_next[bank] = lookup_resident & (act2 | still_open[bank]);
+          pending_next[bank]  = !lookup_resident;
+          way_next[bank]      = lookup_way;
+        end
       end
     end
   end
@@ -536,6 +560,60 @@ module lmm_row_directory
         retry_banks <= pick;
       end
     end
+  end
+
+  // FETCH WITHOUT A WAY
+  // A waiting row whose bank has no way to give is fetched for its held sectors, in a cycle with no
+  // lookup, so the miss queue takes one entry a cycle.
+  logic [BANKS-1:0] fetch_banks;
+  logic [BANKS-1:0] fetch_first;
+
+  assign fetch_banks = fetch_wanted & row_waiting & ~victim_found;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++)
+      fetch_first[bank] = fetch_banks[bank] & !(|(fetch_banks & ((BANKS'(1) << bank) - BANKS'(1))));
+  end
+
+  always_comb begin
+    fetch_bank = '0;
+    fetch_row  = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (fetch_first[bank]) begin
+        fetch_bank = fetch_bank | 4'(bank);
+        fetch_row  = fetch_row | pending_row[bank];
+      end
+    end
+  end
+
+  assign fetch_valid = (|fetch_banks) & miss_ready & !act2 & !retry_fire;
+
+  assign repend_fire = repend_wanted & !row_waiting[repend_bank] & !act2 & !retry_fire;
+
+  if (WAYS == 2) begin : g_apart
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        row_apart <= '0;
+      else
+        row_apart <= (row_apart & ~lookup_banks) | repend_banks;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        pend_valid <= 1'b0;
+      else
+        pend_valid <= repend_fire | (act2 & !lookup_resident);
+    end
+
+    always_ff @(posedge clk) begin
+      pend_bank <= act2 ? select_bank : repend_bank;
+      pend_row  <= act2 ? cmd_row : repend_row;
+    end
+  end else begin : g_no_apart
+    assign row_apart  = '0;
+    assign pend_valid = 1'b0;
+    assign pend_bank  = '0;
+    assign pend_row   = '0;
   end
 
   // EVENTS

@@ -19,6 +19,7 @@ module lmm_slot_queue
   output logic [5:0]              pop_column,
   output logic [WAY_BITS-1:0]     pop_way,
   output logic                    pop_drop,      // the row never got a way
+  output logic                    pop_live,      // its row still waits for a way
   input  logic                    flush,         // no access waits for its slot
   input  row_event_t              row_event,
   output logic [BANKS*WAYS-1:0]   way_in_use
@@ -110,6 +111,7 @@ module lmm_slot_queue
   assign pop_column = entry_column[pop_index];
   assign pop_way    = entry_way[pop_index];
   assign pop_drop   = entry_drop[pop_index] | entry_live[pop_index];
+  assign pop_live   = entry_live[pop_index];
 
   // WAYS IN USE
   always_comb begin

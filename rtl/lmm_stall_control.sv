@@ -16,18 +16,24 @@ module lmm_stall_control
   output logic [WAY_BITS-1:0]       stall_query_way,
   output logic [5:0]                stall_query_sector,
   input  logic                      stall_query_valid,
+  output logic                      stall_query_live,  // the queried entry waits for its row's way
+  input  logic                      stall_query_held,  // its sector is held, answers with stall_query_valid
   output logic                      reissue_valid,
   output logic [3:0]                reissue_bank,
   output logic [5:0]                reissue_sector,
   output logic [WAY_BITS-1:0]       reissue_way,
   output logic                      reissue_drop,     // row was dropped, the read returns zeros
+  output logic                      reissue_live,
   input  logic                      reissue_grant,
   output logic                      stall_req,        // pin flop
   output logic                      stall_hold,       // same value, for the core logic
   output logic                      stall_delay1,
   output logic                      stall_delay2,
   output logic                      stall_delay3,
-  output logic [BANKS*WAYS-1:0]     way_in_use        // a read waiting for its reissue
+  output logic [BANKS*WAYS-1:0]     way_in_use,       // a read waiting for its reissue
+  output logic [3:0]                waiting_valid,    // entries whose row waits for a way, sector not found
+  output logic [3:0][3:0]           waiting_bank,
+  output logic [3:0][5:0]           waiting_sector
 );
 
   localparam int ENTRIES = 4;
@@ -112,6 +118,7 @@ module lmm_stall_control
   assign stall_query_bank   = query_bank;
   assign stall_query_way    = query_way;
   assign stall_query_sector = query_sector;
+  assign stall_query_live   = ~query_bound & ~query_cancel;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -127,7 +134,7 @@ module lmm_stall_control
     answer_cancel <= query_cancel;
   end
 
-  assign answer_hit = answer_active & (answer_cancel | (answer_bound & stall_query_valid));
+  assign answer_hit = answer_active & (answer_cancel | (answer_bound & stall_query_valid) | stall_query_held);
 
   // REISSUE
   logic [ENTRIES-1:0] reissue_ready;
@@ -148,6 +155,7 @@ module lmm_stall_control
   assign reissue_sector   = entry_sector[reissue_index];
   assign reissue_way      = entry_way[reissue_index];
   assign reissue_drop     = entry_drop[reissue_index];
+  assign reissue_live     = entry_way_live[reissue_index];
 
   // ENTRY UPDATE
   logic [ENTRIES-1:0] answered;
@@ -236,6 +244,11 @@ module lmm_stall_control
         way_in_use = way_in_use | way_flag(entry_bank[index], entry_way[index]);
     end
   end
+
+  // ENTRIES ON WAITING ROWS
+  assign waiting_valid  = entry_valid & ~entry_found & entry_way_live & ~entry_drop;
+  assign waiting_bank   = entry_bank;
+  assign waiting_sector = entry_sector;
 
   // STALL REQUEST
   // Loaded only at the end of the second cycle of a CK, so the pin changes on CK boundaries
