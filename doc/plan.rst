@@ -940,10 +940,8 @@ cycles apart (ACT-1, ACT-2 and the access), and a write reaches its macro in the
 data beat, frozen or not. So only writes whose data are still to come and reads whose slots are still
 ahead keep their ways through the freeze: the one before the stalled access at WL 9 or RL 16 and up,
 the one before that at WL 15 or RL 22 and up, and no third one at any latency. At 3 to 5 ways a miss
-therefore always finds a way that the freeze does not hold. At 2 ways, which the design accepts but
-this build does not use, two such writes can pin both ways and the core hangs (signoff/pending).
-Mending that needs write data kept apart from the ways, or a host rule, and neither is in this
-revision.
+therefore always finds a way that the freeze does not hold. At 2 ways two such accesses can pin
+both ways, and the stalled accesses are then served from held sectors (Revision 05).
 
 Release 3.0 is laid out by the same flow with two changes (run 042). On release 2.0's settings the
 tree from the ``ck_core`` mux came out 26 ps later than revision 03's, because the gated trees of
@@ -992,6 +990,59 @@ routes (up to 96 ps, run 048), and the clock steps of the ECO round changed wher
 The layout of run 048 has 13,638 um2 of cells, every ``ck_core`` sink between 302.9 and 375.8 ps at
 SS with 80 within 5 ps of an edge, clock-tree slew at most 48.2 ps, and hold buffers at 0.94% of the
 cell area.
+
+Revision 05
+-----------
+
+Revision 05 (ID 0x4C4D4D05) mends the one case in which a legal host could still hang revision 04:
+at 2 ways per bank, two accesses whose macro access comes after the freeze (writes whose data are
+still to come, reads whose slots are still ahead) pin both ways of a bank while a stalled access in
+that bank waits for its row's way. The freeze waits for that row's data, the row waits for a way and
+the ways wait for the freeze to end. We break the loop on the row's side, because the data of a
+pinning write are not on chip: the stalled accesses get their sectors without a way.
+
+- ``lmm_held_sectors`` has four entries, each with a bank, sector, row, way and 256 data bits. Each
+  cycle the stall table's lowest entry on a waiting row whose sector has no live entry takes a free
+  one, so an access that found none takes one as soon as one frees.
+- While a bank has live entries not yet asked for, its row still waits and ``victim_found`` is low
+  (every way pinned or busy), the row directory puts a fetch of that row in the miss queue in a cycle
+  with no lookup, and the entries of that bank are marked as asked for. A fetch has no way and no
+  victim, so no EVICT goes before its FILL_REQ and no way is marked busy. It is replayed after a link
+  reset like any miss.
+- The fill writer reads a fetch's frame at the full FIFO rate with no macro writes, and each sector
+  that a live entry of that bank and row still waits for is copied into it. The stall table answers
+  an entry whose sector is held as found, so the stall falls and the freeze ends.
+- Every access of a held sector after that reads it or merges into it: a read takes the data three
+  cycles after its issue, in place of the read buffer's input, and a write merges from the ready
+  register and its mask in its slot cycle and is kept off the macro. A live entry serves the
+  accesses that wait on its row, a bound one those of its way, like the descriptors.
+- When the row is allocated, by the retry lookup or an ACT of the row, entries with data are bound
+  to its way and entries without data are freed, since their accesses then wait for the way's own
+  fill. Bound entries pin the way until they have been written into it. After the fill of that way
+  completes, they are written in one at a time through the macro port, last in its order and never
+  in a cycle with a host write at the port, and set the dirty bit if a write merged.
+- A PRE, PRE all banks or ACT that drops the waiting row frees its entries without data and keeps
+  those with data, so the writes done on them stand. Accesses still under way are released as for
+  any dropped row. The kept entries put their row back into the bank's pending register as soon as no
+  other row waits there (``row_apart`` marks it as not the open row), and the retry lookup then
+  allocates it without touching the open row. An ACT of that row before then makes the entries live
+  again.
+- The unit and its paths exist only at ``WAYS`` 2. With 3 to 5 ways at most two accesses of a bank
+  keep their ways through a freeze (above), so a way is always left, and the 4-way netlist is that
+  of revision 04 with the new ID.
+
+A row with held sectors takes one more FILL_REQ, or one per set of sectors that stalled after its
+last fetch. A freeze holds at most two stalled accesses: the host takes commands up to two cycles
+after ``stall_req`` rises, six after the first stalled command, and bursts are four cycles apart.
+An entry stays taken until its row's way is filled, and that needs the pinning accesses of its bank
+to reach their macros in host time, about 20 host cycles after its freeze ends. So four entries
+cover a second bank that freezes within that time. A third bank that freezes before the first two
+banks' pins clear could find no entry, and would then wait for entries that its own freeze keeps
+taken, as revision 04 waited for a way. We found no such sequence within the data bus spacing and
+did not prove that none exists, so it stays open.
+
+Release 3.1 is revision 05 laid out again from synthesis by the flow of release 3.0, in the same
+outline with the same ports, pins and pin order.
 
 Fill
 ----
