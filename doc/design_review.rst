@@ -358,3 +358,73 @@ alone, with concrete cases worked cycle by cycle. Twelve findings:
      - The first three are stated. The three cycles stay approximate: they follow the phase of the
        reset's synchronizer, and the bench accepts up to four.
      - doc/interface.rst
+
+Revision 05 review
+------------------
+
+The plan and interface of revision 05 were reviewed from the requirements and those two documents
+alone, with cases worked cycle by cycle at 2 ways per bank. Six findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - J1
+     - high
+     - Both ways of bank 0 pinned through a freeze, a stalled RD16 of waiting row Z served from a
+       held sector, the other miss-queue entries taken so that Z gets no way yet. A WR16 of Z merges
+       into the held sector, then a PRE of bank 0. The first text freed a dropped row's held
+       sectors, so a later ACT of Z and RD16 returned the emulator's bytes and the write was lost.
+     - A drop frees only held sectors without data. Those with data keep the writes, put their row
+       back into the bank's pending register as soon as no other row waits there, apart from the
+       open row, and are written into the way that the retry lookup then gives it. An ACT of the row
+       before then makes them live again.
+     - ``pinned_drop`` (misses; PRE, ACT of another row, and no reopening); ``make repair-cases-3.1``
+   * - J2
+     - high
+     - Three held sectors taken by bank 0 until its row is filled, then a second bank freezes with
+       two stalled accesses: one takes the last held sector, the other finds none and waits for a
+       way that its bank's pinned accesses hold, and the core hangs.
+     - A stalled access now takes a held sector as soon as one frees. A freeze holds at most two
+       stalled accesses (bursts are four cycles apart and the host stops two cycles after
+       ``stall_req`` rises), so two banks fit in four held sectors. A third bank freezing before
+       the first two banks' pins clear stays open (plan, Revision 05).
+     - ``pinned_two_banks`` (misses); the third bank is not simulated
+   * - J3
+     - high (not a fault)
+     - An ACT-2 lookup in the cycle in which the held row's way completes its fill could take that
+       way as a victim before the held sectors are written in.
+     - Held sectors bound to a way are in the registered ways-in-use set until they are written in,
+       and the victim choice of a fill's last cycle leaves ways in use out. The plan now says the
+       way stays pinned until the write-in, and that a write-in never meets a host write at the
+       port.
+     - doc/plan.rst, Revision 05; no case drives a lookup in that cycle
+   * - J4
+     - medium
+     - The fetch condition read as a level, so a freeze would send a FILL_REQ in every cycle. A
+       sector that stalls after the fetch, a link reset during a fetch and counter 9 for later
+       frames were not stated.
+     - A fetch marks the held sectors that it asks for, and only sectors not yet asked for start
+       another. A fetch is replayed like any miss. Every FILL_DATA frame counts in counter 9.
+     - every pinned case checks the FILL_REQ count of the row and counter 9; a link reset during a
+       fetch is not simulated
+   * - J5
+     - medium
+     - Whether an access of a held sector of a waiting row stalls, and the order of a read and a
+       write of a held sector at the read-after-write boundary, were not stated.
+     - Such an access still raises ``stall_req``, for the shortest stall. A read takes the held data
+       three cycles after its macro slot and a write merges in its slot, which keeps the interface's
+       boundary.
+     - doc/interface.rst, Row cache; ``pinned_drop`` reads a held sector after the drop; the
+       boundary is not simulated
+   * - J6
+     - low
+     - Where requests meet said a dropped pending row sends no FILL_REQ, and had no rows for held
+       sectors. The WAYS register gave 4 without saying it is the build's value.
+     - Both rows added, the retry row notes the fetch, and WAYS reads the build's value.
+     - doc/interface.rst
