@@ -390,10 +390,11 @@ alone, with cases worked cycle by cycle at 2 ways per bank. Six findings:
      - Three held sectors taken by bank 0 until its row is filled, then a second bank freezes with
        two stalled accesses: one takes the last held sector, the other finds none and waits for a
        way that its bank's pinned accesses hold, and the core hangs.
-     - A stalled access now takes a held sector as soon as one frees. A freeze holds at most two
-       stalled accesses (bursts are four cycles apart and the host stops two cycles after
-       ``stall_req`` rises), so two banks fit in four held sectors. A third bank freezing before
-       the first two banks' pins clear stays open (plan, Revision 05).
+     - A stalled access now takes a held sector as soon as one frees, and there are six. A freeze
+       holds at most three stalled accesses (one CK apart from the first to the end of the P
+       window), and a row's held sectors are freed by its fill once its bank's pins clear, about 20
+       host cycles after its freeze, so two banks fit. A third bank freezing before the first two
+       banks' pins clear stays open (plan, Revision 05).
      - ``pinned_two_banks`` (misses); the third bank is not simulated
    * - J3
      - high (not a fault)

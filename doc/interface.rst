@@ -295,7 +295,7 @@ has arrived reaches its macro in frozen cycles too, so its way can be free befor
 
 With 2 ways per bank, accesses whose macro access a freeze holds can pin both ways of a bank, so a
 stalled access of a row that waits for a way is served from a held sector apart from the ways. There
-are four held sectors. Each stalled RD16, WR16 or MWR16 of a waiting row takes one for its sector as
+are six held sectors. Each stalled RD16, WR16 or MWR16 of a waiting row takes one for its sector as
 soon as one is free, or shares the one that its sector already has. While every way of the bank is
 pinned and a miss-queue entry is free, the core sends a FILL_REQ of the waiting row, with no EVICT
 before it, for the held sectors that have not been asked for yet, and keeps their sectors from its

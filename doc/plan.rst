@@ -1001,7 +1001,7 @@ that bank waits for its row's way. The freeze waits for that row's data, the row
 the ways wait for the freeze to end. We break the loop on the row's side, because the data of a
 pinning write are not on chip: the stalled accesses get their sectors without a way.
 
-- ``lmm_held_sectors`` has four entries, each with a bank, sector, row, way and 256 data bits. Each
+- ``lmm_held_sectors`` has six entries, each with a bank, sector, row, way and 256 data bits. Each
   cycle the stall table's lowest entry on a waiting row whose sector has no live entry takes a free
   one, so an access that found none takes one as soon as one frees.
 - While a bank has live entries not yet asked for, its row still waits and ``victim_found`` is low
@@ -1032,13 +1032,14 @@ pinning write are not on chip: the stalled accesses get their sectors without a 
   of revision 04 with the new ID.
 
 A row with held sectors takes one more FILL_REQ, or one per set of sectors that stalled after its
-last fetch. A freeze holds at most two stalled accesses: the host takes commands up to two cycles
-after ``stall_req`` rises, six after the first stalled command, and bursts are four cycles apart.
-An entry stays taken until its row's way is filled, and that needs the pinning accesses of its bank
-to reach their macros in host time, about 20 host cycles after its freeze ends. So four entries
-cover a second bank that freezes within that time. A third bank that freezes before the first two
-banks' pins clear could find no entry, and would then wait for entries that its own freeze keeps
-taken, as revision 04 waited for a way. We found no such sequence within the data bus spacing and
+last fetch. A freeze holds at most three stalled accesses, the column commands one CK apart from the
+first one to the end of the P window, whose bursts must then lie at different latencies. An entry
+stays taken until its row's way is filled. Once the row has a way the fill needs no host time, so a
+later freeze waits at most for that fill, but the way itself needs the pinning accesses of its bank
+to reach their macros in host time, about 20 host cycles after its freeze ends. Six entries cover a
+second bank that freezes within that time. A third bank that freezes before the first two banks'
+pins clear could find no entry, and would then wait for entries that its own freeze keeps taken, as
+revision 04 waited for a way. We found no such sequence within the command and data bus spacing and
 did not prove that none exists, so it stays open.
 
 Release 3.1 is revision 05 laid out again from synthesis by the flow of release 3.0, in the same

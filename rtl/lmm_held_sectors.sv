@@ -2,7 +2,7 @@
 module lmm_held_sectors
   import lmm_pkg::*;
 #(
-  parameter int ENTRIES = 4
+  parameter int ENTRIES = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
