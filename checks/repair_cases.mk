@@ -99,12 +99,13 @@ repair-cases-3.0-after:
 
 # REPAIR CASES OF RELEASE 3.1
 # Revision 05 mends the hang of a stalled miss behind two pinned ways, which only a build with 2
-# ways per bank can show. pinned_ways, pinned_reads, pinned_write_stall, pinned_drop and
-# pinned_two_banks run alone on builds with 2 and 3 ways per bank, once from the RTL of commit
-# 93e7f52 (revision 04) and once from the present RTL. At 2 ways each must fail on revision 04 and
-# pass on the present RTL. At 3 ways each must pass on both, so that the failure is the hang and
-# not the case.
-RELEASE_3_1_WAYS_CASES = pinned_ways pinned_reads pinned_write_stall pinned_drop pinned_two_banks
+# ways per bank can show. pinned_ways, pinned_reads, pinned_write_stall, pinned_drop,
+# pinned_two_banks and pinned_held_count run alone on builds with 2 and 3 ways per bank, once from
+# the RTL of commit 93e7f52 (revision 04) and once from the present RTL. At 2 ways each must fail
+# on revision 04 and pass on the present RTL. At 3 ways each must pass on both, so that the
+# failure is the hang and not the case.
+RELEASE_3_1_WAYS_CASES = pinned_ways pinned_reads pinned_write_stall pinned_drop pinned_two_banks \
+    pinned_held_count
 RELEASE_3_1_BASE_COMMIT = 93e7f523c3d41f423e02a8124e67e21ff6de41cc
 
 # $(1): build folder prefix, $(2): root of the RTL tree, $(3): FAIL or pass at 2 ways
