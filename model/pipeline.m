@@ -9,6 +9,9 @@ const
   UNTRACKED_WRITES: false;     -- writes to the untracked bank, 28 minutes when true
   PRE_IN_FLIGHT: true;         -- PRE while accesses to the bank are in flight
   AUTO_PRECHARGE: true;
+  MASKED_WRITES: true;
+  HELD_SECTORS: true;          -- revision 05
+  HELD_ENTRIES: 2;
   IN_FLIGHT: 2;                -- data commands in flight
   STALL_LIMIT: 40;             -- cycles
   CCD: 4;
@@ -35,6 +38,7 @@ type
   EntryCount: 0..QUEUE_ENTRIES;
   FlightIndex: 0..IN_FLIGHT-1;
   FlightCount: 0..IN_FLIGHT;
+  HeldIndex: 0..HELD_ENTRIES-1;
   Age: 1..LAST_AGE;
 
   -- contents of a macro sector; undefined is garbage
@@ -74,6 +78,7 @@ type
     dirty: array [WayIndex] of boolean;
     content: array [WayIndex] of array [SectorIndex] of Content;
     pending: RowValue;
+    kept: RowValue;            -- dropped row whose held sectors have data
     open_row: RowValue;
     open_way: WayIndex;
   end;
@@ -88,11 +93,25 @@ type
 
   Entry: record
     bank: BankIndex;
-    way: WayIndex;
+    way: WayIndex;             -- none for a fetch
+    fetch: boolean;
+    row: RowValue;             -- fetch only
     evict_left: 0..SECTORS;
     filled: 0..SECTORS;
     row_tracked: boolean;
     victim_tracked: boolean;
+  end;
+
+  Held: record
+    used: boolean;
+    bank: BankIndex;
+    row: RowValue;
+    sector: SectorIndex;
+    way: WayIndex;             -- once the row has a way
+    requested: boolean;        -- a fetch has asked for it
+    loaded: boolean;
+    dirty: boolean;
+    content: Content;
   end;
 
 var
@@ -101,6 +120,7 @@ var
   activate: Activate;
   entries: array [EntryIndex] of Entry;
   entry_count: EntryCount;
+  held: array [HeldIndex] of Held;
 
   -- HOST TIMELINE
   accesses: array [FlightIndex] of Access;   -- command order
@@ -158,6 +178,7 @@ end;
 function other_bank(bank: BankIndex): BankIndex;
 var result: BankIndex;
 begin
+  result := bank;
   for b: BankIndex do
     if b != bank then
       result := b;
@@ -166,14 +187,32 @@ begin
   return result;
 end;
 
--- open row, fill or evict, or a host access before its macro access
+function holds(h: HeldIndex; bank: BankIndex; row: RowValue; sector: SectorIndex): boolean;
+begin
+  return held[h].used & held[h].bank = bank & held[h].row = row & held[h].sector = sector;
+end;
+
+-- the access is done on a held sector
+function held_ready(access: Access): boolean;
+begin
+  return !isundefined(access.row)
+         & exists h: HeldIndex do holds(h, access.bank, access.row, access.sector) & held[h].loaded endexists;
+end;
+
+-- open row, fill or evict, held sectors not yet written back, or a host access
+-- before its macro access
 function pinned(bank: BankIndex; way: WayIndex): boolean;
 begin
   if !isundefined(banks[bank].open_way) & banks[bank].open_way = way then
     return true;
   end;
   for e: EntryIndex do
-    if e < entry_count & entries[e].bank = bank & entries[e].way = way then
+    if e < entry_count & entries[e].bank = bank & !isundefined(entries[e].way) & entries[e].way = way then
+      return true;
+    end;
+  end;
+  for h: HeldIndex do
+    if held[h].used & held[h].bank = bank & !isundefined(held[h].way) & held[h].way = way then
       return true;
     end;
   end;
@@ -192,7 +231,21 @@ end;
 
 function sector_ready(access: Access): boolean;
 begin
-  return !isundefined(access.way) & banks[access.bank].valid[access.way][access.sector];
+  return held_ready(access)
+         | (!isundefined(access.way) & banks[access.bank].valid[access.way][access.sector]);
+end;
+
+function filling(bank: BankIndex; way: WayIndex): boolean;
+begin
+  return exists e: EntryIndex do
+    e < entry_count & entries[e].bank = bank & !isundefined(entries[e].way) & entries[e].way = way
+  endexists;
+end;
+
+procedure free_held(h: HeldIndex);
+begin
+  undefine held[h];
+  held[h].used := false;
 end;
 
 -- DIRECTORY UPDATES
@@ -212,6 +265,7 @@ begin
   undefine entry;
   entry.bank := bank;
   entry.way := victim;
+  entry.fetch := false;
   entry.filled := 0;
   entry.row_tracked := bank = tracked_bank & row = tracked_row;
   if banks[bank].dirty[victim] then
@@ -230,7 +284,9 @@ begin
     banks[bank].valid[victim][s] := false;
   end;
   banks[bank].dirty[victim] := false;
-  banks[bank].open_way := victim;
+  if !isundefined(banks[bank].open_row) & banks[bank].open_row = row then
+    banks[bank].open_way := victim;
+  end;
 
   -- the preselected copy of an ACT to this bank follows the allocation
   if !isundefined(activate.age) & activate.bank = bank & activate.age > ACT_SELECT then
@@ -240,8 +296,20 @@ begin
 
   -- accesses that wait on the row take its way now and keep it
   for i: FlightIndex do
-    if i < access_count & accesses[i].bank = bank & isundefined(accesses[i].way) & !isundefined(accesses[i].row) then
+    if i < access_count & accesses[i].bank = bank & isundefined(accesses[i].way)
+       & !isundefined(accesses[i].row) & accesses[i].row = row then
       accesses[i].way := victim;
+    end;
+  end;
+
+  -- held sectors with data wait for the fill, the others are given up
+  for h: HeldIndex do
+    if held[h].used & held[h].bank = bank & held[h].row = row then
+      if held[h].loaded then
+        held[h].way := victim;
+      else
+        free_held(h);
+      end;
     end;
   end;
 end;
@@ -267,18 +335,45 @@ begin
   undefine access.value;
 end;
 
-procedure precharge(bank: BankIndex);
+-- A dropped row keeps the held sectors that have data and waits again for a
+-- way without being opened, so the writes done on them stand.
+procedure drop_pending(bank: BankIndex);
+var keep: boolean;
 begin
-  undefine banks[bank].open_row;
-  undefine banks[bank].open_way;
   if !isundefined(banks[bank].pending) then
     for i: FlightIndex do
       if i < access_count & accesses[i].bank = bank & isundefined(accesses[i].way) & !isundefined(accesses[i].row) then
         release(accesses[i]);
       end;
     end;
+    keep := false;
+    for h: HeldIndex do
+      if held[h].used & held[h].bank = bank & held[h].row = banks[bank].pending then
+        if held[h].loaded then
+          keep := true;
+        else
+          free_held(h);
+        end;
+      end;
+    end;
+    if keep then
+      assert isundefined(banks[bank].kept) "two dropped rows wait in one bank";
+      banks[bank].kept := banks[bank].pending;
+    end;
   end;
   undefine banks[bank].pending;
+end;
+
+procedure close_bank(bank: BankIndex);
+begin
+  undefine banks[bank].open_row;
+  undefine banks[bank].open_way;
+end;
+
+procedure precharge(bank: BankIndex);
+begin
+  close_bank(bank);
+  drop_pending(bank);
 end;
 
 function own_way(access: Access): boolean;
@@ -288,11 +383,27 @@ end;
 
 -- MACRO ACCESSES
 
+-- A held sector stands in for the way until it is written back.
+function stored(access: Access): Content;
+var content: Content;
+begin
+  if held_ready(access) then
+    for h: HeldIndex do
+      if holds(h, access.bank, access.row, access.sector) then
+        content := held[h].content;
+      end;
+    end;
+  else
+    assert own_way(access) "access done on another row's way";
+    content := banks[access.bank].content[access.way][access.sector];
+  end;
+  return content;
+end;
+
 procedure read_macro(var access: Access);
 var content: Content;
 begin
-  assert own_way(access) "access done on another row's way";
-  content := banks[access.bank].content[access.way][access.sector];
+  content := stored(access);
   access.data_ok := !isundefined(content.other) & content = access.value;
   access.run := 0;
   access.reissue := false;
@@ -304,29 +415,43 @@ begin
   undefine access.sector;
   undefine access.tracked;
   undefine access.value;
+
+  -- AP leaves a row that still waits for a way waiting
   if access.auto_precharge then
-    precharge(access.bank);
+    close_bank(access.bank);
     access.auto_precharge := false;
   end;
 end;
 
 procedure write_macro(var access: Access);
+var content: Content;
 begin
-  assert own_way(access) "access done on another row's way";
   assert sector_ready(access) "write reached the macro before its sector was valid";
   if access.tracked then
-    banks[access.bank].content[access.way][access.sector] := access.value;
+    content := access.value;
   else
-    banks[access.bank].content[access.way][access.sector] := other_data();
+    content := other_data();
   end;
-  banks[access.bank].dirty[access.way] := true;
 
-  -- the emulator copy of a dirty row is dead until the evict replaces it
-  if access.bank = tracked_bank & banks[access.bank].tags[access.way] = tracked_row then
-    undefine emulator;
+  if held_ready(access) then
+    for h: HeldIndex do
+      if holds(h, access.bank, access.row, access.sector) then
+        held[h].content := content;
+        held[h].dirty := true;
+      end;
+    end;
+  else
+    assert own_way(access) "access done on another row's way";
+    banks[access.bank].content[access.way][access.sector] := content;
+    banks[access.bank].dirty[access.way] := true;
+
+    -- the emulator copy of a dirty row is dead until the evict replaces it
+    if access.bank = tracked_bank & banks[access.bank].tags[access.way] = tracked_row then
+      undefine emulator;
+    end;
   end;
   if access.auto_precharge then
-    precharge(access.bank);
+    close_bank(access.bank);
   end;
 end;
 
@@ -351,7 +476,23 @@ end;
 
 function retry_eligible(bank: BankIndex): boolean;
 begin
-  return !isundefined(banks[bank].pending) & entry_count < QUEUE_ENTRIES & free_way(bank);
+  return (!isundefined(banks[bank].pending) | !isundefined(banks[bank].kept))
+         & entry_count < QUEUE_ENTRIES & free_way(bank);
+end;
+
+-- fetch of the pending row for held sectors not yet asked for
+function fetch_wanted(bank: BankIndex): boolean;
+begin
+  return HELD_SECTORS & !isundefined(banks[bank].pending) & entry_count < QUEUE_ENTRIES & !free_way(bank)
+         & exists h: HeldIndex do
+             holds(h, bank, banks[bank].pending, held[h].sector) & !held[h].loaded & !held[h].requested
+           endexists;
+end;
+
+-- a held sector whose way has been filled
+function write_back_due(h: HeldIndex): boolean;
+begin
+  return held[h].used & !isundefined(held[h].way) & !filling(held[h].bank, held[h].way);
 end;
 
 -- CHOICES THAT CHANGE NOTHING ARE PRUNED
@@ -372,7 +513,8 @@ begin
   else
     useful := !stall_req | !(evict_work | fill_work);
   endswitch;
-  return useful & (retry_bank = tracked_bank | forall b: BankIndex do !isundefined(banks[b].pending) endforall);
+  return useful & (retry_bank = tracked_bank
+                   | forall b: BankIndex do !isundefined(banks[b].pending) | !isundefined(banks[b].kept) endforall);
 end;
 
 -- HOST TIMING
@@ -413,6 +555,9 @@ begin
     return false;
   end;
   if kind != READ & bank != tracked_bank & !UNTRACKED_WRITES then
+    return false;
+  end;
+  if kind = MASKED_WRITE & !MASKED_WRITES then
     return false;
   end;
   if !isundefined(activate.age) & activate.bank = bank then
@@ -481,7 +626,86 @@ begin
   access_count := access_count + 1;
 end;
 
+-- HELD SECTOR TRAFFIC
+
+procedure pop_entry();
+begin
+  for i: EntryIndex do
+    if i < QUEUE_ENTRIES - 1 then
+      entries[i] := entries[i+1];
+    end;
+  end;
+  undefine entries[QUEUE_ENTRIES-1];
+  entry_count := entry_count - 1;
+end;
+
+-- No EVICT goes ahead of a fetch, because it has no way.
+procedure queue_fetch(bank: BankIndex);
+var entry: Entry;
+var row: RowValue;
+begin
+  row := banks[bank].pending;
+  undefine entry;
+  entry.bank := bank;
+  entry.fetch := true;
+  entry.row := row;
+  entry.evict_left := 0;
+  entry.filled := 0;
+  entry.row_tracked := bank = tracked_bank & row = tracked_row;
+  entries[entry_count] := entry;
+  entry_count := entry_count + 1;
+  for h: HeldIndex do
+    if holds(h, bank, row, held[h].sector) & !held[h].loaded then
+      held[h].requested := true;
+    end;
+  end;
+end;
+
+procedure take_held(access: Access);
+var taken: boolean;
+begin
+  taken := false;
+  for h: HeldIndex do
+    if !taken & !held[h].used then
+      held[h].used := true;
+      held[h].bank := access.bank;
+      held[h].row := access.row;
+      held[h].sector := access.sector;
+      held[h].requested := false;
+      held[h].loaded := false;
+      taken := true;
+    end;
+  end;
+end;
+
+procedure write_back(h: HeldIndex);
+var bank: BankIndex;
+var way: WayIndex;
+var sector: SectorIndex;
+begin
+  bank := held[h].bank;
+  way := held[h].way;
+  sector := held[h].sector;
+  assert banks[bank].tags[way] = held[h].row "held sector written into another row's way";
+  assert banks[bank].valid[way][sector] "held sector written into an unfilled way";
+  banks[bank].content[way][sector] := held[h].content;
+  if held[h].dirty then
+    banks[bank].dirty[way] := true;
+    if bank = tracked_bank & held[h].row = tracked_row then
+      undefine emulator;
+    end;
+  end;
+  free_held(h);
+end;
+
 -- ONE CORE CYCLE
+
+-- A write whose last data beat is in takes its slot in frozen cycles too.
+function data_in(access: Access): boolean;
+begin
+  return (access.kind = WRITE & access.age = WRITE_SLOT)
+         | (access.kind = MASKED_WRITE & access.age > MERGE_READ_SLOT);
+end;
 
 procedure advance(background: BackgroundChoice; retry_bank: BankIndex);
 var frozen: boolean;
@@ -493,6 +717,8 @@ var hit: boolean;
 var way: WayIndex;
 var done: boolean;
 var reissued: boolean;
+var written: boolean;
+var fetching: boolean;
 var retiring: array [FlightIndex] of boolean;
 var retry: BankIndex;
 var e: EntryIndex;
@@ -504,118 +730,120 @@ begin
   host_slot := false;
   lookup := false;
 
-  -- TIMELINE WORK
-  if !frozen then
+  -- ACTIVATE
+  if !frozen & !isundefined(activate.age) then
+    if activate.age = ACT_SELECT then
+      activate.tags := banks[activate.bank].tags;
+      activate.lru := banks[activate.bank].lru;
+    end;
+    if activate.age = ACT_LOOKUP then
+      lookup := true;
+      assert activate.tags = banks[activate.bank].tags "preselected tags went stale";
 
-    -- activate
-    if !isundefined(activate.age) then
-      if activate.age = ACT_SELECT then
-        activate.tags := banks[activate.bank].tags;
-        activate.lru := banks[activate.bank].lru;
+      -- a row left waiting by an AP is dropped, and a dropped row finds its held sectors again
+      drop_pending(activate.bank);
+      if !isundefined(banks[activate.bank].kept) & banks[activate.bank].kept = activate.row then
+        undefine banks[activate.bank].kept;
       end;
-      if activate.age = ACT_LOOKUP then
-        lookup := true;
-        assert activate.tags = banks[activate.bank].tags "preselected tags went stale";
-        hit := false;
-        for w: WayIndex do
-          if !isundefined(activate.tags[w]) & activate.tags[w] = activate.row then
-            hit := true;
-            way := w;
-          end;
+
+      hit := false;
+      for w: WayIndex do
+        if !isundefined(activate.tags[w]) & activate.tags[w] = activate.row then
+          hit := true;
+          way := w;
         end;
-        banks[activate.bank].open_row := activate.row;
-        if hit then
-          banks[activate.bank].open_way := way;
-          banks[activate.bank].lru := other_way(way);
-        elsif entry_count < QUEUE_ENTRIES & free_way(activate.bank) then
-          allocate(activate.bank, activate.row, activate.lru);
-        else
-          banks[activate.bank].pending := activate.row;
-        end;
-        undefine activate;
+      end;
+      banks[activate.bank].open_row := activate.row;
+      if hit then
+        banks[activate.bank].open_way := way;
+        banks[activate.bank].lru := other_way(way);
+      elsif entry_count < QUEUE_ENTRIES & free_way(activate.bank) then
+        allocate(activate.bank, activate.row, activate.lru);
       else
-        activate.age := activate.age + 1;
+        banks[activate.bank].pending := activate.row;
       end;
+      undefine activate;
+    else
+      activate.age := activate.age + 1;
     end;
+  end;
 
-    -- data commands
-    for i: FlightIndex do
-      retiring[i] := false;
-      if i < access_count then
-        access := accesses[i];
+  -- DATA COMMANDS
+  for i: FlightIndex do
+    retiring[i] := false;
+    if i < access_count & (!frozen | data_in(accesses[i])) then
+      access := accesses[i];
 
-        if access.age = DECISION & !access.released & !sector_ready(access) then
-          access.stalled := true;
-          stall_raise := true;
-        end;
-
-        -- host slots
-        if access.kind = READ & access.age = READ_SLOT then
-          assert !host_slot "two host accesses in one slot";
-          host_slot := true;
-          if access.released then
-            access.data_ok := true;
-            access.run := 0;
-          elsif sector_ready(access) then
-            read_macro(access);
-          else
-            access.reissue := true;
-            access.data_ok := false;
-            access.run := 0;
-          end;
-        end;
-        if access.kind = WRITE & access.age = WRITE_SLOT then
-          assert !host_slot "two host accesses in one slot";
-          host_slot := true;
-          if !access.released then
-            write_macro(access);
-          end;
-        end;
-        if access.kind = MASKED_WRITE & access.age = MERGE_READ_SLOT then
-          assert !host_slot "two host accesses in one slot";
-          host_slot := true;
-          if !access.released then
-            assert own_way(access) "access done on another row's way";
-            assert sector_ready(access) "masked write read an invalid sector";
-            if access.tracked then
-              access.value := flip(banks[access.bank].content[access.way][access.sector]);
-            end;
-          end;
-        end;
-        if access.kind = MASKED_WRITE & access.age = MERGE_WRITE_SLOT then
-          assert !host_slot "two host accesses in one slot";
-          host_slot := true;
-          if !access.released then
-            write_macro(access);
-          end;
-        end;
-
-        -- serializer
-        if access.kind = READ & access.age = SERIAL_SLOT then
-          access.serial_ok := !isundefined(access.buffer_ok) & access.buffer_ok;
-        end;
-        if access.kind = READ & access.age = OUTPUT_SLOT then
-          access.output_ok := access.serial_ok;
-          undefine access.serial_ok;
-          undefine access.buffer_ok;
-        end;
-        if access.kind = READ & access.age = RL then
-          assert access.output_ok "read returned the wrong data";
-        end;
-
-        retiring[i] := (access.kind = READ & access.age = RL)
-                       | (access.kind = WRITE & access.age = WRITE_SLOT)
-                       | (access.kind = MASKED_WRITE & access.age = MERGE_WRITE_SLOT);
-        if !retiring[i] then
-          access.age := access.age + 1;
-        end;
-        accesses[i] := access;
+      if access.age = DECISION & !access.released & (isundefined(access.way) | !sector_ready(access)) then
+        access.stalled := true;
+        stall_raise := true;
       end;
+
+      -- host slots
+      if access.kind = READ & access.age = READ_SLOT then
+        assert !host_slot "two host accesses in one slot";
+        host_slot := true;
+        if access.released then
+          access.data_ok := true;
+          access.run := 0;
+        elsif sector_ready(access) then
+          read_macro(access);
+        else
+          access.reissue := true;
+          access.data_ok := false;
+          access.run := 0;
+        end;
+      end;
+      if access.kind = WRITE & access.age = WRITE_SLOT then
+        assert !host_slot "two host accesses in one slot";
+        host_slot := true;
+        if !access.released then
+          write_macro(access);
+        end;
+      end;
+      if access.kind = MASKED_WRITE & access.age = MERGE_READ_SLOT then
+        assert !host_slot "two host accesses in one slot";
+        host_slot := true;
+        if !access.released then
+          assert sector_ready(access) "masked write read an invalid sector";
+          if access.tracked then
+            access.value := flip(stored(access));
+          end;
+        end;
+      end;
+      if access.kind = MASKED_WRITE & access.age = MERGE_WRITE_SLOT then
+        assert !host_slot "two host accesses in one slot";
+        host_slot := true;
+        if !access.released then
+          write_macro(access);
+        end;
+      end;
+
+      -- serializer
+      if access.kind = READ & access.age = SERIAL_SLOT then
+        access.serial_ok := !isundefined(access.buffer_ok) & access.buffer_ok;
+      end;
+      if access.kind = READ & access.age = OUTPUT_SLOT then
+        access.output_ok := access.serial_ok;
+        undefine access.serial_ok;
+        undefine access.buffer_ok;
+      end;
+      if access.kind = READ & access.age = RL then
+        assert access.output_ok "read returned the wrong data";
+      end;
+
+      retiring[i] := (access.kind = READ & access.age = RL)
+                     | (access.kind = WRITE & access.age = WRITE_SLOT)
+                     | (access.kind = MASKED_WRITE & access.age = MERGE_WRITE_SLOT);
+      if !retiring[i] then
+        access.age := access.age + 1;
+      end;
+      accesses[i] := access;
     end;
-    for j: FlightIndex do
-      if retiring[IN_FLIGHT - 1 - j] then
-        retire(IN_FLIGHT - 1 - j);
-      end;
+  end;
+  for j: FlightIndex do
+    if retiring[IN_FLIGHT - 1 - j] then
+      retire(IN_FLIGHT - 1 - j);
     end;
   end;
 
@@ -641,7 +869,19 @@ begin
     end;
   end;
 
+  -- held sectors go into their way after its fill
+  written := false;
   if !host_slot & !reissued then
+    for h: HeldIndex do
+      if !written & write_back_due(h) then
+        write_back(h);
+        written := true;
+      end;
+    end;
+  end;
+
+  fetching := entry_count > 0 & entries[0].fetch;
+  if !host_slot & !reissued & !written then
     switch background
     case EVICT_READ:
       done := false;
@@ -661,7 +901,7 @@ begin
       end;
     case FILL_WRITE:
       -- the link is in order, so fill data only follow a finished evict
-      if entry_count > 0 & entries[0].evict_left = 0 then
+      if !fetching & entry_count > 0 & entries[0].evict_left = 0 then
         s := entries[0].filled;
         if entries[0].row_tracked & s = TRACKED_SECTOR then
           banks[entries[0].bank].content[entries[0].way][s] := emulator;
@@ -670,18 +910,35 @@ begin
         end;
         banks[entries[0].bank].valid[entries[0].way][s] := true;
         if entries[0].filled = SECTORS - 1 then
-          for i: EntryIndex do
-            if i < QUEUE_ENTRIES - 1 then
-              entries[i] := entries[i+1];
-            end;
-          end;
-          undefine entries[QUEUE_ENTRIES-1];
-          entry_count := entry_count - 1;
+          pop_entry();
         else
           entries[0].filled := entries[0].filled + 1;
         end;
       end;
     endswitch;
+  end;
+
+  -- FETCH FRAMES
+  -- A fetch writes no macro, so its frame needs no free slot.
+  if background = FILL_WRITE & fetching then
+    s := entries[0].filled;
+    for h: HeldIndex do
+      if holds(h, entries[0].bank, entries[0].row, s) & !held[h].loaded & held[h].requested then
+        if entries[0].row_tracked & s = TRACKED_SECTOR then
+          held[h].content := emulator;
+        else
+          held[h].content := other_data();
+        end;
+        held[h].loaded := true;
+        held[h].dirty := false;
+        undefine held[h].requested;
+      end;
+    end;
+    if entries[0].filled = SECTORS - 1 then
+      pop_entry();
+    else
+      entries[0].filled := entries[0].filled + 1;
+    end;
   end;
 
   -- READ DATA RUN ON
@@ -697,16 +954,43 @@ begin
     end;
   end;
 
-  -- RETRY LOOKUP
-  -- It yields to an ACT lookup. The arbiter between two pending banks is left open.
+  -- HELD SECTORS
+  -- A stalled access of a waiting row takes one as soon as one is free, or
+  -- shares the one of its sector.
+  if HELD_SECTORS then
+    for i: FlightIndex do
+      if i < access_count & accesses[i].stalled & !accesses[i].released
+         & isundefined(accesses[i].way) & !isundefined(accesses[i].row)
+         & !(exists h: HeldIndex do holds(h, accesses[i].bank, accesses[i].row, accesses[i].sector) endexists) then
+        take_held(accesses[i]);
+      end;
+    end;
+  end;
+
+  -- RETRY LOOKUP AND FETCH
+  -- They yield to an ACT lookup. The arbiter between two banks is left open.
+  -- A bank's pending row goes before its dropped row.
   if !lookup then
     retry := retry_bank;
     if !retry_eligible(retry) then
       retry := other_bank(retry);
     end;
     if retry_eligible(retry) then
-      allocate(retry, banks[retry].pending, banks[retry].lru);
-      undefine banks[retry].pending;
+      if !isundefined(banks[retry].pending) then
+        allocate(retry, banks[retry].pending, banks[retry].lru);
+        undefine banks[retry].pending;
+      else
+        allocate(retry, banks[retry].kept, banks[retry].lru);
+        undefine banks[retry].kept;
+      end;
+    else
+      retry := retry_bank;
+      if !fetch_wanted(retry) then
+        retry := other_bank(retry);
+      end;
+      if fetch_wanted(retry) then
+        queue_fetch(retry);
+      end;
     end;
   end;
 
@@ -753,6 +1037,9 @@ ruleset row: RowValue; bank: BankIndex; way: WayIndex; version: Version do
     undefine activate;
     undefine entries;
     entry_count := 0;
+    for h: HeldIndex do
+      free_held(h);
+    end;
     undefine accesses;
     access_count := 0;
     phase := 0;
@@ -869,7 +1156,23 @@ invariant "an access without a way waits on its bank's pending row"
 invariant "accesses keep their CK phase"
   stall_delay[2] | forall i: FlightIndex do
     i >= access_count | (accesses[i].age % 2 = 1) = (phase = 0)
+    | (accesses[i].kind = MASKED_WRITE & accesses[i].age > MERGE_READ_SLOT)
   endforall;
+
+invariant "a held sector belongs to a waiting row or to its own way"
+  forall h: HeldIndex do
+    !held[h].used
+    | (!isundefined(held[h].way) & held[h].loaded & banks[held[h].bank].tags[held[h].way] = held[h].row)
+    | (isundefined(held[h].way)
+       & ((!isundefined(banks[held[h].bank].pending) & banks[held[h].bank].pending = held[h].row)
+          | (!isundefined(banks[held[h].bank].kept) & banks[held[h].bank].kept = held[h].row & held[h].loaded)))
+  endforall;
+
+invariant "one held sector per sector"
+  forall g: HeldIndex do forall h: HeldIndex do
+    g = h | !held[g].used | !held[h].used | held[g].bank != held[h].bank
+    | held[g].row != held[h].row | held[g].sector != held[h].sector
+  endforall endforall;
 
 invariant "stall changes on CK boundaries"
   phase = 0 | stall_req = stall_delay[1];
