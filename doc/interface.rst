@@ -299,8 +299,9 @@ are six held sectors. Each stalled RD16, WR16 or MWR16 of a waiting row takes on
 soon as one is free, or shares the one that its sector already has. While every way of the bank is
 pinned and a miss-queue entry is free, the core sends a FILL_REQ of the waiting row, with no EVICT
 before it, for the held sectors that have not been asked for yet, and keeps their sectors from its
-FILL_DATA frame. Once its sector is held a stalled access goes ahead. An access of a waiting row
-still raises ``stall_req`` when its sector is already held, for the shortest stall.
+FILL_DATA frame. Once its sector is held a stalled access goes ahead. An access of a held sector
+still raises ``stall_req``, for the shortest stall, while its row waits or its way's fill has not yet
+brought that sector.
 
 Every RD16, WR16 or MWR16 of a held sector of that row is done on the held sector, until the sector
 is written into a way. A read takes the held data three cycles after its macro slot, and a write
@@ -309,7 +310,7 @@ once that way has been filled by the FILL_REQ that follows, each held sector is 
 dirty if a write was done on it. The way stays pinned until then. A row dropped while it waits keeps
 its held sectors that have data, so the writes done on them stand. It is given a way without being
 opened as soon as its bank has no other row waiting and a way is free, and is then filled and written
-as above. An ACT of the row before that finds its held sectors again. Every FILL_DATA frame counts in
+as above. Several such rows wait in turn. An ACT of the row before that finds its held sectors again. Every FILL_DATA frame counts in
 counter 9. With 3 to 5 ways a freeze always leaves a way that the retry lookup can take, and no sector
 is held.
 

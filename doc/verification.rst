@@ -395,9 +395,9 @@ runs each alone on release 3.0's RTL, where it must fail, and on the present RTL
 ``pinned_ways`` can only hang when writes pin every way of a bank, which takes 2 or 3 ways, so the
 target also runs it on builds of each RTL with ``WAYS`` set to 3 and to 2 in copies of
 ``rtl/lmm_pkg.sv`` under ``build/repair_cases``. At 3 ways it must fail on release 3.0's RTL and pass
-on the present RTL. At 2 ways the present RTL still hangs (signoff/pending, ``ways-2-hang``), so the
-target requires it to fail there too and reports the moment it stops failing. The standard build
-runs it at 4 ways in the misses run, where it must pass.
+on the present RTL, and at 2 ways it must fail on release 3.0's RTL and pass on the present RTL
+(revision 05, next section). The standard build runs it at 4 ways in the misses run, where it must
+pass.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +446,7 @@ On release 3.0's RTL the three cases fail with these messages:
   were released, 0 FILL_REQs since the ACT of row E``.
 - ``pinned_ways`` at 2 and at 3 ways: at every RL from 17 to 23, ``stall_req still high 6000 cycles
   after the RD16 of row E``. At 4 ways it passes, because the first write is done before the freeze.
-  On the present RTL it passes at 3 and 4 ways and fails at 2 ways with the same message.
+  On the present RTL it passes at 2, 3 and 4 ways.
 
 The cases add 65 us to the simulated time of the twelve runs (1,294 us against 1,229 us): 13 us in
 the dmi run, 17 us in the stalls run and 35 us in the misses run. Of the stalls run's 17 us, 10 us
@@ -460,13 +460,67 @@ parallel jobs took 49.5 s of run time against 45.9 s without the cases. Not cove
 - The expected outcome of ``pinned_ways`` at 2 ways is what the interface requires, the stall ending
   and every access done on its own row. Which way E takes, and when, is left to the model's rule for
   unsure victims.
-- 5 ways is not built, and at 3 and 2 ways only ``pinned_ways`` runs: the other directed cases
-  assume four rows a bank (``retry_victim`` and ``pinned_entries`` fail at 3 ways on any RTL).
+- 5 ways is not built, and at 3 and 2 ways only the pinned cases run: the other directed cases
+  assume four rows a bank (``retry_victim`` and ``pinned_entries`` fail at 3 ways on any RTL, and
+  ``retry_victim`` and ``pinned_access`` at 2 ways).
 - The ready register takes the tag of its write's descriptor as it stands when the last beat is
   captured. If that write's pending row is given its way in that very cycle, the tag holds the old
   way and the write counts as not waiting, so a read of its sector in the next few cycles would miss
   its bytes. This needs a retry in the capture cycle of a write to a pending row with tWTR broken or
   0, and no case drives it.
+
+Repair cases of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 05 mends the hang at 2 ways per bank with held sectors (interface, Row cache). Five cases
+drive it, each alone by ``+case`` and all in the misses run. ``make repair-cases-3.1``, part of
+``make repair-cases`` and so of CI, builds the RTL of commit 93e7f52 (revision 04) and the present
+RTL at 2 and at 3 ways. Each case must fail at 2 ways on revision 04 and pass at 3 ways there, and
+pass at both on the present RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - case (run)
+     - what the bench drives
+     - checked beyond the checkers
+   * - ``pinned_ways`` (misses)
+     - as in the release 3.0 table: MWR16s with AP pin every way, then a stalled RD16 of a new row,
+       RL 17 to 23
+     - as there, and at 2 ways the new row's first frame is a FILL_REQ with no EVICT ahead and the
+       row takes two FILL_REQs (one at 3 and 4 ways)
+   * - ``pinned_reads`` (misses)
+     - the same with RD16s with AP pinning the ways, at RL 22 and 23, whose slots come after the
+       read line stops
+     - the stall ends, every read returns its row's data, frames and counter 9 as above
+   * - ``pinned_write_stall`` (misses)
+     - the ``pinned_ways`` setup with the stalled access an MWR16 and, in another pass, a WR16 of the
+       new row, at RL 17, 20 and 23
+     - the stall ends and a later read of the sector returns the write merged into the row's data
+   * - ``pinned_drop`` (misses)
+     - the stalled MWR16 of ``pinned_write_stall`` done on its held sector, the new row kept from a
+       way by a full miss queue and a paused fill, then a PRE of the bank, an ACT of another row, or
+       nothing
+     - after a PRE or ACT, an ACT of the row and a RD16 of the sector return the write within 4,000
+       cycles with the link still paused; without them the row is given a way unopened, a later ACT
+       of it is a hit (counter 6) and the read returns the write
+   * - ``pinned_two_banks`` (misses)
+     - three stalled RD16s in bank 4 and one in bank 11 at RL 23, each bank with both ways pinned, the
+       second bank's read while the first bank's held sectors are still taken
+     - both stalls end and every read returns its row's data; bank 4 takes two to four FILL_REQs
+
+On revision 04's RTL at 2 ways every case hangs (``stall_req still high 6000 cycles after the ...
+of row E``: 7, 2, 6, 3 and 2 errors), and at 3 ways each passes. On the present RTL all five pass
+at 2 and 3 ways, and at 2 ways with seeds 1 to 3. At 4 ways the held sectors do not exist: the
+synthesized netlist of the present RTL at 4 ways was proved equal by eqcheck to revision 04's RTL with
+only its ID changed (exit 0, EQUIVALENT), and the twelve runs pass there.
+
+Not covered at 2 ways: a link reset during a fetch, a read of a held sector at the read-after-write
+boundary, a lookup in the last cycle of the fill of a way with held sectors, and a third bank that
+freezes before two banks' pins clear (plan, Revision 05), which stays open. ``pinned_two_banks``
+holds at most three held sectors at once, because two of bank 4's reads fit before its freeze and
+the third's held sector is given up when the row gets its way.
 
 Conventions the bench assumes
 -----------------------------
