@@ -21,7 +21,7 @@ cd $(2) && $(REPAIR_VERILATOR) --Mdir $(REPAIR_BUILD)/$(1)/obj -I$(PROJECT_ROOT)
     || { tail -20 $(REPAIR_BUILD)/$(1)/build.log; exit 1; }
 endef
 
-# $(1): build folder name, $(2): FAIL or pass, $(3): the cases
+# $(1): build folder name, $(2): FAIL, pass or HANG (a FAIL whose one error is stall_req stuck high), $(3): the cases
 define repair_runs
 for name in $(3); do \
     log=$(REPAIR_BUILD)/$(1)/$$name.log; \
@@ -32,6 +32,8 @@ for name in $(3); do \
     case "$(2)" in \
       FAIL) echo "$$line" | grep -q ": FAIL, " && echo "$$last" | grep -q "^BENCH FAIL" || failed=1 ;; \
       pass) echo "$$line" | grep -q ": pass$$" && test "$$last" = "BENCH PASS" || failed=1 ;; \
+      HANG) echo "$$line" | grep -q ": FAIL, 1 errors$$" && echo "$$last" | grep -q "^BENCH FAIL" \
+          && grep -q "^ERROR .*stall_req still high" $$log || failed=1 ;; \
     esac; \
 done; \
 test -z "$$failed" || { echo "repair cases: some case did not end as expected on the $(1) RTL"; exit 1; }
@@ -39,7 +41,7 @@ endef
 
 .PHONY: repair-cases repair-cases-before repair-cases-after
 repair-cases: repair-cases-before repair-cases-after repair-cases-3.0-before repair-cases-3.0-after \
-    repair-cases-3.1-before repair-cases-3.1-after
+    repair-cases-3.1-before repair-cases-3.1-after known-hangs
 
 repair-cases-before:
 	rm -rf $(REPAIR_BUILD)/rev03_source
@@ -131,3 +133,36 @@ repair-cases-3.1-before:
 
 repair-cases-3.1-after:
 	$(call release_3_1_cases,present_3.1,$(PROJECT_ROOT),pass)
+
+# KNOWN HANGS
+# pinned_drop_chain hangs at 2 ways on the present RTL, once rows dropped in turn in one bank
+# hold all six held sectors. The standard bench runs leave it out, and it runs alone here on
+# builds of the committed RTL with 3 and 2 ways per bank. At 3 ways it must pass. At 2 ways it
+# must end in the hang for as long as signoff/pending lists held-sectors-drop-chain, and must
+# pass once that row is gone, so the commit that mends the hang must also remove the row.
+KNOWN_HANGS_CASES = pinned_drop_chain
+KNOWN_HANGS_KEY = held-sectors-drop-chain
+KNOWN_HANGS_COMMIT ?= HEAD
+KNOWN_HANGS_PENDING ?= $(PROJECT_ROOT)/signoff/pending
+
+.PHONY: known-hangs
+known-hangs:
+	rm -rf $(REPAIR_BUILD)/known_hangs_source
+	mkdir -p $(REPAIR_BUILD)/known_hangs_source
+	git -C $(PROJECT_ROOT) archive $(KNOWN_HANGS_COMMIT) rtl | tar -x -C $(REPAIR_BUILD)/known_hangs_source
+	$(call repair_ways_source,known_hangs_ways3_source,$(REPAIR_BUILD)/known_hangs_source,3)
+	$(call repair_ways_source,known_hangs_ways2_source,$(REPAIR_BUILD)/known_hangs_source,2)
+	$(call repair_bench,known_hangs_ways3,$(REPAIR_BUILD)/known_hangs_ways3_source)
+	$(call repair_bench,known_hangs_ways2,$(REPAIR_BUILD)/known_hangs_ways2_source)
+	@test -f $(KNOWN_HANGS_PENDING) || { echo "known hangs: no pending list at $(KNOWN_HANGS_PENDING)"; exit 1; }; \
+	if awk -v key=$(KNOWN_HANGS_KEY) '$$1 == key { found = 1 } END { exit !found }' $(KNOWN_HANGS_PENDING); then \
+	    expected=HANG; \
+	    echo "known hangs: $(KNOWN_HANGS_PENDING) lists $(KNOWN_HANGS_KEY), so the 2-way build must hang"; \
+	else \
+	    expected=pass; \
+	    echo "known hangs: $(KNOWN_HANGS_PENDING) does not list $(KNOWN_HANGS_KEY), so the 2-way build must pass"; \
+	fi; \
+	status=0; \
+	( $(call repair_runs,known_hangs_ways3,pass,$(KNOWN_HANGS_CASES)) ) || status=1; \
+	( $(call repair_runs,known_hangs_ways2,$$expected,$(KNOWN_HANGS_CASES)) ) || status=1; \
+	exit $$status
