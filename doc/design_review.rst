@@ -390,12 +390,14 @@ alone, with cases worked cycle by cycle at 2 ways per bank. Six findings:
      - Three held sectors taken by bank 0 until its row is filled, then a second bank freezes with
        two stalled accesses: one takes the last held sector, the other finds none and waits for a
        way that its bank's pinned accesses hold, and the core hangs.
-     - A stalled access now takes a held sector as soon as one frees, and there are six. A freeze
-       holds at most three stalled accesses (one CK apart from the first to the end of the P
-       window), and a row's held sectors are freed by its fill once its bank's pins clear, about 20
-       host cycles after its freeze, so two banks fit. A third bank freezing before the first two
-       banks' pins clear stays open (plan, Revision 05).
-     - ``pinned_two_banks`` (misses); the third bank is not simulated
+     - A stalled access now takes a held sector as soon as one frees, and there are six. A bank's
+       held sectors cannot be kept taken by a later freeze: the earlier of its two pinning accesses
+       lands at most 4 host cycles after its freeze ends, before another freeze can start, and the
+       fill that frees them needs no host time (plan, Revision 05). A bank whose rows are dropped one
+       after another with written held sectors can still fill all six; that case hangs and stays
+       open.
+     - ``pinned_two_banks`` and ``pinned_held_count`` (misses); ``pinned_drop_chain`` fails
+       (``make known-hangs``, signoff/pending)
    * - J3
      - high (not a fault)
      - An ACT-2 lookup in the cycle in which the held row's way completes its fill could take that

@@ -1033,14 +1033,19 @@ pinning write are not on chip: the stalled accesses get their sectors without a 
 
 A row with held sectors takes one more FILL_REQ, or one per set of sectors that stalled after its
 last fetch. A freeze holds at most three stalled accesses, the column commands one CK apart from the
-first one to the end of the P window, whose bursts must then lie at different latencies. An entry
-stays taken until its row's way is filled. Once the row has a way the fill needs no host time, so a
-later freeze waits at most for that fill, but the way itself needs the pinning accesses of its bank
-to reach their macros in host time, about 20 host cycles after its freeze ends. Six entries cover a
-second bank that freezes within that time. A third bank that freezes before the first two banks'
-pins clear could find no entry, and would then wait for entries that its own freeze keeps taken, as
-revision 04 waited for a way. We found no such sequence within the command and data bus spacing and
-did not prove that none exists, so it stays open.
+first one to the end of the P window, whose bursts must then lie at different latencies. Held sectors
+of one freeze cannot be kept taken by the next one: the earlier of the two accesses that pin a bank
+through a freeze comes at least 18 cycles before the freeze (two ACTs and the later access between),
+so its last data beat falls at most 4 host cycles after the freeze ends and its way is free before
+another freeze can start, 6 cycles after. The bank's row then gets that way as soon as the miss queue
+has an entry, and its held sectors are freed by its fill, which needs no host time. Six entries cover
+two such freezes back to back.
+
+Rows dropped with data keep their entries until their bank has no other row waiting. A host that
+drops each new row of one bank while the miss queue is full and the emulator holds its answers back
+can fill all six entries with such rows, and the next stalled access in that bank then finds none
+while its ways are pinned by writes that its own freeze holds: the core hangs. ``pinned_drop_chain``
+shows it in the fourth such row (``make known-hangs``), and it stays open (signoff/pending).
 
 Release 3.1 is revision 05 laid out again from synthesis by the flow of release 3.0, in the same
 outline with the same ports, pins and pin order.

@@ -472,7 +472,7 @@ parallel jobs took 49.5 s of run time against 45.9 s without the cases. Not cove
 Repair cases of release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 05 mends the hang at 2 ways per bank with held sectors (interface, Row cache). Five cases
+Revision 05 mends the hang at 2 ways per bank with held sectors (interface, Row cache). Six cases
 drive it, each alone by ``+case`` and all in the misses run. ``make repair-cases-3.1``, part of
 ``make repair-cases`` and so of CI, builds the RTL of commit 93e7f52 (revision 04) and the present
 RTL at 2 and at 3 ways. Each case must fail at 2 ways on revision 04 and pass at 3 ways there, and
@@ -509,16 +509,30 @@ pass at both on the present RTL.
      - three stalled RD16s in bank 4 and one in bank 11 at RL 23, each bank with both ways pinned, the
        second bank's read while the first bank's held sectors are still taken
      - both stalls end and every read returns its row's data; bank 4 takes two to four FILL_REQs
+   * - ``pinned_held_count`` (misses)
+     - bank 6 pinned through a freeze with a RD16, WR16 and RD16 of its new row at RL 13, one CK
+       apart; then bank 9, whose row opened before them, pinned and stalled with two writes as soon
+       as the host resumes
+     - both stalls end, every sector reads back, the frames and counter 9; five held sectors are
+       taken at once
 
 On revision 04's RTL at 2 ways every case hangs (``stall_req still high 6000 cycles after the ...
-of row E``: 7, 2, 6, 3 and 2 errors), and at 3 ways each passes. On the present RTL all five pass
-at 2 and 3 ways, and at 2 ways with seeds 1 to 3. At 4 ways the held sectors do not exist: the
+of row E``: 7, 2, 6, 3, 2 and 1 errors), and at 3 ways each passes. On the present RTL all six pass
+at 2 and 3 ways, and at 2 ways with seeds 1 to 3. ``pinned_held_count`` also passes with four held
+sectors (commit ee08bee): bank 6's first pin lands before bank 9 can freeze, so bank 6's row gets its
+way and its fill frees the held sectors while bank 9 waits. At 4 ways the held sectors do not exist: the
 synthesized netlist of the present RTL at 4 ways was proved equal by eqcheck to revision 04's RTL with
 only its ID changed (exit 0, EQUIVALENT), and the twelve runs pass there.
 
 Not covered at 2 ways: a link reset during a fetch, a read of a held sector at the read-after-write
-boundary, a lookup in the last cycle of the fill of a way with held sectors, and a third bank that
-freezes before two banks' pins clear (plan, Revision 05), which stays open. ``pinned_two_banks``
+boundary and a lookup in the last cycle of the fill of a way with held sectors.
+
+``pinned_drop_chain`` stays in as a failing case. One bank's new rows are each dropped, with a
+written held sector, by the next row's PRE and ACT while the miss queue is full and a fill frame is
+held back, so the dropped rows keep their held sectors and cannot get a way while the next row
+waits. In the fourth such row (the third on four held sectors) a stalled access finds all six taken
+and the core hangs; at 3 ways the case passes. ``make known-hangs`` requires it to fail at 2 ways while
+signoff/pending lists ``held-sectors-drop-chain``, and it is not in the twelve runs. ``pinned_two_banks``
 holds at most three held sectors at once, because two of bank 4's reads fit before its freeze and
 the third's held sector is given up when the row gets its way.
 
