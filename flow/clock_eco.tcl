@@ -264,11 +264,29 @@ proc clock_eco_copy {net} {
     #
     # A copy fed from a clock gate stands next to the gate instead, since the gate has no stronger
     # cell: copies of a gated tree's root buffer placed halfway to their loads lengthened the gate's
-    # own net to 62 ps.
-    if {[string match ICG* [[[$source getInst] getMaster] getName]]} {
+    # own net to 62 ps. Where the far loads lie beyond the group reach of the gate, such a copy keeps
+    # the long wire (a fill writer root at 98.9 ps with a copy 95.6 um from its far load), so they
+    # take a repeater on the root's net, which leaves the gate's own net as it is.
+    set from_gate [string match ICG* [[[$source getInst] getMaster] getName]]
+    if {$from_gate} {
         lassign [clock_eco_near_point $centre_x $centre_y $source_x $source_y] x y
-    } elseif {[llength $group] < [llength $loads] && abs($x - $centre_x) + abs($y - $centre_y) > $group_reach} {
-        lassign [clock_eco_near_point $driver_x $driver_y $centre_x $centre_y] x y
+    }
+
+    # A repeater in front of cells that this step made only adds their delay again: three repeaters
+    # stood in a row on one spot in front of a gated branch, which then came out 55 ps late. A single
+    # far load, whose input alone takes the long wire, gets its repeater halfway along that wire.
+    set made_here 1
+    foreach iterm $group {
+        if {![string match clock_eco_copy_* [[$iterm getInst] getName]]} {
+            set made_here 0
+        }
+    }
+    if {!$made_here && [llength $group] < [llength $loads] && abs($x - $centre_x) + abs($y - $centre_y) > $group_reach} {
+        if {[llength $group] == 1} {
+            lassign [clock_eco_clear_point $driver_x $driver_y $centre_x $centre_y] x y
+        } else {
+            lassign [clock_eco_near_point $driver_x $driver_y $centre_x $centre_y] x y
+        }
         incr ::clock_eco_count
         while {[$block findInst clock_eco_copy_$::clock_eco_count] ne "NULL"} {
             incr ::clock_eco_count
@@ -581,10 +599,85 @@ proc clock_eco_trunks {block} {
     return $trunks
 }
 
+# A late leaf far below its clock gate, on a branch that no trunk can feed earlier, takes a copy of
+# the gate of its own beside it, with the gate's enable and scan enable, fed from a trunk within
+# CLOCK_LIFT_REACH of the leaf that reaches it in time or up to 40 ps early, which a pad at the leaf
+# then takes up. A read serializer gate stood in one channel with 9 of its registers in the other, 90 um away,
+# behind a trunk out and back that put them 14 ps past the window.
+proc clock_eco_gate_copy_target {block trunks leaf output input latest_allowed dbu} {
+    set gate_name [gate_above $leaf $input]
+    if {$gate_name eq ""} {
+        return {}
+    }
+    set gate [$block findInst $gate_name]
+    set reach $::env(CLOCK_LIFT_REACH)
+    lassign [centre_of_box [$gate getBBox]] gate_x gate_y
+    lassign [centre_of_box [$leaf getBBox]] leaf_x leaf_y
+    if {(abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y)) / double($dbu) <= $reach} {
+        return {}
+    }
+    set leaf_latest [tcl::mathfunc::max {*}[lmap pin [leaf_sinks $leaf $output] { late_arrival $pin }]]
+    if {$leaf_latest <= $latest_allowed} {
+        return {}
+    }
+    set leaf_input [$leaf findITerm $input]
+    set arrival [late_arrival [sta::db_to_sta_pin $leaf_input]]
+    set wanted [expr {$arrival - ($leaf_latest - $latest_allowed) - 2 - $::env(CLOCK_MACRO_GATE_DELAY)}]
+    set best {}
+    foreach trunk $trunks {
+        lassign $trunk net net_arrival x y
+        set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+        set predicted [expr {$net_arrival + $distance * 0.35}]
+        if {$distance > $reach || $predicted > $wanted || $predicted < $wanted - 40} {
+            continue
+        }
+        if {[net_slew $net] > $::env(CLOCK_ECO_SLEW_TARGET) - $::env(CLOCK_ECO_LOAD_ROOM)} {
+            continue
+        }
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance]
+        }
+    }
+    if {$best eq ""} {
+        puts [format "clock eco: no trunk within %s um of %s reaches a copy of %s by %.1f ps" $reach [$leaf getName] \
+            [$gate getName] $wanted]
+        return {}
+    }
+    return [list $gate $leaf_input [lindex $best 0] $leaf_x $leaf_y]
+}
+
+proc clock_eco_gate_copy {block copy} {
+    lassign $copy gate leaf_input trunk x y
+    incr ::clock_eco_count
+    while {[$block findInst clock_eco_copy_$::clock_eco_count] ne "NULL"} {
+        incr ::clock_eco_count
+    }
+    set name clock_eco_copy_$::clock_eco_count
+    set new_gate [odb::dbInst_create $block [$gate getMaster] $name]
+    $new_gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $new_gate setPlacementStatus PLACED
+    foreach pin {ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            [$new_gate findITerm $pin] connect $net
+        }
+    }
+    [$new_gate findITerm CLK] connect $trunk
+    set gated_net [odb::dbNet_create $block ${name}_net]
+    $gated_net setSigType CLOCK
+    [$new_gate findITerm GCLK] connect $gated_net
+    $leaf_input disconnect
+    $leaf_input connect $gated_net
+    dict set ::clock_eco_new_nets [$gated_net getName] 1
+    puts [format "clock eco: copy %s of %s beside %s, fed from %s" $name [$gate getName] \
+        [[$leaf_input getInst] getName] [$trunk getName]]
+}
+
 proc clock_eco_rehang {block leaves names latest_allowed dbu reach} {
     set trunks [clock_eco_trunks $block]
     set wire_delay_per_um 0.35
     set moves {}
+    set gate_copies {}
     set rehung {}
     foreach name $names {
         lassign [dict get $leaves $name] driver output input kind
@@ -622,6 +715,11 @@ proc clock_eco_rehang {block leaves names latest_allowed dbu reach} {
         if {$best eq ""} {
             puts [format "clock eco: %s (latest %.1f ps) has no trunk within %s um that reaches it by %.1f ps" \
                 [$cell getName] $latest $reach $wanted]
+            set copy [clock_eco_gate_copy_target $block $trunks $driver $output $input \
+                [expr {$::env(CLOCK_WINDOW_HIGH) - $::env(CLOCK_WINDOW_MARGIN)}] $dbu]
+            if {$copy ne ""} {
+                lappend gate_copies $copy
+            }
             continue
         }
         lappend moves [list $point [lindex $best 0]]
@@ -633,7 +731,10 @@ proc clock_eco_rehang {block leaves names latest_allowed dbu reach} {
         $point disconnect
         $point connect $net
     }
-    return [llength $moves]
+    foreach copy $gate_copies {
+        clock_eco_gate_copy $block $copy
+    }
+    return [expr {[llength $moves] + [llength $gate_copies]}]
 }
 
 # PADS AND LEAVES TOGETHER
@@ -937,7 +1038,9 @@ proc clock_eco_sinks_below {inst} {
 # stronger driver moves its branch earlier, so the low edge is the one that can refuse it. A net
 # whose driver has no stronger cell that serves hands its far loads to a copy of the driver, as in
 # the passes.
-proc clock_eco_stronger_drivers {target core_pins low high} {
+# Where no stronger cell brings a net within the target, the strongest one within limit (if one
+# is given) is taken before a copy, whose extra stage can push the sinks below it past the window.
+proc clock_eco_stronger_drivers {target core_pins low high {limit 0}} {
     global block db
     set stronger {}
     foreach entry $::env(CLOCK_ECO_STRONGER) {
@@ -979,6 +1082,7 @@ proc clock_eco_stronger_drivers {target core_pins low high} {
             }
         }
         set chosen {}
+        set within_limit {}
         foreach cell [dict get $stronger $base] {
             set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
             if {$master eq "NULL"} {
@@ -1007,6 +1111,14 @@ proc clock_eco_stronger_drivers {target core_pins low high} {
                 set chosen $master
                 break
             }
+            if {$after <= $limit && $inside} {
+                set within_limit $master
+            }
+        }
+        if {$chosen eq "" && $within_limit ne ""} {
+            $inst swapMaster $within_limit
+            puts [format "clock eco: %s takes %s, within the limit of %.1f ps" [$net getName] [$within_limit getName] $limit]
+            set chosen $within_limit
         }
         if {$chosen eq ""} {
             $inst swapMaster $original
@@ -1145,13 +1257,16 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
     foreach name $outside {
         dict set selected $name [dict get $leaves $name]
     }
+    # A leaf that a pad has put within the margin of the high edge stays where it is, since a lift
+    # or a rehang would take it back past the low edge: the smallest pad (20.5 ps) is wider than the
+    # band that the margins leave, and bank tracker timer gates went back and forth by it.
     clock_eco_begin
-    set lifts [lift_late_leaves $block $selected [expr {$window_high - $window_margin}]]
+    set lifts [lift_late_leaves $block $selected [expr {$window_high - $::env(CLOCK_ECO_LIFT_MARGIN)}]]
     set routed [clock_eco_end $spef]
     set leaves [clock_eco_leaves]
     set names [clock_eco_present $leaves $outside]
     clock_eco_begin
-    set rehung [clock_eco_rehang $block $leaves $names [expr {$window_high - $window_margin}] $dbu \
+    set rehung [clock_eco_rehang $block $leaves $names [expr {$window_high - $::env(CLOCK_ECO_LIFT_MARGIN)}] $dbu \
         $::env(CLOCK_ECO_REHANG_REACH)]
     set routed [clock_eco_end $spef]
     set leaves [clock_eco_leaves]

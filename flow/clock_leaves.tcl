@@ -333,19 +333,47 @@ proc clock_network_nets {block} {
     }
     dict values $nets
 }
+# A leaf buffer that a clock gate drives alone hands its few registers to the gate and is removed.
+# The bank tracker's timer groups of 17 registers hung two cells below a shared leaf, gate and
+# buffer, and came out up to 13 ps past the window's high edge, with no single buffer above the gate
+# to lift and no earlier trunk within reach.
+proc collapse {block driver} {
+    set input_net [[$driver findITerm A] getNet]
+    set output_net [[$driver findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    $driver setDoNotTouch 0
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output_net
+    return 1
+}
+
 # A leaf past the latest allowed late arrival takes its clock one buffer further up, and where a
-# clock gate drives it, the gate does.
+# clock gate drives it, the gate does. A leaf buffer alone behind its gate with at most
+# CLOCK_COLLAPSE_SINKS registers is removed instead, so its caller must read the leaves again.
 proc lift_late_leaves {block leaves latest_allowed} {
     set lifted {}
+    set collapsed {}
     dict for {name leaf} $leaves {
         lassign $leaf driver output input kind
-        set latest [tcl::mathfunc::max {*}[lmap pin [leaf_sinks $driver $output] { late_arrival $pin }]]
+        set sinks [leaf_sinks $driver $output]
+        set latest [tcl::mathfunc::max {*}[lmap pin $sinks { late_arrival $pin }]]
         if {$latest <= $latest_allowed} {
             continue
         }
         set above [[[$driver findITerm $input] getNet] getFirstOutput]
         if {[string match ICG* [[[$above getInst] getMaster] getName]]} {
-            dict set lifted [[$above getInst] getName] [list [$above getInst] CLK]
+            if {$kind eq "register" && [string match BUF* [[$driver getMaster] getName]]
+                && [llength [[[$driver findITerm $input] getNet] getITerms]] == 2
+                && [llength $sinks] <= $::env(CLOCK_COLLAPSE_SINKS)} {
+                dict set collapsed $name $driver
+            } else {
+                dict set lifted [[$above getInst] getName] [list [$above getInst] CLK]
+            }
         } else {
             dict set lifted $name [list $driver $input]
         }
@@ -353,6 +381,9 @@ proc lift_late_leaves {block leaves latest_allowed} {
     set lifts 0
     dict for {name entry} $lifted {
         incr lifts [lift $block {*}$entry]
+    }
+    dict for {name driver} $collapsed {
+        incr lifts [collapse $block $driver]
     }
     return $lifts
 }

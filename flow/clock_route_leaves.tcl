@@ -51,6 +51,7 @@ proc settle {} {
 # LIFTS AND PADS
 hold_clock_network $block 0
 set lifts [lift_late_leaves $block $leaves [expr {$window_high - $window_margin}]]
+set leaves [core_leaves [concat $core_pins $core_macro_pins] $macro_buffers $launch_buffers]
 settle
 estimate_parasitics -global_routing
 puts "leaves after repair: $lifts cells lifted"

@@ -16,6 +16,11 @@ export CLOCK_ROOT_BUFFER_DISTANCE = 150
 export CLOCK_GATED_CLUSTER_DIAMETER = 30
 export CTS_CLOCK_GATE = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_REACH = 20
+# A gate whose registers stand in two groups this far apart (um), each of at least this many, gets a
+# copy for the farther group, and each part is split again in the same way (the wide data registers
+# in the channels beside the middle macro columns).
+export CLOCK_GATE_SPLIT_GAP = 40
+export CLOCK_GATE_SPLIT_LEAST = 16
 # The gate of an SRAM clock pin drives the pin's 25 fF alone, where ICGx4 gave about 60 ps of slew at
 # SS. ICGx8DC gives about 35 ps, with a late delay of about 27 ps.
 export CTS_MACRO_GATE = ICGx8DC_ASAP7_75t_SL
@@ -56,6 +61,10 @@ export CLOCK_MOVE_REACH = 30
 # A late leaf is lifted past the buffer above it only within this reach (um) of the driver above
 # that buffer (flow/clock_leaves.tcl).
 export CLOCK_LIFT_REACH = 40
+
+# A late leaf buffer that its clock gate drives alone, with at most this many registers, gives them
+# to the gate and is removed (flow/clock_leaves.tcl).
+export CLOCK_COLLAPSE_SINKS = 24
 
 # SCAN ORDER
 # Chains are ordered again along the tree, leaf by leaf, so that shift needs few hold buffers.

@@ -369,6 +369,7 @@ estimate_parasitics -global_routing
 
 # Leaves past the high edge
 set lifts [lift_late_leaves $block $leaves [expr {$window_high - $window_margin}]]
+set leaves [core_leaves [concat $core_pins $core_macro_pins] $macro_buffers $launch_buffers]
 # Incremental routing missed the nets of lifted gates, whose leaves then came out 28 ps early, so
 # every edit is followed by a whole new global route.
 global_route -allow_congestion

@@ -74,6 +74,86 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates resized to $::env(CTS_CLOCK_GATE) and $::env(CTS_MACRO_GATE): $resized"
 
+# CLOCK GATES PER CHANNEL
+# The wide data registers behind one gate stand in the two channels beside the middle macro columns,
+# about 70 um apart, and a gate in one channel fed the other through a gated trunk that routed at 60
+# to 100 ps of slew and put those registers up to 15 ps past the window's high edge. A gate whose
+# registers fall into two groups with a gap of CLOCK_GATE_SPLIT_GAP or more between them gets a copy
+# with the same enable and scan enable for the group farther from it, each part is looked at again,
+# and each gate then stands at its own registers' centre (below).
+set dbu [$block getDbUnitsPerMicron]
+set split_gap [expr {$::env(CLOCK_GATE_SPLIT_GAP) * $dbu}]
+set split_least $::env(CLOCK_GATE_SPLIT_LEAST)
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $::macro_clock_gates [$inst getName]]} {
+        lappend gates $inst
+    }
+}
+set split_count 0
+while {[llength $gates]} {
+    set inst [lindex $gates 0]
+    set gates [lrange $gates 1 end]
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] < 2 * $split_least} {
+        continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set best_gap 0
+    set best_index 0
+    for {set index $split_least} {$index <= [llength $loads] - $split_least} {incr index} {
+        set gap [expr {[lindex $loads $index 1] - [lindex $loads [expr {$index - 1}] 1]}]
+        if {$gap > $best_gap} {
+            set best_gap $gap
+            set best_index $index
+        }
+    }
+    if {$best_gap < $split_gap} {
+        continue
+    }
+    set west [lrange $loads 0 [expr {$best_index - 1}]]
+    set east [lrange $loads $best_index end]
+    lassign [$inst getLocation] gate_x gate_y
+    set far [expr {abs($gate_x - [lindex $west end 1]) < abs($gate_x - [lindex $east 0 1]) ? $east : $west}]
+    incr split_count
+    set name clock_gate_split_$split_count
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+        set pin_net [[$inst findITerm $pin] getNet]
+        if {$pin_net ne "NULL"} {
+            [$copy findITerm $pin] connect $pin_net
+        }
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $copy_net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    lappend gates $inst $copy
+    puts [format "clock gate %s split: %d of %d registers to %s across a gap of %.1f um" [$inst getName] \
+        [llength $far] [llength $loads] $name [expr {$best_gap / double($dbu)}]]
+}
+puts "clock gates split across channels: $split_count"
+
 # CLOCK GATES BESIDE THEIR REGISTERS
 # Placement puts a clock gate near its enable logic, up to 90 um from its registers, and the branch
 # behind it then crosses a macro column, where a clock wire detoured once routed and came out 25 ps

@@ -458,12 +458,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
 set_case_analysis 0 [get_ports {scan_mode ck_scan}]
 hold_clock_network $block 0
 clock_eco_parasitics $::clock_eco_spef
-set core_pins [register_clock_pins ck_core]
+# The window is judged at the SRAM clock pins too, as the own check and sign-off judge it: a copy
+# kept here once put data macro 8's pin 10.7 ps past the high edge while every register stayed in.
+set core_pins [concat [register_clock_pins ck_core] [core_macro_clock_pins $block]]
 lassign [clock_eco_slew_misses $eco_slew_target] slew_misses worst_slew
 if {[llength $slew_misses]} {
     {*}$::env(ECO_TRIAL_BEGIN)
     clock_eco_begin
-    set stronger [clock_eco_stronger_drivers $eco_slew_target $core_pins $window_low $window_high]
+    set stronger [clock_eco_stronger_drivers $eco_slew_target $core_pins $window_low $window_high $clock_slew_limit]
     if {$stronger} {
         clock_eco_end $::clock_eco_spef
     } else {

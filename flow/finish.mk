@@ -37,6 +37,8 @@ export ECO_HOLD_REMOVE_ROOM = 3
 # farthest one to a copy of its driver.
 export CLOCK_ECO_SLEW_TARGET = 48
 export CLOCK_ECO_WINDOW_MARGIN = 6
+# Leaves are lifted or hung from an earlier trunk only past this margin (ps) inside the high edge.
+export CLOCK_ECO_LIFT_MARGIN = 2
 export CLOCK_ECO_GROUP_REACH = 40
 # Buffer that repeats a clock net near a group of far loads where a copy could not stand near them.
 export CLOCK_ECO_REPEATER = BUFx12f_ASAP7_75t_SL
