@@ -514,24 +514,50 @@ foreach net [$block getNets] {
 if {[llength $over]} {
     {*}$::env(ECO_TRIAL_BEGIN)
     clock_eco_begin
-    set upsized 0
-    foreach net $over {
-        set driver [[$net getFirstOutput] getInst]
-        if {[$driver isDoNotTouch] || [[$driver getMaster] isBlock]} {
-            continue
-        }
-        set chosen {}
-        foreach master [stronger_masters [$driver getMaster]] {
-            $driver swapMaster $master
-            set chosen $master
-            if {[net_slew $net] <= $::env(ECO_SLEW_LIMIT)} {
-                break
+    set made {}
+    set queue $over
+    for {set pass 0} {$pass < $::env(ECO_SLEW_PASSES) && [llength $queue]} {incr pass} {
+        set made_now {}
+        foreach net $queue {
+            set driver [[$net getFirstOutput] getInst]
+            if {[$driver isDoNotTouch] || [[$driver getMaster] isBlock]} {
+                continue
+            }
+            set chosen {}
+            foreach master [stronger_masters [$driver getMaster]] {
+                $driver swapMaster $master
+                set chosen $master
+                if {[net_slew $net] <= $::env(ECO_SLEW_LIMIT)} {
+                    break
+                }
+            }
+            if {$chosen ne ""} {
+                dict set made [$driver getName] 1
+                lappend made_now $driver
             }
         }
-        if {$chosen ne ""} {
-            incr upsized
+
+        # The larger input of a stronger cell can push the net into it over the limit: a
+        # BUFx8 and a BUFx6f that became BUFx24s took their INVxp33 driver's net from under the
+        # limit to 333 ps, and sign-off read it at 320.2 ps (run 049). Those nets are judged again.
+        set queue {}
+        foreach driver $made_now {
+            foreach iterm [$driver getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+                    || [$net getFirstOutput] eq "NULL" || [$net isDoNotTouch] || $net in $queue} {
+                    continue
+                }
+                if {[net_slew $net] > $::env(ECO_SLEW_LIMIT)} {
+                    lappend queue $net
+                    if {$net ni $over} {
+                        lappend over $net
+                    }
+                }
+            }
         }
     }
+    set upsized [dict size $made]
     if {$upsized} {
         clock_eco_end $::clock_eco_spef
         route_again_on_violations $::env(REPORTS_DIR)/6_0_clock_eco_drc.rpt

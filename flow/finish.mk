@@ -22,6 +22,9 @@ export ECO_RECOVER_MARGINS = 20 30 40 45 50
 # Slew (ps) over which a net takes back the sizes that the sizing for area gave its cells: Liberty
 # allows 320 ps, and the sign-off command extracts the layout on its own.
 export ECO_SLEW_LIMIT = 290
+# Passes of the stronger drivers after the clock steps, each over the nets into the cells that the
+# pass before made stronger.
+export ECO_SLEW_PASSES = 4
 # Hold slack (ps) beyond ECO_HOLD_MARGIN that a path keeps when one of its hold buffers is taken
 # out. In run 047 this took out 545 buffers (38 um2), and hold at FF stayed at +8.4 ps by the flow's
 # extraction.
