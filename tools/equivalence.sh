@@ -66,6 +66,9 @@ ports = re.sub(r'\s*,\s*scan_out\b|\bscan_out\s*,\s*', '', header.group(1), coun
 text = text[:header.start(1)] + ports + text[header.end(1):]
 open(sys.argv[2], 'w').write(text)
 PY
+# The layout's clock gate copies have no partner in the reference. Each is folded into the gate
+# with its clock, enable and scan enable, and the run fails where a copy has no such gate.
+python3 "$root/scripts/merge_gate_copies.py" "$work/in/net.v" "$work/in/net.v"
 
 # STAGES
 if [ -n "$stages" ]; then
