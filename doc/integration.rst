@@ -3,10 +3,36 @@ Integration notes
 
 ``carmel_lmm`` is one flat hard block, the LPDDR5-4800 device model behind one x16 channel. The chip
 carries four copies. These notes give what the chip needs to place, power, clock, reset, test and
-time a copy. The section Release 3.0 gives the current layout (flow of commit d448c50, run 048),
-Release 2.1 what its metal change alters, Release 2.0 the figures of the release 2.0 layout (flow
+time a copy. The section Release 3.1 gives the current layout (flow of commit 8618ec7, run 049),
+Release 3.0 the figures of release 3.0 (flow of commit d448c50, run 048), Release 2.1 what its
+metal change alters, Release 2.0 the figures of the release 2.0 layout (flow
 of commit 21022ea, run 035), and the other sections give release 1.2's (flow of commit c6fdb1a, run
 021) unless another run is named.
+
+Release 3.1
+-----------
+
+Release 3.1 is revision 05 (ID 0x4C4D4D05, interface, Revisions) as a new layout in the chip's
+outline. It is signed off: the sign-off command gives SIGNOFF PASS with 29 checks on the layout of
+run 049, and every own check passes.
+
+- At 4 ways per bank, as built, revision 05 differs from revision 04 by its ID alone. The held
+  sectors that mend the hang at 2 ways are built only at 2 ways, so nothing changes at the ports of
+  this build but the ID register.
+- Outline, ports, pins and pin order are release 1.3's (the frozen check, 4 of 4), and the LEF
+  abstract keeps that size and every signal pin's shape and layer.
+- Every layer of the GDS is new, with the netlist, SPEF and timing views, which must be taken anew.
+- Every ``ck_core`` sink lies between 300.0 and 378.7 ps at SS, 736 of them within 5 ps of an edge
+  (release 3.0: 80). Clock gates of the wide data registers are split per channel, so the offsets
+  differ from release 3.0's (``doc/offsets.rst``; release 3.0's in ``doc/offsets_3.0.rst``).
+  Port-register skew is 11.3 ps at SS and 17.9 ps at FF, and clock-tree slew at most 47.8 ps.
+- Setup slack at SS is +5.5 ps (on a path from an SRAM's read output, an estimate) and hold slack
+  at FF +8.4 ps in both modes.
+- Power at SS on the workload is 88.79 mW (release 3.0: 89.87), with the macros' allowances. The
+  static drop is at most 0.77% per rail.
+- Hold buffers are 0.85% of the cell area (114.2 of 13,515 um2 by the project's count), SLVT cells
+  4.38%, and the 31 groups of spare cells stay (0.21%, every row point within 43.0 um).
+- The link and host items of release 3.0 below stand unchanged.
 
 Release 3.0
 -----------
@@ -386,11 +412,15 @@ Open items
 ----------
 
 Releases 1.2, 1.3, 2.0 and 2.1 pass the whole sign-off command and every own check (runs 021 to
-028, 035 and 038), and so does release 3.0 (run 048). signoff/pending lists what stands open:
+028, 035 and 038), and so do release 3.0 (run 048) and release 3.1 (run 049). signoff/pending lists
+what stands open:
 
-- 80 pins within the 5 ps guard inside the window's edges (none outside the window);
-- at 2 ways per bank, which this build does not use, writes can pin both ways of a bank behind a
-  stalled miss, and the core hangs (interface, Row cache; plan, Revision 04).
+- 736 pins within the 5 ps guard inside the window's edges (none outside the window);
+- 7 global-routing edges one track over the reserved capacity before detailed routing, which
+  settles them with no violation;
+- at 2 ways per bank, which this build does not use, a bank whose new rows are dropped one after
+  another while they wait with written held sectors can use up the held sectors and hang (interface,
+  Row cache; plan, Revision 05).
 
 The views also leave out what the kit cannot give: a slow and a fast SPEF (the extraction rules hold
 one corner) and the SRAM layouts.

@@ -1047,8 +1047,33 @@ can fill all six entries with such rows, and the next stalled access in that ban
 while its ways are pinned by writes that its own freeze holds: the core hangs. ``pinned_drop_chain``
 shows it in the fourth such row (``make known-hangs``), and it stays open (signoff/pending).
 
-Release 3.1 is revision 05 laid out again from synthesis by the flow of release 3.0, in the same
-outline with the same ports, pins and pin order.
+Release 3.1 is revision 05 laid out again from synthesis, in the same outline with the same ports,
+pins and pin order. On the new netlist, whose placement moved the clock gates of the wide data
+registers, release 3.0's flow left 662 sinks outside the window and clock nets at up to 102 ps. The
+flow changed where the trees showed why (run 049):
+
+- A clock gate whose registers fall into two groups 40 um or more apart, with 16 registers or more
+  in each, gets a copy with the same enable and scan enable for the far group, and each gate then
+  stands at its own registers' centre. The wide data registers behind one gate stand in both
+  channels beside the middle macro columns, about 70 um apart.
+- A leaf buffer alone behind its gate with 24 registers or fewer hands them to the gate and is
+  removed. The bank tracker's timer groups of 17 registers otherwise came out past the high edge
+  with nothing above them to lift.
+- The ECO clock step puts no repeater in front of a cell that it made and puts the repeater of a
+  single far load halfway along its wire. A late leaf far below its gate gets a copy of the gate fed
+  from a trunk within reach. Leaves are lifted or rehung only past 2 ps inside the high edge, and the
+  final trials judge the SRAM clock pins too and take the strongest driver within the limit before a
+  copy.
+- The stronger signal drivers after the clock steps run in passes, each judging again the nets into
+  the cells that the pass before made stronger, because larger loads pushed one net to 320.2 ps at
+  sign-off.
+- The proof of the layout netlist folds each gate copy into the gate with the same clock, enable and
+  scan enable, since the reference has no partner for it.
+
+The layout of run 049 has 13,515 um2 of cells, every ``ck_core`` sink between 300.0 and 378.7 ps at
+SS with 736 within 5 ps of an edge, clock-tree slew at most 47.8 ps, and hold buffers at 0.85% of the
+cell area. Global routing ends with 7 edges one track over the reserve, six of them in the channel at
+x 251 um where run 043 also overflowed (signoff/pending).
 
 Fill
 ----

@@ -521,8 +521,17 @@ of row E``: 7, 2, 6, 3, 2 and 1 errors), and at 3 ways each passes. On the prese
 at 2 and 3 ways, and at 2 ways with seeds 1 to 3. ``pinned_held_count`` also passes with four held
 sectors (commit ee08bee): bank 6's first pin lands before bank 9 can freeze, so bank 6's row gets its
 way and its fill frees the held sectors while bank 9 waits. At 4 ways the held sectors do not exist: the
-synthesized netlist of the present RTL at 4 ways was proved equal by eqcheck to revision 04's RTL with
-only its ID changed (exit 0, EQUIVALENT), and the twelve runs pass there.
+synthesized netlist of the present RTL at 4 ways was proved equal to revision 04's RTL with only its
+ID changed (EQUIVALENT, 9 s), and the twelve runs pass there.
+
+The layout of release 3.1 holds 14 copies of clock gates that the tree and ECO clock steps made
+(``clock_gate_split_*``, ``clock_eco_copy_*``), which have no partner in the reference. Before the
+proof of the layout netlist, ``scripts/merge_gate_copies.py`` folds each copy into the gate whose
+clock, enable and scan enable trace back through buffers and inverters to the same nets, and stops
+where no gate matches. Without the fold the proof ended undecided after its 780 s budget (CI at
+commit 8618ec7); with it the netlist is proved equal in 23 s. The script was seen to stop on a copy
+whose enable was moved to a data net, and with the enable moved to another gate's enable the proof
+ended undecided (exit 2), which fails ``make equivalence-layout``.
 
 Not covered at 2 ways: a link reset during a fetch, a read of a held sector at the read-after-write
 boundary and a lookup in the last cycle of the fill of a way with held sectors.
