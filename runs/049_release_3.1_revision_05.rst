@@ -330,5 +330,20 @@ CI (``.ci/run`` with an empty HOME) on a clean clone of 242518a ended with exit 
 
 The known hang is the expected end of ``make known-hangs`` while its pending row stands.
 
-Not run on this layout: ``make signoff`` from a clean clone to its end, which would rebuild the
-layout that CI rebuilt and run the same checks in one command.
+``make signoff`` on a clean clone of 72d04a1, whose code is that of 242518a, beside CI and the release
+run, ended with exit code 0 in 62 min 9 s, with the same DEF::
+
+    PASS  frozen       4 of 4 items passed, 306 s
+    PASS  clocks       16 of 16 items passed, 2302 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS carmel_lmm: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    own checks passed
+    view comparison: size, pins and layers unchanged
+    make signoff: SIGNOFF PASS, own checks and views passed
+
+The lock is not applicable there because the clone lies outside the project folder. It is also the
+new-user trial of the README's command that builds release 3.1.
+
+Not run: ``make release-3.0``, ``make release-2.1`` and ``make release-1.3`` in this state of the
+project, and any attempt on the window guard or the global-routing overflow of this layout.

@@ -57,8 +57,10 @@ netlist was proved equal to revision 04's RTL with the new ID. Revision 04's ten
   only at the proof of the layout netlist (above).
 - The command's release run (`signoff run signoff/carmel_lmm.toml --release`) on the same layout
   gave SIGNOFF PASS with 30 checks, lock 2 of 2 and the record 17 of 17, in 41 min 39 s (run 049).
-- `make signoff` from a clean clone was not run on this layout. Its parts (the rebuild, which CI
-  made, the command, the own checks and the views) were each run.
+- `make signoff` from a clean clone of 72d04a1 (code as at 242518a) ended with exit code 0 in 62
+  min 9 s: the rebuild gave the same DEF, the command gave SIGNOFF PASS with 29 checks (the record
+  17 of 17; lock not applicable in a clone outside the project folder), and every own check and
+  the views passed.
 
 | target | specification | release 3.0 (run 048) | release 3.1 (run 049) |
 |---|---|---|---|
@@ -212,8 +214,8 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts
 an empty build.
 
 `make ci` (through `.ci/run`) ran on a clean clone of commit 242518a with an empty HOME and ended
-with exit code 0 in 53 min 32 s beside the command's release run and a clean-clone `make signoff`
-(run 049): design, bench 18 of 18, coverage and mutants (one survivor, listed above), hand-written
+with exit code 0 in 53 min 32 s beside the command's release run and the clean-clone `make
+signoff` (run 049): design, bench 18 of 18, coverage and mutants (one survivor, listed above), hand-written
 mutants 36 of 36, the repair cases before and after with the known hang, floorplan check 22 of 22,
 early sign-off on the placed DEF, scan shift 16 of 16, route checks 24 of 24 and the ECO netlist
 proved equal to the RTL. The commits after 242518a change documents and records only.
