@@ -192,7 +192,7 @@ command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts
     make views     # hand-off views from the layout after the ECO round (build/views), each read
                    # back, and the abstract held to release 1.3's size and pins
     make signoff   # clean rebuild of release 3.1 to GDS, the sign-off command, every own check
-                   # and the views (62 minutes on run 043's flow, run 045); it fails unless
+                   # and the views (62 minutes, run 049); it fails unless
                    # the command gives SIGNOFF PASS and every own check passes
     make repair-cases  # each repair case of revisions 04 and 05 alone, on the RTL before its
                    # repair and on the present RTL, with make known-hangs (a few minutes)
