@@ -45,7 +45,7 @@ release-2.1:
 # have changed since. Its make signoff rebuilds it from a clean clone of that commit, signs it off and
 # writes its views, and the DEF is held to the digest of run 048. The target is not part of CI; it
 # takes about an hour on 15 cores.
-RELEASE_3_0_COMMIT = d448c5000db821cd05a27b9f575aa7998b5784be
+RELEASE_3_0_LAYOUT_COMMIT = d448c5000db821cd05a27b9f575aa7998b5784be
 RELEASE_3_0_DIR = $(PROJECT_ROOT)/build/release_3.0
 RELEASE_3_0_DEF_MD5 = b6caaf4eb7227f1379c7efa4c927a8bb
 
@@ -53,9 +53,9 @@ RELEASE_3_0_DEF_MD5 = b6caaf4eb7227f1379c7efa4c927a8bb
 release-3.0:
 	rm -rf $(RELEASE_3_0_DIR)
 	git clone --quiet --no-checkout $(PROJECT_ROOT) $(RELEASE_3_0_DIR)
-	git -C $(RELEASE_3_0_DIR) checkout --quiet --detach $(RELEASE_3_0_COMMIT)
+	git -C $(RELEASE_3_0_DIR) checkout --quiet --detach $(RELEASE_3_0_LAYOUT_COMMIT)
 	$(MAKE) -C $(RELEASE_3_0_DIR) --no-print-directory signoff 2>&1 | tee $(RELEASE_3_0_DIR).log; \
 	    test $${PIPESTATUS[0]} = 0
 	cd $(RELEASE_3_0_DIR)/build/flow/results/asap7/carmel_lmm/eco && \
 	    echo "$(RELEASE_3_0_DEF_MD5)  6_final.def" | md5sum -c
-	@echo "make release-3.0: release 3.0 rebuilt from $(RELEASE_3_0_COMMIT), signed off, DEF equal to run 048's"
+	@echo "make release-3.0: release 3.0 rebuilt from $(RELEASE_3_0_LAYOUT_COMMIT), signed off, DEF equal to run 048's"
