@@ -345,5 +345,10 @@ run, ended with exit code 0 in 62 min 9 s, with the same DEF::
 The lock is not applicable there because the clone lies outside the project folder. It is also the
 new-user trial of the README's command that builds release 3.1.
 
-Not run: ``make release-3.0``, ``make release-2.1`` and ``make release-1.3`` in this state of the
-project, and any attempt on the window guard or the global-routing overflow of this layout.
+``make release-3.0`` was run once and failed: its commit variable had the name of the repair cases'
+release 3.0 RTL (653a457), whose later include won, so it rebuilt commit 653a457 and stopped on
+that commit's own clock checks after 83 minutes. The name is mended (commit 6095d96).
+
+Not run: the mended ``make release-3.0``, ``make release-2.1`` and ``make release-1.3`` in this
+state of the project, and any attempt on the window guard or the global-routing overflow of this
+layout.

@@ -137,7 +137,9 @@ Known limits and weaknesses, besides the open items:
 layout came from the flow of that commit, whose clock-tree and ECO clock steps have changed since.
 `make release-3.0` clones d448c50 into the build folder, runs its own `make signoff` (the rebuild
 to GDS, the sign-off command, every own check and the views) and holds the DEF to the digest of run
-048. It takes about an hour, is not part of CI and was not run in this state of the project.
+048. It takes about an hour and is not part of CI. Its first run took commit 653a457 instead,
+through a variable name that the repair cases also use, and failed there on the clock checks
+(83 minutes). The name is mended (commit 6095d96), and the mended target was not run.
 
 **Release 2.1 (revision 03, metal-only change of release 2.0): signed off, declared at commit
 749ad73 (runs 038 to 040).** Its scripts and patches stay in `eco/`, outside this build and CI, and
