@@ -33,10 +33,10 @@ bench:
 # HAND-WRITTEN MUTANTS
 # Each patch in tests/cases/mutants changes one line of a copy of rtl/ (with tb/ beside it), and must make
 # one of the listed bench runs fail. The saturation run holds every directed case of the counters'
-# saturation and the ID, the violations run those of the log's clear, the workload run reads and
-# writes the data macros, the misses run fills and evicts rows through both FIFOs, and the stalls run
-# holds the cases that put accesses of pending and pinned rows in every entry of the host pipe's
-# descriptor tables.
+# saturation and the ID, the violations run those of the log's clear and of a core reset in an
+# overdue stream, the workload run reads and writes the data macros, the misses run fills and evicts
+# rows through both FIFOs, and the stalls run holds the cases that put accesses of pending and pinned
+# rows in every entry of the host pipe's descriptor tables.
 MUTANT_RUN_ARGS = --run "+test=saturation +seed=3" --run "+test=violations" --run "+test=workload" --run "+test=misses" \
     --run "+test=stalls"
 MUTANT_THREADS ?= 8

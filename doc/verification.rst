@@ -109,7 +109,7 @@ Runs
    * - ``test=violations``
      - each rule broken once next to a use at its limit, checked in VIOL_STATUS, VIOL_COUNT and
        VIOL_FIRST; the four state cases; legal refresh; tREFI with one bank left unrefreshed; then
-       the exact boundaries below
+       the exact boundaries below, a core reset in an overdue stream and the cases of revision 03
      - O4; violation log
    * - ``test=registers``
      - every register's reset value, write and read back, read-only and unmapped addresses, byte
@@ -186,6 +186,19 @@ These cases were added where the mutant check showed that the runs above left a 
   of one module, so a patch tells them apart by ``push_access``, which is tied high in the write
   table and is high in the read table only in a cycle that takes a read. The cases take the
   stalls run from 40 us to 131 us of simulated time.
+
+- Reset in an overdue stream (``reset_in_overdue_stream``, in ``test=violations`` after the core
+  reset that starts revision 03's cases). With tREFI 1 after a REFab, all 16 banks fall overdue in
+  every cycle and the log takes one entry a cycle, so entries are waiting when the core reset
+  falls; VIOL_FIRST must hold bank 0's tREFI entry before it. No bank has been refreshed since the
+  reset, and tREFI is checked only from a bank's first REF, so VIOL_STATUS, VIOL_COUNT, VIOL_FIRST
+  and counter 11 must read 0 right after the reset and again after 32 idle cycles. We added it for
+  a hand-written mutant whose overdue register keeps its entries through the core reset
+  (``refresh_overdue_kept_in_reset``): the bench starts every variable at zero and no case reset
+  the core while entries waited. On that mutant the first read after the reset gives VIOL_STATUS
+  0x4000, and VIOL_COUNT and counter 11 then read 16. The register reads come after any kept
+  entries would have drained, so the case shows that entries survive the reset, not when they are
+  logged. It adds 2.0 us to the run's simulated time (306 to 308 us).
 
 Protocol model cases
 --------------------
