@@ -22,7 +22,7 @@ module lmm_reg_port
   output timing_t     timing
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4C4D_4D05;
+  localparam logic [31:0] BLOCK_ID = 32'h4C4D_4D06;
 
   // REGISTER SIDE
   typedef enum logic [1:0] {
