@@ -206,10 +206,23 @@ proc pad_leaves {leaves names pad_cells window dbu estimate} {
 
 # The last picoseconds, by trying the slower and smaller copies of each leaf's own cell.
 proc leaf_variants {db master} {
-    if {![regexp {^(BUF|ICG)x([0-9]+)(f|DC)?_ASAP7_75t_(SL|L|R)$} $master -> kind size suffix vt]} {
+    if {![regexp {^(BUF|ICG)x([0-9]+(?:p[0-9]+)?)(f|DC)?_ASAP7_75t_(SL|L|R)$} $master -> kind size suffix vt]} {
         return [list [$db findMaster $master]]
     }
     set names [list $master ${kind}x${size}${suffix}_ASAP7_75t_SL ${kind}x${size}${suffix}_ASAP7_75t_L]
+    if {$kind eq "ICG"} {
+        # A gate that drives its registers alone moves them in steps of a few picoseconds by its
+        # size, where its threshold voltage alone moved the bank tracker's timer groups too little
+        # and the smallest pad too much.
+        set ladder {x1 x2 x2p67DC x3 x4 x4DC x5 x5p33DC x6p67DC x8DC}
+        set position [lsearch -exact $ladder x${size}${suffix}]
+        foreach step {-1 1} {
+            set other [lindex $ladder [expr {$position + $step}]]
+            if {$position >= 0 && $other ne ""} {
+                lappend names ICG${other}_ASAP7_75t_SL ICG${other}_ASAP7_75t_L
+            }
+        }
+    }
     if {$kind eq "BUF"} {
         # Behind a pad a smaller leaf loads the pad less and comes earlier, so both ways are tried.
         set smaller [dict create 24 16f 16 12f 12 8 8 6f 6 4f 4 3]

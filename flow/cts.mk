@@ -18,9 +18,11 @@ export CTS_CLOCK_GATE = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_REACH = 20
 # A gate whose registers stand in two groups this far apart (um), each of at least this many, gets a
 # copy for the farther group, and each part is split again in the same way (the wide data registers
-# in the channels beside the middle macro columns).
+# in the channels beside the middle macro columns). A smaller group is split off only across the
+# far distance.
 export CLOCK_GATE_SPLIT_GAP = 40
 export CLOCK_GATE_SPLIT_LEAST = 16
+export CLOCK_GATE_SPLIT_FAR = 100
 # The gate of an SRAM clock pin drives the pin's 25 fF alone, where ICGx4 gave about 60 ps of slew at
 # SS. ICGx8DC gives about 35 ps, with a late delay of about 27 ps.
 export CTS_MACRO_GATE = ICGx8DC_ASAP7_75t_SL

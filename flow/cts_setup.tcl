@@ -78,12 +78,16 @@ puts "clock gates resized to $::env(CTS_CLOCK_GATE) and $::env(CTS_MACRO_GATE): 
 # The wide data registers behind one gate stand in the two channels beside the middle macro columns,
 # about 70 um apart, and a gate in one channel fed the other through a gated trunk that routed at 60
 # to 100 ps of slew and put those registers up to 15 ps past the window's high edge. A gate whose
-# registers fall into two groups with a gap of CLOCK_GATE_SPLIT_GAP or more between them gets a copy
-# with the same enable and scan enable for the group farther from it, each part is looked at again,
-# and each gate then stands at its own registers' centre (below).
+# registers fall into two groups with a gap of CLOCK_GATE_SPLIT_GAP or more between them, in x or in y,
+# gets a copy with the same enable and scan enable for the group farther from it, each part is looked
+# at again, and each gate then stands at its own registers' centre (below). A group under
+# CLOCK_GATE_SPLIT_LEAST registers is split off only across CLOCK_GATE_SPLIT_FAR: two read serializer
+# registers 230 um from the other 17 of their gate gave that gate a tree of 167 ps, and the tree from
+# the clock mux, balanced against it, came out 13 ps later at its latest register.
 set dbu [$block getDbUnitsPerMicron]
 set split_gap [expr {$::env(CLOCK_GATE_SPLIT_GAP) * $dbu}]
 set split_least $::env(CLOCK_GATE_SPLIT_LEAST)
+set split_far [expr {$::env(CLOCK_GATE_SPLIT_FAR) * $dbu}]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $::macro_clock_gates [$inst getName]]} {
@@ -105,26 +109,36 @@ while {[llength $gates]} {
             lappend loads [list $iterm $x $y]
         }
     }
-    if {[llength $loads] < 2 * $split_least} {
+    if {[llength $loads] < 2} {
         continue
     }
-    set loads [lsort -integer -index 1 $loads]
     set best_gap 0
     set best_index 0
-    for {set index $split_least} {$index <= [llength $loads] - $split_least} {incr index} {
-        set gap [expr {[lindex $loads $index 1] - [lindex $loads [expr {$index - 1}] 1]}]
-        if {$gap > $best_gap} {
-            set best_gap $gap
-            set best_index $index
+    set best_axis 1
+    foreach axis {1 2} {
+        set sorted [lsort -integer -index $axis $loads]
+        for {set index 1} {$index < [llength $sorted]} {incr index} {
+            set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+            set smaller [expr {min($index, [llength $sorted] - $index)}]
+            if {$smaller < $split_least && $gap < $split_far} {
+                continue
+            }
+            if {$gap > $best_gap} {
+                set best_gap $gap
+                set best_index $index
+                set best_axis $axis
+            }
         }
     }
     if {$best_gap < $split_gap} {
         continue
     }
-    set west [lrange $loads 0 [expr {$best_index - 1}]]
-    set east [lrange $loads $best_index end]
-    lassign [$inst getLocation] gate_x gate_y
-    set far [expr {abs($gate_x - [lindex $west end 1]) < abs($gate_x - [lindex $east 0 1]) ? $east : $west}]
+    set loads [lsort -integer -index $best_axis $loads]
+    set low_side [lrange $loads 0 [expr {$best_index - 1}]]
+    set high_side [lrange $loads $best_index end]
+    set gate_position [lindex [$inst getLocation] [expr {$best_axis - 1}]]
+    set far [expr {abs($gate_position - [lindex $low_side end $best_axis]) < abs($gate_position - [lindex $high_side 0 $best_axis]) \
+        ? $high_side : $low_side}]
     incr split_count
     set name clock_gate_split_$split_count
     set copy [odb::dbInst_create $block [$inst getMaster] $name]

@@ -332,6 +332,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
                 continue
             }
             set inst [$iterm getInst]
+            # Pads of the clock tree are HB cells too, and stay held.
+            if {[$inst isDoNotTouch]} {
+                continue
+            }
             if {[regexp {^HB[0-9]xp67_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> flavour]} {
                 set delay_cell $inst
                 break
