@@ -169,6 +169,7 @@ check-route:
 	    --modes $(ROUTE_MODES) --slack-modes $(ROUTE_SLACK_MODES) \
 	    --drc-report $(ROUTE_REPORTS)/6_0_eco_drc.rpt --route-log $(ROUTE_LOGS)/6_0_eco.log \
 	    --final-log $(ROUTE_LOGS)/6_report.log --pending $(PROJECT_ROOT)/signoff/pending \
+	    --global-route-log $(FLOW_BUILD)/logs/asap7/carmel_lmm/base/5_1_grt.log \
 	    --unused-inputs $(ROUTE_UNUSED_INPUTS) --report $(ROUTE_DIR)/route_checks.txt
 
 # ALL OWN CHECKS

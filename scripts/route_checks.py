@@ -51,6 +51,19 @@ def is_pending(rows, design, check, item):
     return None
 
 
+# GLOBAL ROUTING
+# The last global route before detailed routing must leave no gcell edge over its reserved capacity.
+# The count is the last field of the Total row of its final congestion table.
+TOTAL_ROW = re.compile(r"Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)")
+
+
+def global_route_overflow(log_path):
+    rows = [TOTAL_ROW.fullmatch(line.strip()) for line in read_lines(log_path) if line.startswith("Total ")]
+    if not rows or None in rows:
+        raise CheckError(f"no final congestion table in {log_path}" if not rows else f"unparsed Total row in {log_path}")
+    return int(rows[-1].group(3))
+
+
 # ROUTER DRC
 # The report of the last detailed route holds three lines for each violation, and its log tells
 # the count of the last iteration.
@@ -177,6 +190,7 @@ def main():
     parser.add_argument("--drc-report", required=True, help="violations of the last detailed route")
     parser.add_argument("--route-log", required=True, help="log of the last detailed route")
     parser.add_argument("--final-log", required=True, help="log of the flow's final report")
+    parser.add_argument("--global-route-log", required=True, help="log of the global routing stage")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--unused-inputs", nargs="*", default=[],
                         help="input ports that the design leaves unloaded by its specification")
@@ -205,6 +219,15 @@ def main():
         count, detail = router_drc(arguments.drc_report, arguments.route_log)
         judge("router_drc", count, detail)
     guarded("router_drc", drc)
+
+    def overflow():
+        edges = global_route_overflow(arguments.global_route_log)
+        detail = f"{edges} gcell edges over capacity at the last global route"
+        if edges and "route-overflow" in pending:
+            results.append(("global_route", "PENDING", f"{detail}, listed as route-overflow", []))
+        else:
+            judge("global_route", edges, detail)
+    guarded("global_route", overflow)
 
     def grid():
         faults = supply_grid(arguments.final_log)
