@@ -799,6 +799,62 @@ proc clock_eco_tune_pairs {leaves names window} {
     return $tuned
 }
 
+# FAST PADS
+# A leaf that is early by less than about half the smallest pad keeps no pad, and where its own cell
+# has no slower copy within the slew target it stays in the guard (two leaves of a fill writer gate
+# copy, 29 registers at 303.4 to 304.0 ps early). Such a leaf without a pad of its own takes the
+# faster pad of CLOCK_ECO_FAST_PADS that brings its probe register nearest its target, and keeps it
+# only if that comes nearer than no pad, by estimate. The pair of pad and leaf cells is then set as
+# for the other leaves.
+proc clock_eco_fast_pads {leaves names window} {
+    global db dbu
+    set masters [lmap cell $::env(CLOCK_ECO_FAST_PADS) { $db findMaster $cell }]
+    set deficits [leaf_deficits $leaves $names $window]
+    set kept 0
+    foreach name $names {
+        lassign [dict get $leaves $name] driver output input kind
+        set deficit [dict get $deficits $name]
+        if {$kind ne "register" || $deficit < 2} {
+            continue
+        }
+        set above [[$driver findITerm $input] getNet]
+        set pad_driver [$above getFirstOutput]
+        if {$pad_driver ne "NULL" && [string match clock_pad* [[$pad_driver getInst] getName]]} {
+            continue
+        }
+        set probe [lindex [leaf_sinks $driver $output] 0]
+        set base [late_arrival $probe]
+        lassign [microns $dbu [$driver getLocation]] x y
+        insert_buffer -buffer_cell [[lindex $masters 0] getName] -load_pins [sta::db_to_sta_pin [$driver findITerm $input]] \
+            -location [list $x $y] -buffer_name clock_pad -net_name clock_pad
+        set pad [[[[$driver findITerm $input] getNet] getFirstOutput] getInst]
+        set output_net [[$driver findITerm $output] getNet]
+        set best {}
+        set best_error [expr {abs($deficit)}]
+        foreach master $masters {
+            $pad swapMaster $master
+            if {max([net_slew $above], [net_slew [[$driver findITerm $input] getNet]], [net_slew $output_net]) \
+                > $::env(CLOCK_ECO_SLEW_TARGET)} {
+                continue
+            }
+            set error [expr {abs($deficit - [late_arrival $probe] + $base)}]
+            if {$error < $best_error - 1} {
+                set best $master
+                set best_error $error
+            }
+        }
+        if {$best eq ""} {
+            remove_buffers [sta::db_to_sta_inst $pad]
+            continue
+        }
+        $pad swapMaster $best
+        puts [format "clock eco: %s before %s, %.1f ps from its target against %.1f without, by estimate" \
+            [$best getName] [$driver getName] $best_error [expr {abs($deficit)}]]
+        incr kept
+    }
+    return $kept
+}
+
 # BUFFERS AFTER SRAM CLOCK GATES
 # The gate of a gated SRAM clock pin drives the pin alone, so a pad can stand only at the gate's
 # input, and there the smallest pad came out 28 ps later at the pin (a BUFx2 into the gate's clock
@@ -1273,6 +1329,11 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
     set names [clock_eco_present $leaves $outside]
     clock_eco_begin
     lassign [pad_leaves $leaves $names $pad_cells $window $dbu [list clock_eco_end $::clock_eco_spef]] pads late
+    set leaves [clock_eco_leaves]
+    set names [clock_eco_present $leaves $outside]
+    clock_eco_begin
+    incr pads [clock_eco_fast_pads $leaves $names $window]
+    clock_eco_end $::clock_eco_spef
     set leaves [clock_eco_leaves]
     set names [clock_eco_present $leaves $outside]
     clock_eco_begin
