@@ -16,10 +16,11 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, the sign-off command and the own checks"
 	@echo "make hand-mutants  hand-written mutants of the RTL (tests/cases/mutants) against the bench runs that they need"
 	@echo "make release-1.3  release 1.3 (and 1.2, its base) rebuilt and signed off from a clean clone of its release commit"
-	@echo "make repair-cases  each repair case alone (revision 04, releases 3.0 and 3.1): fails on the RTL before its repair, passes on the present RTL"
+	@echo "make repair-cases  each repair case alone (revision 04, releases 3.0, 3.1 and 3.2): fails on the RTL before its repair, passes on the present RTL"
 	@echo "make repair-cases-3.0  the second set alone (pinned_ways at 3 and 2 ways): fails on commit 653a457's RTL, passes on the present RTL; part of make repair-cases"
 	@echo "make repair-cases-3.1  pinned_ways, pinned_reads, pinned_write_stall, pinned_drop, pinned_two_banks and pinned_held_count at 2 and 3 ways: fail at 2 ways on commit 93e7f52's RTL, pass on the present RTL; part of make repair-cases"
-	@echo "make known-hangs  pinned_drop_chain at 2 and 3 ways: must hang at 2 ways while signoff/pending lists held-sectors-drop-chain; part of make repair-cases"
+	@echo "make repair-cases-3.2  pinned_drop_chain at 2 and 3 ways: fails at 2 ways on commit 242518a's RTL and passes on the present RTL; part of make repair-cases"
+	@echo "make known-hangs  pinned_drop_chain at 2 and 3 ways on the committed RTL, which must pass at both, and pinned_drop_chain_long, which must fail at 2 ways while signoff/pending lists drop-chain-long; part of make repair-cases"
 	@echo "make release-2.1  release 2.1 (and 2.0, its base) rebuilt and signed off from a clean clone of its release commit"
 	@echo "make release-3.0  release 3.0 rebuilt and signed off from a clean clone of its release commit, with that commit's flow"
 

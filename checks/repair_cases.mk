@@ -21,7 +21,7 @@ cd $(2) && $(REPAIR_VERILATOR) --Mdir $(REPAIR_BUILD)/$(1)/obj -I$(PROJECT_ROOT)
     || { tail -20 $(REPAIR_BUILD)/$(1)/build.log; exit 1; }
 endef
 
-# $(1): build folder name, $(2): FAIL, pass or HANG (a FAIL whose one error is stall_req stuck high), $(3): the cases
+# $(1): build folder name, $(2): FAIL or pass, $(3): the cases
 define repair_runs
 for name in $(3); do \
     log=$(REPAIR_BUILD)/$(1)/$$name.log; \
@@ -32,8 +32,6 @@ for name in $(3); do \
     case "$(2)" in \
       FAIL) echo "$$line" | grep -q ": FAIL, " && echo "$$last" | grep -q "^BENCH FAIL" || failed=1 ;; \
       pass) echo "$$line" | grep -q ": pass$$" && test "$$last" = "BENCH PASS" || failed=1 ;; \
-      HANG) echo "$$line" | grep -q ": FAIL, 1 errors$$" && echo "$$last" | grep -q "^BENCH FAIL" \
-          && grep -q "^ERROR .*stall_req still high" $$log || failed=1 ;; \
     esac; \
 done; \
 test -z "$$failed" || { echo "repair cases: some case did not end as expected on the $(1) RTL"; exit 1; }
@@ -41,7 +39,7 @@ endef
 
 .PHONY: repair-cases repair-cases-before repair-cases-after
 repair-cases: repair-cases-before repair-cases-after repair-cases-3.0-before repair-cases-3.0-after \
-    repair-cases-3.1-before repair-cases-3.1-after known-hangs
+    repair-cases-3.1-before repair-cases-3.1-after repair-cases-3.2-before repair-cases-3.2-after known-hangs
 
 repair-cases-before:
 	rm -rf $(REPAIR_BUILD)/rev03_source
@@ -134,14 +132,48 @@ repair-cases-3.1-before:
 repair-cases-3.1-after:
 	$(call release_3_1_cases,present_3.1,$(PROJECT_ROOT),pass)
 
-# KNOWN HANGS
-# pinned_drop_chain hangs at 2 ways on the present RTL, once rows dropped in turn in one bank
-# hold all six held sectors. The standard bench runs leave it out, and it runs alone here on
-# builds of the committed RTL with 3 and 2 ways per bank. At 3 ways it must pass. At 2 ways it
-# must end in the hang for as long as signoff/pending lists held-sectors-drop-chain, and must
-# pass once that row is gone, so the commit that mends the hang must also remove the row.
+# REPAIR CASES OF RELEASE 3.2
+# Revision 06 mends the hang at 2 ways in which the rows of one bank, each dropped with written held
+# sectors while the next row waits there, keep all six held sectors. pinned_drop_chain (four phases)
+# runs alone on builds with 2 and 3 ways per bank, once from the RTL of commit 242518a (revision 05)
+# and once from the present RTL. At 2 ways it must fail on revision 05 and pass on the present RTL.
+# At 3 ways it must pass on both.
+RELEASE_3_2_WAYS_CASES = pinned_drop_chain
+RELEASE_3_2_BASE_COMMIT = 242518ad99ec11e135a774c53d4979867906651a
+
+# $(1): build folder prefix, $(2): root of the RTL tree, $(3): FAIL or pass at 2 ways
+define release_3_2_cases
+$(call repair_ways_source,$(1)_ways3_source,$(2),3)
+$(call repair_ways_source,$(1)_ways2_source,$(2),2)
+$(call repair_bench,$(1)_ways3,$(REPAIR_BUILD)/$(1)_ways3_source)
+$(call repair_bench,$(1)_ways2,$(REPAIR_BUILD)/$(1)_ways2_source)
+@status=0; \
+( $(call repair_runs,$(1)_ways3,pass,$(RELEASE_3_2_WAYS_CASES)) ) || status=1; \
+( $(call repair_runs,$(1)_ways2,$(3),$(RELEASE_3_2_WAYS_CASES)) ) || status=1; \
+exit $$status
+endef
+
+.PHONY: repair-cases-3.2 repair-cases-3.2-before repair-cases-3.2-after
+repair-cases-3.2: repair-cases-3.2-before repair-cases-3.2-after
+
+repair-cases-3.2-before:
+	rm -rf $(REPAIR_BUILD)/rev05_3.2_source
+	mkdir -p $(REPAIR_BUILD)/rev05_3.2_source
+	git -C $(PROJECT_ROOT) archive $(RELEASE_3_2_BASE_COMMIT) rtl | tar -x -C $(REPAIR_BUILD)/rev05_3.2_source
+	$(call release_3_2_cases,rev05_3.2,$(REPAIR_BUILD)/rev05_3.2_source,FAIL)
+
+repair-cases-3.2-after:
+	$(call release_3_2_cases,present_3.2,$(PROJECT_ROOT),pass)
+
+# KNOWN HANGS AND LISTED MISSES
+# pinned_drop_chain, which the twelve bench runs leave out, runs alone on builds of the committed RTL
+# with 3 and 2 ways per bank and must pass at both. pinned_drop_chain_long (six phases) must pass at
+# 3 ways. At 2 ways it must fail for as long as signoff/pending lists drop-chain-long, and pass once
+# that row is gone: its reference model and phase checks expect rows A and B to hit in every phase,
+# which the dropped rows' ways of revision 06 do not keep.
 KNOWN_HANGS_CASES = pinned_drop_chain
-KNOWN_HANGS_KEY = held-sectors-drop-chain
+LISTED_MISS_CASES = pinned_drop_chain_long
+LISTED_MISS_KEY = drop-chain-long
 KNOWN_HANGS_COMMIT ?= HEAD
 KNOWN_HANGS_PENDING ?= $(PROJECT_ROOT)/signoff/pending
 
@@ -155,14 +187,15 @@ known-hangs:
 	$(call repair_bench,known_hangs_ways3,$(REPAIR_BUILD)/known_hangs_ways3_source)
 	$(call repair_bench,known_hangs_ways2,$(REPAIR_BUILD)/known_hangs_ways2_source)
 	@test -f $(KNOWN_HANGS_PENDING) || { echo "known hangs: no pending list at $(KNOWN_HANGS_PENDING)"; exit 1; }; \
-	if awk -v key=$(KNOWN_HANGS_KEY) '$$1 == key { found = 1 } END { exit !found }' $(KNOWN_HANGS_PENDING); then \
-	    expected=HANG; \
-	    echo "known hangs: $(KNOWN_HANGS_PENDING) lists $(KNOWN_HANGS_KEY), so the 2-way build must hang"; \
+	if awk -v key=$(LISTED_MISS_KEY) '$$1 == key { found = 1 } END { exit !found }' $(KNOWN_HANGS_PENDING); then \
+	    expected=FAIL; \
+	    echo "known hangs: $(KNOWN_HANGS_PENDING) lists $(LISTED_MISS_KEY), so $(LISTED_MISS_CASES) must fail at 2 ways"; \
 	else \
 	    expected=pass; \
-	    echo "known hangs: $(KNOWN_HANGS_PENDING) does not list $(KNOWN_HANGS_KEY), so the 2-way build must pass"; \
+	    echo "known hangs: $(KNOWN_HANGS_PENDING) does not list $(LISTED_MISS_KEY), so $(LISTED_MISS_CASES) must pass at 2 ways"; \
 	fi; \
 	status=0; \
-	( $(call repair_runs,known_hangs_ways3,pass,$(KNOWN_HANGS_CASES)) ) || status=1; \
-	( $(call repair_runs,known_hangs_ways2,$$expected,$(KNOWN_HANGS_CASES)) ) || status=1; \
+	( $(call repair_runs,known_hangs_ways3,pass,$(KNOWN_HANGS_CASES) $(LISTED_MISS_CASES)) ) || status=1; \
+	( $(call repair_runs,known_hangs_ways2,pass,$(KNOWN_HANGS_CASES)) ) || status=1; \
+	( $(call repair_runs,known_hangs_ways2,$$expected,$(LISTED_MISS_CASES)) ) || status=1; \
 	exit $$status

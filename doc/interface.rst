@@ -257,7 +257,8 @@ the bank timers do not advance in frozen cycles, and ``phy_rd_valid`` is 0 in th
 timing rule in this note is counted in unfrozen cycles.
 
 ``stall_req`` falls once the sector of every stalled access is valid or held (Row cache), or its row
-has been dropped.
+has been dropped. With 2 ways per bank it stays high after that until the miss-queue entries kept
+for dropped rows (Row cache) are free.
 The stalled access keeps its place in the host timeline, so its data and the data of every later
 command keep their order and their latency. Reads that had already reached their macro access before
 the freeze complete into a two-burst read buffer and wait there. Fills and evicts go on during a
@@ -307,12 +308,26 @@ Every RD16, WR16 or MWR16 of a held sector of that row is done on the held secto
 is written into a way. A read takes the held data three cycles after its macro slot, and a write
 merges into it in its slot. When the row gets a way, held sectors without data are given up, and
 once that way has been filled by the FILL_REQ that follows, each held sector is written into it,
-dirty if a write was done on it. The way stays pinned until then. A row dropped while it waits keeps
-its held sectors that have data, so the writes done on them stand. It is given a way without being
-opened as soon as its bank has no other row waiting and a way is free, and is then filled and written
-as above. Several such rows wait in turn. An ACT of the row before that finds its held sectors again. Every FILL_DATA frame counts in
+dirty if a write was done on it. The way stays pinned until then. Every FILL_DATA frame counts in
 counter 9. With 3 to 5 ways a freeze always leaves a way that the retry lookup can take, and no sector
 is held.
+
+A row dropped while it waits keeps the held sectors on which a write was done, so those writes stand,
+and gives up the others. It is given a way of its own bank without being opened, also while another
+row waits there, and is then filled and written as above. The way is the least recently used one that
+no fill, evict or host access pins and that has not held the bank's open row in that cycle or the
+two before. The row needs a free miss-queue entry beyond the kept ones (below), or any free entry once
+dropped rows keep four or more held sectors, and it is given its way in a cycle with no ACT, no other
+command of its bank and no lookup of its bank in the cycle before. Of several such rows the one with
+the most held sectors goes first. A resident row can thus be replaced with no command to its bank,
+and its next ACT is a miss. An ACT of the dropped row before it has a way finds its held sectors
+again.
+
+Miss-queue entries are kept for dropped rows. The held sectors that dropped rows keep are counted
+with the held sectors of waiting rows on which a write was done or is stalled, and each one above
+three keeps one entry, up to three. An ACT, a retry lookup or a FILL_REQ for held sectors takes an
+entry only while more entries than that are free, so such a miss can wait for a way although an
+entry is free.
 
 PRE and PRE all banks also drop the pending row of an open bank, and an ACT to a bank drops the row
 that waits there for a way. The stall of every access waiting on a dropped row is released, a read
@@ -720,6 +735,11 @@ and changes what is seen at the ports and in the violation log as listed below t
      - 3.1
      - leaves the count at 0xFFFFFFFF
      - clears it only with bit 31 set, and leaves it unchanged with bit 31 clear
+   * - 06
+     - 0x4C4D4D06
+     - 3.2
+     - leaves the count at 0xFFFFFFFF
+     - clears it only with bit 31 set, and leaves it unchanged with bit 31 clear
 
 From revision 03, a saved VIOL_COUNT written back (its bit 31 is always clear) leaves the count as it
 is. A saved VIOL_FIRST that holds an entry has bit 31, its valid bit, set, so writing it back still
@@ -759,6 +779,15 @@ held sector (Row cache), where revision 04 hung with ``stall_req`` high. Reads r
 writes are kept, and the row takes an extra FILL_REQ. With 3 to 5 ways revision 05 reads its own ID
 and is otherwise seen at the ports and registers exactly as revision 04.
 
+Revision 06 differs from revision 05 only with 2 ways per bank. There rows of one bank that are each
+dropped with written held sectors while the next row waits can no longer take all six held sectors,
+where revision 05 hung with ``stall_req`` high. A dropped row keeps only the held sectors that a write
+changed and is given a way also while another row of its bank waits, so a resident row can miss at
+its next ACT with no command of its bank in between. A miss can wait for a way while miss-queue
+entries kept for dropped rows are free, and a stall lasts until those entries are free (Stall, Row
+cache). With 3 to 5 ways revision 06 reads its own ID and is otherwise seen at the ports and
+registers exactly as revision 05.
+
 Revision 04 relies on the host keeping bursts apart on the DQ bus (Reads), as every revision's
 host must.
 
@@ -790,6 +819,10 @@ Where requests meet
    * - host write of a held sector against the write of that sector into its way
      - the held sector is written into the way in a cycle without a host write, so the write is in
        the way's copy either way
+   * - a dropped row given a way against an ACT of its bank
+     - either comes first: the ACT-2 lookup finds the row that the dropped row replaced a miss, or the
+       dropped row takes a way that the ACT left. Neither happens in the cycle of the ACT-1 or ACT-2
+       command, nor in the cycle after an ACT-2 lookup of that bank
    * - access of a held sector against a PRE or ACT that drops its row
      - accesses still under way are released as for any dropped row, and writes already done on the
        held sector stand

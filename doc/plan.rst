@@ -1021,12 +1021,11 @@ pinning write are not on chip: the stalled accesses get their sectors without a 
   fill. Bound entries pin the way until they have been written into it. After the fill of that way
   completes, they are written in one at a time through the macro port, last in its order and never
   in a cycle with a host write at the port, and set the dirty bit if a write merged.
-- A PRE, PRE all banks or ACT that drops the waiting row frees its entries without data and keeps
-  those with data, so the writes done on them stand. Accesses still under way are released as for
-  any dropped row. The kept entries put their row back into the bank's pending register as soon as no
-  other row waits there (``row_apart`` marks it as not the open row), and the retry lookup then
-  allocates it without touching the open row. An ACT of that row before then makes the entries live
-  again.
+- A PRE, PRE all banks or ACT that drops the waiting row keeps the entries that a write changed, so
+  those writes stand, and frees the others, whose bytes the emulator still holds. Accesses still
+  under way are released as for any dropped row. The kept entries wait for their row to be given a
+  way of its bank without being opened (Revision 06). An ACT of that row before then makes the
+  entries live again.
 - The unit and its paths exist only at ``WAYS`` 2. With 3 to 5 ways at most two accesses of a bank
   keep their ways through a freeze (above), so a way is always left, and the 4-way netlist is that
   of revision 04 with the new ID.
@@ -1041,11 +1040,8 @@ another freeze can start, 6 cycles after. The bank's row then gets that way as s
 has an entry, and its held sectors are freed by its fill, which needs no host time. Six entries cover
 two such freezes back to back.
 
-Rows dropped with data keep their entries until their bank has no other row waiting. A host that
-drops each new row of one bank while the miss queue is full and the emulator holds its answers back
-can fill all six entries with such rows, and the next stalled access in that bank then finds none
-while its ways are pinned by writes that its own freeze holds: the core hangs. ``pinned_drop_chain``
-shows it in the fourth such row (``make known-hangs``), and it stays open (signoff/pending).
+Entries kept by dropped rows are freed only once their row is given a way, and revision 06 bounds how
+many they hold.
 
 Release 3.1 is revision 05 laid out again from synthesis, in the same outline with the same ports,
 pins and pin order. On the new netlist, whose placement moved the clock gates of the wide data
@@ -1074,6 +1070,51 @@ The layout of run 049 has 13,515 um2 of cells, every ``ck_core`` sink between 30
 SS with 736 within 5 ps of an edge, clock-tree slew at most 47.8 ps, and hold buffers at 0.85% of the
 cell area. Global routing ends with 7 edges one track over the reserve, six of them in the channel at
 x 251 um where run 043 also overflowed (signoff/pending).
+
+Revision 06
+-----------
+
+Revision 06 (ID 0x4C4D4D06) mends the hang that revision 05 left at 2 ways. A dropped row with
+written entries waited for a way only while no other row waited in its bank, so a host that dropped
+each new row of one bank while the miss queue was full and the emulator held a frame back could leave
+three dropped rows on all six entries. The next stalled access in that bank then had neither an
+entry nor a way (``pinned_drop_chain``). We give dropped rows ways early enough that they hold at
+most three entries whenever a freeze begins.
+
+- A dropped row keeps only the entries that a write changed (Revision 05).
+- The row directory gives a dropped row a way of its own bank without opening it, in a cycle with
+  no ACT, no other command of that bank and no lookup of that bank in the cycle before. The way is
+  the least recently used one that is neither pinned nor busy and has not held the bank's open row in
+  that cycle or the two before, because an access to the open row may not yet show among the pinned
+  ways. Of the dropped rows whose bank has such a way, the one with the most entries goes first. The
+  EVICT of a dirty victim and the FILL_REQ follow as for a retry, and the entries are bound to the
+  way and written into it as in revision 05.
+- Miss entries are kept for dropped rows. The entries of dropped rows and the live entries with a
+  write stalled or done are counted, and each one above three keeps a miss entry, up to three. ACT
+  misses, retries and fetches leave the kept entries free, and ``stall_req`` stays high until they
+  are free, since the host could fill them once it runs again. A dropped row takes a kept entry only
+  once dropped rows hold four or more entries, so resident rows are replaced by dropped rows only
+  when the entries are needed or a miss entry is plainly free. ``pinned_drop_chain`` keeps its two
+  resident rows in every phase.
+
+Six entries then suffice. A freeze needs at most three (Revision 05), and during it the entries of
+rows with a way and of rows still waiting from an earlier freeze are freed, because fills go on and
+such a row's bank has a free way again. What a freeze can find taken is the entries of dropped rows,
+and these are three or fewer when it begins:
+
+- Dropped rows gain entries only at a drop, and only entries that were counted while their row
+  waited. A drop that brings them to four or more therefore finds at least one miss entry kept and
+  free.
+- The pins of the dropped row's bank came from accesses before the row's ACT, which reach their
+  macros before the row's own writes, so the bank has a free way from the drop on. Pinning both ways
+  again takes the host an ACT and an access, so a dropped row is given a way within the next few
+  cycles, before another freeze can begin.
+- That row has at least as many entries as the row just dropped, so the count falls back to what it
+  was before the drop, three or fewer.
+
+Three entries for dropped rows and three for the freeze make six. The logic is built only at
+``WAYS`` 2, and with 3 to 5 ways every new term is a constant, so the 4-way netlist is revision 05's
+with the new ID.
 
 Fill
 ----

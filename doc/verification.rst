@@ -549,14 +549,73 @@ ended undecided (exit 2), which fails ``make equivalence-layout``.
 Not covered at 2 ways: a link reset during a fetch, a read of a held sector at the read-after-write
 boundary and a lookup in the last cycle of the fill of a way with held sectors.
 
-``pinned_drop_chain`` stays in as a failing case. One bank's new rows are each dropped, with a
-written held sector, by the next row's PRE and ACT while the miss queue is full and a fill frame is
-held back, so the dropped rows keep their held sectors and cannot get a way while the next row
-waits. In the fourth such row (the third on four held sectors) a stalled access finds all six taken
-and the core hangs; at 3 ways the case passes. ``make known-hangs`` requires it to fail at 2 ways while
-signoff/pending lists ``held-sectors-drop-chain``, and it is not in the twelve runs. ``pinned_two_banks``
-holds at most three held sectors at once, because two of bank 4's reads fit before its freeze and
-the third's held sector is given up when the row gets its way.
+``pinned_two_banks`` holds at most three held sectors at once, because two of bank 4's reads fit
+before its freeze and the third's held sector is given up when the row gets its way.
+
+Repair cases of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 06 mends the hang at 2 ways in which one bank's rows, each dropped with written held
+sectors while the next row waits in that bank, kept all six held sectors. ``pinned_drop_chain``
+and ``pinned_drop_chain_long`` drive it, each alone by ``+case``, and neither is in the twelve runs.
+``make repair-cases-3.2``, part of ``make repair-cases`` and so of CI, builds the RTL of commit
+242518a (revision 05) and the present RTL at 2 and at 3 ways. ``pinned_drop_chain`` must fail at 2
+ways on revision 05 and pass at 3 ways there, and pass at both on the present RTL. ``make
+known-hangs`` runs both cases on the committed RTL: ``pinned_drop_chain`` must pass at 3 and 2 ways,
+and ``pinned_drop_chain_long`` must pass at 3 ways and fail at 2 ways while signoff/pending lists
+``drop-chain-long`` (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - case
+     - what the bench drives
+     - checked beyond the checkers
+   * - ``pinned_drop_chain``
+     - every timing parameter 0, WL 19, RL 17. Bank 3 holds rows A and B, filled. Four phases 64
+       cycles apart: PRE of bank 3 (from the second phase on), ACT and MWR16 with AP of A sector 10
+       and of B sector 11, ACT of a new row E, RD16 of sector 0 and WR16 of sector 1, then misses in
+       banks 12, 14 and 15 and their PREs. E's FILL_DATA frame is held after sector 1 until the next
+       phase's ``stall_req`` rises. Phase k's MWR16s write only the bytes whose index is k modulo 4
+     - ``stall_req`` rises in cycle 4 of each RD16 of E and falls within 20,000 cycles, with E's frame
+       held after sector 1. E's read returns its sector. Sectors 0, 1, 10 and 11 of A, B and every E
+       then read back every write in its own row and nowhere else, and nothing is logged
+   * - ``pinned_drop_chain_long``
+     - the same in six phases, and phase k's MWR16s write only the bytes whose index is k modulo 8.
+       Five dropped rows and the last row's two stalled accesses need more than six held sectors,
+       so dropped rows must take ways of bank 3 between phases
+     - as for ``pinned_drop_chain``, over A, B and the six rows E
+
+At 2 ways each dropped row of bank 3 keeps two written held sectors. On revision 05 the stall of the
+fourth phase stays high with every FILL_REQ answered and the link idle (``stall_req still high 20000
+cycles after the accesses of row E in bank 3``, 1 error). ``pinned_drop_chain_long`` hangs there in
+the same phase with the same message, at seeds 1 to 3. At 3 ways E takes the free way and nothing
+is held, and both cases pass on revision 05 and on the present RTL. On the present RTL
+``pinned_drop_chain`` passes at 2 and 3 ways, and at 2 ways with seeds 1 to 5.
+
+``pinned_drop_chain_long`` fails at 2 ways on the present RTL with 10 errors and no hang, a listed
+miss (signoff/pending, ``drop-chain-long``). In phase 4 the dropped row E0 is given bank 3's least
+recently used way, which holds A, as the interface's Row cache now allows. The reference model
+learns of a dropped row's way only from its FILL_REQ, about 400 cycles after A's EVICT, so it
+expects phase 4's ACT of A to hit where the core misses. A's MWR16 then stalls 12 cycles earlier
+than the case's phase check expects, the ACT of B drops the waiting row A, and that MWR16 is dropped
+with it, as the interface says for every write to a dropped row. Its bytes are then missing from A's
+EVICT and read-back. The case and the model still hold revision 05's rule that A and B hit in every
+phase, which six held sectors cannot keep for six such phases. They have not been brought to the
+new rule.
+
+At 2 ways the reference model keeps, per bank, every fetch without a way whose frame is still due
+and every dropped row whose held sectors wait for a way, with those sectors and whether a write was
+done on them, because one bank can hold several of each in a chain like this one.
+
+A dropped row could also wait behind the lowest-numbered dropped row of another bank that has a row
+waiting. We found no legal sequence at 2 ways that shows a hang or a lost write through it, and no
+case is kept for it. The other bank holds a waiting row through a freeze only if the freeze's own
+pins hold its ways, so outside the stalling bank that row gets a way as soon as the miss queue
+drains, which every freeze needs for its own fetch. In trial chains of three to five phases over
+banks 3 and 9, with two or three stalled accesses in the last phase, revision 05 hung only where the
+stalling bank's own dropped rows and stalled accesses needed more than six held sectors.
 
 Conventions the bench assumes
 -----------------------------

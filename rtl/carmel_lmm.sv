@@ -126,9 +126,13 @@ module carmel_lmm
   logic [3:0]                capture_bank;
   logic [ROW_BITS-1:0]       capture_row;
   logic [5:0]                capture_sector;
-  logic                      repend_wanted;
-  logic [3:0]                repend_bank;
-  logic [ROW_BITS-1:0]       repend_row;
+  logic                      apart_wanted;
+  logic [3:0]                apart_bank;
+  logic [ROW_BITS-1:0]       apart_row;
+  logic [BANKS-1:0]          apart_ready;
+  logic [1:0]                miss_kept;
+  logic                      apart_over;
+  logic [ENTRY_BITS:0]       miss_free;
   logic                      pend_valid;
   logic [3:0]                pend_bank;
   logic [ROW_BITS-1:0]       pend_row;
@@ -250,9 +254,13 @@ module carmel_lmm
     .fetch_valid        (fetch_valid),
     .fetch_bank         (fetch_bank),
     .fetch_row          (fetch_row),
-    .repend_wanted      (repend_wanted),
-    .repend_bank        (repend_bank),
-    .repend_row         (repend_row),
+    .apart_wanted       (apart_wanted),
+    .apart_bank         (apart_bank),
+    .apart_row          (apart_row),
+    .apart_ready        (apart_ready),
+    .miss_kept          (miss_kept),
+    .apart_over         (apart_over),
+    .miss_free          (miss_free),
     .pend_valid         (pend_valid),
     .pend_bank          (pend_bank),
     .pend_row           (pend_row),
@@ -349,9 +357,13 @@ module carmel_lmm
     .pend_valid         (pend_valid),
     .pend_bank          (pend_bank),
     .pend_row           (pend_row),
-    .repend_wanted      (repend_wanted),
-    .repend_bank        (repend_bank),
-    .repend_row         (repend_row),
+    .apart_wanted       (apart_wanted),
+    .apart_bank         (apart_bank),
+    .apart_row          (apart_row),
+    .apart_ready        (apart_ready),
+    .miss_kept          (miss_kept),
+    .apart_over         (apart_over),
+    .miss_free          (miss_free),
     .way_in_use         (way_in_use)
   );
 
@@ -371,6 +383,7 @@ module carmel_lmm
     .fetch_bank         (fetch_bank),
     .fetch_row          (fetch_row),
     .miss_ready         (miss_ready),
+    .miss_free          (miss_free),
     .way_busy           (way_busy),
     .fill_done          (fill_done),
     .head_ways          (head_ways),

@@ -62,9 +62,13 @@ module lmm_data_path
   input  logic                      pend_valid,
   input  logic [3:0]                pend_bank,
   input  logic [ROW_BITS-1:0]       pend_row,
-  output logic                      repend_wanted,
-  output logic [3:0]                repend_bank,
-  output logic [ROW_BITS-1:0]       repend_row,
+  output logic                      apart_wanted,
+  output logic [3:0]                apart_bank,
+  output logic [ROW_BITS-1:0]       apart_row,
+  input  logic [BANKS-1:0]          apart_ready,
+  output logic [1:0]                miss_kept,
+  output logic                      apart_over,
+  input  logic [ENTRY_BITS:0]       miss_free,
   output logic [BANKS*WAYS-1:0]     way_in_use       // host access decided, macro access to come
 );
 
@@ -103,7 +107,12 @@ module lmm_data_path
   logic [3:0]          waiting_valid;
   logic [3:0][3:0]     waiting_bank;
   logic [3:0][5:0]     waiting_sector;
+  logic [3:0]          waiting_write;
   logic                reissue_grant;
+  logic                stall_write;
+  logic                stall_extend;
+
+  assign stall_write = (cmd_kind == CMD_WR) | (cmd_kind == CMD_MWR);
 
   lmm_stall_control u_stall_control (
     .clk                (clk),
@@ -115,6 +124,8 @@ module lmm_data_path
     .stall_way          (stall_way),
     .stall_way_live     (stall_way_live),
     .stall_reissue      (stall_reissue),
+    .stall_write        (stall_write),
+    .stall_extend       (stall_extend),
     .row_event          (row_event),
     .stall_query_bank   (stall_query_bank),
     .stall_query_way    (stall_query_way),
@@ -137,7 +148,8 @@ module lmm_data_path
     .way_in_use         (stall_way_in_use),
     .waiting_valid      (waiting_valid),
     .waiting_bank       (waiting_bank),
-    .waiting_sector     (waiting_sector)
+    .waiting_sector     (waiting_sector),
+    .waiting_write      (waiting_write)
   );
 
   assign freeze      = stall_delay2;
@@ -370,6 +382,7 @@ module lmm_data_path
       .waiting_valid  (waiting_valid),
       .waiting_bank   (waiting_bank),
       .waiting_sector (waiting_sector),
+      .waiting_write  (waiting_write),
       .pend_valid     (pend_valid),
       .pend_bank      (pend_bank),
       .pend_row       (pend_row),
@@ -381,9 +394,12 @@ module lmm_data_path
       .fetch_fire     (fetch_valid),
       .fetch_bank     (fetch_bank),
       .fetch_row      (fetch_row),
-      .repend_wanted  (repend_wanted),
-      .repend_bank    (repend_bank),
-      .repend_row     (repend_row),
+      .apart_wanted   (apart_wanted),
+      .apart_bank     (apart_bank),
+      .apart_row      (apart_row),
+      .apart_ready    (apart_ready),
+      .miss_kept      (miss_kept),
+      .apart_over     (apart_over),
       .capture_valid  (capture_valid),
       .capture_bank   (capture_bank),
       .capture_row    (capture_row),
@@ -423,11 +439,16 @@ module lmm_data_path
       .dirty_sector   (held_dirty_sector),
       .way_in_use     (held_way_in_use)
     );
+
+    assign stall_extend = miss_free < (ENTRY_BITS+1)'(miss_kept);
   end else begin : g_no_held
+    assign stall_extend      = 1'b0;
     assign fetch_wanted      = '0;
-    assign repend_wanted     = 1'b0;
-    assign repend_bank       = '0;
-    assign repend_row        = '0;
+    assign apart_wanted      = 1'b0;
+    assign apart_bank        = '0;
+    assign apart_row         = '0;
+    assign miss_kept         = '0;
+    assign apart_over        = 1'b0;
     assign stall_query_held  = 1'b0;
     assign read_held         = 1'b0;
     assign read_held_data    = '0;

@@ -17,6 +17,7 @@ module lmm_fill_evict
   input  logic [3:0]            fetch_bank,
   input  logic [ROW_BITS-1:0]   fetch_row,
   output logic                  miss_ready,
+  output logic [ENTRY_BITS:0]   miss_free,        // free entries, at 2 ways
   output logic [BANKS*WAYS-1:0] way_busy,
   output logic                  fill_done,
   output logic [BANKS*WAYS-1:0] head_ways,
@@ -114,6 +115,7 @@ module lmm_fill_evict
     .fetch_bank         (fetch_bank),
     .fetch_row          (fetch_row),
     .miss_ready         (miss_ready),
+    .miss_free          (miss_free),
     .way_busy           (way_busy),
     .head_ways          (head_ways),
     .desc_push          (desc_push),

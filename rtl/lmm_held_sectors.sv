@@ -11,6 +11,7 @@ module lmm_held_sectors
   input  logic [3:0]            waiting_valid,    // stall table entries on waiting rows, sector not found
   input  logic [3:0][3:0]       waiting_bank,
   input  logic [3:0][5:0]       waiting_sector,
+  input  logic [3:0]            waiting_write,    // those entries hold a WR16 or MWR16
   input  logic                  pend_valid,       // a row became its bank's waiting row
   input  logic [3:0]            pend_bank,
   input  logic [ROW_BITS-1:0]   pend_row,
@@ -22,9 +23,12 @@ module lmm_held_sectors
   input  logic                  fetch_fire,
   input  logic [3:0]            fetch_bank,
   input  logic [ROW_BITS-1:0]   fetch_row,
-  output logic                  repend_wanted,    // a dropped row with held data needs a way
-  output logic [3:0]            repend_bank,
-  output logic [ROW_BITS-1:0]   repend_row,
+  output logic                  apart_wanted,     // a dropped row with written held sectors needs a way
+  output logic [3:0]            apart_bank,
+  output logic [ROW_BITS-1:0]   apart_row,
+  input  logic [BANKS-1:0]      apart_ready,
+  output logic [1:0]            miss_kept,        // miss entries kept for dropped rows
+  output logic                  apart_over,       // dropped rows hold four or more entries
   input  logic                  capture_valid,
   input  logic [3:0]            capture_bank,
   input  logic [ROW_BITS-1:0]   capture_row,
@@ -69,7 +73,8 @@ module lmm_held_sectors
 
   // ENTRIES
   // Live while the entry's row is its bank's waiting row, bound once the row has a way. An entry
-  // with data whose row was dropped is neither, and waits for its row to wait or get a way again.
+  // that a write changed whose row was dropped is neither, and waits for its row to wait or get a
+  // way again.
   logic [ENTRIES-1:0]                entry_valid;
   logic [ENTRIES-1:0]                entry_live;
   logic [ENTRIES-1:0]                entry_bound;
@@ -78,6 +83,7 @@ module lmm_held_sectors
   logic [ENTRIES-1:0]                entry_filled;     // its way has been filled, write it there
   logic [ENTRIES-1:0]                entry_dirty;
   logic [ENTRIES-1:0]                entry_closed;
+  logic [ENTRIES-1:0]                entry_write_due;  // a write of its sector waits or was done
   logic [ENTRIES-1:0][3:0]           entry_bank;
   logic [ENTRIES-1:0][5:0]           entry_sector;
   logic [ENTRIES-1:0][WAY_BITS-1:0]  entry_way;
@@ -122,6 +128,7 @@ module lmm_held_sectors
   logic [3:0]         first_uncovered;
   logic [3:0]         new_bank;
   logic [5:0]         new_sector;
+  logic               new_write;
   logic [ENTRIES-1:0] allocate;
 
   always_comb begin
@@ -136,12 +143,14 @@ module lmm_held_sectors
     first_uncovered = '0;
     new_bank        = '0;
     new_sector      = '0;
+    new_write       = 1'b0;
     for (int stall = 3; stall >= 0; stall--) begin
       if (uncovered[stall]) begin
         first_uncovered        = '0;
         first_uncovered[stall] = 1'b1;
         new_bank               = waiting_bank[stall];
         new_sector             = waiting_sector[stall];
+        new_write              = waiting_write[stall];
       end
     end
     allocate = '0;
@@ -149,6 +158,21 @@ module lmm_held_sectors
       if (!entry_valid[index]) begin
         allocate = '0;
         allocate[index] = |first_uncovered;
+      end
+    end
+  end
+
+  // WRITES DUE
+  // A stalled write of a live entry's sector marks it, from its own freeze on, before its data.
+  logic [ENTRIES-1:0] write_seen;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      write_seen[index] = 1'b0;
+      for (int stall = 0; stall < 4; stall++) begin
+        if (waiting_valid[stall] && waiting_write[stall] && waiting_bank[stall] == entry_bank[index]
+            && waiting_sector[stall] == entry_sector[index])
+          write_seen[index] = 1'b1;
       end
     end
   end
@@ -163,21 +187,74 @@ module lmm_held_sectors
   end
 
   // WAY FOR A DROPPED ROW
-  logic [ENTRIES-1:0] apart_first;
+  // Of the dropped rows whose bank has a way to give, the one with the most entries is offered,
+  // lowest entry first among equals.
+  logic [ENTRIES-1:0]                apart_offer;
+  logic [ENTRIES-1:0]                apart_first;
+  logic [ENTRIES-1:0][INDEX_BITS:0]  apart_size;
 
   always_comb begin
-    apart_first = '0;
-    for (int index = ENTRIES - 1; index >= 0; index--) begin
-      if (entry_apart[index]) begin
-        apart_first = '0;
-        apart_first[index] = 1'b1;
+    for (int index = 0; index < ENTRIES; index++) begin
+      apart_offer[index] = entry_apart[index] & apart_ready[entry_bank[index]];
+      apart_size[index]  = '0;
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (entry_apart[other] && entry_bank[other] == entry_bank[index] && entry_row[other] == entry_row[index])
+          apart_size[index] = apart_size[index] + 1'b1;
+      end
+    end
+    for (int index = 0; index < ENTRIES; index++) begin
+      apart_first[index] = apart_offer[index];
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (apart_offer[other] && ((apart_size[other] > apart_size[index])
+            || (apart_size[other] == apart_size[index] && other < index)))
+          apart_first[index] = 1'b0;
       end
     end
   end
 
-  assign repend_wanted = |entry_apart;
-  assign repend_bank   = entry_bank[index_of(apart_first)];
-  assign repend_row    = entry_row[index_of(apart_first)];
+  assign apart_wanted = |apart_offer;
+  assign apart_bank   = entry_bank[index_of(apart_first)];
+  assign apart_row    = entry_row[index_of(apart_first)];
+
+  // MISS ENTRIES KEPT
+  // A freeze takes at most three entries, so dropped rows may keep three without harm. A live
+  // entry with a write due is kept if its row is dropped, so each such entry above that total
+  // keeps a miss entry free for a dropped row, and dropped rows take the kept entries only once
+  // they hold four or more.
+  logic [ENTRIES-1:0]    entry_written;
+  logic [INDEX_BITS:0]   apart_count;
+  logic [INDEX_BITS:0]   written_count;
+  logic [INDEX_BITS+1:0] held_total;
+
+  assign entry_written = entry_valid & entry_live & entry_write_due;
+
+  always_comb begin
+    apart_count   = '0;
+    written_count = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      apart_count   = apart_count + (INDEX_BITS+1)'(entry_apart[index]);
+      written_count = written_count + (INDEX_BITS+1)'(entry_written[index]);
+    end
+    held_total = (INDEX_BITS+2)'(apart_count) + (INDEX_BITS+2)'(written_count);
+  end
+
+  // The kept entries follow the counts in the same cycle, so that a fetch for the first entry
+  // of a freeze already leaves them.
+  always_comb begin
+    if (held_total >= (INDEX_BITS+2)'(6))
+      miss_kept = 2'd3;
+    else if (held_total >= (INDEX_BITS+2)'(3))
+      miss_kept = 2'(held_total - (INDEX_BITS+2)'(3));
+    else
+      miss_kept = 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      apart_over <= 1'b0;
+    else
+      apart_over <= apart_count >= (INDEX_BITS+1)'(4);
+  end
 
   // ROW EVENTS, aligned with row_event
   logic                alloc_seen;
@@ -253,6 +330,7 @@ module lmm_held_sectors
   logic [ENTRIES-1:0] given_way;
   logic [ENTRIES-1:0] given_up;
   logic [ENTRIES-1:0] dropped;
+  logic [ENTRIES-1:0] dropped_free;
   logic [ENTRIES-1:0] closed;
   logic [ENTRIES-1:0] waits_again;
   logic [ENTRIES-1:0] way_filled;
@@ -271,6 +349,10 @@ module lmm_held_sectors
     end
   end
 
+  // A dropped row keeps only the entries that a write changed, because the emulator still holds
+  // the bytes of the others.
+  assign dropped_free = dropped & ~(entry_held & (entry_dirty | write_hit | waits_again));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid     <= '0;
@@ -281,6 +363,7 @@ module lmm_held_sectors
       entry_filled    <= '0;
       entry_dirty     <= '0;
       entry_closed    <= '0;
+      entry_write_due <= '0;
     end else begin
       for (int index = 0; index < ENTRIES; index++) begin
         if (allocate[index]) begin
@@ -292,7 +375,8 @@ module lmm_held_sectors
           entry_filled[index]    <= 1'b0;
           entry_dirty[index]     <= 1'b0;
           entry_closed[index]    <= 1'b0;
-        end else if ((dropped[index] && !entry_held[index]) || given_up[index] || (move_grant && move_pick[index])) begin
+          entry_write_due[index] <= new_write;
+        end else if (dropped_free[index] || given_up[index] || (move_grant && move_pick[index])) begin
           entry_valid[index] <= 1'b0;
           entry_live[index]  <= 1'b0;
           entry_bound[index] <= 1'b0;
@@ -315,6 +399,8 @@ module lmm_held_sectors
             entry_filled[index] <= 1'b1;
           if (write_hit[index])
             entry_dirty[index] <= 1'b1;
+          if (write_hit[index] || (write_seen[index] && entry_live[index]))
+            entry_write_due[index] <= 1'b1;
           if (closed[index] && !waits_again[index])
             entry_closed[index] <= 1'b1;
         end

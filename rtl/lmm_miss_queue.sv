@@ -17,6 +17,7 @@ module lmm_miss_queue
   input  logic [3:0]            fetch_bank,
   input  logic [ROW_BITS-1:0]   fetch_row,
   output logic                  miss_ready,
+  output logic [ENTRY_BITS:0]   miss_free,        // free entries, at 2 ways
   output logic [BANKS*WAYS-1:0] way_busy,
   output logic [BANKS*WAYS-1:0] head_ways,        // way of the head miss, freed by fill_done
   output logic                  desc_push,
@@ -136,6 +137,20 @@ module lmm_miss_queue
     end else begin
       miss_ready <= core_run && (count_kept < (ENTRY_BITS+1)'(MISS_ENTRIES));
     end
+  end
+
+  // Counted like miss_ready, so that it is nonzero exactly when miss_ready is high
+  if (WAYS == 2) begin : g_free
+    always_ff @(posedge clk) begin
+      if (!rst_n || !core_run)
+        miss_free <= '0;
+      else if (alloc_valid || fetch_valid)
+        miss_free <= (ENTRY_BITS+1)'(MISS_ENTRIES - 1) - count_kept;
+      else
+        miss_free <= (ENTRY_BITS+1)'(MISS_ENTRIES) - count_kept;
+    end
+  end else begin : g_no_free
+    assign miss_free = '0;
   end
 
   // BUSY WAYS

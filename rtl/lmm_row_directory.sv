@@ -30,9 +30,13 @@ module lmm_row_directory
   output logic                      fetch_valid,
   output logic [3:0]                fetch_bank,
   output logic [ROW_BITS-1:0]       fetch_row,
-  input  logic                      repend_wanted,   // a dropped row with held data waits again
-  input  logic [3:0]                repend_bank,
-  input  logic [ROW_BITS-1:0]       repend_row,
+  input  logic                      apart_wanted,    // a dropped row with written held sectors
+  input  logic [3:0]                apart_bank,
+  input  logic [ROW_BITS-1:0]       apart_row,
+  output logic [BANKS-1:0]          apart_ready,     // a way that a dropped row may take now
+  input  logic [1:0]                miss_kept,       // miss entries kept for dropped rows
+  input  logic                      apart_over,      // dropped rows may take the kept entries
+  input  logic [ENTRY_BITS:0]       miss_free,       // free miss entries, at 2 ways
   output logic                      pend_valid,      // a row became its bank's waiting row, a cycle late
   output logic [3:0]                pend_bank,
   output logic [ROW_BITS-1:0]       pend_row,
@@ -162,19 +166,35 @@ module lmm_row_directory
   logic             retry_fire;
   logic [BANKS-1:0] row_waiting;    // pending register holds a row, open or closed by AP
 
+  // MISS ENTRIES KEPT
+  // At 2 ways ACT misses, retries and fetches leave the kept entries free for rows dropped with
+  // written held sectors.
+  logic miss_room;
+
+  assign miss_room = miss_ready & ((miss_kept == 2'd0) | (miss_free > (ENTRY_BITS+1)'(miss_kept)));
+
   assign retry_ready  = |(retry_banks & row_waiting & victim_found);
   assign retry_cancel = |(cancel_banks & retry_banks);
-  assign retry_fire   = retry_valid & retry_ready & !act2 & miss_ready & !retry_cancel;
+  assign retry_fire   = retry_valid & retry_ready & !act2 & miss_room & !retry_cancel & !apart_fire;
 
-  // ROW WAITING APART
-  // At 2 ways a dropped row whose held sectors have data waits again in its bank's pending register
-  // while no other row waits there, beside whatever row is open, and takes a way from the retry
-  // lookup without touching the open row.
-  logic             repend_fire;
-  logic [BANKS-1:0] repend_banks;
-  logic [BANKS-1:0] row_apart;
+  // DROPPED ROW LOOKUP
+  // At 2 ways a row dropped with written held sectors is given a way of its own bank, without its
+  // pending register, open row or waiting flag, in a cycle that no other lookup or fetch takes.
+  // It goes ahead of retries and fetches, never beside an ACT, whose selected tags would need a
+  // forward, and never beside a command of the row's own bank. It takes a kept miss entry only
+  // once dropped rows hold four or more held sectors.
+  logic                apart_fire;
+  logic [BANKS-1:0]    apart_banks;
+  logic [WAY_BITS-1:0] apart_way;
+  logic [BANKS-1:0]    apart_wait;      // bank looked up in the cycle before
+  logic                apart_room;
+  logic                apart_bank_command;
 
-  assign repend_banks = {BANKS{repend_fire}} & bank_onehot(repend_bank);
+  assign apart_room         = miss_ready & (apart_over | miss_room);
+  assign apart_bank_command = cmd_valid & (cmd_bank == apart_bank);
+  assign apart_fire         = apart_wanted & apart_ready[apart_bank] & apart_room & !act1 & !act2 & !apart_bank_command
+                            & !apart_wait[apart_bank];
+  assign apart_banks        = {BANKS{apart_fire}} & bank_onehot(apart_bank);
 
   // BANK LOOKUP
   logic [WAYS-1:0]     hit_ways;
@@ -212,19 +232,23 @@ module lmm_row_directory
 
   assign hit         = |hit_ways;
   assign act2_victim = select_victim;
-  assign act2_room   = miss_ready & select_found;
+  assign act2_room   = miss_room & select_found;
 
-  assign alloc_try   = (act2 & act2_room) | retry_fire;
+  assign alloc_try   = (act2 & act2_room) | retry_fire | apart_fire;
   assign alloc_valid = alloc_try & !(act2 & hit);
-  assign alloc_bank  = act2 ? select_bank : retry_bank;
-  assign alloc_way   = act2 ? act2_victim : retry_victim;
-  assign alloc_row   = act2 ? cmd_row : retry_row;
+  assign alloc_bank  = act2 ? select_bank : (apart_fire ? apart_bank : retry_bank);
+  assign alloc_way   = act2 ? act2_victim : (apart_fire ? apart_way : retry_victim);
+  assign alloc_row   = act2 ? cmd_row : (apart_fire ? apart_row : retry_row);
   assign alloc_ways  = way_onehot(alloc_way);
-  assign alloc_banks = act2 ? select_banks : retry_banks;
+  assign alloc_banks = act2 ? select_banks : (apart_fire ? apart_banks : retry_banks);
   assign write_ways  = {WAYS{alloc_valid}} & alloc_ways;
   assign used_ways   = ({WAYS{act2}} & hit_ways) | write_ways;
 
-  assign lookup_banks    = ({BANKS{act2}} & select_banks) | ({BANKS{retry_fire}} & retry_banks);
+  // A dropped row's lookup changes the tags, LRU and select copy of its bank, never its open row
+  logic [BANKS-1:0] row_lookup_banks;
+
+  assign row_lookup_banks = ({BANKS{act2}} & select_banks) | ({BANKS{retry_fire}} & retry_banks);
+  assign lookup_banks     = row_lookup_banks | apart_banks;
   assign lookup_resident = (act2 & hit) | alloc_valid;
   assign lookup_way      = (act2 & hit) ? way_number(hit_ways) : alloc_way;
 
@@ -242,7 +266,7 @@ module lmm_row_directory
         victim_tag_valid = victim_tag_valid | select_tag_valid[way];
       end
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (!act2 & retry_banks[bank] & alloc_ways[way]) begin
+        if (!act2 & (apart_fire ? apart_banks[bank] : retry_banks[bank]) & alloc_ways[way]) begin
           victim_tag       = victim_tag | tag[bank][way];
           victim_tag_valid = victim_tag_valid | tag_valid[bank][way];
         end
@@ -308,7 +332,7 @@ module lmm_row_directory
     // Enabled for every lookup of the bank, hit or miss, so the compare stays off the gate enable
     lmm_clock_gate u_lookup_gate (
       .clk       (clk),
-      .enable    (!rst_n | lookup_banks[bank] | repend_banks[bank]),
+      .enable    (!rst_n | lookup_banks[bank]),
       .scan_en   (scan_en),
       .gated_clk (lookup_clk)
     );
@@ -323,8 +347,6 @@ module lmm_row_directory
     always_ff @(posedge lookup_clk) begin
       if (act2)
         bank_pending_row <= cmd_row;
-      else if (repend_banks[bank])
-        bank_pending_row <= repend_row;
     end
 
     assign tag[bank]         = bank_tag;
@@ -395,15 +417,13 @@ module lmm_row_directory
       still_open[bank]    = open_pending[bank] & !close_banks[bank];
       resident_next[bank] = open_resident[bank] & !close_banks[bank];
       pending_next[bank]  = still_open[bank];
-      waiting_next[bank]  = (row_waiting[bank] & !(cancel_banks[bank] & open_pending[bank])) | repend_banks[bank];
+      waiting_next[bank]  = row_waiting[bank] & !(cancel_banks[bank] & open_pending[bank]);
       way_next[bank]      = open_way_bank[bank];
-      if (lookup_banks[bank]) begin
-        waiting_next[bank] = !lookup_resident;
-        if (act2 || !row_apart[bank]) begin
-          resident_next[bank] = lookup_resident & (act2 | still_open[bank]);
-          pending_next[bank]  = !lookup_resident;
-          way_next[bank]      = lookup_way;
-        end
+      if (row_lookup_banks[bank]) begin
+        waiting_next[bank]  = !lookup_resident;
+        resident_next[bank] = lookup_resident & (act2 | still_open[bank]);
+        pending_next[bank]  = !lookup_resident;
+        way_next[bank]      = lookup_way;
       end
     end
   end
@@ -586,34 +606,73 @@ module lmm_row_directory
     end
   end
 
-  assign fetch_valid = (|fetch_banks) & miss_ready & !act2 & !retry_fire;
+  assign fetch_valid = (|fetch_banks) & miss_room & !act2 & !retry_fire & !apart_fire;
 
-  assign repend_fire = repend_wanted & !row_waiting[repend_bank] & !act2 & !retry_fire;
-
+  // WAYS FOR DROPPED ROWS
+  // A way that held the bank's open row in this cycle or the two before is left out, because an
+  // access to that row may have been sent and not yet be among the pinned ways. With that, a
+  // dropped row takes a way that no access can still reach, and the open row keeps its own.
   if (WAYS == 2) begin : g_apart
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        row_apart <= '0;
-      else
-        row_apart <= (row_apart & ~lookup_banks) | repend_banks;
+    logic [BANKS-1:0][WAYS-1:0]     open_ways;
+    logic [BANKS-1:0][WAYS-1:0]     open_ways_delay1;
+    logic [BANKS-1:0][WAYS-1:0]     open_ways_delay2;
+    logic [BANKS-1:0][WAYS-1:0]     apart_free;
+    logic [BANKS-1:0][WAY_BITS-1:0] apart_victim;
+    logic [BANKS-1:0][WAY_BITS-1:0] apart_victim_next;
+    logic [BANKS-1:0]               apart_ready_next;
+    logic [BANKS-1:0]               lookup_banks_delay;
+
+    always_comb begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        open_ways[bank]         = {WAYS{open_resident[bank]}} & way_onehot(open_way_bank[bank]);
+        apart_free[bank]        = free_ways[bank] & ~open_ways[bank] & ~open_ways_delay1[bank] & ~open_ways_delay2[bank];
+        apart_victim_next[bank] = way_number(oldest_free(age[bank], apart_free[bank]));
+        apart_ready_next[bank]  = |apart_free[bank];
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        open_ways_delay1   <= '0;
+        open_ways_delay2   <= '0;
+        apart_ready        <= '0;
+        lookup_banks_delay <= '0;
+      end else begin
+        open_ways_delay1   <= open_ways;
+        open_ways_delay2   <= open_ways_delay1;
+        apart_ready        <= apart_ready_next;
+        lookup_banks_delay <= lookup_banks;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      apart_victim <= apart_victim_next;
+    end
+
+    // apart_ready and the held entries are a cycle behind a lookup, so a bank looked up in the
+    // cycle before waits one more: its ACT may have just opened a way or taken the dropped row
+    // back, and a dropped row just given a way is still offered.
+    assign apart_wait = lookup_banks_delay;
+    assign apart_way  = apart_victim[apart_bank];
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         pend_valid <= 1'b0;
       else
-        pend_valid <= repend_fire | (act2 & !lookup_resident);
+        pend_valid <= act2 & !lookup_resident;
     end
 
     always_ff @(posedge clk) begin
-      pend_bank <= act2 ? select_bank : repend_bank;
-      pend_row  <= act2 ? cmd_row : repend_row;
+      pend_bank <= select_bank;
+      pend_row  <= cmd_row;
     end
   end else begin : g_no_apart
-    assign row_apart  = '0;
-    assign pend_valid = 1'b0;
-    assign pend_bank  = '0;
-    assign pend_row   = '0;
+    assign apart_way   = '0;
+    assign apart_ready = '0;
+    assign apart_wait  = '0;
+    assign pend_valid  = 1'b0;
+    assign pend_bank   = '0;
+    assign pend_row    = '0;
   end
 
   // EVENTS

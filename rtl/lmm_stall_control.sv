@@ -11,6 +11,8 @@ module lmm_stall_control
   input  logic [WAY_BITS-1:0]       stall_way,
   input  logic                      stall_way_live,   // row pending, way given by a retry lookup
   input  logic                      stall_reissue,    // read slot passes before the freeze
+  input  logic                      stall_write,      // WR16 or MWR16
+  input  logic                      stall_extend,     // kept miss entries not free, at 2 ways
   input  row_event_t                row_event,
   output logic [3:0]                stall_query_bank,
   output logic [WAY_BITS-1:0]       stall_query_way,
@@ -33,7 +35,8 @@ module lmm_stall_control
   output logic [BANKS*WAYS-1:0]     way_in_use,       // a read waiting for its reissue
   output logic [3:0]                waiting_valid,    // entries whose row waits for a way, sector not found
   output logic [3:0][3:0]           waiting_bank,
-  output logic [3:0][5:0]           waiting_sector
+  output logic [3:0][5:0]           waiting_sector,
+  output logic [3:0]                waiting_write
 );
 
   localparam int ENTRIES = 4;
@@ -250,11 +253,31 @@ module lmm_stall_control
   assign waiting_bank   = entry_bank;
   assign waiting_sector = entry_sector;
 
+  if (WAYS == 2) begin : g_write
+    logic [ENTRIES-1:0] entry_write;
+
+    always_ff @(posedge clk) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (allocate[index])
+          entry_write[index] <= stall_write;
+      end
+    end
+
+    assign waiting_write = entry_write;
+  end else begin : g_no_write
+    assign waiting_write = '0;
+  end
+
   // STALL REQUEST
   // Loaded only at the end of the second cycle of a CK, so the pin changes on CK boundaries
   // and stays high for at least one CK. The table is read as registered, so a read issued
   // from it is always at least two cycles ahead of the fall.
+  // At 2 ways a stall also lasts until the miss entries kept for dropped rows are free, because
+  // the host could fill them with misses once it runs again.
   logic second_half;
+  logic stall_next;
+
+  assign stall_next = (|entry_valid) | (stall_hold & stall_extend);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -272,8 +295,8 @@ module lmm_stall_control
       stall_delay3 <= 1'b0;
     end else begin
       if (second_half) begin
-        stall_req  <= |entry_valid;
-        stall_hold <= |entry_valid;
+        stall_req  <= stall_next;
+        stall_hold <= stall_next;
       end
       stall_delay1 <= stall_hold;
       stall_delay2 <= stall_delay1;
