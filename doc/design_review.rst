@@ -394,10 +394,10 @@ alone, with cases worked cycle by cycle at 2 ways per bank. Six findings:
        held sectors cannot be kept taken by a later freeze: the earlier of its two pinning accesses
        lands at most 4 host cycles after its freeze ends, before another freeze can start, and the
        fill that frees them needs no host time (plan, Revision 05). A bank whose rows are dropped one
-       after another with written held sectors can still fill all six; that case hangs and stays
-       open.
-     - ``pinned_two_banks`` and ``pinned_held_count`` (misses); ``pinned_drop_chain`` fails
-       (``make known-hangs``, signoff/pending)
+       after another with written held sectors could still fill all six and hang; revision 06 gives
+       dropped rows their ways early (Revision 06 review).
+     - ``pinned_two_banks`` and ``pinned_held_count`` (misses); ``pinned_drop_chain``
+       (``make repair-cases-3.2``)
    * - J3
      - high (not a fault)
      - An ACT-2 lookup in the cycle in which the held row's way completes its fill could take that
@@ -431,3 +431,66 @@ alone, with cases worked cycle by cycle at 2 ways per bank. Six findings:
        sectors. The WAYS register gave 4 without saying it is the build's value.
      - Both rows added, the retry row notes the fetch, and WAYS reads the build's value.
      - doc/interface.rst
+
+Revision 06 review
+------------------
+
+The plan and interface of revision 06 were reviewed from the requirements and those two documents
+alone, with cases worked at 2 ways per bank. Simulation of longer drop chains gave two more findings,
+listed last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - K1
+     - high under one reading, else medium
+     - Bank 0 holds A and B. Each round reads A and B, opens a new row R that waits, stalls a WR16 of
+       R and lets the next round's ACT of A drop R. Every cycle in which a way of bank 0 is free
+       carries a CA edge of an ACT or of a bank 0 RD16. If "a cycle with no ACT" meant both CA
+       cycles of a command, no dropped row would ever get a way, and the seventh round would hang.
+     - The core blocks the give only in the core cycle in which a command is decoded, one per
+       command, and the cycle after a lookup of the bank. The interface and plan now say so.
+     - doc/interface.rst, Row cache; no case drives this round pattern
+   * - K2
+     - medium
+     - The six-entry bound is argued by hand, as revision 05's was before ``pinned_drop_chain``
+       broke it, and the pipeline model has no held sectors, drops, gives or kept entries.
+     - None in this release. The model keeps two held sectors (model/findings.rst, P8).
+     - not covered
+   * - K3
+     - medium
+     - The documents do not give the cycle in which a kept miss entry counts as free for the stall
+       to fall, whether a write counts as stalled from its second cycle, whether a dropped row that
+       has a way still counts, the order of two dropped rows with equal counts, or whether an ACT
+       drops a waiting row at ACT-1 or ACT-2 against a write merging on its held sector.
+     - Not stated yet; the bench does not depend on them in its cases.
+     - not covered
+   * - K4
+     - low
+     - The plan and interface worded the blocked cycles of a give differently.
+     - One wording, with K1.
+     - doc/plan.rst, doc/interface.rst
+   * - K5
+     - high (data), by the interface's rule
+     - Six phases of the drop chain in one bank: a dropped row is given row A's way, A's next ACT
+       misses, A's MWR16 stalls, and the ACT of B that the host may still send after ``stall_req``
+       rises drops the waiting row A and its write, as the interface says for writes to a dropped
+       row.
+     - None: the write is to a row that waits for a way when it is dropped, as at every way count.
+       The bench's case and model still expect A to hit and fail (signoff/pending,
+       ``drop-chain-long``).
+     - ``pinned_drop_chain_long`` (listed miss, ``make known-hangs``)
+   * - K6
+     - medium
+     - A stall held until the kept miss entries are free waits for fills of any bank. An emulator
+       that held a FILL_DATA frame until ``stall_req`` falls would never release it.
+     - The Link section now says that the emulator answers every FILL_REQ whatever ``stall_req``
+       does. An emulator that pauses a frame until the host moves is not covered by the six-entry
+       argument.
+     - doc/interface.rst, Link; not simulated

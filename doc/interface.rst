@@ -312,16 +312,17 @@ dirty if a write was done on it. The way stays pinned until then. Every FILL_DAT
 counter 9. With 3 to 5 ways a freeze always leaves a way that the retry lookup can take, and no sector
 is held.
 
-A row dropped while it waits keeps the held sectors on which a write was done, so those writes stand,
-and gives up the others. It is given a way of its own bank without being opened, also while another
-row waits there, and is then filled and written as above. The way is the least recently used one that
-no fill, evict or host access pins and that has not held the bank's open row in that cycle or the
-two before. The row needs a free miss-queue entry beyond the kept ones (below), or any free entry once
-dropped rows keep four or more held sectors, and it is given its way in a cycle with no ACT, no other
-command of its bank and no lookup of its bank in the cycle before. Of several such rows the one with
-the most held sectors goes first. A resident row can thus be replaced with no command to its bank,
-and its next ACT is a miss. An ACT of the dropped row before it has a way finds its held sectors
-again.
+A row dropped while it waits keeps the held sectors on which a write was done, so those writes
+stand, and gives up the others. It is given a way of its own bank without being opened, also while
+another row waits there, and is then filled and written as above. The way is the least recently used
+one that no fill, evict or host access pins and that has not held the bank's open row in that cycle
+or the two before. The row needs a free miss-queue entry beyond the kept ones (below), or any free
+entry once dropped rows keep four or more held sectors, and it is given its way in a core cycle in
+which no ACT-1 or ACT-2 of any bank and no other command of its bank is decoded, and which does not
+follow a lookup of its bank. Each command is decoded in one core cycle, so every CK leaves a cycle
+for it. Of several such rows the one with the most held sectors goes first. A resident row can thus
+be replaced with no command to its bank, and its next ACT is a miss. An ACT of the dropped row
+before it has a way finds its held sectors again.
 
 Miss-queue entries are kept for dropped rows. The held sectors that dropped rows keep are counted
 with the held sectors of waiting rows on which a write was done or is stalled, and each one above
@@ -370,7 +371,8 @@ of a sector first. FILL_REQ and ABORT are a header alone.
   in the link domain that advances with every FILL_REQ. A frame counts as sent only when its last beat
   has passed.
 - The emulator answers every FILL_REQ with a FILL_DATA frame in request order, echoing the sequence
-  number, bank and row.
+  number, bank and row. It must do so whatever ``stall_req`` does: with 2 ways per bank a stall can
+  wait for fills of any bank (Row cache).
 - A header that is not FILL_DATA, or whose sequence number is not that of the oldest FILL_REQ still
   outstanding, is dropped and counted. A dropped FILL_DATA header takes its 128 data beats with it.
 - Fill beats for sectors that are already valid are dropped.
@@ -821,8 +823,8 @@ Where requests meet
        the way's copy either way
    * - a dropped row given a way against an ACT of its bank
      - either comes first: the ACT-2 lookup finds the row that the dropped row replaced a miss, or the
-       dropped row takes a way that the ACT left. Neither happens in the cycle of the ACT-1 or ACT-2
-       command, nor in the cycle after an ACT-2 lookup of that bank
+       dropped row takes a way that the ACT left. Neither happens in the core cycle in which an
+       ACT-1 or ACT-2 is decoded, nor in the cycle after a lookup of that bank
    * - access of a held sector against a PRE or ACT that drops its row
      - accesses still under way are released as for any dropped row, and writes already done on the
        held sector stand

@@ -1083,7 +1083,8 @@ most three entries whenever a freeze begins.
 
 - A dropped row keeps only the entries that a write changed (Revision 05).
 - The row directory gives a dropped row a way of its own bank without opening it, in a cycle with
-  no ACT, no other command of that bank and no lookup of that bank in the cycle before. The way is
+  no ACT-1 or ACT-2 of any bank and no other command of that bank decoded, and not in the cycle after
+  a lookup of that bank. Each command is decoded in one core cycle, so every CK leaves a cycle. The way is
   the least recently used one that is neither pinned nor busy and has not held the bank's open row in
   that cycle or the two before, because an access to the open row may not yet show among the pinned
   ways. Of the dropped rows whose bank has such a way, the one with the most entries goes first. The
@@ -1115,6 +1116,26 @@ and these are three or fewer when it begins:
 Three entries for dropped rows and three for the freeze make six. The logic is built only at
 ``WAYS`` 2, and with 3 to 5 ways every new term is a constant, so the 4-way netlist is revision 05's
 with the new ID.
+
+Release 3.2 is revision 06 laid out again from synthesis, in the same outline with the same ports,
+pins and pin order. The new ID changes the netlist's order, so placement moved, and release 3.1's
+flow then left 633 sinks outside the window. The flow changed where the trees showed why (run 051):
+
+- A clock gate is split across the largest gap between its registers in x or in y, and a group of
+  fewer than 16 registers is split off when it stands 100 um or more from the rest. Two read
+  serializer registers 230 um from the other 17 of their gate had given it a 167 ps tree, and the
+  tree from the clock mux, which feeds every gate early enough for its own tree, came out 13 ps later
+  at its latest register.
+- Leaf tuning also tries the next smaller and the next larger clock gate, in both threshold
+  voltages. The bank tracker's timer gates drive their 17 registers alone and had stood 2 to 4 ps
+  inside the low edge as the slowest cell of their size.
+- The ECO clock step gives a leaf that is early by less than about half the smallest pad, and has
+  no pad of its own, the faster pad (BUFx3 or BUFx4f) that brings it nearest its target, when that
+  is nearer than none.
+
+The layout of run 051 has every ``ck_core`` sink inside the window with 32 within 5 ps of an edge.
+Global routing still ends with 1 or 2 edges one track over the reserve, in the gcell columns beside
+the middle double column, where nets of the centre channel run north (signoff/pending).
 
 Fill
 ----
