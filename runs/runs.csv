@@ -47,3 +47,4 @@ run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,hold_buff
 047,2026-12-27,e3245d1,ECO round for area on run 043 routed layout (trials and final); whole sign-off --record,+30.3 (sign-off),0.0,+7.8 (sign-off FF),8,0,13789,0.96,0,SIGNOFF PASS 29 passed (goals 5 of 5); cell area 14062 to 13789 (goal 13800 met); smaller clock gates and leaf buffers 53 um2; sizing with cells under x1 drive 355 um2; 545 hold buffers out; clock step after the rounds taken back; own clock slew check fails on one pin at 50.6 ps (limit 50); window 0 outside and 348 in the guard
 048,2026-12-27,d448c50,repaired revision 04 laid out from synthesis (tree and ECO clock-step changes); whole sign-off --record; CI from a clean clone,+19.8 (sign-off),0.0,+7.6 (sign-off FF),0,0,13638,0.94,0,SIGNOFF PASS 29 passed (goals 5 of 5); every own check passes; clock slew 48.2 ps worst; window 0 outside and 80 in the guard; 153 signal drivers made stronger after the clock steps; CI exit 0 in 34 min 15 s with the same DEF; views read back; release run SIGNOFF PASS 30 checks with record 17 of 17
 049,2026-12-27,8618ec7,revision 05 laid out from synthesis (clock gates split per channel; lone leaf buffers handed to their gate; ECO clock-step and stronger-driver changes); whole sign-off --record; CI from a clean clone,+5.5 (sign-off),0.0,+8.4 (sign-off FF),7,0,13515,0.85,0,SIGNOFF PASS 29 passed (goals 5 of 5); every own check passes; window 0 outside and 736 in the guard; clock slew 47.8 ps worst; first layout (5cd9262) failed electrical on one net at 320.2 ps (limit 320); release 3.0 flow on the new netlist had 662 pins outside and 102.1 ps; CI on 242518a exit 0 in 53 min 32 s with the same DEF; release run SIGNOFF PASS 30 checks with record 17 of 17; make signoff from a clean clone exit 0 in 62 min
+050,2026-12-28,18d2624,bench case for a core reset in an overdue stream; whole sign-off on run 049's layout; CI from a clean clone,+5.5 (sign-off),0.0,+8.4 (sign-off FF),7,0,13515,0.85,0,SIGNOFF PASS 30 passed with record 17 of 17 (same DEF as run 049); hand-written mutants 37 of 37 with the overdue register kept through the core reset; CI exit 0 in 54 min 38 s
