@@ -3,11 +3,38 @@ Integration notes
 
 ``carmel_lmm`` is one flat hard block, the LPDDR5-4800 device model behind one x16 channel. The chip
 carries four copies. These notes give what the chip needs to place, power, clock, reset, test and
-time a copy. The section Release 3.1 gives the current layout (flow of commit 8618ec7, run 049),
-Release 3.0 the figures of release 3.0 (flow of commit d448c50, run 048), Release 2.1 what its
+time a copy. The section Release 3.2 gives the current layout (flow of commit ae7c517, run 051),
+Release 3.1 the figures of release 3.1 (flow of commit 8618ec7, run 049), Release 3.0 the figures
+of release 3.0 (flow of commit d448c50, run 048), Release 2.1 what its
 metal change alters, Release 2.0 the figures of the release 2.0 layout (flow
 of commit 21022ea, run 035), and the other sections give release 1.2's (flow of commit c6fdb1a, run
 021) unless another run is named.
+
+Release 3.2
+-----------
+
+Release 3.2 is revision 06 (ID 0x4C4D4D06, interface, Revisions) as a new layout in the chip's
+outline. It is signed off: the sign-off command gives SIGNOFF PASS with 29 checks on the layout of
+run 051, and every own check passes. Global routing before detailed routing ends with 2 edges one
+track over the reserve (release 3.0: none), which detailed routing settles.
+
+- At 4 ways per bank, as built, revision 06 differs from revision 05 by its ID alone. The change of
+  dropped rows' ways, the kept miss-queue entries and the longer stall are built only at 2 ways.
+- At 2 ways a stall can wait for fills of any bank, so the emulator must answer every FILL_REQ
+  whatever ``stall_req`` does (interface, Link).
+- Outline, ports, pins and pin order are release 1.3's (the frozen check, 4 of 4), and the LEF
+  abstract keeps that size and every signal pin's shape and layer.
+- Every layer of the GDS is new, with the netlist, SPEF and timing views, which must be taken anew.
+- Every ``ck_core`` sink lies between 304.4 and 375.4 ps at SS, 32 of them within 5 ps of an edge
+  (release 3.0: 80, release 3.1: 736). Clock gates are now also split across gaps in y, so the
+  offsets differ from release 3.1's (``doc/offsets.rst``; release 3.1's in ``doc/offsets_3.1.rst``).
+  Port-register skew is 7.5 ps at SS and 8.1 ps at FF, and clock-tree slew at most 47.9 ps.
+- Setup slack at SS is +26.6 ps and hold slack at FF +6.4 ps in both modes.
+- Power at SS on the workload is 89.10 mW (release 3.1: 88.79), with the macros' allowances. The
+  static drop is at most 0.91% per rail.
+- Hold buffers are 0.82% of the cell area (110.9 of 13,575 um2 by the project's count), SLVT
+  cells 4.49%, and the 31 groups of spare cells stay (0.21%, every row point within 43.2 um).
+- The link and host items of release 3.0 below stand unchanged.
 
 Release 3.1
 -----------
@@ -24,7 +51,7 @@ run 049, and every own check passes.
 - Every layer of the GDS is new, with the netlist, SPEF and timing views, which must be taken anew.
 - Every ``ck_core`` sink lies between 300.0 and 378.7 ps at SS, 736 of them within 5 ps of an edge
   (release 3.0: 80). Clock gates of the wide data registers are split per channel, so the offsets
-  differ from release 3.0's (``doc/offsets.rst``; release 3.0's in ``doc/offsets_3.0.rst``).
+  differ from release 3.0's (``doc/offsets_3.1.rst``; release 3.0's in ``doc/offsets_3.0.rst``).
   Port-register skew is 11.3 ps at SS and 17.9 ps at FF, and clock-tree slew at most 47.8 ps.
 - Setup slack at SS is +5.5 ps (on a path from an SRAM's read output, an estimate) and hold slack
   at FF +8.4 ps in both modes.
@@ -47,7 +74,7 @@ run 048, and every own check passes.
 - Every layer of the GDS is new, with the netlist, SPEF and timing views, which must be taken anew.
 - Every ``ck_core`` sink lies between 302.9 and 375.8 ps at SS, 80 of them within 5 ps of an edge
   (release 2.0: 257). The mux tree takes a buffer every 150 um and the gated clusters span 30 um at
-  most (plan, Revision 04), so the offsets differ from release 2.0's (``doc/offsets.rst``).
+  most (plan, Revision 04), so the offsets differ from release 2.0's (``doc/offsets_3.0.rst``).
   Port-register skew is 9.4 ps at SS and 11.6 ps at FF, and clock-tree slew at most 48.2 ps.
 - Setup slack at SS is +19.8 ps and hold slack at FF +7.6 ps in both modes.
 - Power at SS on the workload is 89.87 mW (release 2.0: 89.30), with the macros' allowances. The

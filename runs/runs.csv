@@ -48,3 +48,4 @@ run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,hold_buff
 048,2026-12-27,d448c50,repaired revision 04 laid out from synthesis (tree and ECO clock-step changes); whole sign-off --record; CI from a clean clone,+19.8 (sign-off),0.0,+7.6 (sign-off FF),0,0,13638,0.94,0,SIGNOFF PASS 29 passed (goals 5 of 5); every own check passes; clock slew 48.2 ps worst; window 0 outside and 80 in the guard; 153 signal drivers made stronger after the clock steps; CI exit 0 in 34 min 15 s with the same DEF; views read back; release run SIGNOFF PASS 30 checks with record 17 of 17
 049,2026-12-27,8618ec7,revision 05 laid out from synthesis (clock gates split per channel; lone leaf buffers handed to their gate; ECO clock-step and stronger-driver changes); whole sign-off --record; CI from a clean clone,+5.5 (sign-off),0.0,+8.4 (sign-off FF),7,0,13515,0.85,0,SIGNOFF PASS 29 passed (goals 5 of 5); every own check passes; window 0 outside and 736 in the guard; clock slew 47.8 ps worst; first layout (5cd9262) failed electrical on one net at 320.2 ps (limit 320); release 3.0 flow on the new netlist had 662 pins outside and 102.1 ps; CI on 242518a exit 0 in 53 min 32 s with the same DEF; release run SIGNOFF PASS 30 checks with record 17 of 17; make signoff from a clean clone exit 0 in 62 min
 050,2026-12-28,18d2624,bench case for a core reset in an overdue stream; whole sign-off on run 049's layout; CI from a clean clone,+5.5 (sign-off),0.0,+8.4 (sign-off FF),7,0,13515,0.85,0,SIGNOFF PASS 30 passed with record 17 of 17 (same DEF as run 049); hand-written mutants 37 of 37 with the overdue register kept through the core reset; CI exit 0 in 54 min 38 s
+051,2026-12-28,dc1b6c3,revision 06 laid out from synthesis (gates split in y and for far groups; gate sizes in leaf tuning; fast pads; ECO delay-cell step skips held cells); whole sign-off --record; CI from a clean clone,+26.6 (sign-off),0.0,+6.4 (sign-off FF),2,0,13575,0.82,0,SIGNOFF PASS 29 passed (goals 5 of 5); every own check passes with window-guard and route-overflow pending; window 304.4 to 375.4 ps with 0 outside and 32 in the guard; run 049's flow on this netlist had 633 outside and 1630 in the guard; global routing 2 edges over after six attempts; CI on dc1b6c3 exit 0 in 43 min 28 s with the same DEF and hand-written mutants 37 of 37; views read back

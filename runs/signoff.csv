@@ -1,19 +1,19 @@
 name,figure,value
 carmel_lmm,bench_burst_interval_cycles,4
 carmel_lmm,bench_read_latency_cycles,8
-carmel_lmm,cell_area_um2,13514.8
+carmel_lmm,cell_area_um2,13575.3
 carmel_lmm,core_area_um2,90538.9
 carmel_lmm,die_area_um2,93071.4
 carmel_lmm,excepted_endpoints,19462
 carmel_lmm,exceptions,20
-carmel_lmm,hold_slack_ns,0.008357
+carmel_lmm,hold_slack_ns,0.006423
 carmel_lmm,max_delays_ns,0.8
 carmel_lmm,period_ns,0.8333
-carmel_lmm,power_mw,88.7875
-carmel_lmm,setup_slack_ns,0.00551
-carmel_lmm,synth_cells,77433
-carmel_lmm,timed_endpoints,67882
-carmel_lmm,wire_length_um,1.32427e+06
+carmel_lmm,power_mw,89.0948
+carmel_lmm,setup_slack_ns,0.026572
+carmel_lmm,synth_cells,77498
+carmel_lmm,timed_endpoints,67884
+carmel_lmm,wire_length_um,1.27978e+06
 carmel_lmm-rev02,bench_burst_interval_cycles,4
 carmel_lmm-rev02,bench_read_latency_cycles,8
 carmel_lmm-rev02,cell_area_um2,14194.3
