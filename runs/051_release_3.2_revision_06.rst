@@ -256,5 +256,16 @@ CI (``.ci/run`` with an empty HOME) on a clean clone of dc1b6c3 ended with exit 
 ``make views`` wrote every view and read each back, and the abstract's size, pins and layers are
 unchanged.
 
-Not run: ``make signoff`` from a clean clone in this state, ``make release-3.0``, ``make
+``make signoff`` on a clean clone of 431b071 ended with exit code 0 in 66 min 40 s with the same
+DEF::
+
+    PASS  clocks       16 of 16 items passed, 2755 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS carmel_lmm: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    own checks passed
+    view comparison: size, pins and layers unchanged
+    make signoff: SIGNOFF PASS, own checks and views passed
+
+The command's release run (``--release``) was started and stopped unfinished so that this run could
+go alone. Not run: the release run, ``make release-3.0``, ``make
 release-2.1``, ``make release-1.3`` and ``make model``.
